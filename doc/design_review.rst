@@ -1,0 +1,74 @@
+==========================================
+Puppis-TRIG design review
+==========================================
+
+
+1. Scope
+========
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was found later by
+reading both. Each finding below was worked through on the plan with a
+concrete case. The table gives the failing case, its severity, the fix
+taken into the specification, and the test or run that covers it.
+
+2. Findings on the plan
+=======================
+
+The first review gave eight findings.
+
+====  =========  ==============================================  ==================================================  ==========================================
+No.   Severity   Failing case                                    Fix                                                 Covered by
+====  =========  ==============================================  ==================================================  ==========================================
+R1    serious    A registered ``cap_rsp_ready`` cannot tell a    ``cap_rsp_ready`` drives the load enable of a       testbench run ``capture``: whole ring read
+                 taken word from a refused one, so a word is     two-entry skid buffer directly; its registers       with ready held high and with ready toggling
+                 sent twice or lost at full rate.                count as port registers for skew.                   at random
+R2    serious    The datapath clock gate froze blocks in         Stage valid bits qualify the trigger, ring write    testbench run ``restart``: stop with a
+                 flight; a later start replayed them into the    and baseline update; the gate stays on for a        crossing in flight, restart with new
+                 ring and onto the trigger bus.                  drain with stage 0's valid forced low; delay line,  levels, capture request in the start cycle
+                                                                 hysteresis and qualifier cleared at start; start
+                                                                 waits for the read path.
+R3    serious    With ``A`` at 0 and a DC offset above the       Block recursion specified as an approximation;      testbench runs ``seed`` and ``datapath``:
+                 upper level the hold never ends; a change of    ``k`` clamped to 3 to 10; ``A`` seeded at each      cases ``dc_above``, ``k6``, ``k10``,
+                 ``k`` leaves a stale scale; ``k`` of 2 or less  start; hold limited to ``HOLD_LIMIT`` blocks.       ``k6_again``, ``k_clamp0``, ``k_clamp2``,
+                 inverts the shift.                                                                                  ``k_clamp15``; reference model
+R4    serious    A core reset during a window write left         APB-side core-in-reset flag ends waiting and new    testbench runs ``core_reset`` and
+                 ``apb_pready`` low and repeated the write       accesses with ``apb_pslverr``; the core acts only   ``apb_reset``
+                 after release; an APB reset stopped the         after seeing the request low; every control value
+                 acquisition.                                    is a core register.
+R5    serious    Test pins on the north edge inside the span     Test pins east of ``u_offs_ram`` and its halo,      floorplan check in CI, seen to fail on a
+                 of the coefficient SRAM cannot be routed.       trigger pins east of them; no pin within a          floorplan with a pin inside a macro's span
+                                                                 macro's span on its edge.
+R6    minor      With six taps lane 0 needs lane 3 of the        The delay line keeps lanes ``9-TAPS`` to 7.         reference model at the synthesized
+                 previous block, which a delay line of lanes                                                         ``TAPS``
+                 4 to 7 lacks.
+R7    minor      Spare cells serve no function.                  No spare cells; the ECO adds or resizes cells       cells-touched count of the ECO revision
+                                                                 and counts them.
+R8    minor      IR drop adds between the block and the chip.    None needed: one level takes the whole 3% from      sign-off ``ir`` with sources at the
+                                                                 the feed points, and the integration notes give     TopMetal2 crossings
+                                                                 the chip's share.
+====  =========  ==============================================  ==================================================  ==========================================
+
+3. Second cases
+===============
+
+The second reading gave six cases against the plan.
+
+====  =========  ==============================================  ==================================================  ==========================================
+No.   Severity   Failing case                                    Fix                                                 Covered by
+====  =========  ==============================================  ==================================================  ==========================================
+S1    serious    The first blocks after a start were restored    Blocks that do not subtract the seeded baseline     case ``seed_steady``, testbench run
+                 with a stale baseline and could trigger         reach neither comparators, hold, ring nor trigger   ``seed``
+                 falsely.                                        bus (the live rule).
+S2    serious    The seed came from a block whose FIR history    The seed is taken from the second accepted block,   case ``seed_history``, testbench run
+                 was cleared, so the baseline was too low.       the first with full history.                        ``seed``
+S3    serious    ``apb_pready`` held high during an APB reset    ``apb_pready`` is 0 in reset and when idle; after   testbench run ``apb_reset``
+                 completed and lost transfers.                   release an access already in its access phase is
+                                                                 served.
+S4    serious    Ring clock, reads and starts ignored the        Drain counts as acquiring: ring clock on,           testbench run ``drain``
+                 drain, so rows were lost and reads met writes.  ``cap_req_ready`` low, loads and starts wait.
+S5    serious    The core-in-reset flag entered the bridge       The flag passes two further ``clk_apb`` stages      testbench run ``core_reset``; crossing
+                 state asynchronously when set.                  before the bridge uses it.                          check in sign-off
+S6    serious    Paths between the core and APB domains were     Mode ``capture`` (``test_mode`` 1, ``scan_en`` 0)   capture-mode timing in the flow and the
+                 never hold-checked in scan capture.             is timed for setup and hold at both corners.        sign-off configuration
+====  =========  ==============================================  ==================================================  ==========================================

@@ -1,0 +1,376 @@
+==========================================
+Puppis-TRIG block specification
+==========================================
+
+
+1. Design
+=========
+
+Puppis-TRIG is the trigger equalizer and baseline-restore block of one
+channel of the oscilloscope acquisition ASIC. It receives the trigger ADC's
+1 GS/s stream as eight 8-bit lanes on each 125 MHz core clock cycle and makes
+a trigger decision on every sample, eight samples per cycle, with no stall.
+
+Each block of eight samples passes five units:
+
+1. an input stage with a lane delay line,
+2. a block-parallel FIR equalizer,
+3. a baseline tracker whose estimate is subtracted from every lane,
+4. dual-level comparators with hysteresis and an edge qualifier,
+5. a coefficient loader and a capture ring of restored samples.
+
+The block is one flat level, ``puppis_trig``, in IHP SG13G2 with the kit's
+standard cells and ten single-port SRAMs. The registers and the memory map
+are given in the interface description (Puppis-TRIG interface, section 4).
+
+1.1 Parameters
+--------------
+
+The table below lists the sizes that the rest of this document uses.
+
+======================  =======  ==========================================
+Name                    Value    Meaning
+======================  =======  ==========================================
+``TAPS``                5        FIR taps per lane, 4 to 6 allowed
+Sample width            8 bits   ADC sample, offset binary
+Coefficient width       8 bits   signed tap coefficient
+Equalized width ``E``   10 bits  signed equalized and restored sample
+Baseline state          20 bits  signed register ``A``
+Broadcast baseline      11 bits  signed value ``b``
+Ring depth              512      rows of eight samples (4,096 samples)
+======================  =======  ==========================================
+
+The coefficient word holds six taps, so the memory map does not depend on
+``TAPS``. With ``TAPS`` below 6 the upper taps are stored and ignored.
+
+2. Data path
+============
+
+2.1 Samples and blocks
+----------------------
+
+Lane ``i`` of ``adc_data`` is bits ``8i+7:8i`` and carries sample ``8m+i``
+of block ``m``. A block is taken in at a rising edge of ``clk_core`` at which
+``adc_valid`` is 1 and the acquisition is running (``STATUS.RUN`` is 1). Only
+accepted blocks form the sample stream: a cycle with ``adc_valid`` at 0 is a
+gap and does not advance the stream, the delay line or the baseline.
+
+The ADC code ``a`` is offset binary. The signed sample is
+``x = a - 128``, which is ``a`` with its top bit inverted.
+
+2.2 FIR equalizer
+-----------------
+
+For each lane the equalizer forms
+
+``sum(8m+i) = c0*x(8m+i) + c1*x(8m+i-1) + ... + c(T-1)*x(8m+i-T+1)``
+
+where ``T`` is ``TAPS`` and ``ct`` is the signed 8-bit tap ``t`` of the
+loaded set. The sum is exact in 19 bits. Samples before the first accepted
+block of an acquisition are 0, because the delay line is cleared at start.
+The delay line keeps lanes ``9-T`` to 7 of the previous accepted block.
+
+The sum is scaled by the set's shift ``s`` (0 to 15), rounded half up and
+saturated to ``E`` bits:
+
+``eq = sat10((sum + r) >>> s)``, with ``r = 2^(s-1)`` for ``s > 0`` and
+``r = 0`` for ``s = 0``.
+
+``>>>`` is an arithmetic shift right, and ``satN`` limits a value to
+``-2^(N-1)`` and ``2^(N-1)-1``.
+
+2.3 Baseline tracker
+--------------------
+
+The baseline state is one signed 20-bit register ``A``, scaled by ``2^k``,
+where ``k`` is the set's time constant. ``k`` is clamped to 3 to 10 when it
+is loaded (20 minus ``E``), so a stored 0, 1 or 2 acts as 3 and a stored 11
+to 15 acts as 10. ``A`` is cleared by reset only.
+
+For each accepted block the lane sum ``S`` is the sum of its eight
+equalized samples (13 bits). Counting the accepted blocks of an
+acquisition from 0:
+
+* block 0 only fills the delay line and leaves ``A`` alone,
+* block 1, the first whose eight lanes all have real FIR history, seeds
+  the state: ``A = S << (k-3)``,
+* every later block updates it: ``A = sat20(A + S - (A >>> (k-3))``,
+  unless the hold of section 2.5 applies, which leaves ``A`` unchanged.
+
+The update approximates eight steps of a first-order tracker with weight
+``2^-k``. It agrees at DC, and its block pole ``1 - 2^(3-k)`` is close to the
+exact ``(1-2^-k)^8`` for ``k`` of 6 or more (0.875 against 0.882 at ``k`` = 6).
+It is the specified behaviour, and the reference model implements it as
+written. In steady state ``A`` is the mean sample times ``2^k``.
+
+The broadcast baseline is ``b = sat11(A >>> k)``. The subtraction stage
+gives the restored sample of each lane:
+
+``y = sat10(eq - b)``
+
+2.4 Timing of the loop
+----------------------
+
+Cycle numbers count from the rising edge that accepts block ``m`` (edge 0).
+The result of each stage is in its register after the edge given below.
+
+=====  ===================  ============================================
+Edge   Unit                 Register contents after the edge
+=====  ===================  ============================================
+0      input stage          lanes and ``adc_valid``, as received
+1      FIR                  40 products ``ct * x``
+2      FIR                  eight sums
+3      FIR                  eight equalized samples ``eq``
+4      baseline             eight restored samples ``y``, lane sum ``S``
+5      comparators, loop    comparator states, updated ``A``; ring row written
+6      edge qualifier       first qualified crossing, broadcast ``b``
+7      output               ``trig_*`` registers
+=====  ===================  ============================================
+
+``A`` is updated at edge 5 of its block from ``S`` and from that block's own
+hold decision. The broadcast register loads ``A >>> k`` at every edge, so
+``b`` changes at edge 6 of the block that updated ``A``. Block ``j`` subtracts
+in the cycle before its edge 4 and so uses the ``b`` loaded at or before its
+edge 3. In a stream without gaps, block ``j`` therefore uses ``A`` as it
+stood after the update of block ``j-3``. With gaps it uses the value loaded
+last before its edge 4.
+
+2.5 Start-up blocks and hold
+----------------------------
+
+A block is live if the ``b`` that it subtracts was loaded from ``A`` at or
+after the seed. Blocks that are not live serve only the delay line and the
+baseline (seed and updates): they reach neither the comparators, the hold
+logic, the ring nor the trigger bus. Without gaps, blocks 0 to 3 of each
+acquisition are not live and block 4 is the first live one.
+
+The hold keeps a rising signal out of the baseline. A live block is above
+the level if any of its restored samples exceeds the upper level ``U``.
+A counter of consecutive held blocks is cleared at start. For a live
+block that is above the level, the update is skipped and the counter
+incremented while the counter is below ``HOLD_LIMIT``; once it has reached
+``HOLD_LIMIT`` the update is made and the counter stays. Any other block
+updates ``A``, and a live block that is not above the level clears the
+counter. ``HOLD_LIMIT`` of 0 disables the hold, so a DC offset above the
+level can never lock the loop.
+
+2.6 Comparators with hysteresis
+-------------------------------
+
+Each lane compares its restored sample ``y`` with two levels of the loaded
+set, an upper level ``U`` and a lower level ``L`` (signed 10 bits), with a
+hysteresis ``H`` (0 to 63). Two states run through the samples in order:
+
+* the high state ``h`` is set by ``y > U`` and cleared by ``y < U - H``,
+* the low state ``l`` is set by ``y < L`` and cleared by ``y > L + H``,
+* otherwise each keeps its value from the previous sample.
+
+The comparisons are exact (no wrap). The states carry from lane 7 of one
+live block to lane 0 of the next live block, across gaps and blocks that
+are not live. Both are cleared at start. The eight lanes of a block are
+resolved together by a parallel prefix; the result is the same as the
+sample-by-sample rule.
+
+2.7 Edge qualifier
+------------------
+
+A rising crossing occurs at lane ``i`` when ``h`` is 1 after lane ``i`` and
+was 0 before it (after lane ``i-1``, or after lane 7 of the previous live
+block for lane 0). A falling crossing is the same for ``l``. ``TRIGGER_MODE``
+enables rising crossings (bit 0) and falling crossings (bit 1).
+
+For each live block the qualifier finds the lowest lane with an enabled
+crossing. A rising crossing wins where both occur in one lane.
+
+2.8 Trigger-event bus
+---------------------
+
+The trigger-event registers load at edge 7 of every live block:
+
+==================  ============================================================
+Output              Value
+==================  ============================================================
+``trig_valid``      1 if the block holds an enabled crossing
+``trig_slope``      1 for a rising crossing, 0 for a falling one; 0 with no event
+``trig_lane``       lane of the first enabled crossing; 0 with no event
+``trig_cmp[7:0]``   high state after lanes 7 to 0 (bit ``i`` is lane ``i``)
+``trig_cmp[15:8]``  low state after lanes 7 to 0 (bit ``8+i`` is lane ``i``)
+==================  ============================================================
+
+In a cycle with no live block at edge 7, ``trig_valid`` is 0 and the other
+outputs keep their values. A start clears all ``trig_*`` registers to 0.
+
+An ADC block accepted at edge ``n`` drives ``trig_*`` from edge ``n+7``; a
+receiver that samples on ``clk_core`` sees it at edge ``n+8``, so the latency
+is 8 cycles, within the limit of 10.
+
+3. Acquisition control
+======================
+
+3.1 States
+----------
+
+The acquisition is in one of four states, visible in ``STATUS``:
+
+=========  ============================================================
+State      Meaning
+=========  ============================================================
+Idle       stopped; the ring may be read; loads and window accesses allowed
+Run        blocks are accepted; ``STATUS.RUN`` is 1
+Drain      stopped, with blocks still in the pipeline; lasts 8 cycles
+Start      a start is waiting for a load, a drain or the capture read path
+=========  ============================================================
+
+A start (``CONTROL.START``) in Idle clears the delay line, the comparator
+and qualifier states, the trigger-event registers, the block counter,
+the hold counter, the ring row pointer, ``STATUS.TRIGGERED`` and
+``STATUS.WRAPPED``, and enters Run. A start that arrives in Drain, during
+a load, or while a capture read is in the read path is held until they
+have ended, and its APB access completes only then.
+
+A stop (``CONTROL.STOP``) in Run clears RUN at once: no later block is
+accepted, and the blocks already in the pipeline finish in Drain. They
+write their ring rows and drive their trigger events as in Run. After
+8 cycles of Drain the block is Idle.
+
+3.2 Capture ring
+----------------
+
+Every live block writes its eight restored samples, each sign-extended to
+16 bits, into one row of the ring, at edge 5 of the block. Lane ``i`` goes
+to SRAM ``u_ring_ram[i]``. Rows are written in order from row 0 after a
+start and wrap from 511 to 0, which sets ``STATUS.WRAPPED``.
+``RING_POINTER`` holds the next row to be written, which is the oldest row
+once the ring has wrapped.
+
+3.3 Trigger and freeze
+----------------------
+
+The first trigger event of an acquisition sets ``STATUS.TRIGGERED`` at its
+edge 7 and records its ring row and lane in ``TRIGGER_POSITION``. The ring
+then freezes once the row ``P`` rows after the trigger row (modulo 512) has
+been written, where ``P`` is ``POST_COUNT``. ``POST_COUNT`` below 3 acts as
+3, because two more rows can be written before the event leaves the
+qualifier.
+
+The freeze acts at the edge that writes that row. RUN is cleared, and the
+blocks in stages 0 to 3 are discarded, so no row after it is written and
+no event of a later block is driven. Blocks already past the ring write
+(edges 5 to 7) still drive their trigger events. The block then drains
+like a stop. Later events of the same acquisition also appear on the
+bus, but only the first sets ``TRIGGER_POSITION``.
+
+3.4 Capture read port
+---------------------
+
+The ring can be read while the block is Idle and no start is pending
+(``STATUS.READABLE``). At other times ``cap_req_ready`` is 0, so reads and
+writes never meet on one SRAM.
+
+A request carries ``cap_req_addr``: the row in bits 10:2 and the lane
+pair ``j`` in bits 1:0. The response word holds lane ``2j`` in bits 15:0
+and lane ``2j+1`` in bits 31:16 of that row. Responses return in request
+order, one for each accepted request, with ``cap_rsp_valid`` held until
+taken. With ``cap_rsp_ready`` held at 1, one request is accepted in every
+cycle and a response follows 3 cycles after its request was accepted.
+``cap_rsp_ready`` may be 0 at any time without loss or repetition.
+
+3.5 Coefficient loader
+----------------------
+
+``CONTROL.LOAD`` copies set ``SET_SELECT`` from the coefficient SRAM and
+the offset SRAM into the tap, shift, level, hysteresis and time-constant
+registers, clamping ``k``. The load is refused while running, and held
+while draining. The loaded values are stable during every acquisition.
+
+4. Clocks, resets and modes
+===========================
+
+4.1 Clocks
+----------
+
+The names below are fixed, because the limits and the SDC use them.
+
+===========  =========  =======  ============================================
+Clock        Port       Period   Use
+===========  =========  =======  ============================================
+``clk_core`` clk_core   8.0 ns   sample clock divided by eight in the ADC
+                                 demultiplexer; all ports but APB
+``clk_apb``  clk_apb    20.0 ns  APB bridge; asynchronous to ``clk_core``
+shift        clk_core   40.0 ns  scan shift, mode ``shift`` only
+===========  =========  =======  ============================================
+
+Three clock gates at the root of ``clk_core`` feed the data path (input
+stage to ring write data), the loader with the coefficient and offset
+SRAMs, and the capture read logic with the ring SRAMs. The data path gate
+is on in Run, Drain and the start cycle. The ring gate is on in Run, Drain
+and while a capture read is in the read path. The loader gate is on while a
+load or a window access is in progress. The control, synchronizers, gate
+enables and handshake logic run on the ungated clock. ``scan_en`` is the
+test enable of every gate.
+
+In ``test_mode`` the APB domain is clocked from ``clk_core`` through a test
+clock multiplexer.
+
+4.2 Resets
+----------
+
+``rst_core_n`` and ``rst_apb_n`` are active low, asserted asynchronously and
+released through a two-stage synchronizer in their own domain. In
+``test_mode`` the port drives the reset directly.
+
+A core reset alone stops any acquisition, clears every core register
+(control values, loaded set, pointers and status), and drives
+``cap_req_ready`` and ``trig_valid`` low; ADC data are ignored. SRAM contents
+are kept. The APB domain sees it through a core-in-reset flag, set
+asynchronously by ``rst_core_n``, released through two ``clk_apb`` stages,
+and passed through two more ``clk_apb`` stages before the bridge uses it.
+While the flag is set, every APB access completes at once with
+``apb_pslverr`` and no effect, and an access waiting for the core ends the
+same way. After its reset the core acts on a request only once it has seen
+the request line low.
+
+An APB reset alone leaves the acquisition running with its last settings,
+because every control value lives in core registers. During it
+``apb_pready`` is 0, so no transfer is accepted, and after it an access
+already in its access phase is served from the start.
+
+4.3 Modes
+---------
+
+==========  =============  ==========  =======================================
+Mode        ``test_mode``  ``scan_en``  Clocks
+==========  =============  ==========  =======================================
+func        0              0           ``clk_core`` 8 ns, ``clk_apb`` 20 ns
+shift       1              1           ``clk_core`` 40 ns, both domains
+capture     1              0           ``clk_core`` 40 ns, both domains
+==========  =============  ==========  =======================================
+
+In capture mode both domains run from ``clk_core``, so paths between the core
+and APB registers become same-edge paths between two branches of one tree.
+They are timed there for setup and hold at both corners.
+
+Full scan uses 8 chains, balanced within 10% of the longest, stitched by
+placement. No chain ends on a synchronizer's first stage.
+
+5. Timing budgets
+=================
+
+Uncertainty is 240 ps for setup and 50 ps for hold in every mode, with 5%
+OCV derates, at ``slow_1p08V_125C`` for setup and hold and at
+``fast_1p32V_m40C`` for hold.
+
+===============  =========  ===========  ==========
+Interface        Clock      Input (ns)   Output (ns)
+===============  =========  ===========  ==========
+ADC lanes        clk_core   3.2          
+Trigger events   clk_core                3.2
+Capture port     clk_core   3.6          3.6
+APB3             clk_apb    9.0          9.0
+===============  =========  ===========  ==========
+
+Budgets count from the mean clock arrival at the registers. Every output is
+driven directly by a register, and every input is captured by a register
+with no logic in front of it, with one exception: ``cap_rsp_ready`` drives
+the load enable of the two-entry response skid buffer directly, because a
+registered ready cannot tell a taken word from a refused one at full rate.
