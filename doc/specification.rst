@@ -223,8 +223,8 @@ Start      a start is waiting for a load, a drain or the capture read path
 
 A start (``CONTROL.START``) in Idle clears the delay line, the comparator
 and qualifier states, the trigger-event registers, the block counter,
-the hold counter, the ring row pointer, ``STATUS.TRIGGERED`` and
-``STATUS.WRAPPED``, and enters Run. A start that arrives in Drain, during
+the hold counter, the ring row pointer, ``TRIGGER_POSITION``,
+``STATUS.TRIGGERED`` and ``STATUS.WRAPPED``, and enters Run. A start that arrives in Drain, during
 a load, or while a capture read is in the read path is held until they
 have ended, and its APB access completes only then.
 
