@@ -15,7 +15,8 @@ FORMAT_TAG = 0x50540001
 TRAILING_CYCLES = 16
 NO_FREEZE = 0xFFFFFFFF
 
-EQUALIZER_TAPS = [-6, 80, -12, 2, 0]
+TAPS = 6
+EQUALIZER_TAPS = [-6, 80, -12, 2, 0, 0]
 UNITY_TAPS = [64]
 
 
@@ -112,7 +113,7 @@ class Result:
                 if output[0]]
 
 
-def simulate(case, previous=None, coefficients=None, tap_count=5):
+def simulate(case, previous=None, coefficients=None, tap_count=TAPS):
     model = PuppisTrigModel(coefficients or case.coefficients, case.post_count,
                             case.hold_limit, case.trigger_mode, tap_count,
                             previous)
@@ -586,7 +587,7 @@ def check_no_trigger(result):
     assert model.wrapped and model.pointer == 700 - 4 - RING_ROWS
 
 
-def taps_c5_case():
+def taps_all_case():
     rng = random.Random(1009)
     blocks = 400
     count = blocks * LANES
@@ -597,19 +598,24 @@ def taps_c5_case():
                        rng.uniform(5, 12))
         sample += rng.randint(150, 300)
 
-    # c5 and both spare fields hold values that must have no effect
-    coefficients = CoefficientSet(EQUALIZER_TAPS + [-100], 6, 40, -40, 6, 7,
+    # distinct taps on all six positions, and spare fields that must have no effect
+    coefficients = CoefficientSet([-6, 80, -12, 5, -3, 2], 6, 40, -40, 6, 7,
                                   coefficient_spare=0xA5C, offset_spare=3)
-    return Case("taps_c5", 511, coefficients,
+    return Case("taps_all", 511, coefficients,
                 continuous(blocks_from_levels(levels)), 64, 8, 3)
 
 
-def check_taps_c5(result):
+def check_taps_all(result):
     assert result.model.triggered
-    plain = CoefficientSet(EQUALIZER_TAPS, 6, 40, -40, 6, 7)
-    assert same_observables(result, simulate(result.case, coefficients=plain))
-    six = simulate(result.case, tap_count=6)
-    assert not same_observables(result, six)
+    bare = CoefficientSet([-6, 80, -12, 5, -3, 2], 6, 40, -40, 6, 7)
+    assert same_observables(result, simulate(result.case, coefficients=bare))
+    five = simulate(result.case, tap_count=5)
+    assert not same_observables(result, five)
+    for tap in range(TAPS):
+        taps = [-6, 80, -12, 5, -3, 2]
+        taps[tap] = 0
+        dropped = CoefficientSet(taps, 6, 40, -40, 6, 7)
+        assert not same_observables(result, simulate(result.case, coefficients=dropped))
 
 
 # ----------------------------------------------------------------------------
@@ -675,8 +681,8 @@ def main():
     check_no_trigger(result)
     results.append(result)
 
-    result = simulate(taps_c5_case())
-    check_taps_c5(result)
+    result = simulate(taps_all_case())
+    check_taps_all(result)
     results.append(result)
 
     print(f"{'case':<24}{'N':>6}{'freeze':>8}{'row':>6}{'lane':>6}"

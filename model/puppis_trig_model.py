@@ -146,7 +146,7 @@ class Block:
 class PuppisTrigModel:
 
     def __init__(self, coefficients, post_count=0, hold_limit=0,
-                 trigger_mode=1, tap_count=5, previous=None):
+                 trigger_mode=1, tap_count=6, previous=None):
         if not 4 <= tap_count <= 6:
             raise ValueError("tap_count must be 4 to 6")
 

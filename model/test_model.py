@@ -50,7 +50,7 @@ def test_saturation_extremes():
     for tap, shift, expected in ((-128, 0, [511] * 8),
                                  (-128, 15, [1, 1, 2, 2, 3, 3, 3, 3]),
                                  (127, 0, [-512] * 8),
-                                 (127, 15, [0, -1, -1, -2, -2, -2, -2, -2])):
+                                 (127, 15, [0, -1, -1, -2, -2, -3, -3, -3])):
         model = PuppisTrigModel(CoefficientSet([tap] * 6, shift, 0, 0, 0, 3))
         for _ in range(4):
             model.step(1, flat_block(0))
