@@ -1,0 +1,50 @@
+# ============================================================================
+# tools.mk  Tool names, options and run commands of the flow
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
+SYNTH      := gatesyn
+PNR        := laypnr
+EQUIV      := eqcheck
+SIMULATOR  := poppy
+VIEWER     := openroad
+SIGNOFF    := signoff
+PYTHON     := python3
+TIME       := /usr/bin/time -f "%e s wall, %M KB peak"
+
+# ----------------------------------------------------------------------------
+# Options
+# ----------------------------------------------------------------------------
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_FLAGS  :=
+PNR_FLAGS    := -exit -no_init -no_splash
+VIEWER_FLAGS := -exit -no_init -no_splash -threads 4
+EQUIV_SCRIPT := tools/eqcheck.sh
+
+# The viewer draws into an offscreen buffer, as there is no display.
+VIEWER_ENV   := QT_QPA_PLATFORM=offscreen
+
+# Versions go into the content hashes, so a new tool reruns its stages.
+SYNTH_VERSION = $(shell $(SYNTH) --version 2>/dev/null)
+PNR_VERSION   = $(shell $(PNR) -version 2>/dev/null)
+
+# ----------------------------------------------------------------------------
+# Run commands
+# ----------------------------------------------------------------------------
+# $(call synth_run,LOG)
+synth_run = $(TIME) -o $(1).time $(SYNTH) $(SYNTH_FLAGS) $(SYNTH_SCRIPT) > $(1) 2>&1 \
+            || { tail -30 $(1); false; }
+
+# $(call pnr_run,SCRIPT,LOG)
+pnr_run   = $(TIME) -o $(2).time $(PNR) $(PNR_FLAGS) -log $(2) $(1) > /dev/null 2>&1 \
+            || { tail -30 $(2); false; }
+
+# $(call view_run,SCRIPT,LOG)
+view_run  = $(VIEWER_ENV) $(VIEWER) $(VIEWER_FLAGS) -log $(2) $(1) > /dev/null 2>&1 \
+            || { tail -30 $(2); false; }
+
+# $(call equiv_run,NETLIST,FOLDER,LOG)
+equiv_run = $(TIME) -o $(3).time bash $(EQUIV_SCRIPT) $(1) $(2) > $(3) 2>&1 \
+            || { tail -30 $(3); false; }
