@@ -1,0 +1,149 @@
+# ============================================================================
+# Makefile  Synthesis and layout flow of puppis_trig
+# ============================================================================
+
+include tools/tools.mk
+
+DESIGN    := puppis_trig
+BUILD     ?= build
+OUT       := $(BUILD)/$(DESIGN)
+LOGS      := $(OUT)/logs
+STAMPS    := $(OUT)/stamps
+FLOW      := flow/$(DESIGN)
+KIT       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM  := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAMS     := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist \
+             RM_IHPSG13_1P_512x16_c2_bm_bist
+
+# Views as sign-off reads them: the platform's where it has one, else the
+# kit's. $(call view,lef|lib,FILE)
+view = $(firstword $(wildcard $(PLATFORM)/$(1)/$(2)) \
+       $(KIT)/$(if $(filter RM_%,$(2)),sg13g2_sram,sg13g2_stdcell)/$(1)/$(2))
+
+export TECH_LEF  := $(call view,lef,sg13g2_tech.lef)
+export CELL_LEFS := $(call view,lef,sg13g2_stdcell.lef) \
+                    $(foreach sram,$(SRAMS),$(call view,lef,$(sram).lef))
+export SLOW_LIBS := $(call view,lib,sg13g2_stdcell_slow_1p08V_125C.lib) \
+                    $(foreach sram,$(SRAMS),$(call view,lib,$(sram)_slow_1p08V_125C.lib))
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+SDC_FILES := $(sort $(wildcard constraints/$(DESIGN)_*.sdc))
+FLOW_LIB  := $(sort $(wildcard flow/lib/*.tcl))
+SETUP     := $(FLOW)/setup.tcl $(FLOW_LIB) $(SDC_FILES)
+
+export DESIGN
+export RTL_FILES
+export BUILD_DIR     = $(abspath $(OUT))
+export SYNTH_DIR     = $(abspath $(OUT))/synth
+export SYNTH_NETLIST = $(abspath $(OUT))/1_synth.v
+export SDC_FILE      = $(abspath constraints/$(DESIGN)_func.sdc)
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan global place image ci-flow check-floorplan \
+        check-floorplan-bad equivalence signoff-early clean FORCE
+
+all: place image
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage runs again only when the content of its inputs or settings
+# changes, because its stamp is rewritten only when the hash differs.
+# $(call stamp,INPUT FILES,SETTINGS)
+define stamp
+	@mkdir -p $(@D) $(LOGS)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) $(TECH_LEF) $(CELL_LEFS) $(SLOW_LIBS),$(SYNTH_VERSION) $(SYNTH_FLAGS))
+
+$(OUT)/1_synth.v: $(STAMPS)/synth
+	@mkdir -p $(OUT)/synth
+	$(call synth_run,$(LOGS)/1_synth.log)
+
+synth: $(OUT)/1_synth.v
+
+# ----------------------------------------------------------------------------
+# Floorplan, scan swap and power grid
+# ----------------------------------------------------------------------------
+$(STAMPS)/floorplan: $(OUT)/1_synth.v FORCE
+	$(call stamp,$< $(SETUP) $(FLOW)/floorplan.tcl $(FLOW)/scan.tcl $(FLOW)/pdn.tcl,$(PNR_VERSION))
+
+$(OUT)/2_floorplan.odb: $(STAMPS)/floorplan
+	$(call pnr_run,$(FLOW)/floorplan.tcl,$(LOGS)/2_floorplan.log)
+
+floorplan: $(OUT)/2_floorplan.odb
+
+# ----------------------------------------------------------------------------
+# Global placement and scan stitching
+# ----------------------------------------------------------------------------
+$(STAMPS)/global: $(OUT)/2_floorplan.odb FORCE
+	$(call stamp,$< $(SETUP) $(FLOW)/place.tcl $(FLOW)/scan.tcl,$(PNR_VERSION))
+
+$(OUT)/3_global.odb: $(STAMPS)/global
+	PLACE_STEP=global $(call pnr_run,$(FLOW)/place.tcl,$(LOGS)/3_global.log)
+
+global: $(OUT)/3_global.odb
+
+# ----------------------------------------------------------------------------
+# Repair and detailed placement
+# ----------------------------------------------------------------------------
+$(STAMPS)/place: $(OUT)/3_global.odb FORCE
+	$(call stamp,$< $(SETUP) $(FLOW)/place.tcl,$(PNR_VERSION))
+
+$(OUT)/4_place.odb: $(STAMPS)/place
+	PLACE_STEP=detail $(call pnr_run,$(FLOW)/place.tcl,$(LOGS)/4_place.log)
+
+place: $(OUT)/4_place.odb
+
+$(OUT)/4_place.png: $(OUT)/4_place.odb $(FLOW)/image.tcl
+	IMAGE_DEF=$(OUT)/4_place.def IMAGE_PNG=$@ $(call view_run,$(FLOW)/image.tcl,$(LOGS)/4_place_image.log)
+
+image: $(OUT)/4_place.png
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py \
+    --plan $(OUT)/floorplan.json --chains $(OUT)/scan_chains.txt \
+    $(foreach lef,$(CELL_LEFS),--lef $(lef))
+
+check-floorplan: $(OUT)/3_global.odb
+	$(FLOORPLAN_CHECK) --def $(OUT)/placed.def
+
+# The bad case moves trig_valid along the north edge into the span of
+# u_coef_ram, and the check has to refuse it.
+check-floorplan-bad: $(OUT)/3_global.odb
+	@mkdir -p $(OUT)/bad
+	awk '/^ *- trig_valid \+ NET/ { pin = 1 } \
+	     pin && /\+ (FIXED|PLACED) \(/ { sub(/\( [0-9]+ /, "( 100000 "); pin = 0 } { print }' \
+	    $(OUT)/placed.def > $(OUT)/bad/pin_in_macro_span.def
+	@if $(FLOORPLAN_CHECK) --def $(OUT)/bad/pin_in_macro_span.def > $(OUT)/bad/check.log 2>&1; then \
+	    cat $(OUT)/bad/check.log; echo "the floorplan check passed a pin inside a macro span"; false; \
+	else \
+	    grep -A3 FAIL $(OUT)/bad/check.log; echo "the floorplan check refused the bad case, as it should"; \
+	fi
+
+$(OUT)/equivalence/passed: $(OUT)/3_global.odb $(EQUIV_SCRIPT)
+	$(call equiv_run,$(OUT)/3_global.v,$(OUT)/equivalence,$(LOGS)/equivalence.log)
+	touch $@
+
+equivalence: $(OUT)/equivalence/passed
+
+signoff-early: $(OUT)/3_global.odb
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(OUT)/placed.def
+
+ci-flow: global check-floorplan check-floorplan-bad equivalence
+
+# ----------------------------------------------------------------------------
+# Housekeeping
+# ----------------------------------------------------------------------------
+clean:
+	rm -rf $(OUT)
+
+FORCE:
