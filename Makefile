@@ -40,7 +40,8 @@ export SDC_FILE      = $(abspath constraints/$(DESIGN)_func.sdc)
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan global place image ci-flow check-floorplan \
-        check-floorplan-bad equivalence signoff-early clean FORCE
+        check-floorplan-bad equivalence signoff-early model-test signoff-function \
+        ci clean FORCE
 
 all: place image
 
@@ -139,6 +140,19 @@ signoff-early: $(OUT)/3_global.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(OUT)/placed.def
 
 ci-flow: global check-floorplan check-floorplan-bad equivalence
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+SIGNOFF_FUNCTION ?= lock,design,bench
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+signoff-function:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(SIGNOFF_FUNCTION)
+
+ci: model-test signoff-function ci-flow signoff-early
 
 # ----------------------------------------------------------------------------
 # Housekeeping

@@ -7,4 +7,4 @@ foreach lef [concat [list $::env(TECH_LEF)] $::env(CELL_LEFS)] {
 }
 read_def $::env(IMAGE_DEF)
 
-save_image -width 2400 $::env(IMAGE_PNG)
+save_image -width 1000 $::env(IMAGE_PNG)

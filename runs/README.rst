@@ -1,0 +1,25 @@
+==========================
+Puppis-TRIG run records
+==========================
+
+1. Runs
+=======
+
+Each row below is one run that decided something. The record named in
+the last column gives the reports, the diagnosis and what followed. WNS
+and TNS are setup figures at ``slow_1p08V_125C`` in mode ``func``, hold
+at ``fast_1p32V_m40C``. A dash means the stage did not produce the
+figure.
+
+====  ========  ===========================  ==========  =======  =======  ========  ===  ==========  ===========================
+No.   Commit    Stage reached                WNS (ns)    TNS      Hold     Overflow  DRC  Area (um2)  Record
+====  ========  ===========================  ==========  =======  =======  ========  ===  ==========  ===========================
+1     b5693a4   synthesis, TAPS 5 and 6      --          --       --       --        --   899,322 /   ``01_first_synthesis.rst``
+                                                                                          933,837
+2     b5693a4   synthesis (structure)        -0.565 [1]  --       --       --        --   933,400     ``02_rtl_structure.rst``
+3     183cc8c   detailed placement           +0.330 [2]  0        --       --        --   986,314     ``03_first_placement.rst``
+====  ========  ===========================  ==========  =======  =======  ========  ===  ==========  ===========================
+
+Areas include the 592,297 um2 of the ten SRAMs. [1] ideal clocks and
+wires estimated by fanout, before any repair. [2] worst slack with ideal
+clocks after repair, scan flops swapped, OCV and uncertainty in.
