@@ -374,3 +374,76 @@ driven directly by a register, and every input is captured by a register
 with no logic in front of it, with one exception: ``cap_rsp_ready`` drives
 the load enable of the two-entry response skid buffer directly, because a
 registered ready cannot tell a taken word from a refused one at full rate.
+
+6. Floorplan
+============
+
+6.1 Outline
+-----------
+
+The outline is a 3:2 rectangle, wide east-west, at 52% utilization, where
+utilization is standard-cell area plus SRAM area over core area. The core
+area is derived from synthesis as follows (run 3 in the run records).
+
+==========================================  ==============
+Quantity                                    Value
+==========================================  ==============
+Standard-cell area after synthesis          342,058 um2
+Scan flops in place of plain flops          +39,597 um2
+Repair and clock tree allowance             x 1.20
+SRAM area (ten macros)                      592,297 um2
+Core area at 52%                            2,023,172 um2
+Core (width x height)                       1,749.1 x 1,156.7 um
+Die (width x height)                        1,769.3 x 1,179.4 um
+==========================================  ==============
+
+The outline is fixed at RTL freeze.
+
+6.2 Macros
+----------
+
+Every SRAM has its pins on the bottom edge and blocks Metal1 to Metal4, so
+only Metal5 crosses it. The placement below follows the data flow.
+
+=========================  ======================================================
+SRAMs                      Placement
+=========================  ======================================================
+``u_ring_ram[0..3]``       south-west corner, lower row, mirrored (MX), pins up
+``u_ring_ram[4..7]``       above them, R0, pins down, across a channel of about
+                           100 um that holds the ring registers and opens east
+``u_coef_ram``             north edge from the west corner, R0, pins facing the FIR
+``u_offs_ram``             north edge east of ``u_coef_ram``, R0
+=========================  ======================================================
+
+Macros are 40 um apart, with halos of 40 um (10 um on the channel side of
+the ring rows) and soft blockages over the gaps, so the placer keeps the
+gaps free for routing.
+
+6.3 Pins
+--------
+
+No pin lies within the span of an SRAM on the same edge, because only
+Metal5 crosses an SRAM and it runs east-west.
+
+===================================  ======================================================
+Interface                            Edge and order
+===================================  ======================================================
+ADC lanes, ``clk_core``,             west, lane 0 to the south, clock and reset in the
+``rst_core_n``                       middle of the ADC pins
+Test pins                            north, east of ``u_offs_ram`` and its halo
+Trigger events                       north, east of the test pins, toward the north-east
+Capture port, APB, ``clk_apb``,      south, east of the ring SRAMs
+``rst_apb_n``
+East edge                            no pin and no macro, kept for the ECO revision
+===================================  ======================================================
+
+The trigger-event registers are placed in the north-east corner, about
+300 um from both edges, so the ECO revision's longest new route is short.
+
+6.4 Power grid
+--------------
+
+The grid uses Metal1 rails, horizontal Metal5 straps and vertical
+TopMetal1 straps, which are the block's supply pins. Metal5 straps cross
+every SRAM's Metal4 supply pins. TopMetal2 is left to the chip. Signals
+route on Metal1 to Metal5.
