@@ -48,3 +48,12 @@ view_run  = $(VIEWER_ENV) $(VIEWER) $(VIEWER_FLAGS) -log $(2) $(1) > /dev/null 2
 # $(call equiv_run,NETLIST,FOLDER,LOG)
 equiv_run = $(TIME) -o $(3).time bash $(EQUIV_SCRIPT) $(1) $(2) > $(3) 2>&1 \
             || { tail -30 $(3); false; }
+
+# $(call sim_run,TEST,LOG): one testbench run in the simulator
+SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/, \
+              RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_1P_512x16_c2_bm_bist.v \
+              RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_512x64_c2_bm_bist.v)
+sim_run = $(SIMULATOR) sim +define+FUNCTIONAL --top tb_puppis_trig --seed 1 --threads 4 \
+          tb/tb_puppis_trig.sv $(RTL_FILES) tb/cells/*.v $(SRAM_MODELS) \
+          +test=$(1) +seed=1 +period_ns=8 > $(2) 2>&1 \
+          && tail -1 $(2) | grep -q "BENCH PASS" || { tail -20 $(2); false; }
