@@ -25,6 +25,8 @@ export CELL_LEFS := $(call view,lef,sg13g2_stdcell.lef) \
                     $(foreach sram,$(SRAMS),$(call view,lef,$(sram).lef))
 export SLOW_LIBS := $(call view,lib,sg13g2_stdcell_slow_1p08V_125C.lib) \
                     $(foreach sram,$(SRAMS),$(call view,lib,$(sram)_slow_1p08V_125C.lib))
+export FAST_LIBS := $(call view,lib,sg13g2_stdcell_fast_1p32V_m40C.lib) \
+                    $(foreach sram,$(SRAMS),$(call view,lib,$(sram)_fast_1p32V_m55C.lib))
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SDC_FILES := $(sort $(wildcard constraints/$(DESIGN)_*.sdc))
@@ -39,9 +41,9 @@ export SYNTH_NETLIST = $(abspath $(OUT))/1_synth.v
 export SDC_FILE      = $(abspath constraints/$(DESIGN)_func.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan global place image ci-flow check-floorplan \
-        check-floorplan-bad equivalence signoff-early model-test signoff-function \
-        ci clean FORCE
+.PHONY: all synth floorplan global place image cts groute route eco final gds \
+        ci-flow check-floorplan check-floorplan-bad equivalence signoff-early \
+        model-test signoff-function ci clean FORCE
 
 all: place image
 
@@ -108,6 +110,84 @@ $(OUT)/4_place.png: $(OUT)/4_place.odb $(FLOW)/image.tcl
 image: $(OUT)/4_place.png
 
 # ----------------------------------------------------------------------------
+# Clock trees and repair
+# ----------------------------------------------------------------------------
+$(STAMPS)/cts: $(OUT)/4_place.odb FORCE
+	$(call stamp,$< $(SETUP) $(FLOW)/cts.tcl,$(PNR_VERSION))
+
+$(OUT)/5_cts.odb: $(STAMPS)/cts
+	$(call pnr_run,$(FLOW)/cts.tcl,$(LOGS)/5_cts.log)
+
+cts: $(OUT)/5_cts.odb
+
+# ----------------------------------------------------------------------------
+# Global routing and antenna repair
+# ----------------------------------------------------------------------------
+$(STAMPS)/groute: $(OUT)/5_cts.odb FORCE
+	$(call stamp,$< $(SETUP) $(FLOW)/route.tcl,$(PNR_VERSION))
+
+$(OUT)/6_groute.odb: $(STAMPS)/groute
+	ROUTE_STEP=global $(call pnr_run,$(FLOW)/route.tcl,$(LOGS)/6_groute.log)
+
+groute: $(OUT)/6_groute.odb
+
+# ----------------------------------------------------------------------------
+# Detailed routing and fill
+# ----------------------------------------------------------------------------
+$(STAMPS)/route: $(OUT)/6_groute.odb FORCE
+	$(call stamp,$< $(SETUP) $(FLOW)/route.tcl,$(PNR_VERSION))
+
+$(OUT)/7_route.odb: $(STAMPS)/route
+	ROUTE_STEP=detail $(call pnr_run,$(FLOW)/route.tcl,$(LOGS)/7_route.log)
+
+route: $(OUT)/7_route.odb
+
+# ----------------------------------------------------------------------------
+# ECO on the routed block
+# ----------------------------------------------------------------------------
+# Used only for violations that remain after routing. make final then needs
+# FINAL_STAGE=7_eco.
+$(STAMPS)/eco: $(OUT)/7_route.odb FORCE
+	$(call stamp,$< $(SETUP) $(FLOW)/eco.tcl,$(PNR_VERSION))
+
+$(OUT)/7_eco.odb: $(STAMPS)/eco
+	$(call pnr_run,$(FLOW)/eco.tcl,$(LOGS)/7_eco.log)
+
+eco: $(OUT)/7_eco.odb
+
+# ----------------------------------------------------------------------------
+# Final views, picture and GDS
+# ----------------------------------------------------------------------------
+FINAL_STAGE ?= 7_route
+
+$(STAMPS)/final: $(OUT)/$(FINAL_STAGE).odb FORCE
+	$(call stamp,$< $(SETUP) $(FLOW)/final.tcl,$(PNR_VERSION) $(FINAL_STAGE))
+
+$(OUT)/final.def: $(STAMPS)/final
+	FINAL_STAGE=$(FINAL_STAGE) $(call pnr_run,$(FLOW)/final.tcl,$(LOGS)/8_final.log)
+
+$(OUT)/final.png: $(OUT)/final.def $(FLOW)/image.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$@ $(call view_run,$(FLOW)/image.tcl,$(LOGS)/8_final_image.log)
+
+GDS_FILES := $(call view,gds,sg13g2_stdcell.gds) \
+             $(foreach sram,$(SRAMS),$(call view,gds,$(sram).gds))
+
+# The SRAM layouts hold a few bit-cell views that are empty on purpose.
+GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(OUT)/final.gds: $(OUT)/final.def $(FLOW)/gds.py $(GDS_FILES)
+	$(TIME) -o $(LOGS)/8_gds.log.time $(PYTHON_EXE) $(FLOW)/gds.py --def $< \
+	    --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
+	    $(foreach lef,$(TECH_LEF) $(CELL_LEFS),--lef $(lef)) \
+	    $(foreach gds,$(GDS_FILES),--gds $(gds)) \
+	    --top $(DESIGN) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ \
+	    > $(LOGS)/8_gds.log 2>&1 || { tail -20 $(LOGS)/8_gds.log; false; }
+
+gds: $(OUT)/final.gds
+
+final: $(OUT)/final.def $(OUT)/final.png $(OUT)/final.gds
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py \
@@ -145,6 +225,13 @@ ci-flow: global check-floorplan check-floorplan-bad equivalence
 # Continuous integration
 # ----------------------------------------------------------------------------
 SIGNOFF_FUNCTION ?= lock,design,bench
+BENCH_TESTS      := workload datapath restart capture apb core_reset apb_reset drain seed
+
+sim: $(addprefix sim-,$(BENCH_TESTS))
+
+sim-%:
+	@mkdir -p $(LOGS)
+	$(call sim_run,$*,$(LOGS)/sim_$*.log)
 
 model-test:
 	$(PYTHON) model/test_model.py
