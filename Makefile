@@ -224,7 +224,7 @@ ci-flow: global check-floorplan check-floorplan-bad equivalence
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-SIGNOFF_FUNCTION ?= lock,design,bench
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
 BENCH_TESTS      := workload datapath restart capture apb core_reset apb_reset drain seed
 
 sim: $(addprefix sim-,$(BENCH_TESTS))
