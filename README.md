@@ -15,18 +15,20 @@ SRAMs.
 
 ## Status
 
-The design is **not signed off**. The figures below come from commit
-183cc8c (runs 1 to 3 in `runs/`). RTL freeze has not been declared.
+The design is **not signed off**. The layout figures below come from
+commit 183cc8c (runs 1 to 3 in `runs/`) and the bench figures from commit
+3f8242e; the RTL is the same in both. RTL freeze has not been declared.
 
 Closed: specification, interface and review table; reference model and
-case vectors; the whole RTL at full size (TAPS = 6); constraints for the
-modes func, shift and capture; the flow through detailed placement with
-eight stitched scan chains; the floorplan and scan check; equivalence of
-the placed netlist with the RTL.
+case vectors; the whole RTL at full size (TAPS = 6); the self-checking
+testbench (nine runs pass, coverage and mutants pass their bars);
+constraints for the modes func, shift and capture; the flow through
+detailed placement with eight stitched scan chains; the floorplan and
+scan check; equivalence of the placed netlist with the RTL.
 
-Open: the testbench does not pass yet (see `tb/README.rst`); clock tree,
-routing, GDS and the full sign-off run; idle power; coverage and mutants;
-hand-off views; the ECO revision.
+Open: clock tree, routing, GDS and the full sign-off run; idle power;
+better tests for three surviving mutants; hand-off views; the ECO
+revision.
 
 ## Targets
 
@@ -35,8 +37,8 @@ figure and the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 8 samples per cycle, no stall | not yet measured by a passing bench | |
-| Latency, ADC to trigger event | at most 10 cycles | 8 by design (specification 2.8) | |
+| Throughput | 8 samples per cycle, no stall | 8.000 samples per cycle | bench `workload`, commit 3f8242e |
+| Latency, ADC to trigger event | at most 10 cycles | 8 cycles | bench `workload`, commit 3f8242e |
 | Size | about 31,000 cells | 24,479 cells after synthesis | run 3 |
 | Setup, func, slow corner, 8 ns | slack at least 0 | +0.330 ns after placement, ideal clocks | run 3 |
 | Hold, both corners | slack at least 0 | not run | |
