@@ -1697,6 +1697,51 @@ module tb_puppis_trig;
   // Test apb
   // --------------------------------------------------------------------------
 
+  // Every word is read back after the other words of its set and of the next set
+  // were written, because a window write must enable only the SRAM it addresses.
+  task automatic window_order_check(input int set);
+    logic [31:0] words [0:5];
+
+    // OFFSET first, then COEF
+    for (int index = 0; index < 6; index++) begin
+      words[index] = $urandom;
+    end
+    apb_write(offset_address(set), words[2]);
+    apb_write(offset_address(set + 1), words[5]);
+    apb_cycles(8);
+    apb_write(coef_address(set), words[0]);
+    apb_write(coef_address(set) + 14'd4, words[1]);
+    apb_cycles(8);
+    apb_write(coef_address(set + 1), words[3]);
+    apb_write(coef_address(set + 1) + 14'd4, words[4]);
+    apb_check(offset_address(set), words[2], $sformatf("OFFSET of set %0d after its COEF writes", set));
+    apb_check(offset_address(set + 1), words[5], $sformatf("OFFSET of set %0d after its COEF writes", set + 1));
+    apb_check(coef_address(set), words[0], $sformatf("COEF low of set %0d", set));
+    apb_check(coef_address(set) + 14'd4, words[1], $sformatf("COEF high of set %0d", set));
+    apb_check(coef_address(set + 1), words[3], $sformatf("COEF low of set %0d", set + 1));
+    apb_check(coef_address(set + 1) + 14'd4, words[4], $sformatf("COEF high of set %0d", set + 1));
+
+    // COEF first, then OFFSET
+    for (int index = 0; index < 6; index++) begin
+      words[index] = ~words[index];
+    end
+    apb_write(coef_address(set), words[0]);
+    apb_write(coef_address(set) + 14'd4, words[1]);
+    apb_write(coef_address(set + 1), words[3]);
+    apb_cycles(8);
+    apb_write(coef_address(set + 1) + 14'd4, words[4]);
+    apb_write(offset_address(set), words[2]);
+    apb_cycles(8);
+    apb_write(offset_address(set + 1), words[5]);
+    apb_check(coef_address(set), words[0], $sformatf("COEF low of set %0d after the OFFSET writes", set));
+    apb_check(coef_address(set) + 14'd4, words[1], $sformatf("COEF high of set %0d after the OFFSET writes", set));
+    apb_check(coef_address(set + 1), words[3], $sformatf("COEF low of set %0d after the OFFSET writes", set + 1));
+    apb_check(coef_address(set + 1) + 14'd4, words[4],
+              $sformatf("COEF high of set %0d after the OFFSET writes", set + 1));
+    apb_check(offset_address(set), words[2], $sformatf("OFFSET of set %0d", set));
+    apb_check(offset_address(set + 1), words[5], $sformatf("OFFSET of set %0d", set + 1));
+  endtask
+
   task automatic test_apb;
     logic [13:0] unmapped [0:11];
     logic [31:0] value;
@@ -1734,6 +1779,9 @@ module tb_puppis_trig;
                 $sformatf("COEF high of set %0d", sets[index]));
       apb_check(offset_address(sets[index]), words[3 * index + 2], $sformatf("OFFSET of set %0d", sets[index]));
     end
+
+    // window accesses in both orders
+    window_order_check(260);
 
     // unmapped addresses, including aliases of the registers and windows
     unmapped = '{14'h0020, 14'h0028, 14'h003C, 14'h0100, 14'h0800, 14'h0FFC,
@@ -1915,6 +1963,56 @@ module tb_puppis_trig;
     reset_register_model();
   endtask
 
+  // The set loaded before the reset has levels on both sides of 0, nonzero taps and
+  // a nonzero shift, and both slopes are enabled, so a setting kept through the
+  // reset shows on the bus or in the ring. POST_COUNT lies past the stream to keep
+  // a wrong event from freezing the ring before the bus is compared.
+  task automatic start_without_load;
+    localparam int LINES = 48;
+    logic [31:0] value;
+    logic [31:0] status;
+
+    case_name = "reset settings";
+    write_set(505, 32'h0000_0008, 32'h0003_0000, offset_word(-20, 20, 9, 7));
+    write_settings(32'd505, 32'd0, 32'd0, 32'd3);
+    load_selected_set();
+    pulse_core_reset(12);
+    read_after_core_reset(ADDRESS_STATUS, value);
+    check_reset_values("after a core reset with a set loaded");
+
+    // random blocks, two of them at full scale
+    for (int line = 0; line < LINES; line++) begin
+      case_stream[line] = {1'b1, random_data()};
+    end
+    case_stream[12] = {1'b1, {8{8'h00}}};
+    case_stream[13] = {1'b1, {8{8'hFF}}};
+
+    // acquisition on the reset values, the bus quiet throughout
+    write_settings(32'd0, 32'd300, 32'd0, 32'd3);
+    start_acquisition();
+    case_length = LINES;
+    case_config[12] = 32'd0;
+    stream_case(LINES + TRIG_TAIL);
+    case_length = 0;
+    for (int line = 0; line < LINES + TRIG_TAIL; line++) begin
+      if (seen_trig[line] !== 21'd0) begin
+        report_error($sformatf("trig line %0d without a LOAD: expected %s, seen %s", line, trig_text(21'd0),
+                               trig_text(seen_trig[line])));
+      end
+    end
+
+    // every written row holds zeros
+    stop_and_wait_idle(status);
+    check_final_registers(STATUS_READABLE, 32'd0, 32'(LINES - NON_LIVE_BLOCKS));
+    capture_clear_list();
+    for (int row = 0; row < LINES - NON_LIVE_BLOCKS; row++) begin
+      for (int pair = 0; pair < 4; pair++) begin
+        capture_add(row, pair, 32'd0, 1'b1);
+      end
+    end
+    capture_run(capture_list_count, 100, 100, 1'b0);
+  endtask
+
   task automatic test_core_reset;
     logic [31:0] value;
     logic [31:0] first_value;
@@ -2035,6 +2133,9 @@ module tb_puppis_trig;
       end
     end
     capture_run(capture_list_count, 100, 100, 1'b0);
+
+    // loaded set cleared by a core reset
+    start_without_load();
 
     // a normal acquisition afterwards
     run_case("first_lane");
