@@ -248,3 +248,152 @@ clean:
 	rm -rf $(OUT)
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Netlist checks: scan shift, four-state reset, idle power
+# ----------------------------------------------------------------------------
+include tools/checks.mk
+
+.PHONY: scan-sim scan-sim-bad scan-balance-bad four-state four-state-bad idle-power idle-power-bad
+
+CHECK_NETLIST ?= $(OUT)/4_place.v
+CHECK_CHAINS  ?= $(OUT)/scan_chains.txt
+CHECKS        := $(OUT)/checks
+
+# Netlists and the chain order are written with the database of their stage.
+$(OUT)/3_global.v $(OUT)/scan_chains.txt: $(OUT)/3_global.odb ;
+$(OUT)/4_place.v $(OUT)/4_place.def: $(OUT)/4_place.odb ;
+$(OUT)/final.v: $(OUT)/final.def ;
+
+# Scan shift through all chains at the shift clock
+SCAN_SIM = $(call check_sim,tb_scan_shift,scripts/scan_shift_tb.sv $(1) $(CELL_MODELS), \
+           $(NETLIST_SIM_FLAGS) +chains=$(CHECK_CHAINS),$(2),SCAN PASS)
+
+scan-sim: $(CHECK_NETLIST) $(CHECK_CHAINS)
+	@mkdir -p $(CHECKS)
+	$(call SCAN_SIM,$(CHECK_NETLIST),$(CHECKS)/scan_sim.log)
+	@sed -n '/^chain /,/^SCAN/p' $(CHECKS)/scan_sim.log
+
+# The bad case ties low the scan input of the flop in the middle of chain 5,
+# and the shift has to lose the pattern there.
+scan-sim-bad: $(CHECK_NETLIST) $(CHECK_CHAINS)
+	@mkdir -p $(CHECKS)/bad
+	flop=$$(awk '$$1 == 5 && $$2 == 170 { gsub(/\\/, "", $$3); print $$3 }' $(CHECK_CHAINS)); \
+	awk -v flop="$$flop" 'index($$0, "\\" flop " ") || index($$0, " " flop " ") { inside = 1 } \
+	     inside && /\.SCD\(/ { sub(/\.SCD\([^)]*\)/, ".SCD(1'\''b0)"); inside = 0 } { print }' \
+	    $(CHECK_NETLIST) > $(CHECKS)/bad/broken_chain.v
+	@grep -q "SCD(1'b0)" $(CHECKS)/bad/broken_chain.v || { echo "chain 5 has no flop at position 170"; false; }
+	@if $(call SCAN_SIM,$(CHECKS)/bad/broken_chain.v,$(CHECKS)/bad/scan_sim.log) > /dev/null; then \
+	    echo "the scan shift passed a broken chain"; false; \
+	else \
+	    grep -m3 '^ERROR' $(CHECKS)/bad/scan_sim.log; grep '^ *5 ' $(CHECKS)/bad/scan_sim.log; \
+	    echo "the scan shift refused the broken chain, as it should"; \
+	fi
+
+# The floorplan check holds the chains to 10% of the longest. The bad case
+# moves 40 flops of chain 7 to the end of chain 0 in a copy of the chain
+# order, and the check has to refuse the lengths.
+scan-balance-bad: $(OUT)/3_global.odb
+	@mkdir -p $(CHECKS)/bad
+	awk 'NR == FNR { if ($$1 == 0) length0++; next } \
+	     $$1 == 7 && $$2 < 40 { $$1 = 0; $$2 = length0 + $$2 } { print }' \
+	    $(OUT)/scan_chains.txt $(OUT)/scan_chains.txt > $(CHECKS)/bad/unbalanced_chains.txt
+	@if $(PYTHON) scripts/check_floorplan.py --plan $(OUT)/floorplan.json \
+	        --chains $(CHECKS)/bad/unbalanced_chains.txt $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
+	        --def $(OUT)/placed.def > $(CHECKS)/bad/check.log 2>&1; then \
+	    cat $(CHECKS)/bad/check.log; echo "the floorplan check passed unbalanced chains"; false; \
+	elif grep 'differ by more than 10%' $(CHECKS)/bad/check.log; then \
+	    echo "the floorplan check refused the unbalanced chains, as it should"; \
+	else \
+	    cat $(CHECKS)/bad/check.log; echo "the floorplan check failed, but not on the chain lengths"; false; \
+	fi
+
+# Control outputs known after reset, on the RTL and on a netlist
+FOUR_STATE_RTL     = scripts/four_state_tb.sv $(RTL_FILES) tb/cells/*.v
+FOUR_STATE_NETLIST = scripts/four_state_tb.sv $(1) $(CELL_MODELS)
+
+four-state: $(CHECK_NETLIST)
+	@mkdir -p $(CHECKS)
+	$(call check_sim,tb_four_state,$(FOUR_STATE_RTL),,$(CHECKS)/four_state_rtl.log,FOUR-STATE PASS)
+	$(call check_sim,tb_four_state,$(call FOUR_STATE_NETLIST,$(CHECK_NETLIST)),$(NETLIST_SIM_FLAGS), \
+	    $(CHECKS)/four_state_netlist.log,FOUR-STATE PASS)
+	@tail -n 2 $(CHECKS)/four_state_rtl.log $(CHECKS)/four_state_netlist.log
+
+# The bad case cuts apb_pslverr from its driver and drives it with X.
+four-state-bad: $(CHECK_NETLIST)
+	@mkdir -p $(CHECKS)/bad
+	awk '{ sub(/\(apb_pslverr\)/, "(apb_pslverr_cut)") } /^endmodule/ { print " assign apb_pslverr = 1'\''bx;" } \
+	     { print }' $(CHECK_NETLIST) > $(CHECKS)/bad/pslverr_x.v
+	@if $(call check_sim,tb_four_state,$(call FOUR_STATE_NETLIST,$(CHECKS)/bad/pslverr_x.v),$(NETLIST_SIM_FLAGS), \
+	        $(CHECKS)/bad/four_state.log,FOUR-STATE PASS) > /dev/null; then \
+	    echo "the four-state check passed an unknown apb_pslverr"; false; \
+	else \
+	    grep -m3 'ERROR' $(CHECKS)/bad/four_state.log; \
+	    echo "the four-state check refused the unknown apb_pslverr, as it should"; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Idle power
+# ----------------------------------------------------------------------------
+# Standard-cell power of the idle window over that of the full-load window,
+# both from the testbench's workload run on a netlist. Wire loads come from
+# POWER_SPEF, else from the placement estimate on the netlist's DEF
+# (POWER_WIRES=none leaves pin loads alone).
+POWER_NETLIST ?= $(CHECK_NETLIST)
+POWER_SPEF    ?=
+POWER_WIRES   ?= $(if $(POWER_SPEF),spef,placement)
+POWER_DEF     ?= $(basename $(POWER_NETLIST)).def
+POWER_CORNER  ?= typ_1p20V_25C
+
+POWER_LIBS    = $(call view,lib,sg13g2_stdcell_$(POWER_CORNER).lib) \
+                $(foreach sram,$(SRAMS),$(call view,lib,$(sram)_$(POWER_CORNER).lib))
+POWER_INPUTS  = $(POWER_NETLIST) $(POWER_SPEF) $(if $(filter placement,$(POWER_WIRES)),$(POWER_DEF)) \
+                scripts/window_power.tcl
+ACTIVITY_DIR := $(CHECKS)/activity_$(notdir $(basename $(POWER_NETLIST)))
+POWER_DIR    := $(CHECKS)/power_$(notdir $(basename $(POWER_NETLIST)))_$(POWER_WIRES)_$(POWER_CORNER)
+
+# $(call window_power,VCD,REPORT)
+window_power = POWER_DESIGN=$(DESIGN) POWER_WIRES=$(POWER_WIRES) POWER_NETLIST=$(POWER_NETLIST) \
+               POWER_SPEF=$(POWER_SPEF) POWER_DEF=$(POWER_DEF) POWER_SDC=$(SDC_FILE) \
+               POWER_RC=$(PLATFORM)/setRC.tcl POWER_SCOPE=tb_$(DESIGN)/dut \
+               POWER_LIBS="$(strip $(POWER_LIBS))" POWER_LEFS="$(strip $(TECH_LEF) $(CELL_LEFS))" \
+               POWER_VCD=$(1) POWER_REPORT=$(2) $(call power_run,scripts/window_power.tcl,$(2:.json=.log))
+
+IDLE_POWER = $(PYTHON) scripts/idle_power.py --figures $(ACTIVITY_DIR)/workload.log \
+             --netlist $(POWER_NETLIST) --corner $(POWER_CORNER) \
+             --wires '$(WIRE_SOURCE_$(POWER_WIRES))'
+
+WIRE_SOURCE_spef      = SPEF, $(POWER_SPEF)
+WIRE_SOURCE_placement = placement estimate, $(POWER_DEF)
+WIRE_SOURCE_none      = none, pin loads only
+
+$(ACTIVITY_DIR)/workload.vcd: $(POWER_NETLIST) tb/tb_puppis_trig.sv
+	@mkdir -p $(@D)
+	$(call workload_vcd,$(POWER_NETLIST),$@,$(ACTIVITY_DIR)/workload.log)
+
+$(ACTIVITY_DIR)/full_load.vcd $(ACTIVITY_DIR)/idle.vcd &: $(ACTIVITY_DIR)/workload.vcd scripts/vcd_window.py
+	$(PYTHON) scripts/vcd_window.py --vcd $< --figures $(ACTIVITY_DIR)/workload.log \
+	    --window full_load $(ACTIVITY_DIR)/full_load.vcd --window idle $(ACTIVITY_DIR)/idle.vcd
+
+$(POWER_DIR)/%.json: $(ACTIVITY_DIR)/%.vcd $(POWER_INPUTS)
+	@mkdir -p $(@D)
+	$(call window_power,$<,$@)
+
+idle-power: $(POWER_DIR)/full_load.json $(POWER_DIR)/idle.json
+	@$(IDLE_POWER) --full $(POWER_DIR)/full_load.json --idle $(POWER_DIR)/idle.json \
+	    > $(POWER_DIR)/idle_power.rpt; status=$$?; cat $(POWER_DIR)/idle_power.rpt; exit $$status
+
+# The bad case takes the full-load activity as the idle window's, and the
+# ratio has to fail.
+$(POWER_DIR)/bad/idle.json: $(ACTIVITY_DIR)/full_load.vcd $(POWER_INPUTS)
+	@mkdir -p $(@D)
+	$(call window_power,$<,$@)
+
+idle-power-bad: $(POWER_DIR)/full_load.json $(POWER_DIR)/bad/idle.json
+	@if $(IDLE_POWER) --full $(POWER_DIR)/full_load.json --idle $(POWER_DIR)/bad/idle.json \
+	        > $(POWER_DIR)/bad/idle_power.rpt; then \
+	    cat $(POWER_DIR)/bad/idle_power.rpt; echo "the idle power check passed a busy idle window"; false; \
+	else \
+	    tail -n 2 $(POWER_DIR)/bad/idle_power.rpt; \
+	    echo "the idle power check refused the busy idle window, as it should"; \
+	fi
