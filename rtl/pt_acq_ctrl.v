@@ -4,6 +4,7 @@
 
 module pt_acq_ctrl (
     input            clk,
+    input            clk_datapath,
     input            rst_n,
 
     input            start_request,
@@ -13,8 +14,11 @@ module pt_acq_ctrl (
 
     input            loading,
     input            loader_busy,
+    input            load_request,
+    input            window_request,
     input            capture_busy,
     input            capture_ready,
+    input            response_held,
 
     input            ring_write,
     input            qualifier_event,
@@ -116,7 +120,6 @@ module pt_acq_ctrl (
             triggered    <= 1'b0;
             trigger_row  <= 9'd0;
             trigger_lane <= 3'd0;
-            freeze_row   <= 9'd0;
         end else if (start_now) begin
             ring_pointer <= 9'd0;
             wrapped      <= 1'b0;
@@ -135,17 +138,26 @@ module pt_acq_ctrl (
                 triggered    <= 1'b1;
                 trigger_row  <= qualified_row;
                 trigger_lane <= qualifier_lane;
-                freeze_row   <= qualified_row + post_rows;
             end
         end
     end
 
+    // The row numbers follow the blocks through the data path and run on its
+    // clock. A trigger event occurs only in Run or Drain, when it is running.
+    always @(posedge clk_datapath or negedge rst_n) begin
+        if (!rst_n) begin
+            freeze_row <= 9'd0;
+        end else if (trigger_event) begin
+            freeze_row <= qualified_row + post_rows;
+        end
+    end
+
     // row of the block now in the qualifier, two data path edges back
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk_datapath or negedge rst_n) begin
         if (!rst_n) begin
             written_row   <= 9'd0;
             qualified_row <= 9'd0;
-        end else if (datapath_clock_enable) begin
+        end else begin
             written_row   <= ring_pointer;
             qualified_row <= written_row;
         end
@@ -156,7 +168,9 @@ module pt_acq_ctrl (
     // ------------------------------------------------------------------------
 
     assign datapath_clock_enable = run | drain | start;
-    assign ring_clock_enable     = run | drain | capture_busy;
-    assign loader_clock_enable   = loader_busy;
+    assign ring_clock_enable     = run | drain | capture_busy | response_held;
+
+    // The loader takes a request on its own clock
+    assign loader_clock_enable   = loader_busy | load_request | window_request;
 
 endmodule

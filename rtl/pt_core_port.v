@@ -3,22 +3,14 @@
 // ============================================================================
 
 module pt_core_port (
-    input             clk,
-    input             rst_n,
-    input             req,
-    input             req_write,
-    input      [13:2] req_addr,
-    input      [31:0] req_wdata,
-    output reg        ack,
-    output reg [31:0] ack_rdata,
-    output reg        ack_error,
-    output reg        bus_valid,
-    output reg        bus_write,
-    output reg [13:2] bus_addr,
-    output reg [31:0] bus_wdata,
-    input             bus_done,
-    input             bus_error,
-    input      [31:0] bus_rdata
+    input      clk,
+    input      rst_n,
+    input      req,
+    output reg ack,
+    output reg ack_error,
+    output reg bus_valid,
+    input      bus_done,
+    input      bus_error
 );
 
     wire       req_synced;
@@ -53,21 +45,18 @@ module pt_core_port (
 
     // A request withdrawn while the core is busy gets no acknowledge, because
     // after an APB reset the bridge may already wait on a new request and would
-    // take the stale acknowledge as its answer.
+    // take the stale acknowledge as its answer. The request fields may have
+    // changed by then too, which is harmless because the register file
+    // decodes them in the first cycle of an access and a withdrawn access
+    // returns no data.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bus_valid <= 1'b0;
-            bus_write <= 1'b0;
-            bus_addr  <= 12'd0;
-            bus_wdata <= 32'd0;
             withdrawn <= 1'b0;
             ack       <= 1'b0;
         end else begin
             if (armed && req_synced && !bus_valid && !ack) begin
                 bus_valid <= 1'b1;
-                bus_write <= req_write;
-                bus_addr  <= req_addr;
-                bus_wdata <= req_wdata;
             end else if (bus_valid && bus_done) begin
                 bus_valid <= 1'b0;
                 withdrawn <= 1'b0;
@@ -80,11 +69,10 @@ module pt_core_port (
         end
     end
 
-    // Keep the response registers out of reset, so a core reset never changes
-    // them while the bridge samples them.
+    // Keep the error flag out of reset, so a core reset never changes it
+    // while the bridge samples it.
     always @(posedge clk) begin
         if (bus_valid && bus_done) begin
-            ack_rdata <= bus_rdata;
             ack_error <= bus_error;
         end
     end

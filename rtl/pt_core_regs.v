@@ -235,12 +235,19 @@ module pt_core_regs (
             access_state <= ACCESS_IDLE;
             bus_done     <= 1'b0;
             bus_error    <= 1'b0;
-            bus_rdata    <= 32'd0;
         end else begin
             access_state <= access_next;
             bus_done     <= finish;
             bus_error    <= error;
-            bus_rdata    <= read_data;
+        end
+    end
+
+    // The read data cross to the APB side from this register, which holds
+    // them until the next access ends. It has no reset, so a core reset never
+    // changes it while the bridge samples it.
+    always @(posedge clk) begin
+        if (finish) begin
+            bus_rdata <= read_data;
         end
     end
 

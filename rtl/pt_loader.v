@@ -3,7 +3,6 @@
 // ============================================================================
 
 module pt_loader (
-    input             clk,
     input             clk_loader,
     input             rst_n,
 
@@ -52,7 +51,7 @@ module pt_loader (
 
     // Step 1 accesses the SRAM, step 2 fills the output registers and step 3
     // loads the set or returns the window data.
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk_loader or negedge rst_n) begin
         if (!rst_n) begin
             step            <= 2'd0;
             load_operation  <= 1'b0;

@@ -13,6 +13,7 @@ module pt_ring (
 
     input             capture_allowed,
     output            capture_busy,
+    output            response_held,
 
     input             cap_req_valid,
     output reg        cap_req_ready,
@@ -61,6 +62,8 @@ module pt_ring (
     // Request registers
     // ------------------------------------------------------------------------
 
+    // The request registers and cap_req_ready stay on the ungated clock,
+    // because they must see a request while the ring gate is off.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             request_valid <= 1'b0;
@@ -114,7 +117,10 @@ module pt_ring (
     // Read path valids
     // ------------------------------------------------------------------------
 
-    always @(posedge clk or negedge rst_n) begin
+    // The read path runs on the ring clock from here on. Its gate is kept on
+    // until the last word has been taken (response_held), because a word left
+    // in the queue or the skid buffer would otherwise be frozen.
+    always @(posedge clk_ring or negedge rst_n) begin
         if (!rst_n) begin
             read_valid <= 1'b0;
             read_pair  <= 2'd0;
@@ -128,7 +134,8 @@ module pt_ring (
         end
     end
 
-    assign capture_busy = request_taken | read_valid | word_valid;
+    assign capture_busy  = request_taken | read_valid | word_valid;
+    assign response_held = ~queue_empty | skid_valid | cap_rsp_valid;
 
     // lane pair select
     assign pair_word = lane_word[32*word_pair +: 32];
@@ -146,7 +153,7 @@ module pt_ring (
     assign queue_pop   = feed_taken & ~queue_empty;
     assign queue_push  = word_valid & ~(feed_taken & queue_empty);
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk_ring or negedge rst_n) begin
         if (!rst_n) begin
             queue_head  <= 2'd0;
             queue_tail  <= 2'd0;
@@ -168,7 +175,7 @@ module pt_ring (
 
     integer entry;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk_ring or negedge rst_n) begin
         if (!rst_n) begin
             for (entry = 0; entry < 4; entry = entry + 1) begin
                 queue_data[entry] <= 32'd0;
@@ -185,7 +192,7 @@ module pt_ring (
     // cap_rsp_ready drives the output load enable with no register in between
     assign output_load = cap_rsp_ready | ~cap_rsp_valid;
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge clk_ring or negedge rst_n) begin
         if (!rst_n) begin
             cap_rsp_valid <= 1'b0;
             cap_rsp_data  <= 32'd0;

@@ -61,12 +61,8 @@ module puppis_trig #(
 
     // core bus
     wire        bus_valid;
-    wire        bus_write;
-    wire [13:2] bus_addr;
-    wire [31:0] bus_wdata;
     wire        bus_done;
     wire        bus_error;
-    wire [31:0] bus_rdata;
 
     // acquisition control
     wire        start_request;
@@ -81,6 +77,7 @@ module puppis_trig #(
     wire        readable;
     wire        capture_allowed;
     wire        capture_busy;
+    wire        response_held;
     wire        triggered;
     wire        wrapped;
     wire [8:0]  ring_pointer;
@@ -196,35 +193,30 @@ module puppis_trig #(
         .clk       (clk_core),
         .rst_n     (core_reset_n),
         .req       (req),
-        .req_write (req_write),
-        .req_addr  (req_addr),
-        .req_wdata (req_wdata),
         .ack       (ack),
-        .ack_rdata (ack_rdata),
         .ack_error (ack_error),
         .bus_valid (bus_valid),
-        .bus_write (bus_write),
-        .bus_addr  (bus_addr),
-        .bus_wdata (bus_wdata),
         .bus_done  (bus_done),
-        .bus_error (bus_error),
-        .bus_rdata (bus_rdata)
+        .bus_error (bus_error)
     );
 
     // ------------------------------------------------------------------------
     // Registers, control and loader
     // ------------------------------------------------------------------------
 
+    // The register file reads the request fields and returns its read data
+    // without copies, because each side holds its own while the request or
+    // the acknowledge is up.
     pt_core_regs u_core_regs (
         .clk            (clk_core),
         .rst_n          (core_reset_n),
         .bus_valid      (bus_valid),
-        .bus_write      (bus_write),
-        .bus_addr       (bus_addr),
-        .bus_wdata      (bus_wdata),
+        .bus_write      (req_write),
+        .bus_addr       (req_addr),
+        .bus_wdata      (req_wdata),
         .bus_done       (bus_done),
         .bus_error      (bus_error),
-        .bus_rdata      (bus_rdata),
+        .bus_rdata      (ack_rdata),
         .start_request  (start_request),
         .stop_request   (stop_request),
         .start_now      (start_now),
@@ -256,6 +248,7 @@ module puppis_trig #(
 
     pt_acq_ctrl u_acq_ctrl (
         .clk                   (clk_core),
+        .clk_datapath          (clk_datapath),
         .rst_n                 (core_reset_n),
         .start_request         (start_request),
         .stop_request          (stop_request),
@@ -263,8 +256,11 @@ module puppis_trig #(
         .post_count            (post_count),
         .loading               (loading),
         .loader_busy           (loader_busy),
+        .load_request          (load_request),
+        .window_request        (window_request),
         .capture_busy          (capture_busy),
         .capture_ready         (cap_req_ready),
+        .response_held         (response_held),
         .ring_write            (ring_write),
         .qualifier_event       (qualifier_event),
         .qualifier_lane        (qualifier_lane),
@@ -288,7 +284,6 @@ module puppis_trig #(
     );
 
     pt_loader u_loader (
-        .clk            (clk_core),
         .clk_loader     (clk_loader),
         .rst_n          (core_reset_n),
         .load_request   (load_request),
@@ -353,6 +348,7 @@ module puppis_trig #(
         .ring_data       (ring_data),
         .capture_allowed (capture_allowed),
         .capture_busy    (capture_busy),
+        .response_held   (response_held),
         .cap_req_valid   (cap_req_valid),
         .cap_req_ready   (cap_req_ready),
         .cap_req_addr    (cap_req_addr),
