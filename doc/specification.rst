@@ -304,10 +304,11 @@ Three clock gates at the root of ``clk_core`` feed the data path (input
 stage to ring write data), the loader with the coefficient and offset
 SRAMs, and the capture read logic with the ring SRAMs. The data path gate
 is on in Run, Drain and the start cycle. The ring gate is on in Run, Drain
-and while a capture read is in the read path. The loader gate is on while a
-load or a window access is in progress. The control, synchronizers, gate
-enables and handshake logic run on the ungated clock. ``scan_en`` is the
-test enable of every gate.
+and from the acceptance of a capture request until its last response word
+has been taken. The loader gate opens at a load or window request and
+stays on until it has ended. The control, synchronizers, gate enables,
+the capture request registers and the handshake logic run on the ungated
+clock. ``scan_en`` is the test enable of every gate.
 
 In ``test_mode`` the APB domain is clocked from ``clk_core`` through a test
 clock multiplexer.
