@@ -31,7 +31,7 @@ export FAST_LIBS := $(call view,lib,sg13g2_stdcell_fast_1p32V_m40C.lib) \
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SDC_FILES := $(sort $(wildcard constraints/$(DESIGN)_*.sdc))
 FLOW_LIB  := $(sort $(wildcard flow/lib/*.tcl))
-SETUP     := $(FLOW)/setup.tcl $(FLOW_LIB) $(SDC_FILES)
+SETUP     := $(FLOW)/setup.tcl $(FLOW_LIB) $(SDC_FILES) tools/pnr_hooks.tcl
 
 export DESIGN
 export RTL_FILES

@@ -29,7 +29,12 @@ add_pdn_stripe -grid core_grid -layer Metal5    -width 2.20 -pitch 75.60 -offset
     -spacing 31.82 -starts_with POWER
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 13.60
 
-add_pdn_connect -grid core_grid -layers {Metal1 Metal5}
+# A rail under a Metal5 strap runs parallel to it, and a via array along
+# the whole overlap would wall off Metal2 to Metal4 across the core. Each
+# overlap gets one stack of four cuts, and the rails are fed through the
+# TopMetal1 stacks. Split single cuts do not serve, because Via4 under a
+# strap this wide needs two cuts.
+add_pdn_connect -grid core_grid -layers {Metal1 Metal5} -max_columns 4
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 

@@ -57,9 +57,9 @@ if {$step eq "detail"} {
     estimate_parasitics -placement
 
     buffer_ports
-    # The scan enable is held by case analysis in every mode, so it needs
-    # -case_ports to get its buffer tree.
-    repair_design -case_ports
+    # The scan enable is held by case analysis in every mode, so its nets
+    # need the repair that also buffers such inputs.
+    repair_design_with_case_ports
     detailed_placement
 
     estimate_parasitics -placement

@@ -15,6 +15,9 @@ foreach file [glob $flow_dir/../lib/*.tcl] {
     source $file
 }
 
+# Commands of the layout tool that take options beyond OpenROAD's
+source [file normalize $flow_dir/../../tools/pnr_hooks.tcl]
+
 set_thread_count 8
 
 # ----------------------------------------------------------------------------
@@ -25,6 +28,10 @@ set_thread_count 8
 set tech_lef  $::env(TECH_LEF)
 set cell_lefs $::env(CELL_LEFS)
 set slow_libs $::env(SLOW_LIBS)
+set fast_libs $::env(FAST_LIBS)
+
+# Every stage from the clock tree on times these modes at both corners.
+set modes {func shift capture}
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -68,3 +75,36 @@ set scan_swap {
 # ----------------------------------------------------------------------------
 set place_density 0.60
 set place_seed    1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The kit's fanout limit of 8 holds on clock nets too.
+set cts_cluster_size 8
+set cts_max_skew     0.15
+
+# The SRAMs are clocked this much ahead of the registers (see cts.tcl).
+set sram_clock_lead  0.6
+
+# Hold into the SRAMs needs 0.1 ns in hand.
+set hold_margin      0.1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Share of each layer's capacity that global routing leaves free. Metal2 is
+# kept light, because a crowded Metal2 slows detailed routing most.
+set layer_adjustments {
+    Metal2 0.65
+    Metal3 0.50
+    Metal4 0.15
+    Metal5 0.15
+}
+
+set antenna_cell   sg13g2_antennanp
+set antenna_margin 30
+
+# Decap cells break rule M1.b, so the rows are filled with plain fillers.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+set extraction_rules $platform/rcx_patterns.rules

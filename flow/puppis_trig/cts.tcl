@@ -1,0 +1,132 @@
+# ============================================================================
+# cts.tcl  Clock trees, timing repair and detailed placement
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage 4_place
+read_scenes
+set_wire_values
+estimate_parasitics -placement
+
+file delete $reports/5_cts.rpt
+report_scenes 5_cts.rpt "Placement, ideal clocks"
+
+# ----------------------------------------------------------------------------
+# Clock structure
+# ----------------------------------------------------------------------------
+set root_gates {}
+foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+    set source [get_nets -of_objects [get_pins [get_full_name $gate]/CLK]]
+    if {[get_full_name $source] ne "clk_core"} {
+        error "clock gate [get_full_name $gate] is not at the root of clk_core"
+    }
+    lappend root_gates [get_full_name $gate]
+}
+if {[llength $root_gates] != 3} {
+    error "expected three root clock gates on clk_core, found [llength $root_gates]"
+}
+puts "root clock gates: $root_gates"
+
+set test_mux {}
+foreach pin [get_pins -of_objects [get_nets clk_apb] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq "sg13g2_mux2_2"} {
+        set test_mux [get_full_name $cell]
+    }
+}
+if {$test_mux eq ""} {
+    error "clk_apb reaches no test clock multiplexer"
+}
+puts "test clock multiplexer: $test_mux"
+
+# The tree and the repairs keep the kit cells that gate and select clocks.
+set_dont_touch [concat $root_gates [list $test_mux]]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+# The SRAMs are clocked ahead of the registers that capture their outputs,
+# because the read access time is 6.25 to 6.6 ns at the slow corner and
+# COEF SRAM to coef_word was the worst setup path after placement. The
+# paths into the SRAMs keep over 2 ns, and their hold slack grows. The tree
+# builds this latency as skew and removes it, so the SDC never carries it.
+set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]
+if {[llength $sram_clocks] != 10} {
+    error "expected ten SRAM clock pins, found [llength $sram_clocks]"
+}
+foreach mode $modes {
+    set_mode $mode
+    set_clock_latency [expr {-$sram_clock_lead}] $sram_clocks
+}
+set_mode func
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# clk_core is traced through the three root gates and the test clock
+# multiplexer, so that the APB registers are balanced with the core ones.
+# The test modes shift between the two domains without lockup latches.
+build_clock_tree $cts_cluster_size $cts_max_skew
+
+# Port budgets count from the mean clock arrival of the built tree.
+set ::clock_tree_built 1
+foreach mode $modes {
+    read_constraints $mode
+}
+set_mode func
+
+estimate_parasitics -placement
+report_scenes 5_cts.rpt "Clock trees built"
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_scenes 5_cts.rpt "Repaired and placed"
+
+# ----------------------------------------------------------------------------
+# Clock reports
+# ----------------------------------------------------------------------------
+# Spread of the register clock arrivals around their mean, as sign-off
+# takes it: midway between early and late, macros and gates left out.
+proc report_arrival_spread {file} {
+    set text "Register clock arrival around the mean (ns)\n"
+    append text [format "  %-8s %-14s %6s %8s %8s %8s\n" clock scene count mean earliest latest]
+    foreach clock {clk_core clk_apb} {
+        dict for {scene pins} [::clock_arrival::sinks $clock] {
+            set times {}
+            dict for {pin time} $pins {
+                set master [[ord::get_db] findMaster [get_property [$pin instance] ref_name]]
+                if {![$master isBlock]} {
+                    lappend times $time
+                }
+            }
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            set low  [expr {[tcl::mathfunc::min {*}$times] - $mean}]
+            set high [expr {[tcl::mathfunc::max {*}$times] - $mean}]
+            append text [format "  %-8s %-14s %6d %8.3f %8.3f %8.3f\n" $clock $scene [llength $times] $mean $low $high]
+        }
+    }
+    set channel [open $::reports/$file a]
+    puts -nonewline $channel $text
+    close $channel
+    puts -nonewline $text
+}
+
+report_arrival_spread 5_cts.rpt
+foreach scene [scene_names] {
+    write_report 5_cts.rpt [list report_clock_skew -scenes $scene -digits 3]
+}
+write_report 5_cts.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+write_report 5_cts.rpt {report_design_area}
+
+global_connect
+check_supplies
+
+save_stage 5_cts def
