@@ -2,7 +2,7 @@
 # puppis_trig.toml  Sign-off configuration of the base revision
 # ============================================================================
 
-include = "signoff/puppis_trig.limits.toml"
+include = ["signoff/puppis_trig.limits.toml", "signoff/puppis_trig_power.toml"]
 design  = "design.json"
 
 # Built views
@@ -58,3 +58,37 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by placement after the first global placement"
+
+# Crossings
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_apb_n"]
+modes  = ["capture"]
+reason = "in test mode the reset ports act on the flops directly and are held static while a pattern is captured"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_apb_n"]
+modes  = ["func"]
+reason = "outside reset pins, released through two-stage reset synchronizers in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.req", "u_core_port.ack"]
+reason = "request and acknowledge of the four-phase handshake, two stages each"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.req_write", "u_apb_bridge.req_addr", "u_apb_bridge.req_wdata"]
+reason = "request fields held stable while req is high, read only while the synchronized request is up"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_regs.bus_rdata", "u_core_port.ack_error"]
+reason = "response held while ack is high, loaded by the bridge only once the synchronized ack is seen"
+
+# Structure
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "transfers are whole words, so the byte offset within a word is ignored"
