@@ -397,3 +397,12 @@ idle-power-bad: $(POWER_DIR)/full_load.json $(POWER_DIR)/bad/idle.json
 	    tail -n 2 $(POWER_DIR)/bad/idle_power.rpt; \
 	    echo "the idle power check refused the busy idle window, as it should"; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Supply feed points for the drop analysis
+# ----------------------------------------------------------------------------
+.PHONY: feed-points
+
+feed-points: $(OUT)/$(FINAL_STAGE).odb
+	FEED_ODB=$< FEED_TOML=signoff/$(DESIGN)_power.toml \
+	    $(call pnr_run,$(FLOW)/feed_points.tcl,$(LOGS)/feed_points.log)
