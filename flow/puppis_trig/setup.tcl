@@ -39,7 +39,10 @@ set modes {func shift capture}
 set target_utilization 0.52
 set aspect_ratio       1.5
 set core_margin        10.08
-set growth             0.20
+# Repair and the clock tree grew the cell area (scan flops included) by
+# 6.9% from synthesis to the routed layout of run 4, so the outline plans
+# for 7%.
+set growth             0.07
 set site_name          CoreSite
 
 set macro_halo         40.0
