@@ -51,11 +51,13 @@ all: place image
 # Content stamps
 # ----------------------------------------------------------------------------
 # A stage runs again only when the content of its inputs or settings
-# changes, because its stamp is rewritten only when the hash differs.
+# changes, because its stamp is rewritten only when the hash differs. The
+# stamp holds the hashes alone, so a build folder reached by another path
+# reuses its stages.
 # $(call stamp,INPUT FILES,SETTINGS)
 define stamp
 	@mkdir -p $(@D) $(LOGS)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@{ sha256sum $(1) | cut -d' ' -f1; echo '$(2)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
