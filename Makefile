@@ -226,7 +226,7 @@ ci-flow: global check-floorplan check-floorplan-bad equivalence
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 BENCH_TESTS      := workload datapath restart capture apb core_reset apb_reset drain seed
 
 sim: $(addprefix sim-,$(BENCH_TESTS))
@@ -408,3 +408,24 @@ idle-power-bad: $(POWER_DIR)/full_load.json $(POWER_DIR)/bad/idle.json
 feed-points: $(OUT)/$(FINAL_STAGE).odb
 	FEED_ODB=$< FEED_TOML=signoff/$(DESIGN)_power.toml \
 	    $(call pnr_run,$(FLOW)/feed_points.tcl,$(LOGS)/feed_points.log)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The whole sign-off run on the final layout, then the project's own checks
+# on the netlist and typical-corner parasitics that it extracted. Every
+# step runs, and the target fails if any of them failed.
+SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN)
+SIGNOFF_NETLIST_CHECKS = \
+    CHECK_NETLIST=$(SIGNOFF_OUT)/layout/final.v CHECK_CHAINS=$(OUT)/scan_chains.txt \
+    POWER_NETLIST=$(SIGNOFF_OUT)/layout/final.v POWER_SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
+
+.PHONY: signoff
+
+signoff: final
+	@status=0; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_NETLIST_CHECKS) scan-sim || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_NETLIST_CHECKS) four-state || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_NETLIST_CHECKS) idle-power || status=1; \
+	exit $$status
