@@ -384,21 +384,23 @@ registered ready cannot tell a taken word from a refused one at full rate.
 
 The outline is a 3:2 rectangle, wide east-west, at 52% utilization, where
 utilization is standard-cell area plus SRAM area over core area. The core
-area is derived from synthesis as follows (run 3 in the run records).
+area is derived from synthesis as follows (run 5 in the run records). The
+growth allowance is the one measured from synthesis to the routed layout
+in run 4.
 
 ==========================================  ==============
 Quantity                                    Value
 ==========================================  ==============
-Standard-cell area after synthesis          342,058 um2
-Scan flops in place of plain flops          +39,597 um2
-Repair and clock tree allowance             x 1.20
+Standard-cell area after synthesis          335,628 um2
+Scan flops in place of plain flops          +38,480 um2
+Repair and clock tree allowance             x 1.07
 SRAM area (ten macros)                      592,297 um2
-Core area at 52%                            2,023,172 um2
-Core (width x height)                       1,749.1 x 1,156.7 um
-Die (width x height)                        1,769.3 x 1,179.4 um
+Core area at 52%                            1,906,007 um2
+Core (width x height)                       1,697.8 x 1,122.7 um
+Die (width x height)                        1,717.9 x 1,145.3 um
 ==========================================  ==============
 
-The outline is fixed at RTL freeze.
+The outline was fixed at RTL freeze, with the RTL of commit ebfbfe9.
 
 6.2 Macros
 ----------

@@ -57,7 +57,7 @@ ending on a synchronizer's first stage. The floorplan check passed all
 eight items and refused the bad case with a pin inside the coefficient
 SRAM's span. The placed netlist was proved equal to the RTL.
 
-The layout picture is ``01_place.png``.
+The layout picture is ``03_place.png``.
 
 4. Not checked
 ==============
