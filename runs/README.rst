@@ -18,8 +18,13 @@ No.   Commit    Stage reached                WNS (ns)    TNS      Hold     Overf
                                                                                           933,837
 2     b5693a4   synthesis (structure)        -0.565 [1]  --       --       --        --   933,400     ``02_rtl_structure.rst``
 3     183cc8c   detailed placement           +0.330 [2]  0        --       --        --   986,314     ``03_first_placement.rst``
+4     537411c   GDS, sign-off groups         +0.669      0        +0.029   0         0    992,077     ``04_first_route.rst``
+5     0cd4223   GDS, whole sign-off (PASS)   +0.867      0        +0.047   0         0    993,437     ``05_signoff.rst``
 ====  ========  ===========================  ==========  =======  =======  ========  ===  ==========  ===========================
 
 Areas include the 592,297 um2 of the ten SRAMs. [1] ideal clocks and
 wires estimated by fanout, before any repair. [2] worst slack with ideal
-clocks after repair, scan flops swapped, OCV and uncertainty in.
+clocks after repair, scan flops swapped, OCV and uncertainty in. Runs 4
+and 5 are the sign-off command's figures on the extracted layout.
+``signoff.csv`` holds the figures that run 5 recorded, written by
+``signoff run --record``.

@@ -1,0 +1,20 @@
+name,figure,value
+puppis_trig,bench_full_load_end_ns,21924
+puppis_trig,bench_full_load_start_ns,3484
+puppis_trig,bench_idle_end_ns,34796
+puppis_trig,bench_idle_start_ns,25204
+puppis_trig,bench_latency_cycles,8
+puppis_trig,bench_samples_per_cycle,8
+puppis_trig,cell_area_um2,401140
+puppis_trig,core_area_um2,1.90601e+06
+puppis_trig,die_area_um2,1.9676e+06
+puppis_trig,excepted_endpoints,10536
+puppis_trig,exceptions,14
+puppis_trig,hold_slack_ns,0.047463
+puppis_trig,max_delays_ns,8
+puppis_trig,period_ns,8
+puppis_trig,power_mw,48.0493
+puppis_trig,setup_slack_ns,0.867181
+puppis_trig,synth_cells,24119
+puppis_trig,timed_endpoints,25002
+puppis_trig,wire_length_um,1.54253e+06

@@ -11,24 +11,28 @@ through a valid/ready port. Coefficients and levels are kept in SRAM and
 written over APB3. The block is one flat level in IHP SG13G2 with ten kit
 SRAMs.
 
-![Placed layout, run 3](runs/01_place.png)
+![Routed layout, run 5](runs/05_route.png)
 
 ## Status
 
-The design is **not signed off**. The layout figures below come from
-commit 183cc8c (runs 1 to 3 in `runs/`) and the bench figures from commit
-3f8242e; the RTL is the same in both. RTL freeze has not been declared.
+The base revision is **signed off**: run 5 gave SIGNOFF PASS with every
+check that applies, and the project's own scan shift, four-state and
+idle-power checks passed on its netlist. The job as a whole is not done,
+because the ECO revision has not been built or signed off.
+
+RTL freeze was declared at commit ebfbfe9: the RTL has not changed since,
+and any change now needs a reason from a report, a review finding or a
+failing test. The layout figures below come from run 5 at commit
+0cd4223 and the bench figures from the same commit.
 
 Closed: specification, interface and review table; reference model and
-case vectors; the whole RTL at full size (TAPS = 6); the self-checking
-testbench (nine runs pass, coverage and mutants pass their bars);
-constraints for the modes func, shift and capture; the flow through
-detailed placement with eight stitched scan chains; the floorplan and
-scan check; equivalence of the placed netlist with the RTL.
+case vectors; the RTL at full size (TAPS = 6); the testbench, its coverage
+and mutants; constraints for func, shift and capture; the flow from
+synthesis to GDS with eight stitched scan chains; the floorplan and scan
+check; the scan shift, four-state and idle-power checks.
 
-Open: clock tree, routing, GDS and the full sign-off run; idle power;
-better tests for three surviving mutants; hand-off views; the ECO
-revision.
+Open: the hand-off views (LEF, Liberty, SPEF) are not built by make yet;
+the ECO revision with the trigger pins on the east edge has not started.
 
 ## Targets
 
@@ -37,35 +41,43 @@ figure and the run that gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 8 samples per cycle, no stall | 8.000 samples per cycle | bench `workload`, commit 3f8242e |
-| Latency, ADC to trigger event | at most 10 cycles | 8 cycles | bench `workload`, commit 3f8242e |
-| Size | about 31,000 cells | 24,479 cells after synthesis | run 3 |
-| Setup, func, slow corner, 8 ns | slack at least 0 | +0.330 ns after placement, ideal clocks | run 3 |
-| Hold, both corners | slack at least 0 | not run | |
-| Shift and capture modes, 40 ns | slack at least 0 | not run | |
-| Port budgets and margins | as the limits | early sign-off sdc, constrained, exceptions pass | run 3 |
-| Idle power | at most 15% of full load | not measured | |
-| Outline | 3:2 at 52% | core 1,749.1 x 1,156.7 um, 49.0% placed | run 3 |
-| Pin sides | west ADC, north trigger, south capture and APB | floorplan check passes | run 3 |
-| Layers | signals Metal1 to Metal5 | routing not run | |
-| Static IR drop | at most 3% per rail | not run | |
-| Scan | 8 chains within 10% | 8 chains of 341 flops | run 3 |
-| ECO revision | trigger pins east, 400 cells at most | not started | |
+| Throughput | 8 samples per cycle, no stall | 8.000 samples per cycle | run 5, bench `workload` |
+| Latency, ADC to trigger event | at most 10 cycles | 8 cycles | run 5, bench `workload` |
+| Size | about 31,000 cells | 24,119 synthesized, 27,287 placed | run 5 |
+| Setup, func, slow corner, 8 ns | slack at least 0 | +0.867 ns | run 5 |
+| Setup, shift and capture, 40 ns | slack at least 0 | +2.883 ns | run 5 |
+| Hold, slow and fast corners, every mode | slack at least 0 | +0.047 ns (fast corner) | run 5 |
+| Uncertainty, OCV, port budgets | 240/50 ps, 5%, limits | sdc, constrained, exceptions pass | run 5 |
+| Port-register skew | within 300 ps of the mean | 65 ps | run 5 |
+| Idle power | at most 15% of full load | 7.9% (1.956 of 24.749 mW) | run 5, `make idle-power` |
+| Outline | 3:2 at 52% | 1,717.9 x 1,145.3 um die, 52.1% | run 5 |
+| Pin sides | west ADC, north trigger, south capture and APB | floorplan check passes | run 5 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes | run 5 |
+| Static IR drop | at most 3% per rail | 1.49% | run 5 |
+| Scan | 8 chains within 10% | 8 chains of 331 to 332 flops, shift simulation passes | run 5 |
+| DRC and LVS | no marker, no waiver | 0 markers, LVS clean | run 5 |
+| ECO revision | trigger pins east, at most 400 cells | not started | |
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
-own tests, `signoff run signoff/puppis_trig.toml --only lock,design,bench`,
-the flow through global placement with the floorplan and scan check and
-the equivalence check, and the early sign-off run on the placed DEF.
+own tests; `signoff run signoff/puppis_trig.toml --only
+lock,design,bench,coverage,mutants`; the flow through global placement
+with the floorplan and scan check, its bad case and the equivalence check;
+and the early sign-off run on the placed DEF.
 
-`make place image` builds through detailed placement and draws the
-layout. `build/` must be a link to a folder outside the checkout, for
-example `ln -s /var/cache/puppis/build build`.
+`make signoff` builds the layout from a clean checkout to GDS, runs the
+whole sign-off, and then the scan shift simulation, the four-state check
+and the idle-power check on the netlist and parasitics that sign-off
+extracted. `make sim` runs the testbench in the simulator. `build/` must
+be a link to a folder outside the checkout, for example
+`ln -s /var/cache/puppis/build build`.
 
 The project needs the sign-off command `signoff` (1.6d), the four tools
-of the flow listed with their versions in `tools/README.rst`, and OpenROAD
-and Verilator as installed on the machine image.
+of the flow listed with their versions and steps in `tools/README.rst`,
+and OpenROAD, KLayout and Verilator as installed on the machine image.
+The block is one level, so there is no flat timing across a hierarchy
+beyond the sign-off's own timing of the whole layout.
 
 ## Contents
 
@@ -77,8 +89,8 @@ and Verilator as installed on the machine image.
 | `tests/cases/` | case vectors generated by the model |
 | `constraints/` | SDC by mode |
 | `flow/` | layout scripts by stage |
-| `tools/` | tool layer: make include, synthesis, equivalence |
-| `scripts/` | floorplan and scan check |
-| `signoff/` | sign-off configuration and the specification's limits |
-| `doc/` | specification, interface and design review |
-| `runs/` | run table, run records and layout pictures |
+| `tools/` | tool layer: make includes, synthesis, hooks, equivalence |
+| `scripts/` | floorplan and scan check, netlist checks, idle power |
+| `signoff/` | sign-off configuration, the specification's limits, feed points |
+| `doc/` | specification, interface, integration notes and design review |
+| `runs/` | run table, run records, sign-off figures and layout pictures |
