@@ -29,7 +29,7 @@ asserted.
 ========
 
 The block's supply pins are vertical TopMetal1 straps of ``VDD`` and
-``VSS``, 23 of each, at a pitch of 75.6 um. The chip joins them from
+``VSS`` (22 of ``VDD`` and 23 of ``VSS``), at a pitch of 75.6 um. The chip joins them from
 horizontal TopMetal2 straps that cross the block at the positions below,
 counted from the block's south edge.
 
@@ -58,16 +58,24 @@ over the block.
 5. Hand-off views
 =================
 
-The views below are built by ``make`` from a clean checkout. They are not
-committed.
+``make views`` builds the views below from the routed database into
+``build/puppis_trig/views/``. They are not committed.
 
-===================  ====================================================
-View                 Contents
-===================  ====================================================
-GDS                  layout with the kit's cells and SRAMs merged
-LEF                  abstract with pins and obstructions
-Liberty              timing model at each corner, from its own run
-Verilog              routed netlist
-SPEF                 parasitics at each corner
-SDC                  constraints of each mode
-===================  ====================================================
+=================================  ==================================================
+View                               Contents
+=================================  ==================================================
+``puppis_trig.gds``                layout with the kit's cells and SRAMs merged
+``puppis_trig.lef``                abstract with pins; Metal1 to TopMetal1 obstructed
+``puppis_trig_CORNER.lib``         timing model of mode func at each corner
+``puppis_trig.v``                  routed netlist without fill cells
+``puppis_trig_CORNER.spef``        parasitics at each corner
+``puppis_trig_MODE.sdc``           flattened constraints of func, shift and capture
+=================================  ==================================================
+
+The delay arcs of the timing models are nominal, while their setup and
+hold arcs include the block's 5% derate. The chip must therefore apply its
+own 5% derate to the block's delay arcs, or minimum clock-to-output is
+optimistic for hold by about 77 ps at the typical corner. The flattened
+SDC refers to the block's register clock pins for the port budgets, so it
+suits flat timing with the netlist and SPEF, not timing against the
+models.
