@@ -422,7 +422,7 @@ SIGNOFF_NETLIST_CHECKS = \
 
 .PHONY: signoff
 
-signoff: final
+signoff: final views
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml || status=1; \
 	$(MAKE) --no-print-directory $(SIGNOFF_NETLIST_CHECKS) scan-sim || status=1; \

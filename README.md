@@ -29,10 +29,14 @@ Closed: specification, interface and review table; reference model and
 case vectors; the RTL at full size (TAPS = 6); the testbench, its coverage
 and mutants; constraints for func, shift and capture; the flow from
 synthesis to GDS with eight stitched scan chains; the floorplan and scan
-check; the scan shift, four-state and idle-power checks.
+check; the scan shift, four-state and idle-power checks; the hand-off
+views.
 
-Open: the hand-off views (LEF, Liberty, SPEF) are not built by make yet;
-the ECO revision with the trigger pins on the east edge has not started.
+Open: the ECO revision with the trigger pins on the east edge has not
+started.
+
+`make views` builds the hand-off views (GDS, LEF, Liberty at three
+corners, netlist, SPEF, SDC), which `doc/integration.rst` describes.
 
 ## Targets
 
@@ -66,8 +70,8 @@ lock,design,bench,coverage,mutants`; the flow through global placement
 with the floorplan and scan check, its bad case and the equivalence check;
 and the early sign-off run on the placed DEF.
 
-`make signoff` builds the layout from a clean checkout to GDS, runs the
-whole sign-off, and then the scan shift simulation, the four-state check
+`make signoff` builds the layout from a clean checkout to GDS and the
+hand-off views, runs the whole sign-off, and then the scan shift simulation, the four-state check
 and the idle-power check on the netlist and parasitics that sign-off
 extracted. `make sim` runs the testbench in the simulator. `build/` must
 be a link to a folder outside the checkout, for example
