@@ -57,3 +57,15 @@ sim_run = $(SIMULATOR) sim +define+FUNCTIONAL --top tb_puppis_trig --seed 1 --th
           tb/tb_puppis_trig.sv $(RTL_FILES) tb/cells/*.v $(SRAM_MODELS) \
           +test=$(1) +seed=1 +period_ns=8 > $(2) 2>&1 \
           && tail -1 $(2) | grep -q "BENCH PASS" || { tail -20 $(2); false; }
+
+# ----------------------------------------------------------------------------
+# Tool check
+# ----------------------------------------------------------------------------
+# Every command that the flow and the checks run; a missing one fails.
+TOOL_COMMANDS := $(SYNTH) $(PNR) $(EQUIV) $(SIMULATOR) $(VIEWER) $(SIGNOFF) verilator
+
+.PHONY: check-tools
+check-tools:
+	@for command in $(TOOL_COMMANDS); do \
+	    command -v $$command > /dev/null || { echo "missing command: $$command"; exit 1; }; \
+	done
