@@ -291,14 +291,14 @@ while draining. The loaded values are stable during every acquisition.
 
 The names below are fixed, because the limits and the SDC use them.
 
-===========  =========  =======  ============================================
-Clock        Port       Period   Use
-===========  =========  =======  ============================================
-``clk_core`` clk_core   8.0 ns   sample clock divided by eight in the ADC
-                                 demultiplexer; all ports but APB
-``clk_apb``  clk_apb    20.0 ns  APB bridge; asynchronous to ``clk_core``
-shift        clk_core   40.0 ns  scan shift, mode ``shift`` only
-===========  =========  =======  ============================================
+============  =========  =======  ============================================
+Clock         Port       Period   Use
+============  =========  =======  ============================================
+``clk_core``  clk_core   8.0 ns   sample clock divided by eight in the ADC
+                                  demultiplexer; all ports but APB
+``clk_apb``   clk_apb    20.0 ns  APB bridge; asynchronous to ``clk_core``
+shift         clk_core   40.0 ns  scan shift and capture, test modes only
+============  =========  =======  ============================================
 
 Three clock gates at the root of ``clk_core`` feed the data path (input
 stage to ring write data), the loader with the coefficient and offset
@@ -339,13 +339,13 @@ already in its access phase is served from the start.
 4.3 Modes
 ---------
 
-==========  =============  ==========  =======================================
-Mode        ``test_mode``  ``scan_en``  Clocks
-==========  =============  ==========  =======================================
-func        0              0           ``clk_core`` 8 ns, ``clk_apb`` 20 ns
-shift       1              1           ``clk_core`` 40 ns, both domains
-capture     1              0           ``clk_core`` 40 ns, both domains
-==========  =============  ==========  =======================================
+==========  =============  ============  =======================================
+Mode        ``test_mode``  ``scan_en``   Clocks
+==========  =============  ============  =======================================
+func        0              0             ``clk_core`` 8 ns, ``clk_apb`` 20 ns
+shift       1              1             ``clk_core`` 40 ns, both domains
+capture     1              0             ``clk_core`` 40 ns, both domains
+==========  =============  ============  =======================================
 
 In capture mode both domains run from ``clk_core``, so paths between the core
 and APB registers become same-edge paths between two branches of one tree.
