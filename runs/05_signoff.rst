@@ -56,6 +56,13 @@ Idle power             1.956 mW idle against 24.749 mW full load (standard cells
                        typical corner, extracted wires): 7.9%, limit 15%
 =====================  ===========================================================
 
+Each of these checks was seen to fail on a bad input, on the placed
+netlist of the same RTL: ``make scan-sim-bad`` (one scan input tied low in
+chain 5, 177 mismatches), ``make four-state-bad`` (``apb_pslverr`` driven
+with X), ``make idle-power-bad`` (full-load activity in the idle window,
+100%) and ``make scan-balance-bad`` (40 flops moved from chain 7 to chain
+0, refused by the floorplan check).
+
 3. Before and after
 ===================
 
