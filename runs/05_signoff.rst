@@ -63,6 +63,11 @@ with X), ``make idle-power-bad`` (full-load activity in the idle window,
 100%) and ``make scan-balance-bad`` (40 flops moved from chain 7 to chain
 0, refused by the floorplan check).
 
+``make signoff`` then rebuilt everything from a clean checkout of commit
+7cb938a in 32 minutes: SIGNOFF PASS with 30 checks passed, the record check
+holding all 21 figures within 2% of ``signoff.csv``, and the scan shift,
+four-state and idle-power checks passing again (idle ratio 7.9%).
+
 3. Before and after
 ===================
 
