@@ -71,3 +71,10 @@ min = 8.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# Outline: the 3:2 die that 52% utilization gives to the frozen RTL's routed
+# cells and SRAMs (993,437 um2), within one point of utilization either way
+[[goal]]
+figure = "die_area_um2"
+min = 1936000
+max = 2010000
