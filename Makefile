@@ -41,7 +41,7 @@ export SYNTH_NETLIST = $(abspath $(OUT))/1_synth.v
 export SDC_FILE      = $(abspath constraints/$(DESIGN)_func.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan global place image cts groute route eco final gds \
+.PHONY: all synth floorplan global place image cts groute route repair final gds \
         ci-flow check-floorplan check-floorplan-bad equivalence signoff-early \
         model-test signoff-function ci clean FORCE
 
@@ -145,7 +145,7 @@ $(OUT)/7_route.odb: $(STAMPS)/route
 route: $(OUT)/7_route.odb
 
 # ----------------------------------------------------------------------------
-# ECO on the routed block
+# Timing repair on the routed block
 # ----------------------------------------------------------------------------
 # Used only for violations that remain after routing. make final then needs
 # FINAL_STAGE=7_eco.
@@ -155,7 +155,7 @@ $(STAMPS)/eco: $(OUT)/7_route.odb FORCE
 $(OUT)/7_eco.odb: $(STAMPS)/eco
 	$(call pnr_run,$(FLOW)/eco.tcl,$(LOGS)/7_eco.log)
 
-eco: $(OUT)/7_eco.odb
+repair: $(OUT)/7_eco.odb
 
 # ----------------------------------------------------------------------------
 # Final views, picture and GDS
@@ -490,3 +490,9 @@ $(VIEW_SDCS) &: $(STAMPS)/views_sdc
 	VIEWS_STEP=constraints FINAL_STAGE=$(FINAL_STAGE) $(call pnr_run,$(FLOW)/views.tcl,$(LOGS)/9_views_sdc.log)
 
 views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef $(VIEW_SPEFS) $(VIEW_MODELS) $(VIEW_SDCS)
+
+# ----------------------------------------------------------------------------
+# ECO revision
+# ----------------------------------------------------------------------------
+include eco/eco.mk
+include eco/clock.mk
