@@ -54,3 +54,33 @@ $(ECO_OUT)/final.png: $(ECO_OUT)/final.def $(FLOW)/image.tcl
 eco-gds: $(ECO_OUT)/final.gds
 
 eco: $(ECO_OUT)/final.def $(ECO_OUT)/final.png $(ECO_OUT)/final.gds
+
+# ----------------------------------------------------------------------------
+# Floorplan of the revision
+# ----------------------------------------------------------------------------
+# The routed layout holds fill and repair buffers, so utilization and the
+# chain links are left to the placed base and the scan shift simulation.
+ECO_FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --revision eco \
+    --plan $(OUT)/floorplan.json --chains $(OUT)/scan_chains.txt \
+    $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
+    $(foreach check,outline macros halos pins trigger layers,--check $(check))
+
+.PHONY: eco-check-floorplan eco-check-floorplan-bad
+
+eco-check-floorplan: $(ECO_OUT)/final.def $(OUT)/3_global.odb
+	$(ECO_FLOORPLAN_CHECK) --def $(ECO_OUT)/final.def
+
+# The bad case moves trig_cmp[15] onto the chip's VSS strap at 800 um,
+# and the check has to refuse it.
+eco-check-floorplan-bad: $(ECO_OUT)/final.def $(OUT)/3_global.odb
+	@mkdir -p $(ECO_OUT)/bad
+	awk '/^ *- trig_cmp\[15\] \+ NET/ { pin = 1 } \
+	     pin && /\+ (FIXED|PLACED) \(/ { sub(/ [0-9]+ \) /, " 800000 ) "); pin = 0 } { print }' \
+	    $(ECO_OUT)/final.def > $(ECO_OUT)/bad/pin_under_strap.def
+	@if $(ECO_FLOORPLAN_CHECK) --def $(ECO_OUT)/bad/pin_under_strap.def > $(ECO_OUT)/bad/check.log 2>&1; then \
+	    cat $(ECO_OUT)/bad/check.log; echo "the floorplan check passed a pin under a chip strap"; false; \
+	elif grep 'under the chip strap' $(ECO_OUT)/bad/check.log; then \
+	    echo "the floorplan check refused the pin under the chip strap, as it should"; \
+	else \
+	    cat $(ECO_OUT)/bad/check.log; echo "the floorplan check failed, but not on the strap"; false; \
+	fi

@@ -23,6 +23,13 @@ SIGNAL_LAYERS          = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 PIN_LAYERS             = {"Metal2", "Metal3"}
 SUPPLY_LAYER           = "TopMetal1"
 
+# The chip's TopMetal2 straps cross the block every 100 um, from 100 um
+# above its south edge, and an east-edge pin keeps clear of their lines.
+CHIP_STRAP_PITCH       = 100.0
+CHIP_STRAP_CLEARANCE   = 5.0
+TRIG_ORDER             = (["trig_valid", "trig_slope"] + [f"trig_lane[{bit}]" for bit in range(3)]
+                          + [f"trig_cmp[{bit}]" for bit in range(16)])
+
 RING_MASTER            = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 COEF_MASTER            = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 OFFS_MASTER            = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -323,7 +330,7 @@ def check_halos(report, layout, masters):
     report.result("keep-outs and halos", faults, f"{len(zones)} halos, {len(soft)} soft blockages")
 
 
-def check_pins(report, layout, masters, macros):
+def check_pins(report, layout, masters, macros, revision):
     die = layout["die"]
     components = layout["components"]
     signal = {name: pin for name, pin in layout["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
@@ -340,7 +347,9 @@ def check_pins(report, layout, masters, macros):
     def side(name):
         if re.match(r"(adc_|clk_core$|rst_core_n$)", name):
             return "west"
-        if re.match(r"(trig_|test_mode$|scan_)", name):
+        if name.startswith("trig_"):
+            return "east" if revision == "eco" else "north"
+        if re.match(r"(test_mode$|scan_)", name):
             return "north"
         if re.match(r"(cap_|apb_|clk_apb$|rst_apb_n$)", name):
             return "south"
@@ -373,8 +382,23 @@ def check_pins(report, layout, masters, macros):
         for name in tests:
             if place[name][0] < east:
                 faults.append(f"{name} lies west of u_offs_ram's halo")
-    if tests and trigs and min(place[name][0] for name in trigs) < max(place[name][0] for name in tests):
+    if revision == "base" and tests and trigs and \
+            min(place[name][0] for name in trigs) < max(place[name][0] for name in tests):
         faults.append("trigger pins are not all east of the test pins")
+
+    # ECO revision: trigger pins in the north half of the east edge, in
+    # order from the north, clear of the chip's straps.
+    if revision == "eco" and all(name in place for name in TRIG_ORDER):
+        heights = [place[name][1] for name in TRIG_ORDER]
+        if heights != sorted(heights, reverse=True):
+            faults.append("trigger pins are not in order from the north")
+        for name in TRIG_ORDER:
+            y = place[name][1] - die[1]
+            if y < (die[3] - die[1]) / 2:
+                faults.append(f"{name} lies in the south half of the east edge")
+            nearest = round(y / CHIP_STRAP_PITCH) * CHIP_STRAP_PITCH
+            if abs(y - nearest) < CHIP_STRAP_CLEARANCE:
+                faults.append(f"{name} at y = {y:.2f} um lies under the chip strap at {nearest:.0f} um")
 
     # Capture and APB east of the ring.
     ring_east = max(footprint(components[name], masters)[2] for name in macros["ring"].values())
@@ -541,6 +565,8 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--revision", choices=["base", "eco"], default="base")
+    parser.add_argument("--check", action="append", help="run only this check (repeatable)")
     arguments = parser.parse_args()
 
     masters = read_lefs(arguments.lef)
@@ -554,16 +580,26 @@ def main():
         print(f"ERROR unknown cells {sorted(unknown)}")
         return 2
 
+    checks = {
+        "outline":     lambda: check_outline(report, layout, plan, core),
+        "utilization": lambda: check_utilization(report, layout, plan, masters, core),
+        "macros":      lambda: check_macros(report, layout, masters, macros, core),
+        "halos":       lambda: check_halos(report, layout, masters),
+        "pins":        lambda: check_pins(report, layout, masters, macros, arguments.revision),
+        "trigger":     lambda: check_trig_registers(report, layout, masters),
+        "chains":      lambda: check_chains(report, layout, masters, arguments.chains),
+        "layers":      lambda: check_layers(report, layout, plan),
+    }
+    selected = arguments.check or list(checks)
+    unknown = set(selected) - set(checks)
+    if unknown:
+        print(f"ERROR unknown checks {sorted(unknown)}")
+        return 2
+
     report = Report()
-    check_outline(report, layout, plan, core)
-    check_utilization(report, layout, plan, masters, core)
-    check_macros(report, layout, masters, macros, core)
-    check_halos(report, layout, masters)
-    check_pins(report, layout, masters, macros)
-    check_trig_registers(report, layout, masters)
-    check_chains(report, layout, masters, arguments.chains)
-    check_layers(report, layout, plan)
-    print(f"{8 - report.failures} passed, {report.failures} failed")
+    for name in selected:
+        checks[name]()
+    print(f"{len(selected) - report.failures} passed, {report.failures} failed")
     return 1 if report.failures else 0
 
 
