@@ -53,6 +53,25 @@ A transfer on the capture ports takes place at a rising edge of
 ``clk_core`` where valid and ready are both 1. APB3 transfers follow the
 AMBA APB protocol; ``apb_paddr[1:0]`` is ignored.
 
+2.1 Revisions
+-------------
+
+The block is delivered in two revisions with the same ports and the same
+behaviour at them. They differ only in where the trigger-event pins lie
+and in two port budgets, as the table below shows. The pin positions and
+the derivation are in the Puppis-TRIG block specification, sections 6.3
+and 7.
+
+==================  ===============  ===============  ============  ============
+Interface           Base edge        ECO edge         Base budget   ECO budget
+==================  ===============  ===============  ============  ============
+ADC lanes           west             west             3.2 ns in     4.0 ns in
+Trigger events      north            east             3.2 ns out    4.4 ns out
+Capture port        south            south            3.6 ns        3.6 ns
+APB3                south            south            9.0 ns        9.0 ns
+Test pins           north            north            3.2 ns        3.2 ns
+==================  ===============  ===============  ============  ============
+
 3. Memory map
 =============
 

@@ -31,7 +31,7 @@ The table below lists the sizes that the rest of this document uses.
 ======================  =======  ==========================================
 Name                    Value    Meaning
 ======================  =======  ==========================================
-``TAPS``                5        FIR taps per lane, 4 to 6 allowed
+``TAPS``                6        FIR taps per lane, 4 to 6 allowed
 Sample width            8 bits   ADC sample, offset binary
 Coefficient width       8 bits   signed tap coefficient
 Equalized width ``E``   10 bits  signed equalized and restored sample
@@ -42,6 +42,29 @@ Ring depth              512      rows of eight samples (4,096 samples)
 
 The coefficient word holds six taps, so the memory map does not depend on
 ``TAPS``. With ``TAPS`` below 6 the upper taps are stored and ignored.
+``TAPS`` is 6, the count that trial synthesis put nearest the planned size
+(run 1 in the run records).
+
+1.2 Size
+--------
+
+The plan estimated about 31,000 cells, most of them in the FIR's forty
+8x8 products. The table below gives the size as measured at ``TAPS`` of 6,
+which has 48 products.
+
+================================================  ==========  ======
+Quantity                                          Cells       Run
+================================================  ==========  ======
+Synthesized netlist                               24,119      5
+Placed and routed (scan, clock tree, repair)      27,287      5
+================================================  ==========  ======
+
+The estimate was high because a product costs fewer cells than it
+assumed. One more tap in all eight lanes (eight products with their adder
+inputs and pipeline registers) added 2,804 cells in run 1, about 350 a
+product. The estimate implies about 580 a product, once the 7,800 cells
+outside the products are taken off. Nothing was added to reach the
+estimate, and ``TAPS`` of 6 is the top of the accepted range.
 
 2. Data path
 ============
@@ -450,3 +473,107 @@ The grid uses Metal1 rails, horizontal Metal5 straps and vertical
 TopMetal1 straps, which are the block's supply pins. Metal5 straps cross
 every SRAM's Metal4 supply pins. TopMetal2 is left to the chip. Signals
 route on Metal1 to Metal5.
+
+7. ECO revision
+===============
+
+The ECO revision moves the trigger-event bus to the east edge and raises
+two port budgets, because the timebase block beside Puppis-TRIG moves in
+the chip's next floorplan. Function, clocks, the clock network, scan and
+every other pin stay as in the base revision, so both revisions can be
+delivered from one frozen design.
+
+7.1 Changes
+-----------
+
+The table below lists what the revision changes.
+
+==============================  ==========================  ==========================
+Item                            Base revision               ECO revision
+==============================  ==========================  ==========================
+Trigger-event pins (21)         north edge, Metal2          east edge, Metal3
+ADC input budget                3.2 ns                      4.0 ns
+Trigger-event output budget     3.2 ns                      4.4 ns
+Trigger-event port buffers      at the north pins           at the east pins
+==============================  ==========================  ==========================
+
+The budgets count from the mean clock arrival at the registers, as in
+section 5, and hold in func, shift and capture. Every other budget, the
+clocks, the uncertainty and the OCV derates are those of the base.
+
+7.2 Trigger-event pins
+----------------------
+
+The pins lie in the north half of the east edge, facing the trigger-event
+register region, whose centre is 300 um from the north and east edges
+(y = 845.3 um). They keep the order of the base revision, read from the
+north-east corner, so ``trig_valid`` is the northmost pin. Each pin is
+0.72 x 0.20 um on Metal3, like the west-edge pins, with its centre at
+x = 1,717.56 um. Positions are pin centres, counted from the die's south
+edge.
+
+===============  ==========  ===============  ==========
+Pin              y (um)      Pin              y (um)
+===============  ==========  ===============  ==========
+``trig_valid``   890.40      ``trig_cmp[7]``  840.00
+``trig_slope``   886.20      ``trig_cmp[8]``  835.80
+``trig_lane[0]`` 882.00      ``trig_cmp[9]``  831.60
+``trig_lane[1]`` 877.80      ``trig_cmp[10]`` 827.40
+``trig_lane[2]`` 873.60      ``trig_cmp[11]`` 823.20
+``trig_cmp[0]``  869.40      ``trig_cmp[12]`` 819.00
+``trig_cmp[1]``  865.20      ``trig_cmp[13]`` 814.80
+``trig_cmp[2]``  861.00      ``trig_cmp[14]`` 810.60
+``trig_cmp[3]``  856.80      ``trig_cmp[15]`` 806.40
+``trig_cmp[4]``  852.60
+``trig_cmp[5]``  848.40
+``trig_cmp[6]``  844.20
+===============  ==========  ===============  ==========
+
+The pitch is 4.2 um, ten Metal3 tracks. The span from 806.4 to 890.4 um
+lies between the chip's TopMetal2 straps at 800 um (VSS) and 900 um (VDD),
+so no pin sits under a strap that the chip places over the block's edge.
+
+7.3 Frozen scope
+----------------
+
+The revision may not change:
+
+* the netlist's function, so the ECO netlist must prove equivalent to the
+  base revision's routed netlist,
+* the clock network: no clock buffer, clock gate or clock multiplexer
+  added, removed, resized or moved, and the same sinks on every clock net,
+* the scan chains and their order,
+* the outline, and the shape, edge and order of every pin but the 21
+  trigger-event pins.
+
+At most 400 cells may be added, removed, resized or moved in total. Fill
+cells are counted in the revision's own report but not against this
+limit.
+
+7.4 Build
+---------
+
+``make eco`` builds the revision from the base revision's routed database,
+after make has rebuilt that database from the frozen files. It first times
+the base database with the revision's budgets and the pins moved, with no
+other edit (run 6). It then moves the 21 pins, moves each trigger-event
+port buffer to the row of its pin, 4 um inside the core's east edge,
+removes only the fill cells under the buffers' new places, legalizes the
+buffers with every other cell locked, and routes again the 42 nets on the
+moved buffers. The gaps at the buffers' old places are filled again.
+
+Nothing else is edited, because the what-if timing of run 6 showed no
+failing endpoint in any mode or corner. The port buffers are moved so that
+each pin keeps a short port net and the drive it had in the base revision.
+
+7.5 Checks
+----------
+
+The revision is signed off with its own configuration,
+``signoff/puppis_trig_eco.toml``, which holds the specification's limits,
+the two raised budgets, a frozen table against the base's routed layout
+and the limit of 400 cells touched. The project's own checks run on the
+revision's netlist and parasitics as on the base: the scan shift through
+all eight chains, the four-state check and the idle power. ``make
+clock-network`` compares the clock network of both databases cell for
+cell.
