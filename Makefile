@@ -433,63 +433,7 @@ signoff: final views
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-.PHONY: views
-
-VIEWS        := $(OUT)/views
-VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-VIEW_MODES   := func shift capture
-
-# The kit's SRAMs have no view at -40 C, so the fast corner takes theirs at
-# -55 C, as the layout stages do.
-export VIEW_LIBS_slow_1p08V_125C := $(SLOW_LIBS)
-export VIEW_LIBS_typ_1p20V_25C   := $(call view,lib,sg13g2_stdcell_typ_1p20V_25C.lib) \
-                                    $(foreach sram,$(SRAMS),$(call view,lib,$(sram)_typ_1p20V_25C.lib))
-export VIEW_LIBS_fast_1p32V_m40C := $(FAST_LIBS)
-VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(VIEW_LIBS_$(corner)))
-
-VIEW_SPEFS   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
-VIEW_MODELS  := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
-VIEW_SDCS    := $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
-MODEL_STAMPS := $(foreach corner,$(VIEW_CORNERS),$(STAMPS)/model_$(corner))
-MODEL_SDCS   := $(OUT)/model_sdc/$(DESIGN)_func.sdc $(OUT)/model_sdc/$(DESIGN)_common.sdc
-
-# Layout, netlist, abstract and parasitics
-$(VIEWS)/$(DESIGN).gds: $(OUT)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(VIEWS)/$(DESIGN).v: $(OUT)/final.v
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(STAMPS)/views_layout: $(OUT)/$(FINAL_STAGE).odb FORCE
-	$(call stamp,$< $(SETUP) $(FLOW)/views.tcl $(TECH_LEF) $(PLATFORM)/rcx_patterns.rules,$(PNR_VERSION) $(FINAL_STAGE))
-
-$(VIEWS)/$(DESIGN).lef $(VIEW_SPEFS) &: $(STAMPS)/views_layout
-	@mkdir -p $(VIEWS)
-	VIEWS_STEP=layout FINAL_STAGE=$(FINAL_STAGE) $(call pnr_run,$(FLOW)/views.tcl,$(LOGS)/9_views_layout.log)
-
-# Timing models, one session a corner, from the functional constraints
-# without input drivers
-$(MODEL_SDCS): $(OUT)/model_sdc/%: constraints/%
-	@mkdir -p $(@D)
-	sed '/^ *set_driving_cell /d' $< > $@
-
-$(MODEL_STAMPS): $(STAMPS)/model_%: $(VIEWS)/$(DESIGN)_%.spef $(MODEL_SDCS) FORCE
-	$(call stamp,$< $(MODEL_SDCS) $(SETUP) $(FLOW)/views.tcl $(VIEW_LIBS_$*),$(PNR_VERSION) $(FINAL_STAGE))
-
-$(VIEW_MODELS): $(VIEWS)/$(DESIGN)_%.lib: $(STAMPS)/model_%
-	VIEWS_STEP=model VIEWS_CORNER=$* FINAL_STAGE=$(FINAL_STAGE) \
-	    $(call pnr_run,$(FLOW)/views.tcl,$(LOGS)/9_views_model_$*.log)
-
-# Constraints of each mode as plain SDC
-$(STAMPS)/views_sdc: $(VIEW_SPEFS) FORCE
-	$(call stamp,$(VIEW_SPEFS) $(SETUP) $(FLOW)/views.tcl $(VIEW_LIBS),$(PNR_VERSION) $(FINAL_STAGE))
-
-$(VIEW_SDCS) &: $(STAMPS)/views_sdc
-	VIEWS_STEP=constraints FINAL_STAGE=$(FINAL_STAGE) $(call pnr_run,$(FLOW)/views.tcl,$(LOGS)/9_views_sdc.log)
-
-views: $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).lef $(VIEW_SPEFS) $(VIEW_MODELS) $(VIEW_SDCS)
+include flow/views.mk
 
 # ----------------------------------------------------------------------------
 # ECO revision

@@ -4,9 +4,14 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
+# The make flow names the revision: its build folder (BUILD_DIR), routed
+# database, constraint folder and constraint file of each mode.
 set step     $::env(VIEWS_STEP)
+set revision $::env(VIEWS_NAME)
 set views    $build/views
-set database $build/$::env(FINAL_STAGE).odb
+set database $build/$::env(VIEWS_STAGE).odb
+set sdc_dir  $::env(VIEWS_SDC_DIR)
+set sdcs     $::env(VIEWS_SDCS)
 
 # The platform's rules are nominal only, so the slow and fast corners scale
 # every capacitance by 12% up and down through the SPEF's unit, as sign-off
@@ -32,7 +37,20 @@ proc corner_libraries {corner} {
 }
 
 proc spef_file {corner} {
-    return $::views/${::design}_$corner.spef
+    return $::views/${::revision}_$corner.spef
+}
+
+# A constraint file that warns while it is read stops the run, as in the
+# stages.
+proc read_mode_constraints {mode} {
+    set sdc [file join $::sdc_dir [dict get $::sdcs $mode]]
+    utl::teeStringBegin
+    read_sdc -mode $mode $sdc
+    set text [utl::teeStringEnd]
+    set warnings [regexp -all -inline -line {^\[WARNING (?!STA-1556)[^\n]*} $text]
+    if {[llength $warnings]} {
+        error "[llength $warnings] warnings while reading $sdc"
+    }
 }
 
 proc read_text {file} {
@@ -66,7 +84,7 @@ if {$step eq "layout"} {
 
     # Every layer the block uses is blocked over the whole outline, because
     # the chip routes only on TopMetal2 above it.
-    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+    write_abstract_lef -bloat_occupied_layers $views/$revision.lef
 
     # Nominal extraction
     set tech [ord::get_db_tech]
@@ -75,7 +93,7 @@ if {$step eq "layout"} {
     }
     define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $extraction_rules
-    set nominal $build/views_nominal.spef
+    set nominal $views/${revision}_nominal.spef
     write_spef $nominal
 
     # Parasitics of each corner
@@ -91,12 +109,15 @@ if {$step eq "layout"} {
 }
 
 # ----------------------------------------------------------------------------
-# Timing model of one corner
+# Timing model of one mode and corner
 # ----------------------------------------------------------------------------
-# Only this corner is loaded, because with several corners in the session
-# the fast model takes the slow clock-to-output. The constraints leave out
-# the input drivers, which would otherwise be counted into every arc.
+# Each mode has a model of its own, as the test modes run clk_core at 40 ns
+# and hold test_mode and scan_en by case analysis. Only this corner is
+# loaded, because with several corners in the session the fast model takes
+# the slow clock-to-output. The constraints leave out the input drivers,
+# which would otherwise be counted into every arc.
 if {$step eq "model"} {
+    set mode   $::env(VIEWS_MODE)
     set corner $::env(VIEWS_CORNER)
     read_lefs
     foreach lib [corner_libraries $corner] {
@@ -105,13 +126,11 @@ if {$step eq "model"} {
     read_db $database
     read_spef [spef_file $corner]
 
-    # Functional constraints without input drivers
     set ::clock_tree_built 1
-    set constraint_dir $build/model_sdc
-    read_constraints func
+    read_mode_constraints $mode
 
-    set model $views/${design}_$corner.lib
-    write_timing_model -library_name ${design}_$corner -cell_name $design $model
+    set model $views/${revision}_${mode}_$corner.lib
+    write_timing_model -library_name ${revision}_${mode}_$corner -cell_name $design $model
 
     # The writer gives the area of the cells, fill included. The kit's
     # macros state their outline, and so does this block.
@@ -123,7 +142,7 @@ if {$step eq "model"} {
         error "$model states no area"
     }
     write_text $model $text
-    puts "timing model: $corner, area $area um2"
+    puts "timing model: $mode, $corner, area $area um2"
 }
 
 # ----------------------------------------------------------------------------
@@ -144,21 +163,21 @@ if {$step eq "constraints"} {
     }
 
     # Scenes of every mode and corner
-    foreach mode $modes {
+    foreach mode [dict keys $sdcs] {
         set_mode $mode
         foreach corner [dict keys $rc_scale] {
             define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner] -spef $corner
         }
     }
     set ::clock_tree_built 1
-    foreach mode $modes {
-        read_constraints $mode
+    foreach mode [dict keys $sdcs] {
+        read_mode_constraints $mode
     }
 
     # The writer names the first library read in every set_driving_cell,
     # which ties the file to the slow corner, so that name is dropped.
-    foreach mode $modes {
-        set file $views/${design}_$mode.sdc
+    foreach mode [dict keys $sdcs] {
+        set file $views/${revision}_$mode.sdc
         set_mode $mode
         write_sdc $file
         regsub -all -line {^(set_driving_cell) -library \S+} [read_text $file] {\1} text
