@@ -137,36 +137,45 @@ write_verilog -remove_cells $fill_cells $build/final.v
 # ----------------------------------------------------------------------------
 # Cells touched
 # ----------------------------------------------------------------------------
+# Fill cells are counted apart, because the limit of 400 is on the cells
+# that carry the function.
 set after  [cell_states]
-set counts {added 0 removed 0 resized 0 moved 0}
-set lines  {}
-dict for {name state} $after {
-    if {![dict exists $before $name]} {
-        set change added
-    } elseif {[lindex [dict get $before $name] 0] ne [lindex $state 0]} {
-        set change resized
-    } elseif {[dict get $before $name] ne $state} {
-        set change moved
-    } else {
-        continue
+set counts {}
+foreach kind {cells fill} {
+    foreach change {added removed resized moved} {
+        dict set counts $kind $change 0
     }
-    dict incr counts $change
-    lappend lines [format "  %-8s %-28s %-18s %s" $change $name [lindex $state 0] [lrange $state 1 end]]
 }
-dict for {name state} $before {
-    if {![dict exists $after $name]} {
-        dict incr counts removed
-        lappend lines [format "  %-8s %-28s %-18s %s" removed $name [lindex $state 0] [lrange $state 1 end]]
+set lines {}
+foreach {side states others} [list after $after $before before $before $after] {
+    dict for {name state} $states {
+        if {![dict exists $others $name]} {
+            set change [expr {$side eq "after" ? "added" : "removed"}]
+        } elseif {$side eq "before"} {
+            continue
+        } elseif {[lindex [dict get $others $name] 0] ne [lindex $state 0]} {
+            set change resized
+        } elseif {[dict get $others $name] ne $state} {
+            set change moved
+        } else {
+            continue
+        }
+        set kind [expr {[lindex $state 0] in $fill_cells ? "fill" : "cells"}]
+        dict set counts $kind $change [expr {[dict get $counts $kind $change] + 1}]
+        lappend lines [format "  %-5s %-8s %-28s %-18s %s" $kind $change $name [lindex $state 0] [lrange $state 1 end]]
     }
 }
 set channel [open $reports/cells_touched.rpt w]
 puts $channel "Cells touched by the ECO, against the base's routed database"
-dict for {change count} $counts {
-    puts $channel [format "  %-8s %5d" $change $count]
+puts $channel [format "  %-8s %6s %6s" change cells fill]
+foreach change {added removed resized moved} {
+    puts $channel [format "  %-8s %6d %6d" $change [dict get $counts cells $change] [dict get $counts fill $change]]
 }
-puts $channel [format "  %-8s %5d" total [tcl::mathop::+ {*}[dict values $counts]]]
-puts $channel "\n  change   instance                     master             location (dbu), orientation"
-puts $channel [join $lines \n]
+puts $channel [format "  %-8s %6d %6d" total \
+    [tcl::mathop::+ {*}[dict values [dict get $counts cells]]] \
+    [tcl::mathop::+ {*}[dict values [dict get $counts fill]]]]
+puts $channel "\n  kind  change   instance                     master             location (dbu), orientation"
+puts $channel [join [lsort $lines] \n]
 close $channel
 
 # ----------------------------------------------------------------------------
