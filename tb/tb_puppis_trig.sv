@@ -258,6 +258,241 @@ module tb_puppis_trig;
   end
 
   // --------------------------------------------------------------------------
+  // Data path clock gate
+  // --------------------------------------------------------------------------
+
+  // The gate must be on in Run, Drain and the start cycle, and off in Idle and
+  // while a start waits. The bench follows the acquisition from the ports, but the
+  // enable itself lies inside the design, which this bench may not reach. The
+  // wrapper tb_gate_rules therefore sets gate_rules and passes the enable to
+  // judge_datapath_gate at every falling edge of clk_core. Without the wrapper
+  // gate_rules stays 0 and nothing below acts.
+  //
+  // Where a command acts at an edge that the ports do not show, the edges inside
+  // its APB access are left unjudged, so no rule needs a tolerance of a cycle.
+  localparam int GATE_HISTORY = 65536;
+  localparam int GATE_NEVER   = 32'h7FFF_FFFF;
+
+  // Acquisition as seen from the ports
+  localparam int GATE_UNKNOWN  = 0;  // before the first reset, not judged
+  localparam int GATE_IDLE     = 1;
+  localparam int GATE_STARTING = 2;  // START written, not yet seen to act, not judged
+  localparam int GATE_RUN      = 3;
+  localparam int GATE_DRAIN    = 4;  // on through gate_on_until, off from gate_off_from
+
+  bit   gate_rules = 1'b0;
+  int   gate_state = GATE_UNKNOWN;
+  int   gate_on_until = 0;
+  int   gate_off_from = GATE_NEVER;
+  int   gate_freeze_line = -1;
+  int   gate_freeze_edge = -1;
+  bit   gate_start_open = 1'b0;
+  bit   gate_stop_open = 1'b0;
+  bit   gate_start_watch = 1'b0;
+  int   gate_start_first = 0;
+  bit   gate_mismatch = 1'b0;
+  logic gate_reset_sampled = 1'b1;
+
+  // Enable per rising edge, as read at the falling edge before it
+  bit   gate_history [0:GATE_HISTORY-1];
+
+  // Summary figures
+  int   gate_edges_off = 0;
+  int   gate_edges_on = 0;
+  int   gate_start_edges = 0;
+  int   gate_drains = 0;
+
+  function automatic string gate_state_text(input int state);
+    case (state)
+      GATE_IDLE:     return "Idle";
+      GATE_STARTING: return "a start";
+      GATE_RUN:      return "Run";
+      GATE_DRAIN:    return "Drain";
+      default:       return "an unknown state";
+    endcase
+  endfunction
+
+  function automatic bit gate_control_write(input bit write, input logic [13:0] address);
+    return write && (address & 14'h3FFC) == ADDRESS_CONTROL;
+  endfunction
+
+  // A START or STOP that reaches the bus at edge first_edge can act from edge
+  // first_edge + 1, and a STOP in Run then stops at an edge D of at least that one.
+  function automatic void gate_note_setup(input bit write, input logic [13:0] address, input logic [31:0] data,
+                                          input int first_edge);
+    if (!gate_rules || !checking || !gate_control_write(write, address)) begin
+      return;
+    end
+    if (data[2:0] == COMMAND_START[2:0] && (gate_state == GATE_IDLE || gate_state == GATE_DRAIN)) begin
+      gate_start_open = 1'b1;
+      if (gate_state == GATE_IDLE) begin
+        gate_state = GATE_STARTING;
+        // In Idle only a start clears a nonzero trigger bus, so the bus shows the start edge.
+        gate_start_watch = rst_core_n === 1'b1 && trig_seen_fields() !== 20'd0;
+        gate_start_first = first_edge + 1;
+      end
+    end else if (data[2:0] == COMMAND_STOP[2:0] && gate_state == GATE_RUN) begin
+      gate_state = GATE_DRAIN;
+      gate_stop_open = 1'b1;
+      gate_on_until = first_edge + 1 + DRAIN_CYCLES;
+      // a freeze due before the stop can act ends Run first
+      if (gate_freeze_edge >= 0 && gate_freeze_edge + DRAIN_CYCLES < gate_on_until) begin
+        gate_on_until = gate_freeze_edge + DRAIN_CYCLES;
+      end
+      gate_off_from = GATE_NEVER;
+    end
+  endfunction
+
+  // A START access completes only once the start has acted, and a STOP has acted
+  // by the end of its access, so its drain is over after edge last_edge + 8. A
+  // STATUS read that shows READABLE means Idle with no start pending.
+  function automatic void gate_note_end(input bit write, input logic [13:0] address, input logic [31:0] data,
+                                        input logic error, input int last_edge);
+    if (!gate_rules || !checking) begin
+      return;
+    end
+    if (gate_control_write(write, address) && data[2:0] == COMMAND_START[2:0]) begin
+      if (gate_start_open && error === 1'b0) begin
+        gate_state = GATE_RUN;
+      end else if (gate_state == GATE_STARTING) begin
+        gate_state = GATE_IDLE;
+      end
+      gate_start_open = 1'b0;
+      gate_start_watch = 1'b0;
+    end else if (gate_control_write(write, address) && data[2:0] == COMMAND_STOP[2:0]) begin
+      if (gate_stop_open && gate_state == GATE_DRAIN) begin
+        gate_off_from = last_edge + DRAIN_CYCLES + 1;
+      end
+      gate_stop_open = 1'b0;
+    end else if (!write && (address & 14'h3FFC) == ADDRESS_STATUS && error === 1'b0
+                 && (data & STATUS_READABLE) != 0) begin
+      gate_state = GATE_IDLE;
+    end
+  endfunction
+
+  // Called by tb_gate_rules at every falling edge of clk_core. The enable read
+  // there decides whether the next rising edge reaches the data path.
+  task automatic judge_datapath_gate(input logic enable);
+    int gate_edge;
+    int expected;
+
+    if (!gate_rules) begin
+      return;
+    end
+    gate_edge = int'(core_edge) + 1;
+    gate_history[gate_edge % GATE_HISTORY] = enable === 1'b1;
+
+    // core reset
+    if (checking && rst_core_n === 1'b0) begin
+      gate_state = GATE_IDLE;
+      gate_start_open = 1'b0;
+      gate_stop_open = 1'b0;
+      gate_start_watch = 1'b0;
+      gate_freeze_edge = -1;
+    end
+
+    if (checking && gate_state != GATE_UNKNOWN) begin
+      // freeze at edge F, drain through F + 8
+      if (gate_freeze_edge >= 0 && gate_edge > gate_freeze_edge) begin
+        if (gate_state == GATE_RUN) begin
+          gate_state = GATE_DRAIN;
+          gate_on_until = gate_freeze_edge + DRAIN_CYCLES;
+          gate_off_from = gate_freeze_edge + DRAIN_CYCLES + 1;
+        end
+        gate_freeze_edge = -1;
+      end
+      if (gate_state == GATE_DRAIN && gate_edge >= gate_off_from) begin
+        gate_state = gate_start_open ? GATE_STARTING : GATE_IDLE;
+      end
+
+      // A start seen at edge S has the gate off from the START write up to edge
+      // S - 1 and on at S, the start cycle, and Run follows.
+      if (gate_start_watch && gate_state == GATE_STARTING && trig_now() === 21'd0) begin
+        for (int past = gate_start_first; past < int'(core_edge); past++) begin
+          if (gate_history[past % GATE_HISTORY] !== 1'b0) begin
+            report_error($sformatf("data path clock gate on for edge %0d while a start waits (start edge %0d)",
+                                   past, core_edge));
+            break;
+          end
+        end
+        if (gate_history[core_edge % GATE_HISTORY] !== 1'b1) begin
+          report_error($sformatf("data path clock gate off for the start edge %0d", core_edge));
+        end
+        gate_start_edges = gate_start_edges + 1;
+        gate_start_watch = 1'b0;
+        gate_state = GATE_RUN;
+      end
+
+      case (gate_state)
+        GATE_IDLE:  expected = 0;
+        GATE_RUN:   expected = 1;
+        GATE_DRAIN: expected = gate_edge <= gate_on_until ? 1 : -1;
+        default:    expected = -1;
+      endcase
+
+      // judged from the sample after the one that first saw a core reset
+      if (!(rst_core_n === 1'b0 && gate_reset_sampled !== 1'b0)) begin
+        if ($isunknown(enable)) begin
+          report_error($sformatf("data path clock gate enable unknown for edge %0d", gate_edge));
+        end else if (expected >= 0 && enable !== 1'(expected)) begin
+          // one report for each stretch of wrong edges
+          if (!gate_mismatch) begin
+            report_error($sformatf("data path clock gate %s for edge %0d in %s, expected %s",
+                                   enable ? "on" : "off", gate_edge, gate_state_text(gate_state),
+                                   expected == 1 ? "on" : "off"));
+          end
+          gate_mismatch = 1'b1;
+        end else begin
+          gate_mismatch = 1'b0;
+        end
+        gate_edges_off = gate_edges_off + int'(expected == 0);
+        gate_edges_on = gate_edges_on + int'(expected == 1);
+      end
+    end
+    gate_reset_sampled = rst_core_n;
+  endtask
+
+  // Every test passes through Idle and Run, so judging neither means the enable
+  // never reached the bench.
+  task automatic report_gate_rules;
+    if (!gate_rules) begin
+      return;
+    end
+    $display("%0.1f ns data path gate: %0d edges judged off, %0d on, %0d start edges, %0d drains from a known edge",
+             $realtime, gate_edges_off, gate_edges_on, gate_start_edges, gate_drains);
+    if (gate_edges_off == 0 || gate_edges_on == 0) begin
+      report_error("the data path gate rules judged no edge in Idle or none in Run");
+    end
+  endtask
+
+  // Stop whose last accepted block D lies between edges first_block and
+  // last_block. The gate must be on for edges first_block + 1 to first_block + 8
+  // and off from last_block + 9 up to now.
+  task automatic check_gate_drain(input int first_block, input int last_block, input string what);
+    if (!gate_rules) begin
+      return;
+    end
+    gate_drains = gate_drains + 1;
+    for (int gate_edge = first_block + 1; gate_edge <= first_block + DRAIN_CYCLES; gate_edge++) begin
+      if (gate_history[gate_edge % GATE_HISTORY] !== 1'b1) begin
+        report_error($sformatf("%s: data path clock gate off for edge %0d, in the drain after edge %0d", what,
+                               gate_edge, first_block));
+        return;
+      end
+    end
+    if (int'(core_edge) - last_block >= GATE_HISTORY) begin
+      report_fatal($sformatf("%s: edge %0d is no longer in the gate history", what, last_block));
+    end
+    for (int gate_edge = last_block + DRAIN_CYCLES + 1; gate_edge <= int'(core_edge); gate_edge++) begin
+      if (gate_history[gate_edge % GATE_HISTORY] !== 1'b0) begin
+        report_error($sformatf("%s: data path clock gate on for edge %0d, after the drain from edge %0d", what,
+                               gate_edge, last_block));
+        return;
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Utilities
   // --------------------------------------------------------------------------
 
@@ -407,6 +642,7 @@ module tb_puppis_trig;
         apb_paddr = apb_command_address;
         apb_pwdata = apb_command_write ? apb_command_data : $urandom;
         apb_start_edge = core_edge;
+        gate_note_setup(apb_command_write, apb_command_address, apb_pwdata, int'(apb_start_edge));
         @(negedge clk_apb);
         apb_penable = 1'b1;
         waited = 0;
@@ -425,6 +661,8 @@ module tb_puppis_trig;
         apb_result_error = apb_pslverr;
         @(posedge clk_apb);
         apb_end_edge = core_edge;
+        gate_note_end(apb_command_write, apb_command_address, apb_command_write ? apb_pwdata : apb_result_data,
+                      apb_result_error, int'(apb_end_edge));
         @(negedge clk_apb);
         apb_psel = 1'b0;
         apb_penable = 1'b0;
@@ -712,8 +950,10 @@ module tb_puppis_trig;
       report_fatal($sformatf("stream of %0d lines is longer than the bench allows", total_lines));
     end
     ready_low_until = -1;
+    gate_freeze_line = -1;
     if (case_length > 0 && case_freezes() && expect_not_readable) begin
       ready_low_until = case_freeze_line() + DRAIN_CYCLES - 1;
+      gate_freeze_line = case_freeze_line();
       expect_not_readable = 1'b0;
     end
     stream_total = total_lines;
@@ -727,6 +967,7 @@ module tb_puppis_trig;
       wait (stream_pending == 1'b1);
       @(negedge clk_core);
       line0_edge = core_edge + 1;
+      gate_freeze_edge = gate_freeze_line >= 0 ? int'(line0_edge) + gate_freeze_line : -1;
       drive_line(0);
       for (int line = 0; line < stream_total; line++) begin
         @(negedge clk_core);
@@ -1468,6 +1709,12 @@ module tb_puppis_trig;
     if (stop_edge < int'(stop_start_edge) || stop_edge > int'(stop_end_edge) + 1) begin
       report_error($sformatf("case %s: first refused block at edge %0d, STOP access ran from edge %0d to %0d",
                              case_name, stop_edge, stop_start_edge, stop_end_edge));
+    end
+
+    // The acquisition stopped at an edge from the last accepted block to the one
+    // before the first refused block.
+    if (line_of_block(rows + NON_LIVE_BLOCKS) >= 0) begin
+      check_gate_drain(int'(line0_edge) + last_block_line, stop_edge - 1, {"case ", case_name, " stopped"});
     end
     compare_trig_truncated(last_block_line + TRIGGER_LATENCY - 1, stream_recorded - 1);
 
@@ -2284,6 +2531,7 @@ module tb_puppis_trig;
       report_error($sformatf("capture request accepted only at edge %0d, Drain ended at edge %0d",
                              capture_first_edge, drain_edge + DRAIN_CYCLES));
     end
+    check_gate_drain(drain_edge, drain_edge, "stop past the wrap");
   endtask
 
   task automatic test_drain;
@@ -2395,6 +2643,7 @@ module tb_puppis_trig;
 
   task automatic end_test;
     core_cycles(20);
+    report_gate_rules();
     finish_run();
   endtask
 
