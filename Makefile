@@ -43,7 +43,7 @@ export SDC_FILE      = $(abspath constraints/$(DESIGN)_func.sdc)
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan global place image cts groute route repair final gds \
         ci-flow check-floorplan check-floorplan-bad equivalence signoff-early \
-        model-test signoff-function ci clean FORCE
+        model-test signoff-function signoff-eco-lock ci clean FORCE
 
 all: place image
 
@@ -241,7 +241,12 @@ model-test:
 signoff-function:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only $(SIGNOFF_FUNCTION)
 
-ci: model-test signoff-function ci-flow signoff-early
+# The ECO revision is built only by make signoff, so CI checks its
+# configuration and locked limits.
+signoff-eco-lock:
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --only lock --out $(BUILD)/signoff/$(DESIGN)_eco.lock
+
+ci: model-test signoff-function gate-rules ci-flow signoff-early signoff-eco-lock
 
 # ----------------------------------------------------------------------------
 # Housekeeping
@@ -412,22 +417,40 @@ feed-points: $(OUT)/$(FINAL_STAGE).odb
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The whole sign-off run on the final layout, then the project's own checks
-# on the netlist and typical-corner parasitics that it extracted. Every
-# step runs, and the target fails if any of them failed.
-SIGNOFF_OUT = $(BUILD)/signoff/$(DESIGN)
-SIGNOFF_NETLIST_CHECKS = \
-    CHECK_NETLIST=$(SIGNOFF_OUT)/layout/final.v CHECK_CHAINS=$(OUT)/scan_chains.txt \
-    POWER_NETLIST=$(SIGNOFF_OUT)/layout/final.v POWER_SPEF=$(SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef
+# The whole sign-off run of each revision on its final layout, then the
+# project's own checks on the netlist and typical-corner parasitics that it
+# extracted, the ECO revision's own reports, the model checks and the bad
+# cases of every own check. Every step runs, and the target fails if any
+# of them failed. SIGNOFF_FLAGS=--release applies the release bars.
+SIGNOFF_FLAGS ?=
+SIGNOFF_OUT      = $(BUILD)/signoff/$(DESIGN)
+ECO_SIGNOFF_OUT  = $(BUILD)/signoff/$(ECO_DESIGN)
 
-.PHONY: signoff
+# $(call netlist_checks,SIGNOFF FOLDER,CHECKS FOLDER)
+netlist_checks = CHECK_NETLIST=$(1)/layout/final.v CHECK_CHAINS=$(OUT)/scan_chains.txt \
+                 POWER_NETLIST=$(1)/layout/final.v POWER_SPEF=$(1)/parasitics/typ_1p20V_25C.spef \
+                 CHECKS=$(2)
 
-signoff: final views
+BAD_CASES := check-floorplan-bad scan-sim-bad scan-balance-bad four-state-bad idle-power-bad \
+             eco-check-floorplan-bad clock-network-bad views-check-bad gate-rules-bad
+
+.PHONY: signoff bad-cases
+
+bad-cases: $(BAD_CASES)
+
+signoff: final eco views
 	@status=0; \
-	$(SIGNOFF) run signoff/$(DESIGN).toml || status=1; \
-	$(MAKE) --no-print-directory $(SIGNOFF_NETLIST_CHECKS) scan-sim || status=1; \
-	$(MAKE) --no-print-directory $(SIGNOFF_NETLIST_CHECKS) four-state || status=1; \
-	$(MAKE) --no-print-directory $(SIGNOFF_NETLIST_CHECKS) idle-power || status=1; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
+	for check in scan-sim four-state idle-power; do \
+	    $(MAKE) --no-print-directory $(call netlist_checks,$(SIGNOFF_OUT),$(OUT)/checks) $$check || status=1; \
+	done; \
+	$(SIGNOFF) run signoff/$(ECO_DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
+	for check in scan-sim four-state idle-power; do \
+	    $(MAKE) --no-print-directory $(call netlist_checks,$(ECO_SIGNOFF_OUT),$(ECO_OUT)/checks) $$check || status=1; \
+	done; \
+	for check in clock-network eco-check-floorplan views-check gate-rules bad-cases; do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -440,3 +463,4 @@ include flow/views.mk
 # ----------------------------------------------------------------------------
 include eco/eco.mk
 include eco/clock.mk
+include tb/gate_rules.mk
