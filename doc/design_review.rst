@@ -72,3 +72,36 @@ S5    serious    The core-in-reset flag entered the bridge       The flag passes
 S6    serious    Paths between the core and APB domains were     Mode ``capture`` (``test_mode`` 1, ``scan_en`` 0)   capture-mode timing in the flow and the
                  never hold-checked in scan capture.             is timed for setup and hold at both corners.        sign-off configuration
 ====  =========  ==============================================  ==================================================  ==========================================
+
+4. ECO revision
+===============
+
+The hazards of the ECO revision were listed before it was built, each
+with a failing case. The table gives them. Run 6 is the what-if timing of the base
+database, run 7 the revision's sign-off groups and run 8 the whole
+sign-off of both revisions.
+
+====  =========  ==============================================  ==================================================  ==========================================
+No.   Severity   Failing case                                    Fix                                                 Covered by
+====  =========  ==============================================  ==================================================  ==========================================
+E1    serious    Trigger pins spread along the east edge would   The 21 pins lie from 806.4 to 890.4 um, between     ``make eco-check-floorplan`` passes on the
+                 sit under the chip's TopMetal2 straps, which    the straps at 800 and 900 um, in the north half     ECO layout and refuses a pin moved to
+                 cross the edge every 100 um, and in the south   beside the trigger-event registers.                 800 um (run 7); sign-off ``frozen``
+                 half, which the chip keeps for its own                                                              changes only the 21 pins (run 7)
+                 routes.
+E2    serious    Legalizing the moved port buffers on the        Every cell but the 21 buffers is locked while       ``make clock-network``: 492 clock-network
+                 routed database shifts their neighbours,        they are legalized, and only the fill cells under   cells in both revisions, none differ, and
+                 clock buffers among them, so the frozen tree    their new places are removed.                       494 clock nets keep their sinks (run 7);
+                 changes.                                                                                            sign-off ``frozen`` item ``clock_tree``
+E3    serious    Rerouting, or a repair step run with it,        No repair command runs. Only the wires of the 42    sign-off ``frozen`` item ``logic`` and
+                 reconnects scan links, so a chain loses its     nets on the moved buffers are removed and routed    ``equiv`` against the base's routed
+                 order.                                          again.                                              netlist (run 7); scan shift through all
+                                                                                                                     eight chains on the ECO netlist (run 8)
+E4    serious    Buffers added for the 4.0 ns ADC budget cost    The what-if timing gave +1.798 ns of setup at the   fast-corner hold of the ECO revision
+                 hold at the ADC input registers, which had      ADC inputs with the new budget (run 6), so no ADC   +0.047 ns, as in the base (run 7)
+                 only +0.047 ns in run 5.                        path is edited.
+E5    minor      A count of added and resized cells alone        Cells are compared with the base database by name,  ``cells_touched.rpt`` of ``make eco`` and
+                 reports 0 for this ECO, which moves 21.         master, place and orientation, and added,           the sign-off figures ``cells_added``,
+                                                                 removed, resized and moved cells are all counted.   ``cells_removed``, ``cells_resized``,
+                                                                 Fill cells are listed apart.                        ``cells_moved`` (21 moved, run 7)
+====  =========  ==============================================  ==================================================  ==========================================

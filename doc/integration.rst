@@ -6,32 +6,127 @@ Puppis-TRIG integration notes
 ========
 
 Puppis-TRIG is delivered as one hard block, ``puppis_trig``, in IHP
-SG13G2. It is one flat level with ten kit SRAMs inside. The chip sees its
-pins, its supply pins on TopMetal1, and the views listed in section 5.
+SG13G2, in two revisions with the same function, outline, supply and
+clocks. The base revision has its trigger-event pins on the north edge.
+The ECO revision has them on the east edge and raises two port budgets,
+for the chip floorplan in which the timebase block moves. The chip uses
+exactly one of them. Each is one flat level with ten kit SRAMs inside.
 
-2. Clocks and resets
+The table below lists what differs between the revisions.
+
+===================================  ==========================  ==========================
+Item                                 Base revision               ECO revision
+===================================  ==========================  ==========================
+Trigger-event pins                   north edge, Metal2          east edge, Metal3
+Trigger-event order                  west to east                north to south
+ADC input budget                     3.2 ns                      4.0 ns
+Trigger-event output budget          3.2 ns                      4.4 ns
+Sign-off configuration               ``puppis_trig``             ``puppis_trig_eco``
+View folder                          ``build/puppis_trig/views`` ``build/puppis_trig_eco/views``
+===================================  ==========================  ==========================
+
+Both revisions keep the trigger-event order ``trig_valid``,
+``trig_slope``, ``trig_lane[0..2]``, ``trig_cmp[0..15]``.
+
+2. Pins
+=======
+
+The die is 1,717.92 x 1,145.34 um. Positions are pin centres in um from
+the die's south-west corner. West and east pins are 0.72 x 0.20 um on
+Metal3 and north and south pins 0.20 x 0.72 um on Metal2. The LEF of each
+revision gives every pin exactly.
+
+2.1 West edge
+-------------
+
+The west edge holds the ADC lanes with the core clock and reset in their
+middle, lane 0 to the south, at a pitch of about 5.0 um (x = 0.36 um).
+
+===================  ==========  ==========
+Pins                 First y     Last y
+===================  ==========  ==========
+``adc_data[0..31]``  553.98      708.54
+``clk_core``         713.16
+``rst_core_n``       718.20
+``adc_valid``        723.24
+``adc_data[32..63]`` 728.28      882.84
+===================  ==========  ==========
+
+2.2 North edge
+--------------
+
+The north edge holds the test pins in both revisions and the trigger
+events in the base revision only, at a pitch of about 10.1 um
+(y = 1,144.98 um).
+
+===========================================  ==========  ==========  ===========
+Pins, west to east                           First x     Last x      Revision
+===========================================  ==========  ==========  ===========
+``test_mode``, ``scan_en``                   1,311.36    1,321.44    both
+``scan_in[n]``, ``scan_out[n]``, n = 0..7    1,331.52    1,484.16    both
+``trig_valid`` to ``trig_cmp[15]``           1,494.24    1,697.76    base
+===========================================  ==========  ==========  ===========
+
+2.3 South edge
+--------------
+
+The south edge holds the capture port and APB in both revisions, at a
+pitch of about 4.3 um (y = 0.36 um), in the order below from the west.
+
+=======================================================  ==========  ==========
+Pins, west to east                                       First x     Last x
+=======================================================  ==========  ==========
+``cap_req_valid``, ``cap_req_ready``, ``cap_req_addr``   1,137.12    1,188.48
+``cap_rsp_valid``, ``cap_rsp_ready``, ``cap_rsp_data``   1,192.80    1,333.92
+``apb_paddr``, ``apb_psel``, ``apb_penable``,            1,338.24    1,543.68
+``apb_pwrite``, ``apb_pwdata``
+``clk_apb``, ``rst_apb_n``                               1,548.00    1,552.32
+``apb_prdata``, ``apb_pready``, ``apb_pslverr``          1,556.64    1,697.76
+=======================================================  ==========  ==========
+
+2.4 East edge
+-------------
+
+The east edge holds no pin in the base revision. In the ECO revision it
+holds the trigger events at x = 1,717.56 um, from ``trig_valid`` at
+890.40 um down to ``trig_cmp[15]`` at 806.40 um, every 4.20 um. The
+specification (section 7.2) lists every pin. The span lies between the
+chip's TopMetal2 straps at 800 and 900 um.
+
+3. Clocks and resets
 ====================
 
 ``clk_core`` must come from the ADC demultiplexer's divide-by-eight output
 at 125 MHz, and all ports but APB are timed to it at the block boundary.
-The port budgets in the block specification (section 5) count from the
-mean arrival of ``clk_core`` at the block's registers, so the chip's clock
-tree must deliver ``clk_core`` to the pin with the insertion delay that the
-timing model states. ``clk_apb`` is asynchronous to ``clk_core`` and may
-have any phase.
+``clk_apb`` is asynchronous to ``clk_core`` and may have any phase.
+
+The port budgets count from the mean arrival of ``clk_core`` at the
+block's registers. The chip's clock tree must therefore deliver
+``clk_core`` to the pin ahead of its own registers by the block's
+insertion delay, which the timing models carry. The table below gives
+that delay as sign-off measured it, the same in both revisions because
+the clock network is frozen (runs 5 and 7).
+
+==================  ============  ============  ============
+Clock               Slow          Typical       Fast
+==================  ============  ============  ============
+``clk_core``        1.671 ns      1.091 ns      0.758 ns
+``clk_apb``         0.870 ns      0.549 ns      0.370 ns
+==================  ============  ============  ============
 
 ``rst_core_n`` and ``rst_apb_n`` may be asserted at any time and in either
 order. Each is synchronized inside the block. ``test_mode`` must be held at
 0 in functional operation and only changed while both resets are
 asserted.
 
-3. Power
+4. Power
 ========
 
 The block's supply pins are vertical TopMetal1 straps of ``VDD`` and
-``VSS`` (22 of ``VDD`` and 23 of ``VSS``), at a pitch of 75.6 um. The chip joins them from
-horizontal TopMetal2 straps that cross the block at the positions below,
-counted from the block's south edge.
+``VSS`` (22 of ``VDD`` and 23 of ``VSS``), at a pitch of 75.6 um, the same
+in both revisions. The chip joins them from horizontal TopMetal2 straps
+that cross the block at the positions below, counted from the block's
+south edge.
 
 =======  ==================  ==========
 Net      First strap (um)    Pitch (um)
@@ -43,39 +138,65 @@ VSS      200                 200
 The block takes the whole static IR-drop limit of 3% per rail from the
 points where these TopMetal2 straps cross its TopMetal1 straps of the
 same net, and the sign-off drop analysis feeds each rail at exactly those
-points. The drop from the pads to the crossings is the chip's own budget
-and is not part of the block's 3%. A chip grid at a wider pitch needs the
-analysis repeated.
+points (132 points on ``VDD``, 115 on ``VSS``). The drop from the pads to
+the crossings is the chip's own budget and is not part of the block's 3%.
+A chip grid at a wider pitch needs the analysis repeated.
 
-4. Floorplan constraints
-========================
+5. Keep-outs
+============
 
-The east edge carries no pin in the base revision. In the ECO revision the
-trigger-event pins move to the north half of the east edge. TopMetal2 is
-free over the whole block. The chip must not route on Metal1 to Metal5
-over the block.
+The chip must not route on Metal1 to Metal5 over the block, and the LEF
+of each revision obstructs Metal1 to TopMetal1 over the whole outline.
+TopMetal2 is free over the whole block for the straps above and the
+chip's own routes. In the ECO revision the north edge beyond
+``scan_out[7]`` and the south half of the east edge hold no pin.
 
-5. Hand-off views
+6. Hand-off views
 =================
 
-``make views`` builds the views below from the routed database into
-``build/puppis_trig/views/``. They are not committed.
+``make views`` builds the views below for each revision from its routed
+database into its own folder (``build/puppis_trig/views`` and
+``build/puppis_trig_eco/views``). Files are named for the revision
+(``NAME`` is ``puppis_trig`` or ``puppis_trig_eco``), and the cell is
+``puppis_trig`` in both. They are not committed.
 
-=================================  ==================================================
-View                               Contents
-=================================  ==================================================
-``puppis_trig.gds``                layout with the kit's cells and SRAMs merged
-``puppis_trig.lef``                abstract with pins; Metal1 to TopMetal1 obstructed
-``puppis_trig_CORNER.lib``         timing model of mode func at each corner
-``puppis_trig.v``                  routed netlist without fill cells
-``puppis_trig_CORNER.spef``        parasitics at each corner
-``puppis_trig_MODE.sdc``           flattened constraints of func, shift and capture
-=================================  ==================================================
+=====================================  ==================================================
+View                                   Contents
+=====================================  ==================================================
+``NAME.gds``                           layout with the kit's cells and SRAMs merged
+``NAME.lef``                           abstract with the revision's pins, Metal1 to
+                                       TopMetal1 obstructed, supply pins on TopMetal1
+``NAME_MODE_CORNER.lib``               timing model of one mode (func, shift or capture)
+                                       at one corner, written with only that corner loaded
+``NAME.v``                             routed netlist without fill cells
+``NAME_CORNER.spef``                   parasitics at each corner
+``NAME_MODE.sdc``                      flattened constraints of each mode
+=====================================  ==================================================
 
-The delay arcs of the timing models are nominal, while their setup and
-hold arcs include the block's 5% derate. The chip must therefore apply its
-own 5% derate to the block's delay arcs, or minimum clock-to-output is
-optimistic for hold by about 77 ps at the typical corner. The flattened
-SDC refers to the block's register clock pins for the port budgets, so it
-suits flat timing with the netlist and SPEF, not timing against the
-models.
+The ECO revision's models and SDC are written from its own constraints,
+so they carry its budgets. The flattened SDC refers to the block's
+register clock pins for the port budgets, so it suits flat timing with the
+netlist and SPEF, not timing against the models.
+
+``make views-check`` times each revision's routed database at its pins
+with its own constraints and compares the models with it at the slow and
+fast corners. The setup arcs of the ADC inputs include the block's 5%
+derate and agree with its timing within 0.3 ps. The clock-to-output arcs
+of the trigger events are nominal and agree with its nominal timing within
+1.4 ps. The table below gives how far the block's derated timing lies
+from them, as measured by ``make views-check`` on the routed databases of
+runs 5 and 8, in func (shift and capture differ by under 0.1 ps).
+
+==========  ===============  ===================  ===================
+Revision    Corner           Late, worst (ns)     Early, worst (ns)
+==========  ===============  ===================  ===================
+base        slow             +0.128 (+4.96%)      -0.129 (-5.01%)
+base        fast             +0.054 (+4.92%)      -0.054 (-5.01%)
+ECO         slow             +0.125 (+4.95%)      -0.126 (-5.01%)
+ECO         fast             +0.053 (+4.92%)      -0.053 (-5.01%)
+==========  ===============  ===================  ===================
+
+The chip must therefore derate the models' delay arcs by 5% late and 5%
+early, as it does its own cells, or the trigger outputs are up to 129 ps
+optimistic for setup at the slow corner and 54 ps optimistic for hold at
+the fast one.

@@ -20,11 +20,18 @@ No.   Commit    Stage reached                WNS (ns)    TNS      Hold     Overf
 3     183cc8c   detailed placement           +0.330 [2]  0        --       --        --   986,314     ``03_first_placement.rst``
 4     537411c   GDS, sign-off groups         +0.669      0        +0.029   0         0    992,077     ``04_first_route.rst``
 5     0cd4223   GDS, whole sign-off (PASS)   +0.867      0        +0.047   0         0    993,437     ``05_signoff.rst``
+6     b417f73   ECO what-if, base database   -- [3]      0        -- [3]   --        --   993,437     ``06_eco_whatif.rst``
+7     b417f73   ECO built, sign-off groups   +0.867      0        +0.047   0         --   993,437     ``07_eco_build.rst``
+8     2971d00   ECO, whole sign-off (PASS)   +0.867      0        +0.047   0         0    993,437     ``08_eco_signoff.rst``
 ====  ========  ===========================  ==========  =======  =======  ========  ===  ==========  ===========================
 
-Areas include the 592,297 um2 of the ten SRAMs. [1] ideal clocks and
+Runs 6 to 8 are of the ECO revision. Areas include the 592,297 um2 of
+the ten SRAMs. [1] ideal clocks and
 wires estimated by fanout, before any repair. [2] worst slack with ideal
-clocks after repair, scan flops swapped, OCV and uncertainty in. Runs 4
-and 5 are the sign-off command's figures on the extracted layout.
-``signoff.csv`` holds the figures that run 5 recorded, written by
-``signoff run --record``.
+clocks after repair, scan flops swapped, OCV and uncertainty in. Runs 4,
+5, 7 and 8 are the sign-off command's figures on the extracted layout.
+[3] run 6 reports slack by interface in the flow's own extraction: no
+failing endpoint, ADC setup +1.798 ns, trigger setup +2.093 ns, ADC hold
++0.066 ns.
+``signoff.csv`` holds the figures that runs 5 (``puppis_trig``) and 8
+(``puppis_trig_eco``) recorded, written by ``signoff run --record``.

@@ -18,3 +18,23 @@ puppis_trig,setup_slack_ns,0.867181
 puppis_trig,synth_cells,24119
 puppis_trig,timed_endpoints,25002
 puppis_trig,wire_length_um,1.54253e+06
+puppis_trig_eco,bench_full_load_end_ns,21924
+puppis_trig_eco,bench_full_load_start_ns,3484
+puppis_trig_eco,bench_idle_end_ns,34796
+puppis_trig_eco,bench_idle_start_ns,25204
+puppis_trig_eco,bench_latency_cycles,8
+puppis_trig_eco,bench_samples_per_cycle,8
+puppis_trig_eco,cell_area_um2,401140
+puppis_trig_eco,cells_touched,21
+puppis_trig_eco,core_area_um2,1.90601e+06
+puppis_trig_eco,die_area_um2,1.9676e+06
+puppis_trig_eco,excepted_endpoints,10536
+puppis_trig_eco,exceptions,14
+puppis_trig_eco,hold_slack_ns,0.047463
+puppis_trig_eco,max_delays_ns,8
+puppis_trig_eco,period_ns,8
+puppis_trig_eco,power_mw,48.0493
+puppis_trig_eco,setup_slack_ns,0.867181
+puppis_trig_eco,synth_cells,27286
+puppis_trig_eco,timed_endpoints,25002
+puppis_trig_eco,wire_length_um,1.53928e+06

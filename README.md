@@ -9,72 +9,79 @@ crossing of each block on a 21-bit trigger-event bus. Restored samples
 fill a 4,096-sample capture ring that the acquisition controller reads
 through a valid/ready port. Coefficients and levels are kept in SRAM and
 written over APB3. The block is one flat level in IHP SG13G2 with ten kit
-SRAMs.
+SRAMs, delivered in two revisions: the base revision with the trigger
+events on the north edge, and the ECO revision with them on the east edge.
 
-![Routed layout, run 5](runs/05_route.png)
+<img src="runs/08_eco_route.png" alt="Routed ECO revision, run 8" width="500">
 
 ## Status
 
-The base revision is **signed off**: run 5 gave SIGNOFF PASS with every
-check that applies, and the project's own scan shift, four-state and
-idle-power checks passed on its netlist. The job as a whole is not done,
-because the ECO revision has not been built or signed off.
+Both revisions are **signed off**. The base revision gave SIGNOFF PASS in
+run 5 and meets the outline goal of the locked limits; the ECO revision,
+built by `make eco` from the base's routed database, gave SIGNOFF PASS in
+run 8 (commit e90b364). The project's own checks pass on both. Nothing
+stands in `signoff/pending`.
 
-RTL freeze was declared at commit ebfbfe9: the RTL has not changed since,
-and any change now needs a reason from a report, a review finding or a
-failing test. The layout figures below come from run 5 at commit
-0cd4223 and the bench figures from the same commit.
+RTL freeze was declared at commit ebfbfe9, and the RTL has not changed
+since. The ECO revision changes no RTL: it moves the 21 trigger-event pins
+and their 21 port buffers, and nothing else.
 
-Closed: specification, interface and review table; reference model and
-case vectors; the RTL at full size (TAPS = 6); the testbench, its coverage
-and mutants; constraints for func, shift and capture; the flow from
-synthesis to GDS with eight stitched scan chains; the floorplan and scan
-check; the scan shift, four-state and idle-power checks; the hand-off
-views.
-
-Open: the ECO revision with the trigger pins on the east edge has not
-started.
-
-`make views` builds the hand-off views (GDS, LEF, Liberty at three
-corners, netlist, SPEF, SDC), which `doc/integration.rst` describes.
+Open: release 1.0 from a clean checkout, with `--release`, is not yet
+recorded here.
 
 ## Targets
 
-The table lists every target of the specification with the measured
-figure and the run that gave it.
+The table lists every target of the specification, for each revision,
+with the measured figure and the run that gave it. Base figures come from
+run 5 (commit 0cd4223) and ECO figures from run 8 (commit e90b364), both
+whole sign-off runs; the runs are described in `runs/README.rst`.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
-| Throughput | 8 samples per cycle, no stall | 8.000 samples per cycle | run 5, bench `workload` |
-| Latency, ADC to trigger event | at most 10 cycles | 8 cycles | run 5, bench `workload` |
-| Size | about 31,000 cells | 24,119 synthesized, 27,287 placed | run 5 |
-| Setup, func, slow corner, 8 ns | slack at least 0 | +0.867 ns | run 5 |
-| Setup, shift and capture, 40 ns | slack at least 0 | +2.883 ns | run 5 |
-| Hold, slow and fast corners, every mode | slack at least 0 | +0.047 ns (fast corner) | run 5 |
-| Uncertainty, OCV, port budgets | 240/50 ps, 5%, limits | sdc, constrained, exceptions pass | run 5 |
-| Port-register skew | within 300 ps of the mean | 65 ps | run 5 |
-| Idle power | at most 15% of full load | 7.9% (1.956 of 24.749 mW) | run 5, `make idle-power` |
-| Outline | 3:2 at 52% | 1,717.9 x 1,145.3 um die, 52.1% | run 5 |
-| Pin sides | west ADC, north trigger, south capture and APB | floorplan check passes | run 5 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes | run 5 |
-| Static IR drop | at most 3% per rail | 1.49% | run 5 |
-| Scan | 8 chains within 10% | 8 chains of 331 to 332 flops, shift simulation passes | run 5 |
-| DRC and LVS | no marker, no waiver | 0 markers, LVS clean | run 5 |
-| ECO revision | trigger pins east, at most 400 cells | not started | |
+| Throughput | 8 samples per cycle, no stall | 8.000 | 8.000 |
+| Latency, ADC to trigger event | at most 10 cycles | 8 cycles | 8 cycles |
+| Size | about 31,000 cells (estimate) | 24,119 synthesized, 27,287 placed | 27,287 placed, 21 moved |
+| Setup, func, slow corner, 8 ns | slack at least 0 | +0.867 ns | +0.867 ns |
+| Setup, shift and capture, 40 ns | slack at least 0 | +2.883 ns | +2.883 ns |
+| Hold, every mode, fast corner | slack at least 0 | +0.047 ns | +0.047 ns |
+| Uncertainty and OCV | 240/50 ps, 5% | sdc check passes | sdc check passes |
+| ADC input budget | 3.2 ns base, 4.0 ns ECO | met, port check passes | met, +1.798 ns at the worst ADC path (run 6) |
+| Trigger-event output budget | 3.2 ns base, 4.4 ns ECO | met | met |
+| Capture and APB budgets | 3.6 ns and 9 ns | met | met |
+| Port-register skew | within 300 ps of the mean | 65 ps | 65 ps |
+| Idle power | at most 15% of full load | 7.9% (1.956 of 24.749 mW) | 7.9% (1.956 of 24.749 mW) |
+| Outline | 3:2 at 52%, die area 1,936,000 to 2,010,000 um2 | 1,717.9 x 1,145.3 um, 1,967,602 um2, 52.1% | same, frozen |
+| Pin sides | ADC west, trigger north (ECO east), capture and APB south | floorplan check passes | ECO floorplan check passes |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes | routing check passes |
+| Static IR drop | at most 3% per rail | 1.49% | 1.49% |
+| Scan | 8 chains within 10% | 331 to 332 flops, shift passes | same chains, shift passes |
+| DRC and LVS | no marker, no waiver | 0, LVS clean | 0, LVS clean |
+| Clock tree, gates, scan order | frozen in the ECO | | 0 of 492 clock-network cells differ |
+| Cells touched | at most 400 in the ECO | | 21 moved (86 fill cells added, 29 removed) |
+| Equivalence | ECO netlist equal to the frozen netlist | | proved (sign-off equiv) |
+
+The size estimate of the requirements was high: at six taps, the top of
+the accepted range, a product costs about 350 cells against the
+estimate's 580, as the specification (section 1.2) derives from run 1.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 own tests; `signoff run signoff/puppis_trig.toml --only
-lock,design,bench,coverage,mutants`; the flow through global placement
-with the floorplan and scan check, its bad case and the equivalence check;
-and the early sign-off run on the placed DEF.
+lock,design,bench,coverage,mutants`; the gate rules of the testbench
+wrapper; the flow through global placement with the floorplan and scan
+check, its bad case and the equivalence check; the early sign-off run on
+the placed DEF; and `signoff run signoff/puppis_trig_eco.toml --only lock`.
 
-`make signoff` builds the layout from a clean checkout to GDS and the
-hand-off views, runs the whole sign-off, and then the scan shift simulation, the four-state check
-and the idle-power check on the netlist and parasitics that sign-off
-extracted. `make sim` runs the testbench in the simulator. `build/` must
-be a link to a folder outside the checkout, for example
+`make signoff` builds both revisions from a clean checkout to GDS and the
+hand-off views, runs the whole sign-off of each, and then the scan shift
+simulation, the four-state check and the idle-power check on the netlist
+and parasitics that sign-off extracted for each, the clock network
+comparison, the ECO floorplan check, the model checks, the gate rules and
+the bad case of every own check. `make eco` builds the ECO revision alone
+and `make views` the hand-off views of both (`doc/integration.rst`).
+`make sim` runs the testbench in the simulator. `build/` must be a link
+to a folder outside the checkout, for example
 `ln -s /var/cache/puppis/build build`.
 
 The project needs the sign-off command `signoff` (1.6d), the four tools
@@ -88,13 +95,14 @@ beyond the sign-off's own timing of the whole layout.
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog RTL, one module per file |
-| `tb/` | self-checking testbench; `tb/cells/` cell models for the simulators |
+| `tb/` | self-checking testbench, its gate-rule wrapper, cell models for the simulators |
 | `model/` | reference model, case generator and the model's own tests |
 | `tests/cases/` | case vectors generated by the model |
-| `constraints/` | SDC by mode |
-| `flow/` | layout scripts by stage |
+| `constraints/` | SDC by mode of the base revision |
+| `flow/` | layout scripts by stage, hand-off views |
+| `eco/` | the ECO revision: its constraints, what-if, ECO and clock network rules |
 | `tools/` | tool layer: make includes, synthesis, hooks, equivalence |
-| `scripts/` | floorplan and scan check, netlist checks, idle power |
-| `signoff/` | sign-off configuration, the specification's limits, feed points |
+| `scripts/` | floorplan, clock network and model checks, netlist checks, idle power |
+| `signoff/` | sign-off configurations of both revisions, the specification's limits, feed points |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table, run records, sign-off figures and layout pictures |
