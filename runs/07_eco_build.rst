@@ -56,7 +56,43 @@ grid, antenna, equiv, crossings (9 of 9), macros, frozen, routing and rtl.
 The testbench change was then moved into a wrapper of its own
 (``make gate-rules``), and run 8 repeats the whole sign-off.
 
-3. Own checks
+3. Cells touched
+================
+
+The 21 cells below are the only ones that carry the function and were
+touched, all moved and none added, removed or resized (from
+``cells_touched.rpt`` of ``make eco`` and the base's final DEF).
+
+===============  ==================  ===========================  ===========================
+Instance         Port                Base (x, y um, orient.)      ECO (x, y um, orient.)
+===============  ==================  ===========================  ===========================
+``output3811``   ``trig_valid``      1493.28,  1130.22, N         1702.08,   888.30, N
+``output3810``   ``trig_slope``      1503.84,  1130.22, N         1702.08,   884.52, FS
+``output3807``   ``trig_lane[0]``    1513.92,  1130.22, N         1702.08,   880.74, N
+``output3808``   ``trig_lane[1]``    1524.00,  1130.22, N         1702.08,   876.96, FS
+``output3809``   ``trig_lane[2]``    1534.08,  1130.22, N         1702.08,   873.18, N
+``output3791``   ``trig_cmp[0]``     1544.16,  1130.22, N         1702.08,   869.40, FS
+``output3798``   ``trig_cmp[1]``     1554.72,  1130.22, N         1702.08,   861.84, FS
+``output3799``   ``trig_cmp[2]``     1564.80,  1130.22, N         1702.08,   858.06, N
+``output3800``   ``trig_cmp[3]``     1574.88,  1130.22, N         1702.08,   854.28, FS
+``output3801``   ``trig_cmp[4]``     1584.96,  1130.22, N         1702.08,   850.50, N
+``output3802``   ``trig_cmp[5]``     1595.04,  1130.22, N         1702.08,   846.72, FS
+``output3803``   ``trig_cmp[6]``     1605.60,  1130.22, N         1702.08,   842.94, N
+``output3804``   ``trig_cmp[7]``     1615.68,  1130.22, N         1702.08,   839.16, FS
+``output3805``   ``trig_cmp[8]``     1625.76,  1130.22, N         1702.08,   835.38, N
+``output3806``   ``trig_cmp[9]``     1635.84,  1130.22, N         1702.08,   831.60, FS
+``output3792``   ``trig_cmp[10]``    1645.92,  1130.22, N         1702.08,   824.04, FS
+``output3793``   ``trig_cmp[11]``    1656.48,  1130.22, N         1702.08,   820.26, N
+``output3794``   ``trig_cmp[12]``    1666.56,  1130.22, N         1702.08,   816.48, FS
+``output3795``   ``trig_cmp[13]``    1676.64,  1130.22, N         1702.08,   812.70, N
+``output3796``   ``trig_cmp[14]``    1686.72,  1130.22, N         1702.08,   808.92, FS
+``output3797``   ``trig_cmp[15]``    1696.80,  1130.22, N         1702.08,   805.14, N
+===============  ==================  ===========================  ===========================
+
+The fill cells touched were 29 removed under the buffers' new places and
+86 added in the gaps, under the prefix ``ECO_FILLER_``.
+
+4. Own checks
 =============
 
 ``make clock-network`` found 492 clock-network cells in each revision

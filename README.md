@@ -19,7 +19,7 @@ events on the north edge, and the ECO revision with them on the east edge.
 Both revisions are **signed off**. The base revision gave SIGNOFF PASS in
 run 5 and meets the outline goal of the locked limits; the ECO revision,
 built by `make eco` from the base's routed database, gave SIGNOFF PASS in
-run 8 (commit e90b364). The project's own checks pass on both. Nothing
+run 8 (commit 2971d00). The project's own checks pass on both. Nothing
 stands in `signoff/pending`.
 
 RTL freeze was declared at commit ebfbfe9, and the RTL has not changed
@@ -33,7 +33,7 @@ recorded here.
 
 The table lists every target of the specification, for each revision,
 with the measured figure and the run that gave it. Base figures come from
-run 5 (commit 0cd4223) and ECO figures from run 8 (commit e90b364), both
+run 5 (commit 0cd4223) and ECO figures from run 8 (commit 2971d00), both
 whole sign-off runs; the runs are described in `runs/README.rst`.
 
 | Target | Specification | Base revision | ECO revision |
