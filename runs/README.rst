@@ -23,13 +23,15 @@ No.   Commit    Stage reached                WNS (ns)    TNS      Hold     Overf
 6     b417f73   ECO what-if, base database   -- [3]      0        -- [3]   --        --   993,437     ``06_eco_whatif.rst``
 7     b417f73   ECO built, sign-off groups   +0.867      0        +0.047   0         --   993,437     ``07_eco_build.rst``
 8     2971d00   ECO, whole sign-off (PASS)   +0.867      0        +0.047   0         0    993,437     ``08_eco_signoff.rst``
+9     a7ba431   both, clean checkout,        +0.867      0        +0.047   0         0    993,437     ``09_release.rst``
+                release bars (PASS)
 ====  ========  ===========================  ==========  =======  =======  ========  ===  ==========  ===========================
 
 Runs 6 to 8 are of the ECO revision. Areas include the 592,297 um2 of
 the ten SRAMs. [1] ideal clocks and
 wires estimated by fanout, before any repair. [2] worst slack with ideal
 clocks after repair, scan flops swapped, OCV and uncertainty in. Runs 4,
-5, 7 and 8 are the sign-off command's figures on the extracted layout.
+5, 7, 8 and 9 are the sign-off command's figures on the extracted layout.
 [3] run 6 reports slack by interface in the flow's own extraction: no
 failing endpoint, ADC setup +1.798 ns, trigger setup +2.093 ns, ADC hold
 +0.066 ns.

@@ -16,25 +16,30 @@ events on the north edge, and the ECO revision with them on the east edge.
 
 ## Status
 
-Both revisions are **signed off**. The base revision gave SIGNOFF PASS in
-run 5 and meets the outline goal of the locked limits; the ECO revision,
-built by `make eco` from the base's routed database, gave SIGNOFF PASS in
-run 8 (commit 2971d00). The project's own checks pass on both. Nothing
-stands in `signoff/pending`.
+Both revisions are **signed off**, and release 1.0 is commit a7ba431,
+tagged v1.0. From a clean checkout of that commit, `make signoff
+SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for `puppis_trig` and for
+`puppis_trig_eco`, and every own check and bad case passed (run 9, in
+`runs/09_release.rst`). Nothing stands in `signoff/pending`.
 
-RTL freeze was declared at commit ebfbfe9, and the RTL has not changed
-since. The ECO revision changes no RTL: it moves the 21 trigger-event pins
-and their 21 port buffers, and nothing else.
+The ECO revision is built by `make eco` from the base's routed database.
+It moves the 21 trigger-event pins to the east edge and their 21 port
+buffers beside them, and touches nothing else. RTL freeze was declared at
+commit ebfbfe9, and the RTL has not changed since.
 
-Open: release 1.0 from a clean checkout, with `--release`, is not yet
-recorded here.
+Still open, and listed in the run records: 588 of 9,220 compare points of
+the sign-off's RTL check rest on random cycles rather than proof, DRC ran
+without density rules, LVS treats the kit's SRAMs as black boxes, and the
+sign-off's mutant count cannot include the data path gate mutant, which
+only `make gate-rules` catches.
 
 ## Targets
 
 The table lists every target of the specification, for each revision,
-with the measured figure and the run that gave it. Base figures come from
-run 5 (commit 0cd4223) and ECO figures from run 8 (commit 2971d00), both
-whole sign-off runs; the runs are described in `runs/README.rst`.
+with the measured figure. All figures come from run 9 at commit a7ba431,
+which repeated those of runs 5 (base) and 8 (ECO) within the sign-off's
+record check; the ADC path slack of the ECO revision comes from run 6.
+The runs are described in `runs/README.rst`.
 
 | Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
