@@ -105,7 +105,7 @@ block's registers. The chip's clock tree must therefore deliver
 ``clk_core`` to the pin ahead of its own registers by the block's
 insertion delay, which the timing models carry. The table below gives
 that delay as sign-off measured it, the same in both revisions because
-the clock network is frozen (runs 5 and 7).
+the clock network is frozen (runs 5 and 8).
 
 ==================  ============  ============  ============
 Clock               Slow          Typical       Fast
