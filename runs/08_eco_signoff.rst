@@ -69,6 +69,10 @@ Nets rerouted, sign-off's count              --               43
 Idle over full-load power                     7.9%             7.9%
 ============================================  ===============  ===============
 
+The sign-off counts 43 rerouted nets, one more than the 42 whose wires
+``make eco`` removed. The router can reroute a neighbour of an edited
+net, and which net that was has not been looked up.
+
 The worst setup and hold paths lie away from the edits, so the slacks
 equal the base's. The wire is 3,254 um shorter, because the trigger-event
 registers stand nearer their east-edge pins than they stood to the north
