@@ -70,8 +70,9 @@ Idle over full-load power                     7.9%             7.9%
 ============================================  ===============  ===============
 
 The sign-off counts 43 rerouted nets, one more than the 42 whose wires
-``make eco`` removed. The router can reroute a neighbour of an edited
-net, and which net that was has not been looked up.
+``make eco`` removed. A comparison of the two final DEFs shows that the
+router also rerouted ``_21258_``, a logic net beside the new trigger
+routes at x = 1,472 um, which joins no edited cell.
 
 The worst setup and hold paths lie away from the edits, so the slacks
 equal the base's. The wire is 3,254 um shorter, because the trigger-event
