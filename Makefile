@@ -464,3 +464,4 @@ include flow/views.mk
 include eco/eco.mk
 include eco/clock.mk
 include tb/gate_rules.mk
+include eco/arming/arming.mk

@@ -127,9 +127,12 @@ Offset   Name              Type  Reset    Fields
 =======  ================  ====  =======  ===========================================
 0x000    CONTROL           W     0        0 START, 1 STOP, 2 LOAD; reads 0
 0x004    STATUS            R     0x10     0 RUN, 1 DRAIN, 2 LOADING, 3 TRIGGERED,
-                                          4 READABLE, 5 WRAPPED, 6 START_PENDING
+                                          4 READABLE, 5 WRAPPED, 6 START_PENDING,
+                                          7 ARMED (release 1.1)
 0x008    SET_SELECT        RW    0        8:0 set for the next load
-0x00C    POST_COUNT        RW    0        8:0 rows after the trigger row (below 3 acts as 3)
+0x00C    POST_COUNT        RW    0        8:0 rows after the trigger row (below 3 acts as 3),
+                                          24:16 PRE_COUNT, rows written before a
+                                          crossing may count (release 1.1)
 0x010    HOLD_LIMIT        RW    0        7:0 held blocks at most
 0x014    TRIGGER_MODE      RW    1        0 rising enable, 1 falling enable
 0x018    TRIGGER_POSITION  R     0        8:0 trigger row, 18:16 trigger lane

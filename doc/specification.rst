@@ -577,3 +577,129 @@ revision's netlist and parasitics as on the base: the scan shift through
 all eight chains, the four-state check and the idle power. ``make
 clock-network`` compares the clock network of both databases cell for
 cell.
+
+
+8. Pre-trigger arming (release 1.1)
+===================================
+
+Release 1.0 takes the first enabled crossing of an acquisition as its
+trigger, even a few blocks after the start, so the frozen ring can hold
+far less history before the trigger than the acquisition controller
+asked for. Release 1.1 adds pre-trigger arming: a crossing counts only
+once enough ring rows of the acquisition have been written. The change is
+made as an ECO on the routed database of each revision of release 1.0
+(section 8.7). Release 1.0 stays as it is and still builds.
+
+8.1 What the change adds
+------------------------
+
+* The register at 0x00C gains the field ``PRE_COUNT`` in bits 24:16
+  (reset 0) beside ``POST_COUNT`` in bits 8:0. A read returns both
+  fields, other bits 0. A write sets both fields from bits 24:16 and
+  8:0 of the written word. As for every setting, a write in Run, in
+  Drain or with a start pending is an error and has no effect. The
+  register page keeps its decode (0x000 to 0x01F), so the APB bridge is
+  not changed. Software that writes ``POST_COUNT`` with bits 24:16 clear
+  keeps the behaviour of release 1.0.
+* ``STATUS`` gains bit 7, ``ARMED`` (section 8.4).
+* Nothing else changes: ports, clocks, modes, the other registers and
+  the timing of every output.
+
+8.2 The rule per block
+----------------------
+
+For a live block (section 2.5), let ``R`` be the number of ring rows
+written in the current acquisition before the block's own row: the ring
+row pointer before the block's write while ``STATUS.WRAPPED`` is 0, and
+512 once it is 1. The block is **armed** when ``R >= PRE_COUNT``.
+
+The decision is made at edge 5 of the block, the edge that writes its
+row, from the pointer and ``WRAPPED`` as they stand before that edge.
+Blocks that are not live write no row, so they neither count nor are
+armed; gaps in ``adc_valid`` therefore delay arming by as many blocks as
+they hold. Without gaps the live blocks of an acquisition write rows 0,
+1, 2 and so on, so with ``PRE_COUNT`` = ``N`` the blocks that write rows
+0 to ``N-1`` are not armed and the block that writes row ``N`` is the
+first armed one. With ``PRE_COUNT`` at 0 every live block is armed, and
+acquisitions behave as in release 1.0.
+
+8.3 Blocks that are not armed
+-----------------------------
+
+The comparators and the qualifier run in a live block that is not armed
+exactly as in an armed one: the high and low states are updated, carried
+to the next live block and used to find crossings (sections 2.6 and 2.7).
+Only the outcome is dropped. At the block's edge 7:
+
+* ``trig_valid``, ``trig_slope`` and ``trig_lane`` take their no-event
+  values (0, 0 and 0), whatever crossings the block holds,
+* ``trig_cmp`` loads the block's comparator states as usual,
+* no trigger event occurs: ``STATUS.TRIGGERED``, ``TRIGGER_POSITION``
+  and the freeze (section 3.3) are left alone.
+
+A crossing ignored in a block that is not armed does not appear again
+later: a state that is already set makes no new crossing until it has
+been cleared and set again. The first trigger event of an acquisition is
+therefore the first enabled crossing in an armed block.
+
+8.4 ``STATUS.ARMED``
+--------------------
+
+``ARMED`` reads 1 from the edge at which the first armed block of the
+acquisition drives its trigger-event registers (its edge 7, whether or
+not it holds a crossing) until the next start. The edge at which a start
+is accepted clears it, with ``TRIGGERED`` and ``WRAPPED``. An armed block
+that finishes in Drain sets it too. A core reset clears it.
+
+After a 1.0 acquisition that triggers, ``STATUS`` therefore reads 0x98 in
+release 1.1 against 0x18 in release 1.0: ``ARMED`` is the only difference
+that software sees at ``PRE_COUNT`` of 0.
+
+8.5 Pipeline
+------------
+
+The decision is one more stage bit beside ``compare_live``, loaded at
+edge 5 from the ring pointer, ``WRAPPED`` and ``PRE_COUNT``, so the
+pointer's later advance by the following blocks cannot change it. At
+edge 6 the qualifier uses it in a live term of its own, armed and live,
+which enables only the event, its lane and its slope, and loads a second
+qualifier bit that sets ``ARMED`` at edge 7. The live term that loads
+``trig_cmp`` is left as it was. The change adds logic on the qualifier's
+event path only, none on the baseline loop or the SRAM read paths.
+
+=====  ======================  ===========================================
+Edge   Register                Contents after the edge
+=====  ======================  ===========================================
+5      arming decision         ``WRAPPED`` or pointer >= ``PRE_COUNT``,
+                               loaded at every data path edge
+6      qualifier armed         live and armed; cleared by a start
+7      ``STATUS.ARMED``        set by the qualifier bit in Run or Drain
+=====  ======================  ===========================================
+
+8.6 History kept by the frozen ring
+-----------------------------------
+
+The ring freezes at the write of the row ``P`` rows after the trigger
+row, where ``P`` is max(``POST_COUNT``, 3) (section 3.3). The frozen ring
+then holds the trigger row, the ``P`` rows after it and at most
+``511 - P`` rows before it. Since the trigger row comes after at least
+``PRE_COUNT`` written rows, the history before the trigger is at least
+``PRE_COUNT`` rows while ``PRE_COUNT`` is at most ``511 - P``. Once
+``PRE_COUNT`` is at least ``512 - P``, the ring holds less history than
+asked: ``511 - P`` rows before the trigger row. For example, with
+``POST_COUNT`` of 0 (acting as 3) and ``PRE_COUNT`` of 510, the trigger
+row is at least 510 and the freeze writes row ``T + 3`` modulo 512, so
+508 rows before the trigger are kept.
+
+8.7 Reset, start and revisions
+------------------------------
+
+A core reset clears ``PRE_COUNT``, ``ARMED`` and both stage bits; an APB
+reset alone changes none of them. A start clears ``ARMED`` and the
+qualifier bit, and the ring pointer and ``WRAPPED`` as before, so every
+acquisition counts its rows from 0.
+
+The change is built as two revisions, one from each revision of release
+1.0: ``puppis_trig_arming`` from the base revision and
+``puppis_trig_eco_arming`` from the ECO revision, with the pins and
+budgets of the revision that each starts from.

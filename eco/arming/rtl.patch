@@ -1,0 +1,338 @@
+# ============================================================================
+# rtl.patch  RTL change of release 1.1, pre-trigger arming
+# ============================================================================
+
+--- a/rtl/pt_acq_ctrl.v
++++ b/rtl/pt_acq_ctrl.v
+@@ -11,6 +11,7 @@
+     input            stop_request,
+     output           start_now,
+     input      [8:0] post_count,
++    input      [8:0] pre_count,
+ 
+     input            loading,
+     input            loader_busy,
+@@ -23,6 +24,7 @@
+     input            ring_write,
+     input            qualifier_event,
+     input      [2:0] qualifier_lane,
++    input            qualifier_armed,
+     output reg       run,
+     output reg       start,
+     output           kill,
+@@ -38,6 +40,8 @@
+     output reg [8:0] ring_pointer,
+     output reg [8:0] trigger_row,
+     output reg [2:0] trigger_lane,
++    output reg       armed,
++    output           arm_decision,
+ 
+     output           datapath_clock_enable,
+     output           ring_clock_enable,
+@@ -110,6 +114,12 @@
+     assign trigger_event     = qualifier_event & (run | drain) & ~triggered;
+     assign post_rows         = (post_count < 9'd3) ? 9'd3 : post_count;
+ 
++    // A block is armed when the rows written before its own row in this
++    // acquisition number at least PRE_COUNT, counting 512 once the ring has
++    // wrapped. The data path takes the decision at the edge that writes the
++    // block's row, from the pointer and WRAPPED before that write.
++    assign arm_decision      = wrapped | (ring_pointer >= pre_count);
++
+     // freeze at the write of the last post-trigger row
+     assign kill = ring_write_enable & triggered & (ring_pointer == freeze_row);
+ 
+@@ -120,12 +130,14 @@
+             triggered    <= 1'b0;
+             trigger_row  <= 9'd0;
+             trigger_lane <= 3'd0;
++            armed        <= 1'b0;
+         end else if (start_now) begin
+             ring_pointer <= 9'd0;
+             wrapped      <= 1'b0;
+             triggered    <= 1'b0;
+             trigger_row  <= 9'd0;
+             trigger_lane <= 3'd0;
++            armed        <= 1'b0;
+         end else begin
+             if (ring_write_enable) begin
+                 ring_pointer <= ring_pointer + 9'd1;
+@@ -134,6 +146,12 @@
+                 end
+             end
+ 
++            // set at the edge at which the first armed block loads the
++            // trigger-event registers
++            if (qualifier_armed && (run || drain)) begin
++                armed <= 1'b1;
++            end
++
+             if (trigger_event) begin
+                 triggered    <= 1'b1;
+                 trigger_row  <= qualified_row;
+--- a/rtl/pt_compare.v
++++ b/rtl/pt_compare.v
+@@ -7,6 +7,7 @@
+     input             rst_n,
+     input             start,
+     input             live,
++    input             arm_decision,
+     input      [79:0] restored,
+     input      [39:0] pair_upper,
+     input      [43:0] pair_upper_clear,
+@@ -17,7 +18,8 @@
+     output reg [7:0]  low,
+     output reg        high_before,
+     output reg        low_before,
+-    output reg        compare_live
++    output reg        compare_live,
++    output reg        compare_armed
+ );
+ 
+     wire [7:0] high_set;
+@@ -80,6 +82,16 @@
+     assign high_next = (high_defined[3] & high_value[3]) | (~high_defined[3] & {8{high[7]}});
+     assign low_next  = (low_defined[3] & low_value[3]) | (~low_defined[3] & {8{low[7]}});
+ 
++    // edge 5: arming decision of the block written at this edge, one more
++    // stage bit beside compare_live
++    always @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
++            compare_armed <= 1'b0;
++        end else begin
++            compare_armed <= arm_decision;
++        end
++    end
++
+     // edge 5: comparator states
+     always @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+--- a/rtl/pt_core_regs.v
++++ b/rtl/pt_core_regs.v
+@@ -27,6 +27,7 @@
+     input      [8:0]  ring_pointer,
+     input      [8:0]  trigger_row,
+     input      [2:0]  trigger_lane,
++    input             armed,
+ 
+     output            load_request,
+     input             loading,
+@@ -41,6 +42,7 @@
+ 
+     output reg [8:0]  set_select,
+     output reg [8:0]  post_count,
++    output reg [8:0]  pre_count,
+     output reg [7:0]  hold_limit,
+     output reg [1:0]  trigger_mode
+ );
+@@ -126,9 +128,9 @@
+ 
+     always @(*) begin
+         case (register_offset)
+-            OFFSET_STATUS:           register_value = {25'd0, start_pending, wrapped, readable, triggered, loading, drain, run};
++            OFFSET_STATUS:           register_value = {24'd0, armed, start_pending, wrapped, readable, triggered, loading, drain, run};
+             OFFSET_SET_SELECT:       register_value = {23'd0, set_select};
+-            OFFSET_POST_COUNT:       register_value = {23'd0, post_count};
++            OFFSET_POST_COUNT:       register_value = {7'd0, pre_count, 7'd0, post_count};
+             OFFSET_HOLD_LIMIT:       register_value = {24'd0, hold_limit};
+             OFFSET_TRIGGER_MODE:     register_value = {30'd0, trigger_mode};
+             OFFSET_TRIGGER_POSITION: register_value = {13'd0, trigger_lane, 7'd0, trigger_row};
+@@ -259,12 +261,16 @@
+         if (!rst_n) begin
+             set_select   <= 9'd0;
+             post_count   <= 9'd0;
++            pre_count    <= 9'd0;
+             hold_limit   <= 8'd0;
+             trigger_mode <= 2'b01;
+         end else if (settings_write) begin
+             case (register_offset)
+                 OFFSET_SET_SELECT:   set_select   <= bus_wdata[8:0];
+-                OFFSET_POST_COUNT:   post_count   <= bus_wdata[8:0];
++                OFFSET_POST_COUNT: begin
++                    post_count <= bus_wdata[8:0];
++                    pre_count  <= bus_wdata[24:16];
++                end
+                 OFFSET_HOLD_LIMIT:   hold_limit   <= bus_wdata[7:0];
+                 default:             trigger_mode <= bus_wdata[1:0];
+             endcase
+--- a/rtl/pt_datapath.v
++++ b/rtl/pt_datapath.v
+@@ -21,10 +21,12 @@
+     input  [7:0]  hold_limit,
+     input         rise_enable,
+     input         fall_enable,
++    input         arm_decision,
+     output        ring_write,
+     output [79:0] ring_data,
+     output        qualifier_event,
+     output [2:0]  qualifier_lane,
++    output        qualifier_armed,
+     output        trig_valid,
+     output        trig_slope,
+     output [2:0]  trig_lane,
+@@ -52,6 +54,7 @@
+     wire                  high_before;
+     wire                  low_before;
+     wire                  compare_live;
++    wire                  compare_armed;
+ 
+     // loaded set
+     pt_settings #(
+@@ -137,6 +140,7 @@
+         .rst_n            (rst_n),
+         .start            (start),
+         .live             (ring_write),
++        .arm_decision     (arm_decision),
+         .restored         (ring_data),
+         .pair_upper       (pair_upper),
+         .pair_upper_clear (pair_upper_clear),
+@@ -147,7 +151,8 @@
+         .low              (low),
+         .high_before      (high_before),
+         .low_before       (low_before),
+-        .compare_live     (compare_live)
++        .compare_live     (compare_live),
++        .compare_armed    (compare_armed)
+     );
+ 
+     // edge qualifier and trigger port
+@@ -156,6 +161,7 @@
+         .rst_n           (rst_n),
+         .start           (start),
+         .compare_live    (compare_live),
++        .compare_armed   (compare_armed),
+         .high            (high),
+         .low             (low),
+         .high_before     (high_before),
+@@ -164,6 +170,7 @@
+         .fall_enable     (fall_enable_copy),
+         .qualifier_event (qualifier_event),
+         .qualifier_lane  (qualifier_lane),
++        .qualifier_armed (qualifier_armed),
+         .trig_valid      (trig_valid),
+         .trig_slope      (trig_slope),
+         .trig_lane       (trig_lane),
+--- a/rtl/pt_edge_qual.v
++++ b/rtl/pt_edge_qual.v
+@@ -7,6 +7,7 @@
+     input             rst_n,
+     input             start,
+     input             compare_live,
++    input             compare_armed,
+     input      [7:0]  high,
+     input      [7:0]  low,
+     input             high_before,
+@@ -15,6 +16,7 @@
+     input             fall_enable,
+     output reg        qualifier_event,
+     output reg [2:0]  qualifier_lane,
++    output reg        qualifier_armed,
+     output reg        trig_valid,
+     output reg        trig_slope,
+     output reg [2:0]  trig_lane,
+@@ -34,6 +36,10 @@
+     wire [7:0] falling = low & ~{low[6:0], low_before};
+     wire [7:0] enabled = (rising & {8{rise_enable}}) | (falling & {8{fall_enable}});
+ 
++    // live term of the event, its lane and its slope; trig_cmp keeps
++    // compare_live
++    wire       armed_live = compare_live & compare_armed;
++
+     // lowest lane wins, rising ahead of falling
+     always @(*) begin
+         first_lane   = 3'd0;
+@@ -50,21 +56,24 @@
+     always @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
+             qualifier_live  <= 1'b0;
++            qualifier_armed <= 1'b0;
+             qualifier_event <= 1'b0;
+             qualifier_lane  <= 3'd0;
+             qualifier_slope <= 1'b0;
+             qualifier_cmp   <= 16'd0;
+         end else if (start) begin
+             qualifier_live  <= 1'b0;
++            qualifier_armed <= 1'b0;
+             qualifier_event <= 1'b0;
+             qualifier_lane  <= 3'd0;
+             qualifier_slope <= 1'b0;
+             qualifier_cmp   <= 16'd0;
+         end else begin
+             qualifier_live  <= compare_live;
+-            qualifier_event <= compare_live & (|enabled);
+-            qualifier_lane  <= compare_live ? first_lane : 3'd0;
+-            qualifier_slope <= compare_live & first_rising;
++            qualifier_armed <= armed_live;
++            qualifier_event <= armed_live & (|enabled);
++            qualifier_lane  <= armed_live ? first_lane : 3'd0;
++            qualifier_slope <= armed_live & first_rising;
+             qualifier_cmp   <= {low, high};
+         end
+     end
+--- a/rtl/puppis_trig.v
++++ b/rtl/puppis_trig.v
+@@ -91,6 +91,10 @@
+     // settings and loaded set
+     wire [8:0]  set_select;
+     wire [8:0]  post_count;
++    wire [8:0]  pre_count;
++    wire        armed;
++    wire        arm_decision;
++    wire        qualifier_armed;
+     wire [7:0]  hold_limit;
+     wire [1:0]  trigger_mode;
+     wire        load_request;
+@@ -230,6 +234,7 @@
+         .ring_pointer   (ring_pointer),
+         .trigger_row    (trigger_row),
+         .trigger_lane   (trigger_lane),
++        .armed          (armed),
+         .load_request   (load_request),
+         .loading        (loading),
+         .window_request (window_request),
+@@ -242,6 +247,7 @@
+         .window_rdata   (window_rdata),
+         .set_select     (set_select),
+         .post_count     (post_count),
++        .pre_count      (pre_count),
+         .hold_limit     (hold_limit),
+         .trigger_mode   (trigger_mode)
+     );
+@@ -254,6 +260,7 @@
+         .stop_request          (stop_request),
+         .start_now             (start_now),
+         .post_count            (post_count),
++        .pre_count             (pre_count),
+         .loading               (loading),
+         .loader_busy           (loader_busy),
+         .load_request          (load_request),
+@@ -264,6 +271,7 @@
+         .ring_write            (ring_write),
+         .qualifier_event       (qualifier_event),
+         .qualifier_lane        (qualifier_lane),
++        .qualifier_armed       (qualifier_armed),
+         .run                   (run),
+         .start                 (start),
+         .kill                  (kill),
+@@ -278,6 +286,8 @@
+         .ring_pointer          (ring_pointer),
+         .trigger_row           (trigger_row),
+         .trigger_lane          (trigger_lane),
++        .armed                 (armed),
++        .arm_decision          (arm_decision),
+         .datapath_clock_enable (datapath_clock_enable),
+         .ring_clock_enable     (ring_clock_enable),
+         .loader_clock_enable   (loader_clock_enable)
+@@ -329,10 +339,12 @@
+         .hold_limit      (hold_limit),
+         .rise_enable     (trigger_mode[0]),
+         .fall_enable     (trigger_mode[1]),
++        .arm_decision    (arm_decision),
+         .ring_write      (ring_write),
+         .ring_data       (ring_data),
+         .qualifier_event (qualifier_event),
+         .qualifier_lane  (qualifier_lane),
++        .qualifier_armed (qualifier_armed),
+         .trig_valid      (trig_valid),
+         .trig_slope      (trig_slope),
+         .trig_lane       (trig_lane),
