@@ -647,9 +647,9 @@ therefore the first enabled crossing in an armed block.
 
 ``ARMED`` reads 1 from the edge at which the first armed block of the
 acquisition drives its trigger-event registers (its edge 7, whether or
-not it holds a crossing) until the next start. The edge at which a start
-is accepted clears it, with ``TRIGGERED`` and ``WRAPPED``. An armed block
-that finishes in Drain sets it too. A core reset clears it.
+not it holds a crossing) until the next start, which clears it as it
+clears ``TRIGGERED`` and ``WRAPPED``. An armed block that finishes in
+Drain sets it too. A core reset clears it.
 
 After a 1.0 acquisition that triggers, ``STATUS`` therefore reads 0x98 in
 release 1.1 against 0x18 in release 1.0: ``ARMED`` is the only difference
@@ -665,7 +665,9 @@ edge 6 the qualifier uses it in a live term of its own, armed and live,
 which enables only the event, its lane and its slope, and loads a second
 qualifier bit that sets ``ARMED`` at edge 7. The live term that loads
 ``trig_cmp`` is left as it was. The change adds logic on the qualifier's
-event path only, none on the baseline loop or the SRAM read paths.
+event path only, none on the baseline loop or the SRAM read paths. The
+table below lists the three new stage registers, which run on the data
+path clock.
 
 =====  ======================  ===========================================
 Edge   Register                Contents after the edge
@@ -673,7 +675,8 @@ Edge   Register                Contents after the edge
 5      arming decision         ``WRAPPED`` or pointer >= ``PRE_COUNT``,
                                loaded at every data path edge
 6      qualifier armed         live and armed; cleared by a start
-7      ``STATUS.ARMED``        set by the qualifier bit in Run or Drain
+7      ``STATUS.ARMED``        set by the qualifier bit, held until a
+                               start clears it
 =====  ======================  ===========================================
 
 8.6 History kept by the frozen ring

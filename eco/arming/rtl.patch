@@ -12,24 +12,15 @@
  
      input            loading,
      input            loader_busy,
-@@ -23,6 +24,7 @@
-     input            ring_write,
-     input            qualifier_event,
-     input      [2:0] qualifier_lane,
-+    input            qualifier_armed,
-     output reg       run,
-     output reg       start,
-     output           kill,
-@@ -38,6 +40,8 @@
+@@ -38,6 +39,7 @@
      output reg [8:0] ring_pointer,
      output reg [8:0] trigger_row,
      output reg [2:0] trigger_lane,
-+    output reg       armed,
 +    output           arm_decision,
  
      output           datapath_clock_enable,
      output           ring_clock_enable,
-@@ -110,6 +114,12 @@
+@@ -110,6 +112,12 @@
      assign trigger_event     = qualifier_event & (run | drain) & ~triggered;
      assign post_rows         = (post_count < 9'd3) ? 9'd3 : post_count;
  
@@ -42,34 +33,6 @@
      // freeze at the write of the last post-trigger row
      assign kill = ring_write_enable & triggered & (ring_pointer == freeze_row);
  
-@@ -120,12 +130,14 @@
-             triggered    <= 1'b0;
-             trigger_row  <= 9'd0;
-             trigger_lane <= 3'd0;
-+            armed        <= 1'b0;
-         end else if (start_now) begin
-             ring_pointer <= 9'd0;
-             wrapped      <= 1'b0;
-             triggered    <= 1'b0;
-             trigger_row  <= 9'd0;
-             trigger_lane <= 3'd0;
-+            armed        <= 1'b0;
-         end else begin
-             if (ring_write_enable) begin
-                 ring_pointer <= ring_pointer + 9'd1;
-@@ -134,6 +146,12 @@
-                 end
-             end
- 
-+            // set at the edge at which the first armed block loads the
-+            // trigger-event registers
-+            if (qualifier_armed && (run || drain)) begin
-+                armed <= 1'b1;
-+            end
-+
-             if (trigger_event) begin
-                 triggered    <= 1'b1;
-                 trigger_row  <= qualified_row;
 --- a/rtl/pt_compare.v
 +++ b/rtl/pt_compare.v
 @@ -7,6 +7,7 @@
@@ -166,7 +129,7 @@
      output [79:0] ring_data,
      output        qualifier_event,
      output [2:0]  qualifier_lane,
-+    output        qualifier_armed,
++    output        armed,
      output        trig_valid,
      output        trig_slope,
      output [2:0]  trig_lane,
@@ -208,7 +171,7 @@
          .fall_enable     (fall_enable_copy),
          .qualifier_event (qualifier_event),
          .qualifier_lane  (qualifier_lane),
-+        .qualifier_armed (qualifier_armed),
++        .armed           (armed),
          .trig_valid      (trig_valid),
          .trig_slope      (trig_slope),
          .trig_lane       (trig_lane),
@@ -226,11 +189,19 @@
      input             fall_enable,
      output reg        qualifier_event,
      output reg [2:0]  qualifier_lane,
-+    output reg        qualifier_armed,
++    output reg        armed,
      output reg        trig_valid,
      output reg        trig_slope,
      output reg [2:0]  trig_lane,
-@@ -34,6 +36,10 @@
+@@ -22,6 +24,7 @@
+ );
+ 
+     reg        qualifier_live;
++    reg        qualifier_armed;
+     reg        qualifier_slope;
+     reg [15:0] qualifier_cmp;
+     reg [2:0]  first_lane;
+@@ -34,6 +37,10 @@
      wire [7:0] falling = low & ~{low[6:0], low_before};
      wire [7:0] enabled = (rising & {8{rise_enable}}) | (falling & {8{fall_enable}});
  
@@ -241,7 +212,7 @@
      // lowest lane wins, rising ahead of falling
      always @(*) begin
          first_lane   = 3'd0;
-@@ -50,21 +56,24 @@
+@@ -50,25 +57,39 @@
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
              qualifier_live  <= 1'b0;
@@ -269,20 +240,34 @@
              qualifier_cmp   <= {low, high};
          end
      end
+ 
++    // edge 7: STATUS.ARMED, set by the first armed block
++    always @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
++            armed <= 1'b0;
++        end else if (start) begin
++            armed <= 1'b0;
++        end else if (qualifier_armed) begin
++            armed <= 1'b1;
++        end
++    end
++
+     // edge 7: trigger-event port
+     always @(posedge clk or negedge rst_n) begin
+         if (!rst_n) begin
 --- a/rtl/puppis_trig.v
 +++ b/rtl/puppis_trig.v
-@@ -91,6 +91,10 @@
+@@ -91,6 +91,9 @@
      // settings and loaded set
      wire [8:0]  set_select;
      wire [8:0]  post_count;
 +    wire [8:0]  pre_count;
 +    wire        armed;
 +    wire        arm_decision;
-+    wire        qualifier_armed;
      wire [7:0]  hold_limit;
      wire [1:0]  trigger_mode;
      wire        load_request;
-@@ -230,6 +234,7 @@
+@@ -230,6 +233,7 @@
          .ring_pointer   (ring_pointer),
          .trigger_row    (trigger_row),
          .trigger_lane   (trigger_lane),
@@ -290,7 +275,7 @@
          .load_request   (load_request),
          .loading        (loading),
          .window_request (window_request),
-@@ -242,6 +247,7 @@
+@@ -242,6 +246,7 @@
          .window_rdata   (window_rdata),
          .set_select     (set_select),
          .post_count     (post_count),
@@ -298,7 +283,7 @@
          .hold_limit     (hold_limit),
          .trigger_mode   (trigger_mode)
      );
-@@ -254,6 +260,7 @@
+@@ -254,6 +259,7 @@
          .stop_request          (stop_request),
          .start_now             (start_now),
          .post_count            (post_count),
@@ -306,24 +291,15 @@
          .loading               (loading),
          .loader_busy           (loader_busy),
          .load_request          (load_request),
-@@ -264,6 +271,7 @@
-         .ring_write            (ring_write),
-         .qualifier_event       (qualifier_event),
-         .qualifier_lane        (qualifier_lane),
-+        .qualifier_armed       (qualifier_armed),
-         .run                   (run),
-         .start                 (start),
-         .kill                  (kill),
-@@ -278,6 +286,8 @@
+@@ -278,6 +284,7 @@
          .ring_pointer          (ring_pointer),
          .trigger_row           (trigger_row),
          .trigger_lane          (trigger_lane),
-+        .armed                 (armed),
 +        .arm_decision          (arm_decision),
          .datapath_clock_enable (datapath_clock_enable),
          .ring_clock_enable     (ring_clock_enable),
          .loader_clock_enable   (loader_clock_enable)
-@@ -329,10 +339,12 @@
+@@ -329,10 +336,12 @@
          .hold_limit      (hold_limit),
          .rise_enable     (trigger_mode[0]),
          .fall_enable     (trigger_mode[1]),
@@ -332,7 +308,7 @@
          .ring_data       (ring_data),
          .qualifier_event (qualifier_event),
          .qualifier_lane  (qualifier_lane),
-+        .qualifier_armed (qualifier_armed),
++        .armed           (armed),
          .trig_valid      (trig_valid),
          .trig_slope      (trig_slope),
          .trig_lane       (trig_lane),
