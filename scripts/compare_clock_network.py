@@ -85,6 +85,10 @@ def read_table(path):
 # ----------------------------------------------------------------------------
 # Comparison
 # ----------------------------------------------------------------------------
+def instance(pin):
+    return pin.rsplit("/", 1)[0].replace("\\", "")
+
+
 def cell_changes(base, eco):
     if base is None:
         return ["added"]
@@ -108,15 +112,16 @@ def cell_columns(cell):
     return [cell["master"], f"{x:.3f}", f"{y:.3f}", cell["orientation"]]
 
 
-def compare(base_cells, base_nets, eco_cells, eco_nets):
+def compare(base_cells, base_nets, eco_cells, eco_nets, new_registers=(), names=("base", "ECO")):
     """Full report, the rows that differ, the summary and the count of differences."""
     report = []
     differing = []
+    first, second = names
 
     cell_format = "{:<44} {:<20} {:>10} {:>10} {:<6} | {:<20} {:>10} {:>10} {:<6} | {}"
-    header = cell_format.format("instance", "base master", "x", "y", "orient",
-                                "ECO master", "x", "y", "orient", "result")
-    report += ["Clock-network cells, base against ECO (locations in um)", "",
+    header = cell_format.format("instance", f"{first} master", "x", "y", "orient",
+                                f"{second} master", "x", "y", "orient", "result")
+    report += [f"Clock-network cells, {first} against {second} (locations in um)", "",
                header, "-" * len(header)]
     counts = {"added": 0, "removed": 0, "resized": 0, "moved": 0}
     cells_differ = 0
@@ -141,20 +146,33 @@ def compare(base_cells, base_nets, eco_cells, eco_nets):
             counts["moved"] += 1
 
     net_format = "{:<44} {:>10} {:>10}   {}"
-    header = net_format.format("net", "base sinks", "ECO sinks", "result")
+    header = net_format.format("net", f"{first} sinks", f"{second} sinks", "result")
     report += ["", "Clock-network nets and their sink pins", "", header, "-" * len(header)]
     nets_differ = 0
+    new_sinks = []
     for name in sorted(set(base_nets) | set(eco_nets)):
         base = base_nets.get(name)
         eco = eco_nets.get(name)
         changes = net_changes(base, eco)
+
+        # A sink that only the later table has is allowed where it is the
+        # clock pin of a named new register. The tables keep the database's
+        # escaped brackets.
+        if changes == ["sinks"]:
+            added = set(eco["sinks"]) - set(base["sinks"])
+            if set(base["sinks"]) <= set(eco["sinks"]) and \
+                    all(instance(pin) in new_registers for pin in added):
+                new_sinks += [(pin, name) for pin in sorted(added)]
+                report.append(net_format.format(name, len(base["sinks"]), len(eco["sinks"]), "new registers"))
+                report += [f"    new register: {pin}" for pin in sorted(added)]
+                continue
         lines = [net_format.format(name, len(base["sinks"]) if base else "-",
                                    len(eco["sinks"]) if eco else "-", ", ".join(changes) or "same")]
         if "sinks" in changes:
-            lines += [f"    only in base: {pin}" for pin in sorted(set(base["sinks"]) - set(eco["sinks"]))]
-            lines += [f"    only in ECO:  {pin}" for pin in sorted(set(eco["sinks"]) - set(base["sinks"]))]
+            lines += [f"    only in {first}: {pin}" for pin in sorted(set(base["sinks"]) - set(eco["sinks"]))]
+            lines += [f"    only in {second}: {pin}" for pin in sorted(set(eco["sinks"]) - set(base["sinks"]))]
         if "driver" in changes:
-            lines.append(f"    driver {base['driver']} in base, {eco['driver']} in ECO")
+            lines.append(f"    driver {base['driver']} in {first}, {eco['driver']} in {second}")
         report += lines
         if not changes:
             continue
@@ -165,7 +183,7 @@ def compare(base_cells, base_nets, eco_cells, eco_nets):
 
     # A cell behind the test clock multiplexer is reached from both ports
     root_format = "{:<10} {:>10} {:>10} {:>12} {:>12}"
-    roots = [root_format.format("root", "base cells", "ECO cells", "base sinks", "ECO sinks")]
+    roots = [root_format.format("root", f"{first} cells", f"{second} cells", f"{first} sinks", f"{second} sinks")]
     for root in ROOTS:
         roots.append(root_format.format(
             root,
@@ -175,10 +193,17 @@ def compare(base_cells, base_nets, eco_cells, eco_nets):
             sum(len(net["sinks"]) for net in eco_nets.values() if root in net["roots"])))
     report += ["", "Cells and sink pins by clock root", ""] + roots
 
-    summary = (f"summary: clock-network cells {len(base_cells)} base, {len(eco_cells)} ECO, "
+    summary = (f"summary: clock-network cells {len(base_cells)} {first}, {len(eco_cells)} {second}, "
                f"{cells_differ} differ (added {counts['added']}, removed {counts['removed']}, "
                f"resized {counts['resized']}, moved {counts['moved']}); "
-               f"sink nets {len(base_nets)} base, {len(eco_nets)} ECO, {nets_differ} differ")
+               f"sink nets {len(base_nets)} {first}, {len(eco_nets)} {second}, {nets_differ} differ")
+    if new_registers:
+        listed = [f"  {pin} on {net}" for pin, net in new_sinks]
+        found = {instance(pin) for pin, _ in new_sinks}
+        missing = sorted(set(new_registers) - found)
+        summary = "\n".join([f"new register sinks: {len(new_sinks)}"] + listed +
+                             [f"  missing: {name}" for name in missing] + [summary])
+        nets_differ += len(missing)
     return report + ["", summary], differing + [""] + roots + ["", summary], cells_differ + nets_differ
 
 
@@ -190,7 +215,17 @@ def main():
     parser.add_argument("--base", required=True, help="table of the base revision")
     parser.add_argument("--eco", required=True, help="table of the ECO revision")
     parser.add_argument("--report", help="file for the full side-by-side report")
+    parser.add_argument("--new-registers", help="file naming the registers that the later table may add as sinks")
+    parser.add_argument("--names", default="base,ECO", help="labels of the two tables")
     args = parser.parse_args()
+
+    new_registers = []
+    if args.new_registers:
+        new_registers = [line.split()[0] for line in open(args.new_registers)
+                         if line.strip() and not line.startswith("#")]
+        if not new_registers:
+            print(f"FAIL {args.new_registers} names no register", file=sys.stderr)
+            return 2
 
     try:
         base_cells, base_nets = read_table(args.base)
@@ -199,7 +234,8 @@ def main():
         print(f"FAIL {error}", file=sys.stderr)
         return 2
 
-    report, excerpt, difference_count = compare(base_cells, base_nets, eco_cells, eco_nets)
+    report, excerpt, difference_count = compare(base_cells, base_nets, eco_cells, eco_nets,
+                                                new_registers, tuple(args.names.split(",")))
     if args.report:
         with open(args.report, "w") as channel:
             channel.write("\n".join(report) + "\n")

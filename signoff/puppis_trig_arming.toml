@@ -33,14 +33,24 @@ sdc  = ["constraints/puppis_trig_capture.sdc"]
 [frozen]
 start  = "build/puppis_trig/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "the new registers of the change hang on existing leaf nets of their clocks"
+except = [
+    "u_core_regs.pre_count[0]$_DFFE_PP0P_", "u_core_regs.pre_count[1]$_DFFE_PP0P_",
+    "u_core_regs.pre_count[2]$_DFFE_PP0P_", "u_core_regs.pre_count[3]$_DFFE_PP0P_",
+    "u_core_regs.pre_count[4]$_DFFE_PP0P_", "u_core_regs.pre_count[5]$_DFFE_PP0P_",
+    "u_core_regs.pre_count[6]$_DFFE_PP0P_", "u_core_regs.pre_count[7]$_DFFE_PP0P_",
+    "u_core_regs.pre_count[8]$_DFFE_PP0P_",
+    "u_datapath.u_compare.compare_armed$_DFF_PP0_",
+    "u_datapath.u_edge_qual.qualifier_armed$_DFF_PP0_",
+    "u_datapath.u_edge_qual.armed$_DFFE_PP0P_",
+]
+reason = "the twelve new registers of the change are added sinks on existing leaf nets of their clocks"
 
 [[goal]]
 figure = "cells_touched"
 value  = "cells_added + cells_removed + cells_resized + cells_moved"
 max    = 400
 
+# ----------------------------------------------------------------------------
 # As in the base revision
 # ----------------------------------------------------------------------------
 # Test modes and test, clock and reset pins, which the specification's

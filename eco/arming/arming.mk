@@ -52,3 +52,120 @@ $(ARMING_OUT)/1_synth.v: $(ARMING_STAMPS)/synth
 	    $(call synth_run,$(ARMING_LOGS)/1_synth.log)
 
 arming-synth: $(ARMING_OUT)/1_synth.v
+
+# ----------------------------------------------------------------------------
+# ECO on each routed revision
+# ----------------------------------------------------------------------------
+# $(call arming_revision,NAME,OUT,START FOLDER,START DATABASE,SETUP FILES)
+# The plan step adds, connects and legalizes the cells and routes them
+# globally. The route step routes them in detail and writes the layout.
+define arming_revision
+$(2)/plan/edits.tcl $(2)/scan_chains.txt $(2)/plan/new_registers.txt &: $(3)/final.v $(3)/final.def \
+        $(ARMING_OUT)/1_synth.v $(OUT)/scan_chains.txt eco/arming/plan.py
+	@mkdir -p $(2)/plan $(2)/logs
+	$(PYTHON) eco/arming/plan.py --netlist $(3)/final.v --def $(3)/final.def \
+	    --synth $(ARMING_OUT)/1_synth.v --chains $(OUT)/scan_chains.txt --tcl $(2)/plan/edits.tcl \
+	    --chains-out $(2)/scan_chains.txt --registers $(2)/plan/new_registers.txt \
+	    --report $(2)/plan/plan.rpt > $(2)/logs/plan.log
+
+$(2)/stamps/plan: $(2)/plan/edits.tcl $(4) FORCE
+	$$(call stamp,$(2)/plan/edits.tcl $(4) $(5) eco/arming/arming.tcl,$(PNR_VERSION))
+
+$(2)/arming_plan.odb: $(2)/stamps/plan
+	ARMING_STEP=plan $(call arming_run,$(1),$(2),$(4),$(2)/logs/arming_plan.log)
+
+$(2)/stamps/route: $(2)/arming_plan.odb FORCE
+	$$(call stamp,$(2)/arming_plan.odb $(5) eco/arming/arming.tcl,$(PNR_VERSION))
+
+$(2)/final.def $(2)/final.v &: $(2)/stamps/route
+	ARMING_STEP=route $(call arming_run,$(1),$(2),$(4),$(2)/logs/arming_route.log)
+
+$(2)/final.gds: $(2)/final.def $(FLOW)/gds.py $(GDS_FILES)
+	$$(TIME) -o $(2)/logs/gds.log.time $$(PYTHON_EXE) $(FLOW)/gds.py --def $$< \
+	    --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
+	    $$(foreach lef,$$(TECH_LEF) $$(CELL_LEFS),--lef $$(lef)) \
+	    $$(foreach gds,$$(GDS_FILES),--gds $$(gds)) \
+	    --top $(DESIGN) --allow-empty '$$(GDS_ALLOW_EMPTY)' --out $$@ \
+	    > $(2)/logs/gds.log 2>&1 || { tail -20 $(2)/logs/gds.log; false; }
+
+$(2)/final.png: $(2)/final.def $(FLOW)/image.tcl
+	IMAGE_DEF=$$< IMAGE_PNG=$$@ $$(call view_run,$(FLOW)/image.tcl,$(2)/logs/final_image.log)
+endef
+
+# $(call arming_run,NAME,OUT,START DATABASE,LOG)
+arming_run = BUILD_DIR=$(abspath $(2)) BASE_BUILD_DIR=$(abspath $(OUT)) ARMING_REVISION=$(1) \
+             ARMING_START_DB=$(abspath $(3)) ARMING_EDITS=$(abspath $(2))/plan/edits.tcl \
+             $(call pnr_run,eco/arming/arming.tcl,$(4))
+
+ARMING_SETUP := eco/setup.tcl $(SETUP) $(ECO_SDCS)
+
+$(eval $(call arming_revision,base,$(ARMING_OUT),$(OUT),$(OUT)/7_route.odb,$(ARMING_SETUP)))
+$(eval $(call arming_revision,eco,$(ECO_ARMING_OUT),$(ECO_OUT),$(ECO_OUT)/eco_route.odb,$(ARMING_SETUP)))
+
+.PHONY: arming-plan arming
+
+arming-plan: $(ARMING_OUT)/arming_plan.odb $(ECO_ARMING_OUT)/arming_plan.odb
+
+arming: $(foreach out,$(ARMING_OUT) $(ECO_ARMING_OUT),$(out)/final.def $(out)/final.png $(out)/final.gds)
+
+# ----------------------------------------------------------------------------
+# Equivalence with the patched RTL
+# ----------------------------------------------------------------------------
+# $(call arming_equivalence,OUT)
+define arming_equivalence
+$(1)/equivalence/passed: $(1)/final.v $(ARMING_OUT)/1_synth.v $(EQUIV_SCRIPT)
+	RTL_FILES="$(ARMING_RTL)" SYNTH_DIR=$(abspath $(ARMING_OUT))/synth \
+	    $$(call equiv_run,$(1)/final.v,$(1)/equivalence,$(1)/logs/equivalence.log)
+	touch $$@
+endef
+
+$(foreach out,$(ARMING_OUT) $(ECO_ARMING_OUT),$(eval $(call arming_equivalence,$(out))))
+
+.PHONY: arming-equivalence
+
+arming-equivalence: $(ARMING_OUT)/equivalence/passed $(ECO_ARMING_OUT)/equivalence/passed
+
+# ----------------------------------------------------------------------------
+# Clock network against the start
+# ----------------------------------------------------------------------------
+# The start tables are those of make clock-network. Only the named new
+# registers may appear as new sinks.
+ARMING_CLOCK_COMPARE = $(PYTHON) scripts/compare_clock_network.py --names start,arming
+
+$(ARMING_OUT)/clock_network/arming.txt: $(ARMING_OUT)/arming_route.odb $(CLOCK_SCRIPT) $(SETUP)
+	@mkdir -p $(@D)
+	$(call clock_table,$<,$@,$(@D)/arming.log)
+
+$(ECO_ARMING_OUT)/clock_network/arming.txt: $(ECO_ARMING_OUT)/arming_route.odb $(CLOCK_SCRIPT) $(SETUP)
+	@mkdir -p $(@D)
+	$(call clock_table,$<,$@,$(@D)/arming.log)
+
+$(ARMING_OUT)/arming_route.odb: $(ARMING_OUT)/final.def ;
+$(ECO_ARMING_OUT)/arming_route.odb: $(ECO_ARMING_OUT)/final.def ;
+
+.PHONY: arming-clock-network arming-clock-network-bad
+
+arming-clock-network: $(CLOCK_DIR)/base.txt $(CLOCK_DIR)/eco.txt \
+        $(ARMING_OUT)/clock_network/arming.txt $(ECO_ARMING_OUT)/clock_network/arming.txt
+	@status=0; \
+	for pair in $(CLOCK_DIR)/base.txt:$(ARMING_OUT) $(CLOCK_DIR)/eco.txt:$(ECO_ARMING_OUT); do \
+	    start=$${pair%%:*}; out=$${pair##*:}; echo "== $$out against $$start"; \
+	    $(ARMING_CLOCK_COMPARE) --base $$start --eco $$out/clock_network/arming.txt \
+	        --new-registers $$out/plan/new_registers.txt --report $$out/clock_network/clock_network.rpt \
+	        || status=1; \
+	done; exit $$status
+
+# The bad case leaves the last new register out of the list, and the
+# comparison has to refuse its sink.
+arming-clock-network-bad: $(CLOCK_DIR)/base.txt $(ARMING_OUT)/clock_network/arming.txt
+	@mkdir -p $(ARMING_OUT)/clock_network/bad
+	sed '$$d' $(ARMING_OUT)/plan/new_registers.txt > $(ARMING_OUT)/clock_network/bad/new_registers.txt
+	@if $(ARMING_CLOCK_COMPARE) --base $(CLOCK_DIR)/base.txt --eco $(ARMING_OUT)/clock_network/arming.txt \
+	        --new-registers $(ARMING_OUT)/clock_network/bad/new_registers.txt \
+	        --report $(ARMING_OUT)/clock_network/bad/clock_network.rpt > $(ARMING_OUT)/clock_network/bad/compare.log 2>&1; then \
+	    cat $(ARMING_OUT)/clock_network/bad/compare.log; echo "the comparison passed an unnamed new sink"; false; \
+	elif grep 'only in arming' $(ARMING_OUT)/clock_network/bad/compare.log; then \
+	    echo "the comparison refused the unnamed new sink, as it should"; \
+	else \
+	    cat $(ARMING_OUT)/clock_network/bad/compare.log; echo "the comparison failed, but not on the sink"; false; \
+	fi
