@@ -10,6 +10,7 @@ BROADCAST_BITS = 11
 DRAIN_CYCLES = 8
 PIPELINE_DEPTH = 8
 MINIMUM_POST_ROWS = 3
+ARMED_BIT = 7
 
 
 # ----------------------------------------------------------------------------
@@ -130,13 +131,14 @@ class Block:
 
     __slots__ = ("index", "samples", "products", "sums", "equalized",
                  "restored", "lane_sum", "live", "highs", "lows",
-                 "high_before", "low_before", "event", "row")
+                 "high_before", "low_before", "event", "row", "armed")
 
     def __init__(self, index, samples):
         self.index = index
         self.samples = samples
         self.live = False
         self.row = None
+        self.armed = False
 
 
 # ----------------------------------------------------------------------------
@@ -145,8 +147,10 @@ class Block:
 
 class PuppisTrigModel:
 
+    # A pre_count of None models release 1.0, which has neither the
+    # PRE_COUNT field nor STATUS.ARMED. Any number models release 1.1.
     def __init__(self, coefficients, post_count=0, hold_limit=0,
-                 trigger_mode=1, tap_count=6, previous=None):
+                 trigger_mode=1, tap_count=6, previous=None, pre_count=None):
         if not 4 <= tap_count <= 6:
             raise ValueError("tap_count must be 4 to 6")
 
@@ -162,6 +166,10 @@ class PuppisTrigModel:
         self.post_rows = max(MINIMUM_POST_ROWS, self.post_count)
         self.hold_limit = hold_limit & 0xFF
         self.trigger_mode = trigger_mode & 0x3
+
+        # pre-trigger arming
+        self.arming = pre_count is not None
+        self.pre_count = pre_count & 0x1FF if self.arming else 0
 
         # kept across acquisitions
         if previous is None:
@@ -200,6 +208,8 @@ class PuppisTrigModel:
         self.cycle = 0
         self.frozen = False
         self.freeze_cycle = None
+        self.armed = False
+        self.armed_cycle = None
 
     # ------------------------------------------------------------------------
     # Status
@@ -213,12 +223,18 @@ class PuppisTrigModel:
     def trigger_position(self):
         return self.trigger_row | (self.trigger_lane << 16)
 
+    @property
+    def count_register(self):
+        return self.post_count | (self.pre_count << 16)
+
     def status(self):
         word = int(self.running)
         word |= int(self.draining) << 1
         word |= int(self.triggered) << 3
         word |= int(not self.running and not self.draining) << 4
         word |= int(self.wrapped) << 5
+        if self.arming:
+            word |= int(self.armed) << ARMED_BIT
         return word
 
     def outputs(self):
@@ -244,11 +260,19 @@ class PuppisTrigModel:
         freeze = False
 
         # edge 7, trigger-event registers
+        # A block that is not armed loads its comparator states but drops its
+        # event, so it neither triggers nor freezes the ring.
         block = stages[6]
         if block is not None:
-            self.trig_valid, self.trig_slope, self.trig_lane = block.event
             self.trig_cmp = pack_states(block.highs, block.lows)
-            if block.event[0] and not self.triggered:
+            if block.armed:
+                self.trig_valid, self.trig_slope, self.trig_lane = block.event
+                if not self.armed:
+                    self.armed = True
+                    self.armed_cycle = self.cycle
+            else:
+                self.trig_valid, self.trig_slope, self.trig_lane = 0, 0, 0
+            if block.armed and block.event[0] and not self.triggered:
                 self.triggered = True
                 self.trigger_row = block.row
                 self.trigger_lane = block.event[2]
@@ -278,6 +302,7 @@ class PuppisTrigModel:
                     self.upper, self.lower, self.hysteresis)
                 self.high = block.highs[-1]
                 self.low = block.lows[-1]
+                block.armed = self._rows_before() >= self.pre_count
                 freeze = self._write_row(block, triggered_before)
                 advanced[5] = block
 
@@ -371,6 +396,9 @@ class PuppisTrigModel:
             self.baseline = saturate(
                 self.baseline + block.lane_sum - (self.baseline >> order),
                 STATE_BITS)
+
+    def _rows_before(self):
+        return RING_ROWS if self.wrapped else self.pointer
 
     def _write_row(self, block, triggered_before):
         row = self.pointer
