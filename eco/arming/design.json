@@ -55,7 +55,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases",
+      "tests/cases_arming"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -68,7 +69,10 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=drain",
-      "+test=seed"
+      "+test=seed",
+      "+test=arming",
+      "+test=arming_wrap",
+      "+test=arming_access"
     ]
   },
   "spec": "doc/specification.rst",

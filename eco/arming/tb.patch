@@ -1,0 +1,829 @@
+# ============================================================================
+# tb.patch  Testbench change of release 1.1, pre-trigger arming
+# ============================================================================
+--- a/tb/tb_puppis_trig.sv
++++ b/tb/tb_puppis_trig.sv
+@@ -35,9 +35,10 @@
+   localparam logic [31:0] STATUS_READABLE      = 32'h0000_0010;
+   localparam logic [31:0] STATUS_WRAPPED       = 32'h0000_0020;
+   localparam logic [31:0] STATUS_START_PENDING = 32'h0000_0040;
++  localparam logic [31:0] STATUS_ARMED         = 32'h0000_0080;
+ 
+   localparam logic [31:0] MASK_SET_SELECT   = 32'h0000_01FF;
+-  localparam logic [31:0] MASK_POST_COUNT   = 32'h0000_01FF;
++  localparam logic [31:0] MASK_POST_COUNT   = 32'h01FF_01FF;
+   localparam logic [31:0] MASK_HOLD_LIMIT   = 32'h0000_00FF;
+   localparam logic [31:0] MASK_TRIGGER_MODE = 32'h0000_0003;
+ 
+@@ -45,7 +46,9 @@
+   // Bench limits and timing rules
+   // --------------------------------------------------------------------------
+ 
+-  localparam logic [31:0] CASE_FORMAT_TAG = 32'h5054_0001;
++  localparam logic [31:0] CASE_FORMAT_TAG   = 32'h5054_0001;
++  localparam logic [31:0] ARMING_FORMAT_TAG = 32'h5054_0002;
++  localparam logic [31:0] NO_EDGE           = 32'hFFFF_FFFF;
+   localparam int          STREAM_DEPTH    = 32768;
+   localparam int          TRIG_TAIL       = 16;
+   localparam int          SEEN_DEPTH      = STREAM_DEPTH + 4096;
+@@ -59,6 +62,7 @@
+   localparam int          APB_WAIT_LIMIT  = 4000;
+   localparam real         APB_PERIOD      = 20.0;
+   localparam real         APB_PHASE       = 3.7;
++  localparam int          WRAP_POST_COUNTS [0:2] = '{0, 2, 3};
+ 
+   // --------------------------------------------------------------------------
+   // Clocks, resets and ports
+@@ -506,6 +510,11 @@
+     void'($urandom(seed * 16 + stream));
+   endfunction
+ 
++  // Time since the last rising edge of clk_core, in tenths of a nanosecond
++  function automatic int phase_key(input real now);
++    return int'((now - core_edge_time) * 10.0);
++  endfunction
++
+   function automatic bit chance(input int percent);
+     return ($urandom % 100) < percent;
+   endfunction
+@@ -559,7 +568,15 @@
+ 
+   int unsigned apb_start_edge;
+   int unsigned apb_end_edge;
++  int          apb_start_phase;
+   int          apb_wait_cycles;
++  int unsigned apb_fall_count = 0;
++  bit          apb_abandon = 1'b0;
++  bit          apb_abandoned = 1'b0;
++
++  always @(negedge clk_apb) begin
++    apb_fall_count <= apb_fall_count + 1;
++  end
+ 
+   // One process drives the bus and checks every access, and the tasks below only
+   // post an access. The simulators expand a task at each call, so this keeps the
+@@ -642,11 +659,18 @@
+         apb_paddr = apb_command_address;
+         apb_pwdata = apb_command_write ? apb_command_data : $urandom;
+         apb_start_edge = core_edge;
++        apb_start_phase = phase_key($realtime);
+         gate_note_setup(apb_command_write, apb_command_address, apb_pwdata, int'(apb_start_edge));
+         @(negedge clk_apb);
+         apb_penable = 1'b1;
+         waited = 0;
++        apb_abandoned = 1'b0;
+         while (apb_pready !== 1'b1) begin
++          // A master that is reset with the bus drops its access.
++          if (apb_abandon && rst_apb_n === 1'b0) begin
++            apb_abandoned = 1'b1;
++            break;
++          end
+           if (rst_apb_n === 1'b1 && apb_pready !== 1'b0 && checking) begin
+             report_error($sformatf("apb_pready unknown during access to %h", apb_command_address));
+           end
+@@ -656,6 +680,13 @@
+           waited = waited + 1;
+           @(negedge clk_apb);
+         end
++        if (apb_abandoned) begin
++          apb_psel = 1'b0;
++          apb_penable = 1'b0;
++          apb_result_data = 32'd0;
++          apb_result_error = 1'bx;
++          break;
++        end
+         apb_wait_cycles = waited;
+         apb_result_data = apb_prdata;
+         apb_result_error = apb_pslverr;
+@@ -678,6 +709,10 @@
+       end
+ 
+       // outcome
++      if (apb_abandoned) begin
++        apb_pending = 1'b0;
++        continue;
++      end
+       if ($isunknown(apb_result_error)) begin
+         report_error($sformatf("apb_pslverr unknown at the end of access to %h", apb_command_address));
+       end else if (!apb_command_write && apb_result_error === 1'b0 && $isunknown(apb_result_data)) begin
+@@ -816,9 +851,10 @@
+     for (int index = 0; index < 16; index++) begin
+       case_config[index] = 32'hx;
+     end
+-    $readmemh(case_path(name, "cfg"), case_config, 0, 13);
+-    if (case_config[0] !== CASE_FORMAT_TAG) begin
+-      report_fatal($sformatf("case %s: format tag %h", name, case_config[0]));
++    $readmemh(case_path(name, "cfg"), case_config);
++    if (case_config[0] !== CASE_FORMAT_TAG && case_config[0] !== ARMING_FORMAT_TAG
++        || case_config[0] === ARMING_FORMAT_TAG && $isunknown(case_config[14])) begin
++      report_fatal($sformatf("case %s: format tag %h or configuration too short", name, case_config[0]));
+       return;
+     end
+     if (case_config[1] == 32'd0 || case_config[1] > STREAM_DEPTH || case_config[2] >= RING_ROWS) begin
+@@ -850,6 +886,26 @@
+     return case_config[12][0];
+   endfunction
+ 
++  function automatic bit case_arming();
++    return case_config[0] === ARMING_FORMAT_TAG;
++  endfunction
++
++  // Release 1.0 cases run at PRE_COUNT 0, where the first written row arms the
++  // acquisition.
++  function automatic logic [31:0] case_status_expected();
++    if (case_arming()) begin
++      return case_config[9];
++    end
++    return case_config[9] | (case_config[11] != 0 || (case_config[9] & STATUS_WRAPPED) != 0 ? STATUS_ARMED : 32'd0);
++  endfunction
++
++  function automatic int case_armed_line();
++    if (case_arming()) begin
++      return case_config[14] == NO_EDGE ? -1 : int'(case_config[14]);
++    end
++    return line_of_block(NON_LIVE_BLOCKS) < 0 ? -1 : line_of_block(NON_LIVE_BLOCKS) + TRIGGER_LATENCY - 1;
++  endfunction
++
+   function automatic int case_freeze_line();
+     return case_config[12][0] ? int'(case_config[13]) : -1;
+   endfunction
+@@ -1209,7 +1265,11 @@
+   task automatic perform_case_stream(input int extra_lines);
+     int total;
+     total = case_length + TRIG_TAIL + extra_lines;
+-    stream_case(total);
++    if (case_arming()) begin
++      stream_with_status_reads(total);
++    end else begin
++      stream_case(total);
++    end
+     compare_trig(0, total - 1);
+   endtask
+ 
+@@ -1252,7 +1312,7 @@
+       wait_status(STATUS_READABLE, STATUS_READABLE, 50, status);
+     end
+     expect_not_readable = 1'b0;
+-    perform_final_registers(case_config[9], case_position_expected(), case_config[11]);
++    perform_final_registers(case_status_expected(), case_position_expected(), case_config[11]);
+   endtask
+ 
+   task automatic perform_case_readback;
+@@ -1264,6 +1324,209 @@
+   endtask
+ 
+   // --------------------------------------------------------------------------
++  // STATUS reads during a stream
++  // --------------------------------------------------------------------------
++
++  // A read returns a register as it stood after one edge inside the access. That
++  // edge lies a fixed number of edges after the setup edge for each phase of
++  // clk_apb against clk_core, which calibrate_reads measures from RING_POINTER.
++  int read_offset [int];
++  bit status_aim_on = 1'b0;
++  int status_aim = 0;
++  int reads_exact = 0;
++  int reads_spanned = 0;
++  int armed_last_low;
++  int armed_first_high;
++
++  function automatic real fall_time(input int fall);
++    return APB_PHASE + APB_PERIOD / 2.0 + real'(fall - 1) * APB_PERIOD;
++  endfunction
++
++  function automatic int edges_by(input real when);
++    return int'($floor((when - core_period / 2.0) / core_period)) + 1;
++  endfunction
++
++  function automatic int phase_at(input real when);
++    return int'((when - core_period / 2.0 - real'(edges_by(when) - 1) * core_period) * 10.0);
++  endfunction
++
++  // Sample edge of the last access, or -1 where its phase is not calibrated
++  function automatic int read_sample_edge();
++    if (read_offset.exists(apb_start_phase)) begin
++      return int'(apb_start_edge) + read_offset[apb_start_phase];
++    end
++    return -1;
++  endfunction
++
++  // First falling edge of clk_apb after `after_fall` whose read samples at least
++  // `lead` edges after now. Returns the fall and sets `sample`.
++  function automatic int plan_read(input int after_fall, input int lead, output int sample);
++    real when;
++    for (int fall = after_fall + 1; fall < after_fall + 400; fall++) begin
++      when = fall_time(fall);
++      if (read_offset.exists(phase_at(when))) begin
++        sample = edges_by(when) + read_offset[phase_at(when)];
++        if (sample >= int'(core_edge) + lead) begin
++          return fall;
++        end
++      end
++    end
++    sample = -1;
++    return -1;
++  endfunction
++
++  // Posts the next access at falling edge `fall`, which must lie ahead
++  task automatic wait_for_fall(input int fall);
++    wait (int'(apb_fall_count) >= fall - 1);
++    #1;
++  endtask
++
++  // A STATUS bit that rises at stream line rise_line and stays set, or never for -1
++  task automatic judge_rise(input bit seen, input int rise_line, input string what);
++    int sample;
++    int rise_edge;
++    sample = read_sample_edge();
++    rise_edge = rise_line < 0 ? 32'h7FFF_FFFF : int'(line0_edge) + rise_line;
++    if (sample >= 0) begin
++      reads_exact = reads_exact + 1;
++      if (seen != (sample >= rise_edge)) begin
++        report_error($sformatf("case %s: %s %b at edge %0d, expected from edge %0d", case_name, what, seen, sample,
++                               rise_edge));
++      end
++    end else begin
++      reads_spanned = reads_spanned + 1;
++      if (seen && rise_edge > int'(apb_end_edge) || !seen && rise_edge <= int'(apb_start_edge) + 1) begin
++        report_error($sformatf("case %s: %s %b in a read from edge %0d to %0d, expected from edge %0d", case_name,
++                               what, seen, apb_start_edge, apb_end_edge, rise_edge));
++      end
++    end
++  endtask
++
++  task automatic judge_status_read(input logic [31:0] value);
++    int sample;
++    judge_rise((value & STATUS_ARMED) != 0, case_armed_line(), "ARMED");
++    judge_rise((value & STATUS_TRIGGERED) != 0, first_event_line(), "TRIGGERED");
++    judge_rise((value & STATUS_RUN) == 0, case_freeze_line(), "RUN clear");
++    sample = read_sample_edge();
++    if (sample >= 0 && case_armed_line() >= 0) begin
++      sample = sample - int'(line0_edge) - case_armed_line();
++      if (sample < 0 && sample > armed_last_low) begin
++        armed_last_low = sample;
++      end
++      if (sample >= 0 && sample < armed_first_high) begin
++        armed_first_high = sample;
++      end
++    end
++  endtask
++
++  // With status_aim_on, the stream starts so that one read samples at the
++  // ARMED edge plus status_aim (-1 or 0).
++  task automatic stream_with_status_reads(input int total);
++    logic [31:0] value;
++    int          armed_line;
++    int          fall;
++    int          sample;
++    int          start_edge;
++    bit          reading;
++    bit          aimed;
++
++    armed_line = case_armed_line();
++    armed_last_low = -32'h7FFF_FFFF;
++    armed_first_high = 32'h7FFF_FFFF;
++    fall = -1;
++    if (status_aim_on && armed_line >= 0) begin
++      fall = plan_read(int'(apb_fall_count) + 1, armed_line + status_aim + 4, sample);
++      if (fall < 0) begin
++        report_error($sformatf("case %s: no read can be aimed at the ARMED edge", case_name));
++      end
++      start_edge = sample - armed_line - status_aim;
++    end
++
++    reading = 1'b1;
++    fork
++      begin
++        if (fall >= 0) begin
++          while (int'(core_edge) < start_edge - 2) begin
++            @(negedge clk_core);
++          end
++        end
++        stream_case(total);
++        reading = 1'b0;
++      end
++      begin
++        // reads before the aimed one stop while it can still be set up in time
++        wait (stream_line >= 1);
++        while (reading) begin
++          aimed = fall >= 0 && int'(apb_fall_count) + 10 >= fall;
++          if (aimed) begin
++            wait_for_fall(fall);
++          end
++          apb_read(ADDRESS_STATUS, value);
++          if (aimed) begin
++            if (read_sample_edge() != sample || int'(line0_edge) != start_edge) begin
++              report_error($sformatf("case %s: aimed read sampled at edge %0d, line 0 at edge %0d, planned %0d and %0d",
++                                     case_name, read_sample_edge(), line0_edge, sample, start_edge));
++            end
++            fall = -1;
++          end
++          judge_status_read(value);
++        end
++      end
++    join
++    if (armed_line >= 0) begin
++      $display("%0.1f ns case %s: ARMED from edge %0d, read 0 at %0d and 1 at %0d edges from it", $realtime,
++               case_name, int'(line0_edge) + armed_line, armed_last_low, armed_first_high);
++      if (status_aim_on && (status_aim < 0 ? armed_last_low : armed_first_high) != status_aim) begin
++        report_error($sformatf("case %s: no read sampled %0d edges from the ARMED edge", case_name, status_aim));
++      end
++    end
++  endtask
++
++  // RING_POINTER reads at both phases during an acquisition without gaps
++  task automatic calibrate_reads;
++    localparam int LINES = 240;
++    logic [31:0] pointer;
++    logic [31:0] status;
++    int          offset;
++
++    setup_own_set(507, offset_word(100, -100, 4, 6), 32'd0, 32'd0);
++    start_acquisition();
++    case_length = 0;
++    tail_valid = 1'b1;
++    fork
++      stream_case(LINES);
++      begin
++        wait (stream_line >= 20);
++        for (int read = 0; read < 8; read++) begin
++          // one idle cycle of clk_apb moves the following reads to the other phase
++          if (read == 4) begin
++            apb_cycles(1);
++          end
++          apb_read(ADDRESS_RING_POINTER, pointer);
++          offset = int'(line0_edge) + int'(pointer) + 8 - int'(apb_start_edge);
++          if (read_offset.exists(apb_start_phase) && read_offset[apb_start_phase] != offset) begin
++            report_error($sformatf("RING_POINTER read set up at edge %0d samples %0d edges later, before %0d",
++                                   apb_start_edge, offset, read_offset[apb_start_phase]));
++          end
++          read_offset[apb_start_phase] = offset;
++        end
++      end
++    join
++    tail_valid = 1'b0;
++    stop_and_wait_idle(status);
++    if (status !== (STATUS_READABLE | STATUS_ARMED)) begin
++      report_error($sformatf("read calibration acquisition: STATUS %h", status));
++    end
++    if (read_offset.num() < 2) begin
++      report_error($sformatf("read calibration found %0d phases, expected 2", read_offset.num()));
++    end
++    foreach (read_offset[phase]) begin
++      $display("%0.1f ns reads set up %0.1f ns after a core edge sample %0d edges later", $realtime,
++               real'(phase) / 10.0, read_offset[phase]);
++    end
++  endtask
++
++  // --------------------------------------------------------------------------
+   // Procedure runner
+   // --------------------------------------------------------------------------
+ 
+@@ -1525,7 +1788,7 @@
+     stop_and_wait_idle(status);
+     apb_read(ADDRESS_RING_POINTER, pointer);
+     rows = rows + int'((pointer - pointer_last) & 32'h1FF);
+-    if (status !== (STATUS_READABLE | STATUS_WRAPPED)) begin
++    if (status !== (STATUS_READABLE | STATUS_WRAPPED | STATUS_ARMED)) begin
+       report_error($sformatf("throughput acquisition: STATUS %h", status));
+     end
+     if (rows != LINES - NON_LIVE_BLOCKS) begin
+@@ -1571,7 +1834,7 @@
+ 
+     // Block 24 is row 20 and the freeze writes row 23, where b is already 15.
+     case_name = "latency";
+-    check_final_registers(STATUS_READABLE | STATUS_TRIGGERED, 32'h0003_0014, 32'd24);
++    check_final_registers(STATUS_READABLE | STATUS_TRIGGERED | STATUS_ARMED, 32'h0003_0014, 32'd24);
+     capture_clear_list();
+     for (int index = 0; index < 24; index++) begin
+       row = 128'd0;
+@@ -1719,7 +1982,8 @@
+     compare_trig_truncated(last_block_line + TRIGGER_LATENCY - 1, stream_recorded - 1);
+ 
+     event_line = first_event_line();
+-    status_expected = STATUS_READABLE | (rows >= RING_ROWS ? STATUS_WRAPPED : 32'd0);
++    status_expected = STATUS_READABLE | (rows >= RING_ROWS ? STATUS_WRAPPED : 32'd0)
++                    | (rows > 0 ? STATUS_ARMED : 32'd0);
+     if (event_line >= 0 && event_line <= last_block_line + TRIGGER_LATENCY - 1) begin
+       status_expected = status_expected | STATUS_TRIGGERED;
+       if (position !== case_config[10]) begin
+@@ -2086,9 +2350,10 @@
+       begin
+         wait (stream_line >= 8);
+         apb_read(ADDRESS_STATUS, value);
+-        if ((value & ~STATUS_TRIGGERED) !== STATUS_RUN) begin
++        if ((value & ~(STATUS_TRIGGERED | STATUS_ARMED)) !== STATUS_RUN) begin
+           report_error($sformatf("STATUS %h during the stream", value));
+         end
++        judge_rise((value & STATUS_ARMED) != 0, case_armed_line(), "ARMED during the stream");
+         apb_check(ADDRESS_SET_SELECT, model_set_select, "SET_SELECT during the stream");
+         apb_check(ADDRESS_TRIGGER_MODE, model_trigger_mode, "TRIGGER_MODE during the stream");
+         apb_read(ADDRESS_RING_POINTER, value);
+@@ -2116,7 +2381,7 @@
+     apb_write(ADDRESS_CONTROL, COMMAND_START);
+     apb_write(ADDRESS_CONTROL, 32'd0);
+     check_settings("settings after refused writes in Run");
+-    status = STATUS_RUN | (case_config[9] & (STATUS_TRIGGERED | STATUS_WRAPPED));
++    status = STATUS_RUN | (case_status_expected() & (STATUS_TRIGGERED | STATUS_WRAPPED | STATUS_ARMED));
+     apb_check(ADDRESS_STATUS, status, "STATUS in Run after the stream");
+     apb_check(ADDRESS_RING_POINTER, case_config[11], "RING_POINTER in Run after the stream");
+     case_finish();
+@@ -2124,7 +2389,7 @@
+ 
+     // after the acquisition
+     apb_write(ADDRESS_CONTROL, COMMAND_STOP);
+-    apb_check(ADDRESS_STATUS, case_config[9], "STATUS after STOP in Idle");
++    apb_check(ADDRESS_STATUS, case_status_expected(), "STATUS after STOP in Idle");
+     apb_check(coef_address(case_set), case_config[3], "COEF low after the acquisition");
+     apb_check(coef_address(case_set) + 14'd4, case_config[4], "COEF high after the acquisition");
+     apb_check(offset_address(case_set), case_config[5], "OFFSET after the acquisition");
+@@ -2250,7 +2515,7 @@
+ 
+     // every written row holds zeros
+     stop_and_wait_idle(status);
+-    check_final_registers(STATUS_READABLE, 32'd0, 32'(LINES - NON_LIVE_BLOCKS));
++    check_final_registers(STATUS_READABLE | STATUS_ARMED, 32'd0, 32'(LINES - NON_LIVE_BLOCKS));
+     capture_clear_list();
+     for (int row = 0; row < LINES - NON_LIVE_BLOCKS; row++) begin
+       for (int pair = 0; pair < 4; pair++) begin
+@@ -2464,7 +2729,7 @@
+       report_error("STOP across the APB reset ended with pslverr");
+     end
+     wait_status(STATUS_READABLE, STATUS_READABLE, 50, status);
+-    check_final_registers(case_config[9], case_position_expected(), case_config[11]);
++    check_final_registers(case_status_expected(), case_position_expected(), case_config[11]);
+     check_settings("settings after the APB resets");
+     case_readback();
+   endtask
+@@ -2505,7 +2770,7 @@
+     tail_valid = 1'b0;
+     wait_status(STATUS_READABLE, STATUS_READABLE, 50, status);
+     apb_read(ADDRESS_RING_POINTER, pointer);
+-    if (status !== (STATUS_READABLE | STATUS_WRAPPED)) begin
++    if (status !== (STATUS_READABLE | STATUS_WRAPPED | STATUS_ARMED)) begin
+       report_error($sformatf("STATUS %h after a stop past the wrap", status));
+     end
+     for (int line = 0; line < STOP_LINE + 60; line++) begin
+@@ -2610,6 +2875,307 @@
+   endtask
+ 
+   // --------------------------------------------------------------------------
++  // Test arming and arming_wrap
++  // --------------------------------------------------------------------------
++
++  // The cases alternate between a read one edge before the ARMED edge and one at it
++  task automatic test_arming;
++    string names [0:5];
++    names = '{"arm_count100", "arm_one", "arm_max", "arm_gaps", "arm_stop", "arm_hold"};
++    calibrate_reads();
++    status_aim_on = 1'b1;
++    foreach (names[index]) begin
++      status_aim = index % 2 == 0 ? -1 : 0;
++      run_case(names[index]);
++      if (!case_arming()) begin
++        report_error($sformatf("case %s is not an arming case", case_name));
++      end
++    end
++    status_aim_on = 1'b0;
++    $display("%0.1f ns STATUS reads judged at their edge: %0d, against their span: %0d", $realtime, reads_exact,
++             reads_spanned);
++  endtask
++
++  // The frozen ring keeps 511 - max(POST_COUNT, 3) rows before the trigger row
++  task automatic test_arming_wrap;
++    logic [31:0] position;
++    logic [31:0] pointer;
++    int          index;
++    int          post_rows;
++
++    calibrate_reads();
++    status_aim_on = 1'b1;
++    index = 0;
++    foreach (WRAP_POST_COUNTS[post]) begin
++      for (int pre_count = 508; pre_count <= 511; pre_count++) begin
++        status_aim = index % 2 == 0 ? -1 : 0;
++        run_case($sformatf("wrap_post%0d_pre%0d", WRAP_POST_COUNTS[post], pre_count));
++        if (case_config[6] !== (32'(pre_count) << 16 | 32'(WRAP_POST_COUNTS[post]))) begin
++          report_error($sformatf("case %s sets 0x00C to %h", case_name, case_config[6]));
++        end
++        apb_read(ADDRESS_TRIGGER_POSITION, position);
++        apb_read(ADDRESS_RING_POINTER, pointer);
++        post_rows = WRAP_POST_COUNTS[post] < 3 ? 3 : WRAP_POST_COUNTS[post];
++        if (position[8:0] != 9'(pre_count) || ((position - pointer) & 32'h1FF) != 32'(511 - post_rows)) begin
++          report_error($sformatf("case %s: trigger row %0d and RING_POINTER %0d keep %0d rows before the trigger",
++                                 case_name, position[8:0], pointer, (position - pointer) & 32'h1FF));
++        end
++        index = index + 1;
++      end
++    end
++    status_aim_on = 1'b0;
++    $display("%0.1f ns STATUS reads judged at their edge: %0d, against their span: %0d", $realtime, reads_exact,
++             reads_spanned);
++  endtask
++
++  // --------------------------------------------------------------------------
++  // Test arming_access
++  // --------------------------------------------------------------------------
++
++  // Writes of 0x00C in Idle, each read back at once, with no start or load after them
++  task automatic arming_idle_writes;
++    logic [31:0] words [0:6];
++    words = '{32'h01FF_0000, 32'h0064_0028, 32'hFFFF_FFFF, 32'hFE00_FE00, 32'h0001_0002, $urandom, 32'h0123_0045};
++    case_name = "0x00C in Idle";
++    foreach (words[index]) begin
++      apb_write(ADDRESS_POST_COUNT, words[index]);
++      model_post_count = words[index] & MASK_POST_COUNT;
++      apb_check(ADDRESS_POST_COUNT, model_post_count, $sformatf("0x00C after writing %h in Idle", words[index]));
++    end
++    core_cycles(100);
++    perform_check_settings("settings 100 cycles after the 0x00C writes");
++    apb_check(ADDRESS_STATUS, STATUS_READABLE | STATUS_ARMED, "STATUS after the 0x00C writes in Idle");
++  endtask
++
++  // Refused writes in Run before and after the ARMED edge, and one in the drain
++  // after the freeze, whose sample edge is placed in the middle of the drain
++  task automatic arming_run_writes;
++    int fall;
++    int sample;
++    int freeze_edge;
++
++    load_case("arm_count100");
++    case_setup();
++    start_acquisition();
++    fork
++      stream_case(case_length + TRIG_TAIL);
++      begin
++        wait (stream_line >= 20);
++        apb_expect_error(1'b1, ADDRESS_POST_COUNT, 32'h0000_0028, "0x00C write with PRE_COUNT 0 in Run");
++        apb_check(ADDRESS_POST_COUNT, model_post_count, "0x00C after a refused write in Run");
++        wait (stream_line >= 90);
++        apb_expect_error(1'b1, ADDRESS_POST_COUNT, 32'h01FF_0028, "0x00C write with PRE_COUNT 511 in Run");
++        wait (stream_line > case_armed_line() + 2);
++        apb_expect_error(1'b1, ADDRESS_POST_COUNT, 32'h01FF_0028, "0x00C write in Run after the ARMED edge");
++
++        freeze_edge = int'(line0_edge) + case_freeze_line();
++        fall = plan_read(int'(apb_fall_count) + 1, freeze_edge + 3 - int'(core_edge), sample);
++        if (fall < 0 || sample > freeze_edge + DRAIN_CYCLES - 2) begin
++          report_error($sformatf("no access can be placed in the drain after edge %0d", freeze_edge));
++        end
++        wait_for_fall(fall);
++        apb_expect_error(1'b1, ADDRESS_POST_COUNT, 32'h0000_0003, "0x00C write in Drain");
++        $display("%0.1f ns 0x00C write in Drain sampled at edge %0d, freeze at edge %0d", $realtime,
++                 read_sample_edge(), freeze_edge);
++        if (read_sample_edge() <= freeze_edge || read_sample_edge() > freeze_edge + DRAIN_CYCLES) begin
++          report_error($sformatf("0x00C write sampled at edge %0d, outside the drain after edge %0d",
++                                 read_sample_edge(), freeze_edge));
++        end
++      end
++    join
++    compare_trig(0, case_length + TRIG_TAIL - 1);
++    case_finish();
++    check_settings("settings after refused 0x00C writes in Run and Drain");
++  endtask
++
++  // A START in the drain of a freeze waits for its end. An APB reset drops it
++  // from the bus, and the write to 0x00C that follows meets the pending start.
++  // The core serves one access at a time, so the write is decided once the
++  // start has acted.
++  task automatic arming_pending_write;
++    logic [31:0] status;
++    int          freeze_line;
++    int          freeze_edge;
++    int          fall;
++    int          sample;
++
++    load_case("arm_one");
++    case_setup();
++    start_acquisition();
++    freeze_line = case_freeze_line();
++    cut_line = freeze_line + 1;
++    fork
++      stream_case(freeze_line + DRAIN_CYCLES);
++      begin
++        wait (stream_line >= 1);
++        freeze_edge = int'(line0_edge) + freeze_line;
++        fall = plan_read(int'(apb_fall_count) + 1, freeze_edge + 1 - int'(core_edge), sample);
++        if (fall < 0 || sample > freeze_edge + 3) begin
++          report_error($sformatf("no START can be placed early in the drain after edge %0d", freeze_edge));
++        end
++        apb_abandon = 1'b1;
++        fork
++          begin
++            wait_for_fall(fall);
++            apb_write(ADDRESS_CONTROL, COMMAND_START);
++          end
++          begin
++            wait_for_fall(fall);
++            apb_cycles(4);
++            apb_reset_episode(2);
++          end
++
++          // The gate rules take the dropped START as one written in Drain,
++          // which has acted once the next access has ended.
++          begin
++            wait (int'(core_edge) > freeze_edge + 1);
++            @(negedge clk_core);
++            #1;
++            if (gate_state == GATE_DRAIN) begin
++              gate_start_open = 1'b1;
++            end
++          end
++        join
++        apb_abandon = 1'b0;
++        $display("%0.1f ns START sampled at edge %0d in the drain after edge %0d, dropped by an APB reset",
++                 $realtime, sample, freeze_edge);
++        if (!apb_abandoned) begin
++          report_error("START completed before the APB reset, so no start was pending");
++        end
++        expect_not_readable = 1'b1;
++        apb_expect_error(1'b1, ADDRESS_POST_COUNT, 32'h0000_0003, "0x00C write with a start pending");
++        gate_note_end(1'b1, ADDRESS_CONTROL, COMMAND_START, 1'b0, int'(apb_end_edge));
++      end
++    join
++    cut_line = STREAM_DEPTH;
++    compare_trig(0, freeze_line + DRAIN_CYCLES - 1);
++    wait_status(STATUS_RUN, STATUS_RUN, 20, status);
++    if (status !== STATUS_RUN) begin
++      report_error($sformatf("STATUS %h after the dropped START, expected %h", status, STATUS_RUN));
++    end
++    check_settings("settings after a 0x00C write with a start pending");
++    case_stream_and_compare(0);
++    case_finish();
++    case_readback();
++  endtask
++
++  // APB reset alone during an acquisition, with an access in the first cycle after it
++  task automatic arming_apb_reset;
++    logic [31:0] value;
++    logic        error;
++
++    load_case("arm_count100");
++    case_setup();
++    start_acquisition();
++    fork
++      stream_case(case_length + TRIG_TAIL);
++      begin
++        wait (stream_line >= 40);
++        apb_reset_episode(10);
++        apb_transfer(1'b0, ADDRESS_POST_COUNT, 32'd0, value, error);
++        if (error !== 1'b0 || value !== model_post_count) begin
++          report_error($sformatf("first read of 0x00C after the APB reset: pslverr %b data %h, expected %h", error,
++                                 value, model_post_count));
++        end
++        apb_read(ADDRESS_STATUS, value);
++        judge_status_read(value);
++      end
++    join
++    compare_trig(0, case_length + TRIG_TAIL - 1);
++    case_finish();
++    case_readback();
++  endtask
++
++  // Core reset alone in an armed acquisition, accesses in the first cycle after
++  // core resets, then an acquisition on the cleared register
++  task automatic arming_core_reset;
++    localparam int RESET_LINE = 150;
++    logic [31:0] value;
++    logic        error;
++
++    load_case("arm_hold");
++    if (case_freezes() || case_armed_line() < 0 || case_armed_line() + 40 > RESET_LINE
++        || case_length < RESET_LINE + 60) begin
++      report_fatal($sformatf("case %s does not suit the core reset test", case_name));
++    end
++    case_setup();
++    start_acquisition();
++    fork
++      stream_case(RESET_LINE + 60);
++      begin
++        wait (stream_line >= case_armed_line() + 20);
++        apb_read(ADDRESS_STATUS, value);
++        judge_status_read(value);
++        if ((value & ~STATUS_ARMED) !== STATUS_RUN) begin
++          report_error($sformatf("STATUS %h before the core reset", value));
++        end
++        wait (stream_line >= RESET_LINE);
++        @(negedge clk_core);
++        #1;
++        rst_core_n = 1'b0;
++        expect_not_readable = 1'b0;
++        core_cycles(20);
++        rst_core_n = 1'b1;
++        reset_register_model();
++      end
++    join
++    compare_trig(0, RESET_LINE - 1);
++    for (int line = RESET_LINE + 1; line < RESET_LINE + 60; line++) begin
++      if (seen_trig[line] !== 21'd0) begin
++        report_error($sformatf("trig line %0d after the core reset: %s", line, trig_text(seen_trig[line])));
++      end
++    end
++    read_after_core_reset(ADDRESS_STATUS, value);
++    if (value !== STATUS_READABLE) begin
++      report_error($sformatf("STATUS %h after a core reset of an armed acquisition", value));
++    end
++    apb_check(ADDRESS_POST_COUNT, 32'd0, "0x00C after a core reset");
++
++    // first cycle after a core reset: error with no effect, or served
++    pulse_core_reset(12);
++    apb_transfer(1'b1, ADDRESS_POST_COUNT, 32'h0007_0000, value, error);
++    read_after_core_reset(ADDRESS_POST_COUNT, value);
++    if ($isunknown(error) || error === 1'b0 && value !== 32'h0007_0000 || error === 1'b1 && value !== 32'd0) begin
++      report_error($sformatf("0x00C write right after a core reset: pslverr %b, then %h", error, value));
++    end
++    pulse_core_reset(12);
++    apb_transfer(1'b0, ADDRESS_POST_COUNT, 32'd0, value, error);
++    if ($isunknown(error) || error === 1'b0 && value !== 32'd0) begin
++      report_error($sformatf("0x00C read right after a core reset: pslverr %b, data %h", error, value));
++    end
++    read_after_core_reset(ADDRESS_STATUS, value);
++    check_reset_values("after the first-cycle accesses to 0x00C");
++
++    // the same stream on the reset value of 0x00C, which is not written
++    load_case("arm_hold_zero");
++    if (case_config[6] !== 32'd0) begin
++      report_fatal($sformatf("case %s needs 0x00C at its reset value", case_name));
++    end
++    write_set(case_set, case_config[3], case_config[4], case_config[5]);
++    apb_write(ADDRESS_SET_SELECT, 32'(case_set));
++    apb_write(ADDRESS_HOLD_LIMIT, case_config[7]);
++    apb_write(ADDRESS_TRIGGER_MODE, case_config[8]);
++    model_set_select = 32'(case_set);
++    model_hold_limit = case_config[7] & MASK_HOLD_LIMIT;
++    model_trigger_mode = case_config[8] & MASK_TRIGGER_MODE;
++    check_settings("settings without a write of 0x00C");
++    load_selected_set();
++    start_acquisition();
++    case_stream_and_compare(0);
++    case_finish();
++    case_readback();
++  endtask
++
++  task automatic test_arming_access;
++    calibrate_reads();
++    arming_idle_writes();
++    arming_run_writes();
++    arming_apb_reset();
++    arming_pending_write();
++    arming_core_reset();
++  endtask
++
++  // --------------------------------------------------------------------------
+   // Run
+   // --------------------------------------------------------------------------
+ 
+@@ -2624,17 +3190,18 @@
+       seed = 1;
+     end
+     if ($value$plusargs("cases=%s", case_directory) == 0) begin
+-      case_directory = "tests/cases";
++      case_directory = test_name.substr(0, 5) == "arming" ? "tests/cases_arming" : "tests/cases";
+     end
+     seed_process(0);
+     if ($value$plusargs("period_ns=%f", core_period) == 0) begin
+       core_period = 8.0;
+     end
+-    watchdog_cycles = test_name == "datapath" ? 150000 : 40000;
++    watchdog_cycles = test_name == "datapath" || test_name == "arming_wrap" ? 150000 : 40000;
+     $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period);
+     if (test_name != "workload" && test_name != "datapath" && test_name != "restart" && test_name != "capture"
+         && test_name != "apb" && test_name != "core_reset" && test_name != "apb_reset" && test_name != "drain"
+-        && test_name != "seed") begin
++        && test_name != "seed" && test_name != "arming" && test_name != "arming_wrap"
++        && test_name != "arming_access") begin
+       report_fatal($sformatf("unknown test %s", test_name));
+     end
+     reset_both();
+@@ -2728,5 +3295,32 @@
+       end_test();
+     end
+   end
++
++  initial begin : run_arming
++    wait (bench_ready);
++    if (test_name == "arming") begin
++      seed_process(4);
++      test_arming();
++      end_test();
++    end
++  end
++
++  initial begin : run_arming_wrap
++    wait (bench_ready);
++    if (test_name == "arming_wrap") begin
++      seed_process(4);
++      test_arming_wrap();
++      end_test();
++    end
++  end
++
++  initial begin : run_arming_access
++    wait (bench_ready);
++    if (test_name == "arming_access") begin
++      seed_process(4);
++      test_arming_access();
++      end_test();
++    end
++  end
+ 
+ endmodule
