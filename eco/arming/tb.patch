@@ -120,7 +120,7 @@
        return;
      end
      if (case_config[1] == 32'd0 || case_config[1] > STREAM_DEPTH || case_config[2] >= RING_ROWS) begin
-@@ -850,6 +886,26 @@
+@@ -850,6 +886,30 @@
      return case_config[12][0];
    endfunction
  
@@ -137,6 +137,10 @@
 +    return case_config[9] | (case_config[11] != 0 || (case_config[9] & STATUS_WRAPPED) != 0 ? STATUS_ARMED : 32'd0);
 +  endfunction
 +
++  function automatic int case_pre_count();
++    return case_arming() ? int'(case_config[6][24:16]) : 0;
++  endfunction
++
 +  function automatic int case_armed_line();
 +    if (case_arming()) begin
 +      return case_config[14] == NO_EDGE ? -1 : int'(case_config[14]);
@@ -147,7 +151,7 @@
    function automatic int case_freeze_line();
      return case_config[12][0] ? int'(case_config[13]) : -1;
    endfunction
-@@ -1209,7 +1265,11 @@
+@@ -1209,7 +1269,11 @@
    task automatic perform_case_stream(input int extra_lines);
      int total;
      total = case_length + TRIG_TAIL + extra_lines;
@@ -160,7 +164,7 @@
      compare_trig(0, total - 1);
    endtask
  
-@@ -1252,7 +1312,7 @@
+@@ -1252,7 +1316,7 @@
        wait_status(STATUS_READABLE, STATUS_READABLE, 50, status);
      end
      expect_not_readable = 1'b0;
@@ -169,7 +173,7 @@
    endtask
  
    task automatic perform_case_readback;
-@@ -1264,6 +1324,209 @@
+@@ -1264,6 +1328,209 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -379,7 +383,7 @@
    // Procedure runner
    // --------------------------------------------------------------------------
  
-@@ -1525,7 +1788,7 @@
+@@ -1525,7 +1792,7 @@
      stop_and_wait_idle(status);
      apb_read(ADDRESS_RING_POINTER, pointer);
      rows = rows + int'((pointer - pointer_last) & 32'h1FF);
@@ -388,7 +392,7 @@
        report_error($sformatf("throughput acquisition: STATUS %h", status));
      end
      if (rows != LINES - NON_LIVE_BLOCKS) begin
-@@ -1571,7 +1834,7 @@
+@@ -1571,7 +1838,7 @@
  
      // Block 24 is row 20 and the freeze writes row 23, where b is already 15.
      case_name = "latency";
@@ -397,17 +401,17 @@
      capture_clear_list();
      for (int index = 0; index < 24; index++) begin
        row = 128'd0;
-@@ -1719,7 +1982,8 @@
+@@ -1719,7 +1986,8 @@
      compare_trig_truncated(last_block_line + TRIGGER_LATENCY - 1, stream_recorded - 1);
  
      event_line = first_event_line();
 -    status_expected = STATUS_READABLE | (rows >= RING_ROWS ? STATUS_WRAPPED : 32'd0);
 +    status_expected = STATUS_READABLE | (rows >= RING_ROWS ? STATUS_WRAPPED : 32'd0)
-+                    | (rows > 0 ? STATUS_ARMED : 32'd0);
++                    | (rows > case_pre_count() ? STATUS_ARMED : 32'd0);
      if (event_line >= 0 && event_line <= last_block_line + TRIGGER_LATENCY - 1) begin
        status_expected = status_expected | STATUS_TRIGGERED;
        if (position !== case_config[10]) begin
-@@ -2086,9 +2350,10 @@
+@@ -2086,9 +2354,10 @@
        begin
          wait (stream_line >= 8);
          apb_read(ADDRESS_STATUS, value);
@@ -419,7 +423,7 @@
          apb_check(ADDRESS_SET_SELECT, model_set_select, "SET_SELECT during the stream");
          apb_check(ADDRESS_TRIGGER_MODE, model_trigger_mode, "TRIGGER_MODE during the stream");
          apb_read(ADDRESS_RING_POINTER, value);
-@@ -2116,7 +2381,7 @@
+@@ -2116,7 +2385,7 @@
      apb_write(ADDRESS_CONTROL, COMMAND_START);
      apb_write(ADDRESS_CONTROL, 32'd0);
      check_settings("settings after refused writes in Run");
@@ -428,7 +432,7 @@
      apb_check(ADDRESS_STATUS, status, "STATUS in Run after the stream");
      apb_check(ADDRESS_RING_POINTER, case_config[11], "RING_POINTER in Run after the stream");
      case_finish();
-@@ -2124,7 +2389,7 @@
+@@ -2124,7 +2393,7 @@
  
      // after the acquisition
      apb_write(ADDRESS_CONTROL, COMMAND_STOP);
@@ -437,7 +441,7 @@
      apb_check(coef_address(case_set), case_config[3], "COEF low after the acquisition");
      apb_check(coef_address(case_set) + 14'd4, case_config[4], "COEF high after the acquisition");
      apb_check(offset_address(case_set), case_config[5], "OFFSET after the acquisition");
-@@ -2250,7 +2515,7 @@
+@@ -2250,7 +2519,7 @@
  
      // every written row holds zeros
      stop_and_wait_idle(status);
@@ -446,7 +450,7 @@
      capture_clear_list();
      for (int row = 0; row < LINES - NON_LIVE_BLOCKS; row++) begin
        for (int pair = 0; pair < 4; pair++) begin
-@@ -2464,7 +2729,7 @@
+@@ -2464,7 +2733,7 @@
        report_error("STOP across the APB reset ended with pslverr");
      end
      wait_status(STATUS_READABLE, STATUS_READABLE, 50, status);
@@ -455,7 +459,7 @@
      check_settings("settings after the APB resets");
      case_readback();
    endtask
-@@ -2505,7 +2770,7 @@
+@@ -2505,7 +2774,7 @@
      tail_valid = 1'b0;
      wait_status(STATUS_READABLE, STATUS_READABLE, 50, status);
      apb_read(ADDRESS_RING_POINTER, pointer);
@@ -464,7 +468,7 @@
        report_error($sformatf("STATUS %h after a stop past the wrap", status));
      end
      for (int line = 0; line < STOP_LINE + 60; line++) begin
-@@ -2610,6 +2875,307 @@
+@@ -2610,6 +2879,352 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -485,8 +489,52 @@
 +      end
 +    end
 +    status_aim_on = 1'b0;
++    stop_near_arming(2);
++    stop_near_arming(-2);
 +    $display("%0.1f ns STATUS reads judged at their edge: %0d, against their span: %0d", $realtime, reads_exact,
 +             reads_spanned);
++  endtask
++
++  // STOP placed from its sample edge so that RUN falls `lead` edges after the
++  // first armed block is taken. A block taken before the stop sets ARMED in Drain.
++  task automatic stop_near_arming(input int lead);
++    int rows;
++    int fall;
++    int sample;
++    int block_line;
++    int refused_line;
++
++    load_case("arm_hold");
++    block_line = case_armed_line() - TRIGGER_LATENCY + 1;
++    if (case_freezes() || !early_blocks_continuous(block_line + 40)) begin
++      report_fatal($sformatf("case %s does not suit the stop test", case_name));
++    end
++    case_setup();
++    start_acquisition();
++    fork
++      stream_case(block_line + 40);
++      begin
++        wait (stream_line >= 1);
++        fall = plan_read(int'(apb_fall_count) + 1, int'(line0_edge) + block_line + lead - int'(core_edge), sample);
++        if (fall < 0) begin
++          report_error("no STOP can be placed near the first armed block");
++        end
++        wait_for_fall(fall);
++        expect_not_readable = 1'b0;
++        apb_write(ADDRESS_CONTROL, COMMAND_STOP);
++        stop_start_edge = apb_start_edge;
++        stop_end_edge = apb_end_edge;
++      end
++    join
++    check_stopped_case(rows);
++    refused_line = line_of_block(rows + NON_LIVE_BLOCKS);
++    $display("%0.1f ns case %s stopped with %0d rows, first refused block at line %0d, ARMED edge at line %0d",
++             $realtime, case_name, rows, refused_line, case_armed_line());
++    if (lead > 0 && (rows <= case_pre_count() || refused_line > case_armed_line())
++        || lead <= 0 && rows > case_pre_count()) begin
++      report_error($sformatf("case %s: the stop did not fall %s the first armed block", case_name,
++                             lead > 0 ? "just after" : "before"));
++    end
 +  endtask
 +
 +  // The frozen ring keeps 511 - max(POST_COUNT, 3) rows before the trigger row
@@ -540,8 +588,9 @@
 +    apb_check(ADDRESS_STATUS, STATUS_READABLE | STATUS_ARMED, "STATUS after the 0x00C writes in Idle");
 +  endtask
 +
-+  // Refused writes in Run before and after the ARMED edge, and one in the drain
-+  // after the freeze, whose sample edge is placed in the middle of the drain
++  // Refused writes in Run before and after the ARMED edge, and one whose sample
++  // edge is placed at the start of the drain after the freeze. A write acts a
++  // few edges after its sample edge, which stays inside the eight of Drain.
 +  task automatic arming_run_writes;
 +    int fall;
 +    int sample;
@@ -562,15 +611,15 @@
 +        apb_expect_error(1'b1, ADDRESS_POST_COUNT, 32'h01FF_0028, "0x00C write in Run after the ARMED edge");
 +
 +        freeze_edge = int'(line0_edge) + case_freeze_line();
-+        fall = plan_read(int'(apb_fall_count) + 1, freeze_edge + 3 - int'(core_edge), sample);
-+        if (fall < 0 || sample > freeze_edge + DRAIN_CYCLES - 2) begin
++        fall = plan_read(int'(apb_fall_count) + 1, freeze_edge + 1 - int'(core_edge), sample);
++        if (fall < 0 || sample > freeze_edge + 3) begin
 +          report_error($sformatf("no access can be placed in the drain after edge %0d", freeze_edge));
 +        end
 +        wait_for_fall(fall);
 +        apb_expect_error(1'b1, ADDRESS_POST_COUNT, 32'h0000_0003, "0x00C write in Drain");
 +        $display("%0.1f ns 0x00C write in Drain sampled at edge %0d, freeze at edge %0d", $realtime,
 +                 read_sample_edge(), freeze_edge);
-+        if (read_sample_edge() <= freeze_edge || read_sample_edge() > freeze_edge + DRAIN_CYCLES) begin
++        if (read_sample_edge() <= freeze_edge || read_sample_edge() > freeze_edge + 3) begin
 +          report_error($sformatf("0x00C write sampled at edge %0d, outside the drain after edge %0d",
 +                                 read_sample_edge(), freeze_edge));
 +        end
@@ -772,7 +821,7 @@
    // Run
    // --------------------------------------------------------------------------
  
-@@ -2624,17 +3190,18 @@
+@@ -2624,17 +3239,18 @@
        seed = 1;
      end
      if ($value$plusargs("cases=%s", case_directory) == 0) begin
@@ -794,7 +843,7 @@
        report_fatal($sformatf("unknown test %s", test_name));
      end
      reset_both();
-@@ -2728,5 +3295,32 @@
+@@ -2728,5 +3344,32 @@
        end_test();
      end
    end
