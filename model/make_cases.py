@@ -766,6 +766,36 @@ def check_hold(results):
     assert zero.model.armed_cycle == 4 + 7
 
 
+# A second set with k of 9, shift 9 and a positive lower level, so the low
+# state is set between pulses and every pulse ends in a falling crossing.
+SECOND_ARMING_SET = CoefficientSet([120, 100, 80, 60, 40, 20], 9, 50, 10, 12, 9)
+
+
+def second_set_case():
+    rng = random.Random(1107)
+    blocks = 260
+    levels = [rng.gauss(0, 1.5) for _ in range(blocks * LANES)]
+    sample = 6 * LANES
+    while sample < blocks * LANES - 64:
+        decaying_pulse(levels, sample, rng.uniform(70, 110), rng.uniform(4, 10))
+        sample += rng.randint(90, 200)
+    return Case("arm_second_set", 126, SECOND_ARMING_SET,
+                continuous(blocks_from_levels(levels)), 150, 6, 3, 37)
+
+
+def check_second_set(result):
+    model = result.model
+    assert model.trigger_row >= 37 and model.armed_cycle == 37 + 11
+    assert model.time_constant == 9
+    dropped = [edge for edge, output in enumerate(result.outputs)
+               if output[3] and edge < 37 + 11]
+    assert dropped
+    for changed in (CoefficientSet([120, 100, 80, 60, 40, 20], 9, 50, 10 - 512, 12, 9),
+                    CoefficientSet([120, 100, 80, 60, 40, 20], 9, 50, 10, 12, 8),
+                    CoefficientSet([120, 100, 80, 60, 40, 20], 8, 50, 10, 12, 9)):
+        assert not same_observables(result, simulate(result.case, coefficients=changed))
+
+
 def wrap_cases():
     cases = []
     for index, (post_count, pre_count) in enumerate(
@@ -812,6 +842,10 @@ def arming_results():
     group = [simulate(case) for case in hold_cases()]
     check_hold(group)
     results += group
+
+    result = simulate(second_set_case())
+    check_second_set(result)
+    results.append(result)
 
     for case in wrap_cases():
         result = simulate(case)
