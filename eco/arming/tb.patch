@@ -106,7 +106,40 @@
        if ($isunknown(apb_result_error)) begin
          report_error($sformatf("apb_pslverr unknown at the end of access to %h", apb_command_address));
        end else if (!apb_command_write && apb_result_error === 1'b0 && $isunknown(apb_result_data)) begin
-@@ -816,9 +851,10 @@
+@@ -759,14 +794,32 @@
+     wait_status(STATUS_LOADING, 32'd0, 50, status);
+   endtask
+ 
++  // From Idle no block is in flight, so trig_valid stays low through the start,
++  // which clears the whole trigger bus.
++  bit start_watch = 1'b0;
++  bit start_valid_seen = 1'b0;
++
++  always @(negedge clk_core) begin
++    if (start_watch && rst_core_n === 1'b1 && trig_valid !== 1'b0) begin
++      start_valid_seen = 1'b1;
++    end
++  end
++
+   task automatic perform_start;
+     logic [31:0] status;
++    start_valid_seen = 1'b0;
++    start_watch = 1'b1;
+     apb_write(ADDRESS_CONTROL, COMMAND_START);
+     expect_not_readable = 1'b1;
+     wait_status(STATUS_RUN, STATUS_RUN, 20, status);
++    start_watch = 1'b0;
+     if (status !== STATUS_RUN) begin
+       report_error($sformatf("STATUS is %h at the start of an acquisition, expected %h", status, STATUS_RUN));
+     end
++    if (start_valid_seen || trig_now() !== 21'd0) begin
++      report_error($sformatf("trigger bus through a start from Idle: trig_valid %s, then %s",
++                             start_valid_seen ? "high" : "low", trig_text(trig_now())));
++    end
+   endtask
+ 
+   task automatic perform_stop(output logic [31:0] status);
+@@ -816,9 +869,10 @@
      for (int index = 0; index < 16; index++) begin
        case_config[index] = 32'hx;
      end
@@ -120,7 +153,7 @@
        return;
      end
      if (case_config[1] == 32'd0 || case_config[1] > STREAM_DEPTH || case_config[2] >= RING_ROWS) begin
-@@ -850,6 +886,30 @@
+@@ -850,6 +904,30 @@
      return case_config[12][0];
    endfunction
  
@@ -151,7 +184,7 @@
    function automatic int case_freeze_line();
      return case_config[12][0] ? int'(case_config[13]) : -1;
    endfunction
-@@ -1209,7 +1269,11 @@
+@@ -1209,7 +1287,11 @@
    task automatic perform_case_stream(input int extra_lines);
      int total;
      total = case_length + TRIG_TAIL + extra_lines;
@@ -164,7 +197,7 @@
      compare_trig(0, total - 1);
    endtask
  
-@@ -1252,7 +1316,7 @@
+@@ -1252,7 +1334,7 @@
        wait_status(STATUS_READABLE, STATUS_READABLE, 50, status);
      end
      expect_not_readable = 1'b0;
@@ -173,7 +206,7 @@
    endtask
  
    task automatic perform_case_readback;
-@@ -1264,6 +1328,209 @@
+@@ -1264,6 +1346,209 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -383,7 +416,7 @@
    // Procedure runner
    // --------------------------------------------------------------------------
  
-@@ -1525,7 +1792,7 @@
+@@ -1525,7 +1810,7 @@
      stop_and_wait_idle(status);
      apb_read(ADDRESS_RING_POINTER, pointer);
      rows = rows + int'((pointer - pointer_last) & 32'h1FF);
@@ -392,7 +425,7 @@
        report_error($sformatf("throughput acquisition: STATUS %h", status));
      end
      if (rows != LINES - NON_LIVE_BLOCKS) begin
-@@ -1571,7 +1838,7 @@
+@@ -1571,7 +1856,7 @@
  
      // Block 24 is row 20 and the freeze writes row 23, where b is already 15.
      case_name = "latency";
@@ -401,7 +434,7 @@
      capture_clear_list();
      for (int index = 0; index < 24; index++) begin
        row = 128'd0;
-@@ -1719,7 +1986,8 @@
+@@ -1719,7 +2004,8 @@
      compare_trig_truncated(last_block_line + TRIGGER_LATENCY - 1, stream_recorded - 1);
  
      event_line = first_event_line();
@@ -411,7 +444,7 @@
      if (event_line >= 0 && event_line <= last_block_line + TRIGGER_LATENCY - 1) begin
        status_expected = status_expected | STATUS_TRIGGERED;
        if (position !== case_config[10]) begin
-@@ -2086,9 +2354,10 @@
+@@ -2086,9 +2372,10 @@
        begin
          wait (stream_line >= 8);
          apb_read(ADDRESS_STATUS, value);
@@ -423,7 +456,7 @@
          apb_check(ADDRESS_SET_SELECT, model_set_select, "SET_SELECT during the stream");
          apb_check(ADDRESS_TRIGGER_MODE, model_trigger_mode, "TRIGGER_MODE during the stream");
          apb_read(ADDRESS_RING_POINTER, value);
-@@ -2116,7 +2385,7 @@
+@@ -2116,7 +2403,7 @@
      apb_write(ADDRESS_CONTROL, COMMAND_START);
      apb_write(ADDRESS_CONTROL, 32'd0);
      check_settings("settings after refused writes in Run");
@@ -432,7 +465,7 @@
      apb_check(ADDRESS_STATUS, status, "STATUS in Run after the stream");
      apb_check(ADDRESS_RING_POINTER, case_config[11], "RING_POINTER in Run after the stream");
      case_finish();
-@@ -2124,7 +2393,7 @@
+@@ -2124,7 +2411,7 @@
  
      // after the acquisition
      apb_write(ADDRESS_CONTROL, COMMAND_STOP);
@@ -441,7 +474,7 @@
      apb_check(coef_address(case_set), case_config[3], "COEF low after the acquisition");
      apb_check(coef_address(case_set) + 14'd4, case_config[4], "COEF high after the acquisition");
      apb_check(offset_address(case_set), case_config[5], "OFFSET after the acquisition");
-@@ -2250,7 +2519,7 @@
+@@ -2250,7 +2537,7 @@
  
      // every written row holds zeros
      stop_and_wait_idle(status);
@@ -450,7 +483,7 @@
      capture_clear_list();
      for (int row = 0; row < LINES - NON_LIVE_BLOCKS; row++) begin
        for (int pair = 0; pair < 4; pair++) begin
-@@ -2464,7 +2733,7 @@
+@@ -2464,7 +2751,7 @@
        report_error("STOP across the APB reset ended with pslverr");
      end
      wait_status(STATUS_READABLE, STATUS_READABLE, 50, status);
@@ -459,7 +492,7 @@
      check_settings("settings after the APB resets");
      case_readback();
    endtask
-@@ -2505,7 +2774,7 @@
+@@ -2505,7 +2792,7 @@
      tail_valid = 1'b0;
      wait_status(STATUS_READABLE, STATUS_READABLE, 50, status);
      apb_read(ADDRESS_RING_POINTER, pointer);
@@ -468,7 +501,7 @@
        report_error($sformatf("STATUS %h after a stop past the wrap", status));
      end
      for (int line = 0; line < STOP_LINE + 60; line++) begin
-@@ -2610,6 +2879,352 @@
+@@ -2610,6 +2897,352 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -477,8 +510,8 @@
 +
 +  // The cases alternate between a read one edge before the ARMED edge and one at it
 +  task automatic test_arming;
-+    string names [0:5];
-+    names = '{"arm_count100", "arm_one", "arm_max", "arm_gaps", "arm_stop", "arm_hold"};
++    string names [0:6];
++    names = '{"arm_count100", "arm_one", "arm_max", "arm_gaps", "arm_stop", "arm_hold", "arm_second_set"};
 +    calibrate_reads();
 +    status_aim_on = 1'b1;
 +    foreach (names[index]) begin
@@ -821,7 +854,7 @@
    // Run
    // --------------------------------------------------------------------------
  
-@@ -2624,17 +3239,18 @@
+@@ -2624,17 +3257,18 @@
        seed = 1;
      end
      if ($value$plusargs("cases=%s", case_directory) == 0) begin
@@ -843,7 +876,7 @@
        report_fatal($sformatf("unknown test %s", test_name));
      end
      reset_both();
-@@ -2728,5 +3344,32 @@
+@@ -2728,5 +3362,32 @@
        end_test();
      end
    end
