@@ -246,7 +246,8 @@ signoff-function:
 signoff-eco-lock:
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --only lock --out $(BUILD)/signoff/$(DESIGN)_eco.lock
 
-ci: model-test signoff-function gate-rules ci-flow signoff-early signoff-eco-lock
+ci: model-test signoff-function gate-rules ci-flow signoff-early signoff-eco-lock \
+    signoff-arming-function signoff-eco-arming-lock
 
 # ----------------------------------------------------------------------------
 # Housekeeping
@@ -420,7 +421,8 @@ feed-points: $(OUT)/$(FINAL_STAGE).odb
 # The whole sign-off run of each revision on its final layout, then the
 # project's own checks on the netlist and typical-corner parasitics that it
 # extracted, the ECO revision's own reports, the model checks and the bad
-# cases of every own check. Every step runs, and the target fails if any
+# cases of every own check, then the same for the two revisions of release
+# 1.1 (make arming-signoff). Every step runs, and the target fails if any
 # of them failed. SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT      = $(BUILD)/signoff/$(DESIGN)
@@ -438,7 +440,7 @@ BAD_CASES := check-floorplan-bad scan-sim-bad scan-balance-bad four-state-bad id
 
 bad-cases: $(BAD_CASES)
 
-signoff: final eco views
+signoff: final eco views arming arming-views
 	@status=0; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS) || status=1; \
 	for check in scan-sim four-state idle-power; do \
@@ -448,7 +450,7 @@ signoff: final eco views
 	for check in scan-sim four-state idle-power; do \
 	    $(MAKE) --no-print-directory $(call netlist_checks,$(ECO_SIGNOFF_OUT),$(ECO_OUT)/checks) $$check || status=1; \
 	done; \
-	for check in clock-network eco-check-floorplan views-check gate-rules bad-cases; do \
+	for check in clock-network eco-check-floorplan views-check gate-rules bad-cases arming-signoff; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

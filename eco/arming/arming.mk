@@ -169,3 +169,65 @@ arming-clock-network-bad: $(CLOCK_DIR)/base.txt $(ARMING_OUT)/clock_network/armi
 	else \
 	    cat $(ARMING_OUT)/clock_network/bad/compare.log; echo "the comparison failed, but not on the sink"; false; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# The views of each arming revision are written as for release 1.0 into its
+# own folder, under the name of the revision that it starts from, whose
+# constraints it keeps. The new scan chain order goes with them.
+$(eval $(call revision_views,arming,$(DESIGN),$(ARMING_OUT),arming_route,constraints))
+$(eval $(call revision_views,eco_arming,$(DESIGN)_eco,$(ECO_ARMING_OUT),arming_route,eco/constraints))
+
+$(ARMING_OUT)/views/scan_chains.txt: $(ARMING_OUT)/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_ARMING_OUT)/views/scan_chains.txt: $(ECO_ARMING_OUT)/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: arming-views arming-views-check
+
+arming-views: views-arming views-eco_arming $(ARMING_OUT)/views/scan_chains.txt $(ECO_ARMING_OUT)/views/scan_chains.txt
+
+arming-views-check: views-check-arming views-check-eco_arming
+
+# ----------------------------------------------------------------------------
+# Sign-off of the arming revisions
+# ----------------------------------------------------------------------------
+ARMING_SIGNOFF_OUT     = $(BUILD)/signoff/$(ARMING_DESIGN)
+ECO_ARMING_SIGNOFF_OUT = $(BUILD)/signoff/$(ECO_ARMING_DESIGN)
+
+# $(call arming_netlist_checks,SIGNOFF FOLDER,REVISION FOLDER)
+arming_netlist_checks = CHECK_NETLIST=$(1)/layout/final.v CHECK_CHAINS=$(2)/scan_chains.txt \
+                        POWER_NETLIST=$(1)/layout/final.v POWER_SPEF=$(1)/parasitics/typ_1p20V_25C.spef \
+                        CHECKS=$(2)/checks
+
+ARMING_BAD_CASES := arming-clock-network-bad
+
+.PHONY: arming-signoff signoff-arming-function signoff-eco-arming-lock
+
+arming-signoff: arming arming-views
+	@status=0; \
+	for pair in $(ARMING_DESIGN):$(ARMING_OUT) $(ECO_ARMING_DESIGN):$(ECO_ARMING_OUT); do \
+	    name=$${pair%%:*}; out=$${pair##*:}; \
+	    $(SIGNOFF) run signoff/$$name.toml $(SIGNOFF_FLAGS) || status=1; \
+	    for check in scan-sim four-state idle-power; do \
+	        $(MAKE) --no-print-directory $(call arming_netlist_checks,$(BUILD)/signoff/$$name,$$out) \
+	            $$check || status=1; \
+	    done; \
+	done; \
+	for check in arming-equivalence arming-clock-network arming-views-check $(ARMING_BAD_CASES); do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# Continuous integration runs the function checks of the patched RTL and
+# testbench, and the lock check of the ECO revision with arming.
+signoff-arming-function: arming-src
+	$(SIGNOFF) run signoff/$(ARMING_DESIGN).toml --only $(SIGNOFF_FUNCTION) \
+	    --out $(BUILD)/signoff/$(ARMING_DESIGN).function
+
+signoff-eco-arming-lock:
+	$(SIGNOFF) run signoff/$(ECO_ARMING_DESIGN).toml --only lock --out $(BUILD)/signoff/$(ECO_ARMING_DESIGN).lock
