@@ -200,3 +200,40 @@ The chip must therefore derate the models' delay arcs by 5% late and 5%
 early, as it does its own cells, or the trigger outputs are up to 129 ps
 optimistic for setup at the slow corner and 54 ps optimistic for hold at
 the fast one.
+
+7. Release 1.1
+==============
+
+Release 1.1 adds pre-trigger arming (Puppis-TRIG block specification,
+section 8) to both revisions, by an ECO on each routed database. The
+table below lists the two revisions of release 1.1 beside those of
+release 1.0.
+
+=========================  ==================================  ==================================
+Item                       Base pins                           ECO pins
+=========================  ==================================  ==================================
+Release 1.0                ``puppis_trig``                     ``puppis_trig_eco``
+Release 1.1                ``puppis_trig_arming``              ``puppis_trig_eco_arming``
+View folder, release 1.1   ``build/puppis_trig_arming/views``  ``build/puppis_trig_eco_arming/views``
+View file names            ``puppis_trig``                     ``puppis_trig_eco``
+=========================  ==================================  ==================================
+
+The views of release 1.1 keep the file names of the revision that each
+starts from, because they are written from its constraints, and differ
+from release 1.0 in their folder. The outline, pins, supply pins,
+feed points, keep-outs, clocks and port budgets are those of release 1.0,
+and so are the timing models at the pins: ``make arming-views-check``
+finds the same derates as in section 6, within 0.3 ps.
+
+Firmware sees two changes. The register at 0x00C holds ``PRE_COUNT`` in
+bits 24:16, and ``STATUS`` bit 7 is ``ARMED``. Firmware that writes
+``POST_COUNT`` with the upper bits clear gets the behaviour of release
+1.0, but reads ``ARMED`` set once the first block has passed, so a test
+that compares ``STATUS`` whole must expect 0x98 where release 1.0 gave
+0x18.
+
+The chip's test flow sees new scan chains. Each chain holds up to six
+more registers, 331 to 337 in all, and the existing registers keep their
+order. The chain order of each revision goes with its views as
+``scan_chains.txt`` (chain, position, instance), and test patterns of
+release 1.0 do not apply to release 1.1.

@@ -72,6 +72,13 @@ APB3                south            south            9.0 ns        9.0 ns
 Test pins           north            north            3.2 ns        3.2 ns
 ==================  ===============  ===============  ============  ============
 
+Release 1.1 adds pre-trigger arming to both revisions as
+``puppis_trig_arming`` and ``puppis_trig_eco_arming``, with the pins and
+budgets of the revision that each starts from. The ports and their timing
+stay as they were. Software sees the field ``PRE_COUNT`` and the status
+bit ``ARMED`` (section 4), and the scan chains of release 1.1 hold twelve
+more registers in new places.
+
 3. Memory map
 =============
 
@@ -174,6 +181,12 @@ APB access while the APB domain is in reset        not accepted (``apb_pready`` 
 Access in the first cycles after a core reset      error or served, the order is free; an error has
 ends                                               no effect
 Access in the first cycle after an APB reset ends  served normally
+Write to POST_COUNT with bits 24:16 set, in Idle   sets ``PRE_COUNT`` (release 1.1); no start or
+                                                   load follows
+Read of POST_COUNT                                 both fields, ``PRE_COUNT`` in 24:16 (release 1.1)
+Start with ``STATUS.ARMED`` set                    clears ``ARMED`` with ``TRIGGERED`` and ``WRAPPED``
+                                                   (release 1.1)
+Core reset with ``PRE_COUNT`` set                  clears ``PRE_COUNT`` and ``ARMED`` (release 1.1)
 Core reset during an access waiting for the core   error; a write may or may not have taken effect
 APB reset during an access                         the access is served again after the reset
 =================================================  ====================================================

@@ -706,3 +706,67 @@ The change is built as two revisions, one from each revision of release
 1.0: ``puppis_trig_arming`` from the base revision and
 ``puppis_trig_eco_arming`` from the ECO revision, with the pins and
 budgets of the revision that each starts from.
+
+8.8 Build by ECO
+----------------
+
+The change is made on the routed database of each revision of release
+1.0, so that both revisions keep their floorplan, clock tree and routing.
+``make arming`` applies ``eco/arming/rtl.patch`` to a copy of ``rtl/``,
+synthesizes the copy and writes a cell plan for each revision from that
+netlist and the revision's routed netlist. It then adds the planned
+cells to the routed database, legalizes them with every other cell
+locked and routes the touched nets again. The table below gives the plan
+by unit (run 10).
+
+==================  =========  =====  =============================================
+Unit                Registers  Gates  Placed next to
+==================  =========  =====  =============================================
+Register file       9          44     ``POST_COUNT`` and the read data registers
+Ring pointer        0          25     the ring pointer, at the channel mouth
+Comparators         1          0      ``compare_live``
+Edge qualifier      2          8      the qualifier, north-east of the ring pointer
+Total               12         77
+==================  =========  =====  =============================================
+
+The gates of the arming decision are copied from the resynthesized
+netlist, whose leaves are registers of both netlists. The other gates are
+laid out by hand against the routed netlist. ``PRE_COUNT`` loads with the
+write enable of ``POST_COUNT``. The read data take the new fields through
+an and2 on one input of the read multiplexer of each bit, and the event,
+its lane and its slope through an and2 at their D inputs. No existing cell
+is removed, resized or moved, and fill cells give way only around the
+new cells.
+
+The new registers are scan flops. They hang on existing leaf nets of
+their own clock (``clk_core`` for ``PRE_COUNT``, the data path gate for
+the three stage registers) that can take another sink within the fanout
+limit of 8, on existing reset and scan enable nets, and each follows the
+nearest chain register that is not a synchronizer stage, in the shorter
+chain where two lie close. The existing registers keep their chain order.
+The chains then hold 331 to 337 registers, within 2% of each other.
+
+8.9 Frozen scope and checks
+---------------------------
+
+Each revision with arming is signed off with its own configuration
+(``signoff/puppis_trig_arming.toml`` and
+``signoff/puppis_trig_eco_arming.toml``) against the routed layout of the
+revision that it starts from. The table below gives what stays frozen and
+how it is checked.
+
+===========================  ==============================================  ==============================
+Item                         Rule                                            Check
+===========================  ==============================================  ==============================
+Ports, pins, outline         unchanged                                       sign-off ``frozen``
+Placement                    no start cell moved or removed                  sign-off ``frozen``
+Clock network                no clock buffer or gate changed, and only the   sign-off ``frozen``
+                             12 named registers added as sinks               (``clock_tree``),
+                                                                             ``make arming-clock-network``
+Scan chains                  existing registers in their order, chains       scan shift on the netlist
+                             within 10%
+Function                     equivalent to the patched RTL resynthesized     sign-off ``equiv``,
+                                                                             ``make arming-equivalence``
+Cells touched                at most 400 added, removed, resized or moved    sign-off goal ``cells_touched``
+Requirements, section 3      as for the revision that it starts from         the whole sign-off
+===========================  ==============================================  ==============================
