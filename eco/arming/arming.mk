@@ -218,7 +218,7 @@ arming-signoff: arming arming-views
 	            $$check || status=1; \
 	    done; \
 	done; \
-	for check in arming-equivalence arming-clock-network arming-views-check $(ARMING_BAD_CASES); do \
+	for check in arming-equivalence arming-clock-network arming-views-check arming-gate-rules $(ARMING_BAD_CASES); do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -231,3 +231,19 @@ signoff-arming-function: arming-src
 
 signoff-eco-arming-lock:
 	$(SIGNOFF) run signoff/$(ECO_ARMING_DESIGN).toml --only lock --out $(BUILD)/signoff/$(ECO_ARMING_DESIGN).lock
+
+# ----------------------------------------------------------------------------
+# Data path clock gate rules on the patched RTL
+# ----------------------------------------------------------------------------
+ARMING_BENCH_TESTS := $(BENCH_TESTS) arming arming_wrap arming_access
+ARMING_GATE_RULES  := $(ARMING_OUT)/gate_rules
+
+.PHONY: arming-gate-rules
+
+arming-gate-rules: $(addprefix arming-gate-rules-,$(ARMING_BENCH_TESTS))
+
+arming-gate-rules-%: arming-src
+	@mkdir -p $(ARMING_GATE_RULES)
+	$(call check_sim,tb_gate_rules,tb/tb_gate_rules.sv $(ARMING_BENCH) $(ARMING_RTL) tb/cells/*.v, \
+	    +test=$* +seed=1 +period_ns=8,$(ARMING_GATE_RULES)/$*.log,BENCH PASS)
+	@grep 'data path gate:' $(ARMING_GATE_RULES)/$*.log

@@ -30,6 +30,40 @@ foreach {layer share} $layer_adjustments {
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# Worst setup and hold slack of the paths into the registers whose next
+# state the change alters, and of the paths from the new registers
+proc report_change {file title} {
+    source $::env(ARMING_EDITS)
+    set new_registers {}
+    foreach entry $arming_cells {
+        if {[string match sg13g2_sdf* [lindex $entry 1]]} {
+            lappend new_registers [lindex $entry 0]
+        }
+    }
+    set changed $new_registers
+    foreach register {u_core_regs.bus_rdata u_datapath.u_edge_qual.qualifier} {
+        foreach inst [get_cells -quiet ${register}*] {
+            lappend changed [get_full_name $inst]
+        }
+    }
+    set ends [get_pins -quiet [lmap name $changed {string cat $name /D}]]
+    set starts [get_pins -quiet [lmap name $new_registers {string cat $name /CLK}]]
+    set text "$title\n"
+    append text [format "  %-14s %-5s %9s %9s\n" scene check into from]
+    foreach scene [scene_names] {
+        foreach {check side} {setup max hold min} {
+            set into [find_timing_paths -path_delay $side -scenes $scene -to $ends -sort_by_slack -group_path_count 1]
+            set from [find_timing_paths -path_delay $side -scenes $scene -from $starts -sort_by_slack -group_path_count 1]
+            append text [format "  %-14s %-5s %9.3f %9.3f\n" $scene $check \
+                             [get_property [lindex $into 0] slack] [get_property [lindex $from 0] slack]]
+        }
+    }
+    set channel [open $::reports/$file a]
+    puts -nonewline $channel $text
+    close $channel
+    puts -nonewline $text
+}
+
 if {$step eq "plan"} {
     file delete $reports/arming.rpt
     source $::env(ARMING_EDITS)
@@ -155,6 +189,7 @@ if {$step eq "plan"} {
     estimate_parasitics -global_routing
     report_scenes arming.rpt "Plan, placed and globally routed"
     report_interfaces arming.rpt "Plan, by interface"
+    report_change arming.rpt "Plan, paths of the change"
     write_report arming.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
     set channel [open $reports/arming_cells.rpt w]
@@ -187,5 +222,6 @@ if {$step eq "plan"} {
     extract_parasitics -ext_model_file $extraction_rules -for_timing
     report_scenes arming.rpt "Routed and extracted"
     report_interfaces arming.rpt "Routed and extracted, by interface"
+    report_change arming.rpt "Routed and extracted, paths of the change"
     write_report arming.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 }
