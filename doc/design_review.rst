@@ -105,3 +105,37 @@ E5    minor      A count of added and resized cells alone        Cells are compa
                                                                  removed, resized and moved cells are all counted.   ``cells_removed``, ``cells_resized``,
                                                                  Fill cells are listed apart.                        ``cells_moved`` (21 moved, run 7)
 ====  =========  ==============================================  ==================================================  ==========================================
+
+5. Release 1.1
+==============
+
+The late change of release 1.1 was reviewed against the requirements,
+the plan and the released specification and interface before it was
+built, and the plan was fixed for each finding. The table gives the
+findings with the test or run that covers each. Run 10 is the cell plan,
+run 11 the build and the sign-off groups, and run 12 the whole sign-off of
+both revisions with arming.
+
+====  =========  ==============================================  ==================================================  ==========================================
+No.   Severity   Failing case                                    Fix                                                 Covered by
+====  =========  ==============================================  ==================================================  ==========================================
+A1    serious    ``PRE_COUNT`` at 0x020 lies outside the APB     ``PRE_COUNT`` is bits 24:16 of the register at      testbench run ``arming_access``: writes
+                 bridge's register page, so its write ends in    0x00C. The page decode and the bridge stay as       read back in Idle with no start or load;
+                 an error; widening only the core's page would   they are.                                           run ``arming``, case ``arm_count100``:
+                 alias 0x020 onto CONTROL.                                                                           ``TRIGGER_POSITION`` at row 100 (run 11)
+A2    serious    New registers add clock sinks and scan links,   Each revision with arming has its own frozen        sign-off ``frozen`` and ``equiv`` on both
+                 and the function changes, so the ECO            scope against the database that it starts from,     (runs 11, 12); ``make
+                 revision's frozen scope fails.                  with the 12 new registers excepted by name, and     arming-clock-network`` lists exactly the
+                                                                 equivalence to the patched RTL resynthesized.       12 new sinks (run 11); scan shift through
+                                                                                                                     all eight chains at 331 to 337 (run 11)
+A3    minor      After a 1.0 acquisition that triggers,          The patched testbench expects ``ARMED`` wherever    the nine runs of release 1.0 on the
+                 ``STATUS`` reads 0x98 in release 1.1.           it compares ``STATUS`` whole.                       patched RTL with ``PRE_COUNT`` 0 (run 11)
+A4    minor      ``POST_COUNT`` below 3 acts as 3, so the        The specification (section 8.6) gives the bound     model tests ``test_history_bound`` and
+                 history bound must use max(``POST_COUNT``, 3).  with max(``POST_COUNT``, 3).                        ``test_history_below_bound``; run
+                                                                                                                     ``arming_wrap``, twelve cases with
+                                                                                                                     ``POST_COUNT`` 0, 2, 3 and ``PRE_COUNT``
+                                                                                                                     508 to 511 (run 11)
+A5    minor      Gating only the event leaves slope and lane     The arming bit joins a live term of its own for     run ``arming``: crossings in blocks that
+                 loaded in a block that is not armed, and        the event, its lane and its slope. ``trig_cmp``     are not armed, all 21 ``trig_*`` bits
+                 gating the live term stops ``trig_cmp``.        keeps ``compare_live``.                             compared in every cycle (run 11)
+====  =========  ==============================================  ==================================================  ==========================================

@@ -14,16 +14,16 @@ exactly one of them. Each is one flat level with ten kit SRAMs inside.
 
 The table below lists what differs between the revisions.
 
-===================================  ==========================  ==========================
-Item                                 Base revision               ECO revision
-===================================  ==========================  ==========================
-Trigger-event pins                   north edge, Metal2          east edge, Metal3
-Trigger-event order                  west to east                north to south
-ADC input budget                     3.2 ns                      4.0 ns
-Trigger-event output budget          3.2 ns                      4.4 ns
-Sign-off configuration               ``puppis_trig``             ``puppis_trig_eco``
-View folder                          ``build/puppis_trig/views`` ``build/puppis_trig_eco/views``
-===================================  ==========================  ==========================
+===================================  ==============================  =================================
+Item                                 Base revision                   ECO revision
+===================================  ==============================  =================================
+Trigger-event pins                   north edge, Metal2              east edge, Metal3
+Trigger-event order                  west to east                    north to south
+ADC input budget                     3.2 ns                          4.0 ns
+Trigger-event output budget          3.2 ns                          4.4 ns
+Sign-off configuration               ``puppis_trig``                 ``puppis_trig_eco``
+View folder                          ``build/puppis_trig/views``     ``build/puppis_trig_eco/views``
+===================================  ==============================  =================================
 
 Both revisions keep the trigger-event order ``trig_valid``,
 ``trig_slope``, ``trig_lane[0..2]``, ``trig_cmp[0..15]``.
@@ -42,15 +42,15 @@ revision gives every pin exactly.
 The west edge holds the ADC lanes with the core clock and reset in their
 middle, lane 0 to the south, at a pitch of about 5.0 um (x = 0.36 um).
 
-===================  ==========  ==========
-Pins                 First y     Last y
-===================  ==========  ==========
-``adc_data[0..31]``  553.98      708.54
-``clk_core``         713.16
-``rst_core_n``       718.20
-``adc_valid``        723.24
-``adc_data[32..63]`` 728.28      882.84
-===================  ==========  ==========
+=====================  ==========  ==========
+Pins                   First y     Last y
+=====================  ==========  ==========
+``adc_data[0..31]``    553.98      708.54
+``clk_core``           713.16
+``rst_core_n``         718.20
+``adc_valid``          723.24
+``adc_data[32..63]``   728.28      882.84
+=====================  ==========  ==========
 
 2.2 North edge
 --------------

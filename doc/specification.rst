@@ -512,22 +512,22 @@ north-east corner, so ``trig_valid`` is the northmost pin. Each pin is
 x = 1,717.56 um. Positions are pin centres, counted from the die's south
 edge.
 
-===============  ==========  ===============  ==========
-Pin              y (um)      Pin              y (um)
-===============  ==========  ===============  ==========
-``trig_valid``   890.40      ``trig_cmp[7]``  840.00
-``trig_slope``   886.20      ``trig_cmp[8]``  835.80
-``trig_lane[0]`` 882.00      ``trig_cmp[9]``  831.60
-``trig_lane[1]`` 877.80      ``trig_cmp[10]`` 827.40
-``trig_lane[2]`` 873.60      ``trig_cmp[11]`` 823.20
-``trig_cmp[0]``  869.40      ``trig_cmp[12]`` 819.00
-``trig_cmp[1]``  865.20      ``trig_cmp[13]`` 814.80
-``trig_cmp[2]``  861.00      ``trig_cmp[14]`` 810.60
-``trig_cmp[3]``  856.80      ``trig_cmp[15]`` 806.40
-``trig_cmp[4]``  852.60
-``trig_cmp[5]``  848.40
-``trig_cmp[6]``  844.20
-===============  ==========  ===============  ==========
+=================  ==========  =================  ==========
+Pin                y (um)      Pin                y (um)
+=================  ==========  =================  ==========
+``trig_valid``     890.40      ``trig_cmp[7]``    840.00
+``trig_slope``     886.20      ``trig_cmp[8]``    835.80
+``trig_lane[0]``   882.00      ``trig_cmp[9]``    831.60
+``trig_lane[1]``   877.80      ``trig_cmp[10]``   827.40
+``trig_lane[2]``   873.60      ``trig_cmp[11]``   823.20
+``trig_cmp[0]``    869.40      ``trig_cmp[12]``   819.00
+``trig_cmp[1]``    865.20      ``trig_cmp[13]``   814.80
+``trig_cmp[2]``    861.00      ``trig_cmp[14]``   810.60
+``trig_cmp[3]``    856.80      ``trig_cmp[15]``   806.40
+``trig_cmp[4]``    852.60
+``trig_cmp[5]``    848.40
+``trig_cmp[6]``    844.20
+=================  ==========  =================  ==========
 
 The pitch is 4.2 um, ten Metal3 tracks. The span from 806.4 to 890.4 um
 lies between the chip's TopMetal2 straps at 800 um (VSS) and 900 um (VDD),

@@ -65,7 +65,7 @@ Static IR drop                                1.49%            1.49%
 DRC markers                                   0                0
 Cells touched (added, removed, resized,       --               0, 0, 0, 21
 moved)
-Nets rerouted, sign-off's count              --               43
+Nets rerouted, sign-off's count               --               43
 Idle over full-load power                     7.9%             7.9%
 ============================================  ===============  ===============
 

@@ -39,7 +39,7 @@ Scan shift, eight chains           SCAN PASS                  SCAN PASS
 Four-state, RTL and netlist        FOUR-STATE PASS            FOUR-STATE PASS
 Idle over full-load power          7.9% (1.956 / 24.749 mW)   7.9% (1.956 / 24.749 mW)
 Model check, slow and fast         MODEL CHECK PASS           MODEL CHECK PASS
-Clock network                      492 cells, 0 differ, 494 sink nets the same
+Clock network                      --                         0 of 492 cells differ
 ECO floorplan                      --                         6 passed, 0 failed
 Gate rules, nine runs              BENCH PASS                 --
 =================================  =========================  =========================
