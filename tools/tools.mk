@@ -21,6 +21,7 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_FLAGS  :=
 PNR_FLAGS    := -exit -no_init -no_splash
 VIEWER_FLAGS := -exit -no_init -no_splash -threads 4
+GUI_FLAGS    := -gui -no_init -no_splash -threads 4
 EQUIV_SCRIPT := tools/eqcheck.sh
 
 # The viewer draws into an offscreen buffer, as there is no display.
@@ -43,6 +44,11 @@ pnr_run   = $(TIME) -o $(2).time $(PNR) $(PNR_FLAGS) -log $(2) $(1) > /dev/null 
 
 # $(call view_run,SCRIPT,LOG)
 view_run  = $(VIEWER_ENV) $(VIEWER) $(VIEWER_FLAGS) -log $(2) $(1) > /dev/null 2>&1 \
+            || { tail -30 $(2); false; }
+
+# $(call gui_run,SCRIPT,LOG): the viewer's GUI, offscreen, for highlighting;
+# the script ends with exit
+gui_run   = $(VIEWER_ENV) $(VIEWER) $(GUI_FLAGS) -log $(2) $(1) > /dev/null 2>&1 \
             || { tail -30 $(2); false; }
 
 # $(call equiv_run,NETLIST,FOLDER,LOG)
