@@ -247,3 +247,11 @@ arming-gate-rules-%: arming-src
 	$(call check_sim,tb_gate_rules,tb/tb_gate_rules.sv $(ARMING_BENCH) $(ARMING_RTL) tb/cells/*.v, \
 	    +test=$* +seed=1 +period_ns=8,$(ARMING_GATE_RULES)/$*.log,BENCH PASS)
 	@grep 'data path gate:' $(ARMING_GATE_RULES)/$*.log
+
+# ----------------------------------------------------------------------------
+# Picture of the added cells
+# ----------------------------------------------------------------------------
+$(ECO_ARMING_OUT)/arming_cells.png: $(ECO_ARMING_OUT)/final.def eco/arming/image.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$@ $(call gui_run,eco/arming/image.tcl,$(ECO_ARMING_OUT)/logs/arming_image.log)
+
+arming: $(ECO_ARMING_OUT)/arming_cells.png
