@@ -26,7 +26,8 @@ check_sim = $(TIME) -o $(4).time $(SIMULATOR) sim +define+FUNCTIONAL --top $(1) 
 
 # $(call workload_vcd,NETLIST,VCD,LOG): the testbench's workload run on a
 # netlist, with every signal dumped by the simulator
-workload_vcd = $(call check_sim,tb_puppis_trig,tb/tb_puppis_trig.sv $(1) $(CELL_MODELS), \
+WORKLOAD_BENCH ?= tb/tb_puppis_trig.sv
+workload_vcd = $(call check_sim,tb_puppis_trig,$(WORKLOAD_BENCH) $(1) $(CELL_MODELS), \
                $(NETLIST_SIM_FLAGS) -vcd $(2) +test=workload +seed=1 +period_ns=8,$(3),BENCH PASS)
 
 # $(call power_run,SCRIPT,LOG)
