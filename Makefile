@@ -375,7 +375,7 @@ WIRE_SOURCE_spef      = SPEF, $(POWER_SPEF)
 WIRE_SOURCE_placement = placement estimate, $(POWER_DEF)
 WIRE_SOURCE_none      = none, pin loads only
 
-$(ACTIVITY_DIR)/workload.vcd: $(POWER_NETLIST) tb/tb_puppis_trig.sv
+$(ACTIVITY_DIR)/workload.vcd: $(POWER_NETLIST) $(WORKLOAD_BENCH)
 	@mkdir -p $(@D)
 	$(call workload_vcd,$(POWER_NETLIST),$@,$(ACTIVITY_DIR)/workload.log)
 

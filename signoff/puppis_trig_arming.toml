@@ -29,7 +29,9 @@ sdc  = ["constraints/puppis_trig_capture.sdc"]
 # Targets of the change
 # ----------------------------------------------------------------------------
 # The change starts from the base revision's routed layout and adds cells
-# only. The new registers are extra sinks of existing clock nets.
+# only. The new registers are extra sinks of existing clock nets. Logic and
+# netlist are not kept, because the change alters the function, and equiv
+# against the patched RTL resynthesized stands in for them.
 [frozen]
 start  = "build/puppis_trig/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

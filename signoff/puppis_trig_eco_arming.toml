@@ -45,7 +45,9 @@ driver    = "sg13g2_buf_2"
 load_ff   = 20
 
 # The change starts from the ECO revision's routed layout and adds cells
-# only. The new registers are extra sinks of existing clock nets.
+# only. The new registers are extra sinks of existing clock nets. Logic and
+# netlist are not kept, because the change alters the function, and equiv
+# against the patched RTL resynthesized stands in for them.
 [frozen]
 start  = "build/puppis_trig_eco/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

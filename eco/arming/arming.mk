@@ -199,10 +199,13 @@ arming-views-check: views-check-arming views-check-eco_arming
 ARMING_SIGNOFF_OUT     = $(BUILD)/signoff/$(ARMING_DESIGN)
 ECO_ARMING_SIGNOFF_OUT = $(BUILD)/signoff/$(ECO_ARMING_DESIGN)
 
-# $(call arming_netlist_checks,SIGNOFF FOLDER,REVISION FOLDER)
+# $(call arming_netlist_checks,SIGNOFF FOLDER,REVISION FOLDER): the
+# four-state check reads the patched RTL, and the workload run the
+# patched testbench
 arming_netlist_checks = CHECK_NETLIST=$(1)/layout/final.v CHECK_CHAINS=$(2)/scan_chains.txt \
                         POWER_NETLIST=$(1)/layout/final.v POWER_SPEF=$(1)/parasitics/typ_1p20V_25C.spef \
-                        CHECKS=$(2)/checks
+                        CHECKS=$(2)/checks WORKLOAD_BENCH=$(ARMING_BENCH) \
+                        FOUR_STATE_RTL="scripts/four_state_tb.sv $(ARMING_RTL) tb/cells/*.v"
 
 ARMING_BAD_CASES := arming-clock-network-bad
 
