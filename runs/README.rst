@@ -25,6 +25,11 @@ No.   Commit    Stage reached                WNS (ns)    TNS      Hold     Overf
 8     2971d00   ECO, whole sign-off (PASS)   +0.867      0        +0.047   0         0    993,437     ``08_eco_signoff.rst``
 9     a7ba431   both, clean checkout,        +0.867      0        +0.047   0         0    993,437     ``09_release.rst``
                 release bars (PASS)
+10    78d34a3   arming plan, global route    +0.797 [4]  0        +0.043   --        --   --          ``10_arming_plan.rst``
+11    78d34a3   arming built, sign-off       +0.867      0        +0.048   0         0    994,948     ``11_arming_build.rst``
+                groups
+12    32ddb21   arming, whole sign-off       +0.867      0        +0.048   0         0    994,948     ``12_arming_signoff.rst``
+                (PASS, both)
 ====  ========  ===========================  ==========  =======  =======  ========  ===  ==========  ===========================
 
 Runs 6 to 8 are of the ECO revision. Areas include the 592,297 um2 of
@@ -35,5 +40,9 @@ clocks after repair, scan flops swapped, OCV and uncertainty in. Runs 4,
 [3] run 6 reports slack by interface in the flow's own extraction: no
 failing endpoint, ADC setup +1.798 ns, trigger setup +2.093 ns, ADC hold
 +0.066 ns.
-``signoff.csv`` holds the figures that runs 5 (``puppis_trig``) and 8
-(``puppis_trig_eco``) recorded, written by ``signoff run --record``.
+Runs 10 to 12 are of release 1.1, with arming, and their figures are
+those of the base revision with arming (the ECO revision with arming has
+the same). [4] the flow's own timing with global-route parasitics.
+``signoff.csv`` holds the figures that runs 5 (``puppis_trig``), 8
+(``puppis_trig_eco``) and 12 (``puppis_trig_arming`` and
+``puppis_trig_eco_arming``) recorded, written by ``signoff run --record``.

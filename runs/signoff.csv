@@ -18,6 +18,26 @@ puppis_trig,setup_slack_ns,0.867181
 puppis_trig,synth_cells,24119
 puppis_trig,timed_endpoints,25002
 puppis_trig,wire_length_um,1.54253e+06
+puppis_trig_arming,bench_full_load_end_ns,21924
+puppis_trig_arming,bench_full_load_start_ns,3484
+puppis_trig_arming,bench_idle_end_ns,34796
+puppis_trig_arming,bench_idle_start_ns,25204
+puppis_trig_arming,bench_latency_cycles,8
+puppis_trig_arming,bench_samples_per_cycle,8
+puppis_trig_arming,cell_area_um2,402652
+puppis_trig_arming,cells_touched,89
+puppis_trig_arming,core_area_um2,1.90601e+06
+puppis_trig_arming,die_area_um2,1.9676e+06
+puppis_trig_arming,excepted_endpoints,10602
+puppis_trig_arming,exceptions,14
+puppis_trig_arming,hold_slack_ns,0.048217
+puppis_trig_arming,max_delays_ns,8
+puppis_trig_arming,period_ns,8
+puppis_trig_arming,power_mw,48.1456
+puppis_trig_arming,setup_slack_ns,0.86703
+puppis_trig_arming,synth_cells,24300
+puppis_trig_arming,timed_endpoints,25110
+puppis_trig_arming,wire_length_um,1.55122e+06
 puppis_trig_eco,bench_full_load_end_ns,21924
 puppis_trig_eco,bench_full_load_start_ns,3484
 puppis_trig_eco,bench_idle_end_ns,34796
@@ -38,3 +58,23 @@ puppis_trig_eco,setup_slack_ns,0.867181
 puppis_trig_eco,synth_cells,27286
 puppis_trig_eco,timed_endpoints,25002
 puppis_trig_eco,wire_length_um,1.53928e+06
+puppis_trig_eco_arming,bench_full_load_end_ns,21924
+puppis_trig_eco_arming,bench_full_load_start_ns,3484
+puppis_trig_eco_arming,bench_idle_end_ns,34796
+puppis_trig_eco_arming,bench_idle_start_ns,25204
+puppis_trig_eco_arming,bench_latency_cycles,8
+puppis_trig_eco_arming,bench_samples_per_cycle,8
+puppis_trig_eco_arming,cell_area_um2,402652
+puppis_trig_eco_arming,cells_touched,89
+puppis_trig_eco_arming,core_area_um2,1.90601e+06
+puppis_trig_eco_arming,die_area_um2,1.9676e+06
+puppis_trig_eco_arming,excepted_endpoints,10602
+puppis_trig_eco_arming,exceptions,14
+puppis_trig_eco_arming,hold_slack_ns,0.048217
+puppis_trig_eco_arming,max_delays_ns,8
+puppis_trig_eco_arming,period_ns,8
+puppis_trig_eco_arming,power_mw,48.1456
+puppis_trig_eco_arming,setup_slack_ns,0.86703
+puppis_trig_eco_arming,synth_cells,24300
+puppis_trig_eco_arming,timed_endpoints,25110
+puppis_trig_eco_arming,wire_length_um,1.54797e+06

@@ -209,20 +209,29 @@ arming_netlist_checks = CHECK_NETLIST=$(1)/layout/final.v CHECK_CHAINS=$(2)/scan
 
 ARMING_BAD_CASES := arming-clock-network-bad
 
-.PHONY: arming-signoff signoff-arming-function signoff-eco-arming-lock
+.PHONY: arming-signoff arming-netlist-checks signoff-arming-function signoff-eco-arming-lock
 
 arming-signoff: arming arming-views
 	@status=0; \
+	for name in $(ARMING_DESIGN) $(ECO_ARMING_DESIGN); do \
+	    $(SIGNOFF) run signoff/$$name.toml $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	for check in arming-netlist-checks arming-equivalence arming-clock-network arming-views-check \
+	        arming-gate-rules $(ARMING_BAD_CASES); do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# Scan shift, four-state and idle power of both revisions, on the netlist
+# and parasitics that their sign-off runs extracted
+arming-netlist-checks:
+	@status=0; \
 	for pair in $(ARMING_DESIGN):$(ARMING_OUT) $(ECO_ARMING_DESIGN):$(ECO_ARMING_OUT); do \
 	    name=$${pair%%:*}; out=$${pair##*:}; \
-	    $(SIGNOFF) run signoff/$$name.toml $(SIGNOFF_FLAGS) || status=1; \
 	    for check in scan-sim four-state idle-power; do \
 	        $(MAKE) --no-print-directory $(call arming_netlist_checks,$(BUILD)/signoff/$$name,$$out) \
 	            $$check || status=1; \
 	    done; \
-	done; \
-	for check in arming-equivalence arming-clock-network arming-views-check arming-gate-rules $(ARMING_BAD_CASES); do \
-	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
 

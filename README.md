@@ -11,35 +11,79 @@ through a valid/ready port. Coefficients and levels are kept in SRAM and
 written over APB3. The block is one flat level in IHP SG13G2 with ten kit
 SRAMs, delivered in two revisions: the base revision with the trigger
 events on the north edge, and the ECO revision with them on the east edge.
+Release 1.1 adds pre-trigger arming to both revisions by an ECO on their
+routed databases, as `puppis_trig_arming` and `puppis_trig_eco_arming`.
 
 <img src="runs/08_eco_route.png" alt="Routed ECO revision, run 8" width="500">
+<img src="runs/11_arming_cells.png" alt="Cells added by the arming ECO, run 11" width="340">
 
 ## Status
 
-Both revisions are **signed off**, and release 1.0 is commit a7ba431,
-tagged v1.0. From a clean checkout of that commit, `make signoff
-SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for `puppis_trig` and for
-`puppis_trig_eco`, and every own check and bad case passed (run 9, in
-`runs/09_release.rst`). Nothing stands in `signoff/pending`.
+Release 1.1, with pre-trigger arming, is **signed off** in both
+revisions: `signoff run` gave SIGNOFF PASS for `puppis_trig_arming` and
+`puppis_trig_eco_arming`, and every own check passed (run 12, in
+`runs/12_arming_signoff.rst`). The release run of all four revisions from
+a clean checkout, which makes release 1.1, follows as run 13.
+
+Release 1.0 is commit a7ba431, tagged v1.0. From a clean checkout of that
+commit, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for
+`puppis_trig` and `puppis_trig_eco`, and every own check and bad case
+passed (run 9). Its RTL, constraints, flow and ECO scripts are unchanged
+in release 1.1, so `make signoff` still rebuilds both 1.0 revisions
+exactly. Nothing stands in `signoff/pending`.
 
 The ECO revision is built by `make eco` from the base's routed database.
 It moves the 21 trigger-event pins to the east edge and their 21 port
-buffers beside them, and touches nothing else. RTL freeze was declared at
-commit ebfbfe9, and the RTL has not changed since.
+buffers beside them, and touches nothing else. The change of release 1.1
+is `eco/arming/rtl.patch`, applied by make to a copy of the RTL, and
+`make arming` builds it on the routed database of each revision by adding
+89 cells and moving none (specification, section 8).
 
-Still open, and listed in the run records: 588 of 9,220 compare points of
-the sign-off's RTL check rest on random cycles rather than proof, DRC ran
-without density rules, LVS treats the kit's SRAMs as black boxes, and the
-sign-off's mutant count cannot include the data path gate mutant, which
-only `make gate-rules` catches.
+Still open, and listed in the run records: 588 compare points of the
+sign-off's RTL check (of 9,220 in release 1.0 and 9,256 in release 1.1)
+rest on random cycles rather than proof, DRC ran without density rules,
+LVS treats the kit's SRAMs as black boxes, and the sign-off's mutant count
+cannot include the data path gate mutant, which only `make gate-rules` and
+`make arming-gate-rules` catch.
 
-## Targets
+## Targets of release 1.1
+
+The table lists every target of the requirements' section 3 for the two
+revisions with arming, and the change's own targets. All figures come
+from run 12 at commit 32ddb21 unless another run is named. The runs are
+described in `runs/README.rst`.
+
+| Target | Specification | Base revision with arming | ECO revision with arming |
+|---|---|---|---|
+| Throughput | 8 samples per cycle, no stall | 8.000 | 8.000 |
+| Latency, ADC to trigger event | at most 10 cycles | 8 cycles | 8 cycles |
+| Size | about 31,000 cells (estimate) | 24,300 synthesized, 27,376 placed | 27,376 placed |
+| Setup, func, slow corner, 8 ns | slack at least 0 | +0.867 ns | +0.867 ns |
+| Setup, shift and capture, 40 ns | slack at least 0 | +2.712 ns | +2.712 ns |
+| Hold, every mode, fast corner | slack at least 0 | +0.048 ns | +0.048 ns |
+| Uncertainty and OCV | 240/50 ps, 5% | sdc check passes | sdc check passes |
+| ADC input budget | 3.2 ns base, 4.0 ns ECO | met, port check passes | met, port check passes |
+| Trigger-event output budget | 3.2 ns base, 4.4 ns ECO | met | met |
+| Capture and APB budgets | 3.6 ns and 9 ns | met | met |
+| Port-register skew | within 300 ps of the mean | 61 ps | 61 ps |
+| Idle power | at most 15% of full load | 8.2% (2.028 of 24.848 mW) | 8.2% (2.028 of 24.848 mW) |
+| Outline | 3:2 at 52%, die area 1,936,000 to 2,010,000 um2 | frozen, 1,967,602 um2, 52.2% | frozen, 1,967,602 um2 |
+| Pin sides | ADC west, trigger north (ECO east), capture and APB south | frozen (sign-off `frozen`) | frozen (sign-off `frozen`) |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes | routing check passes |
+| Static IR drop | at most 3% per rail | 1.49% | 1.49% |
+| Scan | 8 chains within 10% | 331 to 337 flops, shift passes | 331 to 337 flops, shift passes |
+| DRC and LVS | no marker, no waiver | 0, LVS clean | 0, LVS clean |
+| Cells touched by the change | at most 400 | 89 added, 0 removed, resized or moved | 89 added, 0 removed, resized or moved |
+| Clock network | no clock cell changed, new sinks named | 0 of 492 cells differ, 12 named new sinks | 0 of 492 cells differ, 12 named new sinks |
+| Scan order | existing flops in order, chains within 10% | 12 registers inserted, shift through 8 chains passes | same |
+| Equivalence | final netlist equal to the patched RTL resynthesized | proved (sign-off `equiv`, `make arming-equivalence`) | proved |
+
+## Targets of release 1.0
 
 The table lists every target of the specification, for each revision,
 with the measured figure. All figures come from run 9 at commit a7ba431,
 which repeated those of runs 5 (base) and 8 (ECO) within the sign-off's
 record check; the ADC path slack of the ECO revision comes from run 6.
-The runs are described in `runs/README.rst`.
 
 | Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
@@ -76,15 +120,21 @@ own tests; `signoff run signoff/puppis_trig.toml --only
 lock,design,bench,coverage,mutants`; the gate rules of the testbench
 wrapper; the flow through global placement with the floorplan and scan
 check, its bad case and the equivalence check; the early sign-off run on
-the placed DEF; and `signoff run signoff/puppis_trig_eco.toml --only lock`.
+the placed DEF; `signoff run signoff/puppis_trig_eco.toml --only lock`;
+and for release 1.1 `signoff run signoff/puppis_trig_arming.toml --only
+lock,design,bench,coverage,mutants` on the patched RTL and testbench, the
+gate rules of the patched testbench and `signoff run
+signoff/puppis_trig_eco_arming.toml --only lock`.
 
-`make signoff` builds both revisions from a clean checkout to GDS and the
+`make signoff` builds all four revisions from a clean checkout to GDS and the
 hand-off views, runs the whole sign-off of each, and then the scan shift
 simulation, the four-state check and the idle-power check on the netlist
 and parasitics that sign-off extracted for each, the clock network
 comparison, the ECO floorplan check, the model checks, the gate rules and
-the bad case of every own check. `make eco` builds the ECO revision alone
-and `make views` the hand-off views of both (`doc/integration.rst`).
+the bad case of every own check, and then the same for both revisions of
+release 1.1 (`make arming-signoff`). `make eco` builds the ECO revision
+alone, `make arming` both revisions with arming, and `make views` and
+`make arming-views` the hand-off views (`doc/integration.rst`).
 `make sim` runs the testbench in the simulator. `build/` must be a link
 to a folder outside the checkout, for example
 `ln -s /var/cache/puppis/build build`.
@@ -103,11 +153,13 @@ beyond the sign-off's own timing of the whole layout.
 | `tb/` | self-checking testbench, its gate-rule wrapper, cell models for the simulators |
 | `model/` | reference model, case generator and the model's own tests |
 | `tests/cases/` | case vectors generated by the model |
+| `tests/cases_arming/` | case vectors of release 1.1, generated by the model |
 | `constraints/` | SDC by mode of the base revision |
 | `flow/` | layout scripts by stage, hand-off views |
 | `eco/` | the ECO revision: its constraints, what-if, ECO and clock network rules |
+| `eco/arming/` | release 1.1: RTL and testbench patches, cell plan, ECO script, make rules |
 | `tools/` | tool layer: make includes, synthesis, hooks, equivalence |
 | `scripts/` | floorplan, clock network and model checks, netlist checks, idle power |
-| `signoff/` | sign-off configurations of both revisions, the specification's limits, feed points |
+| `signoff/` | sign-off configurations of the four revisions, the specification's limits, feed points |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table, run records, sign-off figures and layout pictures |
