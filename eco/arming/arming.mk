@@ -267,3 +267,7 @@ $(ECO_ARMING_OUT)/arming_cells.png: $(ECO_ARMING_OUT)/final.def eco/arming/image
 	IMAGE_DEF=$< IMAGE_PNG=$@ $(call gui_run,eco/arming/image.tcl,$(ECO_ARMING_OUT)/logs/arming_image.log)
 
 arming: $(ECO_ARMING_OUT)/arming_cells.png
+
+# make views and make views-check cover the revisions of release 1.1 too
+views: arming-views
+views-check: arming-views-check
