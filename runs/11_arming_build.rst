@@ -71,9 +71,11 @@ the draw, caught. Run 12 repeats the whole sign-off of both revisions.
 ================
 
 ``11_arming_cells.png`` shows the added cells of the ECO revision with
-arming, highlighted among the cell outlines of the register file (lower
-middle), the ring pointer (left) and the qualifier (upper right). The
-base revision has them at the same places.
+arming, highlighted among the cell outlines: the register file and the
+arming decision in the lower middle, the qualifier's gates and registers
+to the upper right, and the read data gates of bits 19 to 22 at the upper
+left, beside the read multiplexers that they join. The base revision has
+them at the same places.
 
 The 89 cells below are the only ones that the change touched, all added,
 none removed, resized or moved, in both revisions at the same places.

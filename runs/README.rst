@@ -30,6 +30,8 @@ No.   Commit    Stage reached                WNS (ns)    TNS      Hold     Overf
                 groups
 12    32ddb21   arming, whole sign-off       +0.867      0        +0.048   0         0    994,948     ``12_arming_signoff.rst``
                 (PASS, both)
+13    795611a   all four, clean checkout,    +0.867      0        +0.048   0         0    994,948     ``13_release.rst``
+                release bars (PASS)
 ====  ========  ===========================  ==========  =======  =======  ========  ===  ==========  ===========================
 
 Runs 6 to 8 are of the ECO revision. Areas include the 592,297 um2 of
@@ -40,7 +42,7 @@ clocks after repair, scan flops swapped, OCV and uncertainty in. Runs 4,
 [3] run 6 reports slack by interface in the flow's own extraction: no
 failing endpoint, ADC setup +1.798 ns, trigger setup +2.093 ns, ADC hold
 +0.066 ns.
-Runs 10 to 12 are of release 1.1, with arming, and their figures are
+Runs 10 to 13 are of release 1.1, with arming, and their figures are
 those of the base revision with arming (the ECO revision with arming has
 the same). [4] the flow's own timing with global-route parasitics.
 ``signoff.csv`` holds the figures that runs 5 (``puppis_trig``), 8

@@ -20,10 +20,13 @@ routed databases, as `puppis_trig_arming` and `puppis_trig_eco_arming`.
 ## Status
 
 Release 1.1, with pre-trigger arming, is **signed off** in both
-revisions: `signoff run` gave SIGNOFF PASS for `puppis_trig_arming` and
-`puppis_trig_eco_arming`, and every own check passed (run 12, in
-`runs/12_arming_signoff.rst`). The release run of all four revisions from
-a clean checkout, which makes release 1.1, follows as run 13.
+revisions, and release 1.1 is commit 795611a, tagged v1.1. From a clean
+checkout of that commit, `make signoff SIGNOFF_FLAGS=--release` gave
+SIGNOFF PASS for all four revisions, `puppis_trig`, `puppis_trig_eco`,
+`puppis_trig_arming` and `puppis_trig_eco_arming`, with every record check
+and every own check and bad case passing, in 95 minutes (run 13, in
+`runs/13_release.rst`). Run 12 first signed off both revisions with
+arming and recorded their figures.
 
 Release 1.0 is commit a7ba431, tagged v1.0. From a clean checkout of that
 commit, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for
@@ -44,14 +47,19 @@ sign-off's RTL check (of 9,220 in release 1.0 and 9,256 in release 1.1)
 rest on random cycles rather than proof, DRC ran without density rules,
 LVS treats the kit's SRAMs as black boxes, and the sign-off's mutant count
 cannot include the data path gate mutant, which only `make gate-rules` and
-`make arming-gate-rules` catch.
+`make arming-gate-rules` catch. The sign-off's mutant draw on the patched
+RTL holds one mutant of the change, which is caught. The duplicate finder
+lists the legalization step of `eco/arming/arming.tcl`, which repeats
+that of `eco/eco.tcl` and `flow/puppis_trig/eco.tcl`, whose content
+release 1.1 keeps unchanged.
 
 ## Targets of release 1.1
 
 The table lists every target of the requirements' section 3 for the two
 revisions with arming, and the change's own targets. All figures come
-from run 12 at commit 32ddb21 unless another run is named. The runs are
-described in `runs/README.rst`.
+from run 12 at commit 32ddb21, which run 13 at commit 795611a (v1.1)
+repeated within the sign-off's record check. The runs are described in
+`runs/README.rst`.
 
 | Target | Specification | Base revision with arming | ECO revision with arming |
 |---|---|---|---|
