@@ -271,3 +271,6 @@ arming: $(ECO_ARMING_OUT)/arming_cells.png
 # make views and make views-check cover the revisions of release 1.1 too
 views: arming-views
 views-check: arming-views-check
+
+# make clock-network reports the revisions with arming against their start too
+clock-network: arming-clock-network
