@@ -34,8 +34,9 @@ PNR_VERSION   = $(shell $(PNR) -version 2>/dev/null)
 # ----------------------------------------------------------------------------
 # Run commands
 # ----------------------------------------------------------------------------
-# $(call synth_run,LOG)
-synth_run = $(TIME) -o $(1).time $(SYNTH) $(SYNTH_FLAGS) $(SYNTH_SCRIPT) > $(1) 2>&1 \
+# $(call synth_run,LOG): DESIGN_HOME lets an SDC file source constraints
+# from other folders of the project
+synth_run = DESIGN_HOME=$(CURDIR) $(TIME) -o $(1).time $(SYNTH) $(SYNTH_FLAGS) $(SYNTH_SCRIPT) > $(1) 2>&1 \
             || { tail -30 $(1); false; }
 
 # $(call pnr_run,SCRIPT,LOG)
