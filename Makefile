@@ -467,3 +467,4 @@ include eco/eco.mk
 include eco/clock.mk
 include tb/gate_rules.mk
 include eco/arming/arming.mk
+include grade/grade.mk
