@@ -33,9 +33,10 @@ grade-synth: $(GRADE_OUT)/1_synth.v
 # ----------------------------------------------------------------------------
 GRADE_MACROS := $(addprefix --macro ,$(SRAMS))
 
-$(GRADE_OUT)/base_floorplan.def: $(OUT)/2_floorplan.def grade/floorplan_def.py
+$(GRADE_OUT)/base_floorplan.def: $(OUT)/2_floorplan.odb grade/floorplan_def.py
 	@mkdir -p $(GRADE_LOGS)
-	$(PYTHON) grade/floorplan_def.py --def $< $(GRADE_MACROS) --out $@ > $(GRADE_LOGS)/base_floorplan.log
+	$(PYTHON) grade/floorplan_def.py --def $(OUT)/2_floorplan.def $(GRADE_MACROS) --out $@ \
+	    > $(GRADE_LOGS)/base_floorplan.log
 
 $(GRADE_STAMPS)/floorplan: $(GRADE_OUT)/1_synth.v $(GRADE_OUT)/base_floorplan.def FORCE
 	$(call stamp,$(GRADE_OUT)/1_synth.v $(GRADE_OUT)/base_floorplan.def $(GRADE_SETUP) grade/floorplan.tcl \
