@@ -139,3 +139,36 @@ A5    minor      Gating only the event leaves slope and lane     The arming bit 
                  loaded in a block that is not armed, and        the event, its lane and its slope. ``trig_cmp``     are not armed, all 21 ``trig_*`` bits
                  gating the live term stops ``trig_cmp``.        keeps ``compare_live``.                             compared in every cycle (run 11)
 ====  =========  ==============================================  ==================================================  ==========================================
+
+6. 150 MHz grade
+================
+
+The plan of the 150 MHz grade (release 1.2) was reviewed against the
+requirements, the released specification, RTL, testbench and run records
+before any of it was built, and the plan was fixed for each finding. The
+table gives the findings and what covers each so far. Run 14 is the
+testbench at any core period and run 15 the what-if of release 1.1 placed
+at 6.666 ns. The grade's RTL, flow and sign-off are not built yet, so
+several findings are still open.
+
+====  =========  ==============================================  ==================================================  ==========================================
+No.   Severity   Failing case                                    Fix                                                 Covered by
+====  =========  ==============================================  ==================================================  ==========================================
+B1    serious    At 6.666 ns the arming runs of the 1.1          Every run of both testbenches measures the          run 14: every run of both testbenches on
+                 testbench find one APB-to-core phase where      relation of the two clocks that it needs while      its released RTL at six periods; CI runs
+                 they expect two, and fail on a correct design.  it runs, with no check removed or loosened.         the 1.1 testbench at 6.666 ns
+B2    serious    Units taken from ``rtl/`` would give the grade  The grade's source is the patched 1.1 copy with     open: the grade's RTL is not written yet;
+                 release 1.0's control and registers, without    its own files laid over it, and a CI check shows    run 15 synthesizes the patched copy
+                 arming.                                         every other unit equal to the 1.1 copy.             unchanged
+B3    serious    With ideal clocks the ring read cannot meet     The planned SRAM clock lead is an ideal latency     run 15: the lead is carried as -0.6 ns on
+                 6.666 ns at placement.                          on the SRAM clock pins from placement on.           all ten SRAM clock pins, ring read
+                                                                                                                     +0.104 ns; the built lead is open
+B4    serious    The grade has no area budget, and the die-area  The grade's standard cells may take at most 53%     run 15: 395,008 um2 placed, about 405,400
+                 goal cannot see growth.                         of the core with the SRAMs, about 417,900 um2.      projected after routing
+B5    minor      Rounding was planned at edge 3.                 The rounding constant stays in the edge-2 sum.      run 15: no RTL change, edge 2 keeps
+                                                                                                                     +0.386 ns at placement
+B6    minor      A loader that loads one edge early passes       The multicycle's RTL assertion fails the run, and   open: the two-cycle read is not written
+                 every zero-delay run.                           the proof is written with the constraint.           yet
+B7    minor      Power figures would come from 125 MHz           The grade's workload, power, idle ratio and IR      open: no power run of the grade yet
+                 activity.                                       figures use 6.666 ns.
+====  =========  ==============================================  ==================================================  ==========================================

@@ -42,6 +42,17 @@ is `eco/arming/rtl.patch`, applied by make to a copy of the RTL, and
 `make arming` builds it on the routed database of each revision by adding
 89 cells and moving none (specification, section 8).
 
+Work toward a 150 MHz speed grade (release 1.2, `puppis_trig_150`) has
+started, and nothing of it is released. The testbench now runs at any
+`clk_core` period from 5 to 10 ns (run 14, `runs/14_tb_periods.rst`), and
+in that form it is locked for the grade. Run 15
+(`runs/15_grade_whatif.rst`, `make grade-whatif` at commit ea6d188) is
+analysis toward the
+grade: release 1.1's RTL, unchanged, synthesized and placed at 6.666 ns on
+the base floorplan. There only the coefficient and offset SRAM reads fail,
+by 0.190 and 0.049 ns. The grade's RTL, layout and sign-off are not built
+yet.
+
 Still open, and listed in the run records: 588 compare points of the
 sign-off's RTL check (of 9,220 in release 1.0 and 9,256 in release 1.1)
 rest on random cycles rather than proof, DRC ran without density rules,
@@ -166,6 +177,7 @@ beyond the sign-off's own timing of the whole layout.
 | `flow/` | layout scripts by stage, hand-off views |
 | `eco/` | the ECO revision: its constraints, what-if, ECO and clock network rules |
 | `eco/arming/` | release 1.1: RTL and testbench patches, cell plan, ECO script, make rules |
+| `grade/` | 150 MHz grade: its constraints by mode and the what-if at 6.666 ns |
 | `tools/` | tool layer: make includes, synthesis, hooks, equivalence |
 | `scripts/` | floorplan, clock network and model checks, netlist checks, idle power |
 | `signoff/` | sign-off configurations of the four revisions, the specification's limits, feed points |
