@@ -47,9 +47,8 @@ started, and nothing of it is released. The testbench now runs at any
 `clk_core` period from 5 to 10 ns (run 14, `runs/14_tb_periods.rst`), and
 in that form it is locked for the grade. Run 15
 (`runs/15_grade_whatif.rst`, `make grade-whatif` at commit ea6d188) is
-analysis toward the
-grade: release 1.1's RTL, unchanged, synthesized and placed at 6.666 ns on
-the base floorplan. There only the coefficient and offset SRAM reads fail,
+analysis toward the grade: release 1.1's RTL, unchanged, synthesized and
+placed at 6.666 ns on the base floorplan. There only the coefficient and offset SRAM reads fail,
 by 0.190 and 0.049 ns. The grade's RTL, layout and sign-off are not built
 yet.
 
