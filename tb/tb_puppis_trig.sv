@@ -53,6 +53,7 @@ module tb_puppis_trig;
   localparam int          RING_WORDS      = 2048;
   localparam int          NON_LIVE_BLOCKS = 4;
   localparam int          TRIGGER_LATENCY = 8;
+  localparam int          RING_WRITE_EDGE = 5;
   localparam int          DRAIN_CYCLES    = 8;
   localparam int          CAPTURE_LATENCY = 3;
   localparam int          ERROR_LIMIT     = 25;
@@ -157,6 +158,8 @@ module tb_puppis_trig;
 
   string       test_name = "workload";
   int          error_count = 0;
+  int          aims_planned = 0;
+  int          aims_hit = 0;
   int unsigned watchdog_cycles = 100000;
   bit          checking = 1'b0;
   bit          expect_not_readable = 1'b0;
@@ -171,6 +174,18 @@ module tb_puppis_trig;
     core_edge_time <= $realtime;
   end
 
+  // Edge times in ps, from the first edges and the spacing measured in the run.
+  // Accesses are placed from them, so an uneven clock fails the run.
+  longint      core_first_ps = -1;
+  longint      core_period_ps = 0;
+  longint      apb_first_rise_ps = -1;
+  longint      apb_first_fall_ps = -1;
+  longint      apb_period_ps = 0;
+  int unsigned apb_rise_count = 0;
+  int unsigned apb_fall_count = 0;
+  longint      apb_setup_ps = 0;   // setup edge of the last access
+  int          apb_setup_fall = 0;
+
   bit finished = 1'b0;
 
   task automatic finish_run;
@@ -178,6 +193,8 @@ module tb_puppis_trig;
       return;
     end
     finished = 1'b1;
+    $display("clk_core %0d ps and clk_apb %0d ps as measured", core_period_ps, apb_period_ps);
+    $display("AIMS %0d of %0d hit", aims_hit, aims_planned);
     if (error_count == 0) begin
       $display("%0.1f ns test %s finished after %0d core cycles", $realtime, test_name, core_edge);
       $display("BENCH PASS");
@@ -289,6 +306,7 @@ module tb_puppis_trig;
   bit   gate_start_open = 1'b0;
   bit   gate_stop_open = 1'b0;
   bit   gate_start_watch = 1'b0;
+  bit   gate_start_aimed = 1'b0;  // a START set up in Run that the test aims into a drain
   int   gate_start_first = 0;
   bit   gate_mismatch = 1'b0;
   logic gate_reset_sampled = 1'b1;
@@ -318,12 +336,15 @@ module tb_puppis_trig;
 
   // A START or STOP that reaches the bus at edge first_edge can act from edge
   // first_edge + 1, and a STOP in Run then stops at an edge D of at least that one.
+  // A START that a test aims into the drain of a freeze is set up in Run and
+  // taken as written in Drain.
   function automatic void gate_note_setup(input bit write, input logic [13:0] address, input logic [31:0] data,
                                           input int first_edge);
     if (!gate_rules || !checking || !gate_control_write(write, address)) begin
       return;
     end
-    if (data[2:0] == COMMAND_START[2:0] && (gate_state == GATE_IDLE || gate_state == GATE_DRAIN)) begin
+    if (data[2:0] == COMMAND_START[2:0]
+        && (gate_state == GATE_IDLE || gate_state == GATE_DRAIN || gate_state == GATE_RUN && gate_start_aimed)) begin
       gate_start_open = 1'b1;
       if (gate_state == GATE_IDLE) begin
         gate_state = GATE_STARTING;
@@ -554,6 +575,225 @@ module tb_puppis_trig;
   endtask
 
   // --------------------------------------------------------------------------
+  // Clock edges
+  // --------------------------------------------------------------------------
+
+  // $realtime is read into a variable first, because Verilator gives it in whole
+  // ns when it stands in the return expression of a function.
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (core_edge == 0) begin
+      core_first_ps = now_ps();
+    end else if (core_edge == 1) begin
+      core_period_ps = now_ps() - core_first_ps;
+    end else if (now_ps() != core_first_ps + longint'(core_edge) * core_period_ps) begin
+      report_error($sformatf("clk_core edge %0d at %0d ps breaks the spacing of %0d ps", core_edge + 1, now_ps(),
+                             core_period_ps));
+    end
+  end
+
+  always @(posedge clk_apb) begin
+    if (apb_rise_count == 0) begin
+      apb_first_rise_ps = now_ps();
+    end else if (apb_rise_count == 1) begin
+      apb_period_ps = now_ps() - apb_first_rise_ps;
+    end else if (now_ps() != apb_first_rise_ps + longint'(apb_rise_count) * apb_period_ps) begin
+      report_error($sformatf("clk_apb rising edge at %0d ps breaks the spacing of %0d ps", now_ps(), apb_period_ps));
+    end
+    apb_rise_count <= apb_rise_count + 1;
+  end
+
+  always @(negedge clk_apb) begin
+    if (apb_fall_count == 0) begin
+      apb_first_fall_ps = now_ps();
+    end else if (now_ps() != apb_first_fall_ps + longint'(apb_fall_count) * apb_period_ps) begin
+      report_error($sformatf("clk_apb falling edge at %0d ps breaks the spacing of %0d ps", now_ps(), apb_period_ps));
+    end
+    apb_fall_count <= apb_fall_count + 1;
+  end
+
+  function automatic longint core_edge_ps(input int target_edge);
+    return core_first_ps + longint'(target_edge - 1) * core_period_ps;
+  endfunction
+
+  function automatic longint apb_fall_ps(input int fall);
+    return apb_first_fall_ps + longint'(fall - 1) * apb_period_ps;
+  endfunction
+
+  // Rising edge of clk_apb after a time, 0 being the first one after it
+  function automatic longint apb_rise_after_ps(input longint time_ps, input int rise);
+    longint rises_before;
+    rises_before = time_ps < apb_first_rise_ps ? 0 : (time_ps - apb_first_rise_ps) / apb_period_ps + 1;
+    return apb_first_rise_ps + (rises_before + longint'(rise)) * apb_period_ps;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // APB crossing
+  // --------------------------------------------------------------------------
+
+  // An access leaves the APB domain at a rising edge of clk_apb some cycles after
+  // its setup edge. A read then samples its register, and a write acts, a fixed
+  // number of clk_core edges after the first core edge that follows. Reads and
+  // writes leave at the same rising edge. The bench keeps every rising edge and
+  // edge count that agree with all accesses measured so far, and places an
+  // access only where all of them give the same edge.
+  //
+  // Where a core edge lies within the guard of the rising edge, the order of
+  // the two is left open, because it is a race in a simulator.
+  localparam int     CROSSING_RISES    = 4;
+  localparam int     CROSSING_EDGES    = 16;
+  localparam longint CROSSING_GUARD_PS = 50;
+  localparam int     ACCESS_READ       = 0;
+  localparam int     ACCESS_WRITE      = 1;
+
+  bit crossing_out [0:1][0:CROSSING_RISES-1][0:CROSSING_EDGES-1];
+  int crossing_seen [0:1] = '{0, 0};
+
+  // First rising edge of clk_core after a time, or -1 within the guard of an edge
+  function automatic int core_edge_after(input longint time_ps);
+    longint since;
+    longint rest;
+    if (core_period_ps <= 0 || time_ps < core_first_ps) begin
+      return -1;
+    end
+    since = time_ps - core_first_ps;
+    rest = since % core_period_ps;
+    if (rest <= CROSSING_GUARD_PS || core_period_ps - rest <= CROSSING_GUARD_PS) begin
+      return -1;
+    end
+    return int'(since / core_period_ps) + 2;
+  endfunction
+
+  function automatic bit crossing_rise_open(input int rise);
+    bit read_open;
+    bit write_open;
+    read_open = 1'b0;
+    write_open = 1'b0;
+    for (int count = 0; count < CROSSING_EDGES; count++) begin
+      read_open = read_open || !crossing_out[ACCESS_READ][rise][count];
+      write_open = write_open || !crossing_out[ACCESS_WRITE][rise][count];
+    end
+    return read_open && write_open;
+  endfunction
+
+  // Edge at which an access set up at setup_ps samples (read) or acts (write), or
+  // -1 where the measured crossings disagree or an edge lies within the guard
+  function automatic int crossing_edge(input int kind, input longint setup_ps);
+    int target_edge;
+    int first;
+    target_edge = -1;
+    if (crossing_seen[kind] == 0) begin
+      return -1;
+    end
+    for (int rise = 0; rise < CROSSING_RISES; rise++) begin
+      if (crossing_rise_open(rise)) begin
+        first = core_edge_after(apb_rise_after_ps(setup_ps, rise));
+        for (int count = 0; count < CROSSING_EDGES; count++) begin
+          if (!crossing_out[kind][rise][count]) begin
+            if (first < 0 || target_edge >= 0 && first + count != target_edge) begin
+              return -1;
+            end
+            target_edge = first + count;
+          end
+        end
+      end
+    end
+    return target_edge;
+  endfunction
+
+  // An access set up at setup_ps that was seen to sample or act at target_edge
+  task automatic crossing_observe(input int kind, input longint setup_ps, input int target_edge, input string what);
+    int first;
+    bit open;
+    for (int rise = 0; rise < CROSSING_RISES; rise++) begin
+      first = core_edge_after(apb_rise_after_ps(setup_ps, rise));
+      for (int count = 0; count < CROSSING_EDGES; count++) begin
+        if (first >= 0 && first + count != target_edge) begin
+          crossing_out[kind][rise][count] = 1'b1;
+        end
+      end
+    end
+    crossing_seen[kind] = crossing_seen[kind] + 1;
+    open = 1'b0;
+    for (int rise = 0; rise < CROSSING_RISES; rise++) begin
+      open = open || crossing_rise_open(rise);
+    end
+    if (!open) begin
+      report_error($sformatf("%s set up at %0d ps and seen at edge %0d fits no crossing", what, setup_ps, target_edge));
+    end
+  endtask
+
+  task automatic report_crossing;
+    string pairs;
+    pairs = "";
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int rise = 0; rise < CROSSING_RISES; rise++) begin
+        for (int count = 0; count < CROSSING_EDGES; count++) begin
+          if (crossing_rise_open(rise) && !crossing_out[kind][rise][count]) begin
+            pairs = {pairs, $sformatf(" %s %0d+%0d", kind == ACCESS_READ ? "read" : "write", rise, count)};
+          end
+        end
+      end
+    end
+    $display("%0.1f ns crossing from %0d reads and %0d writes, clk_core %0d ps, clk_apb %0d ps, rising edge + edges:%s",
+             $realtime, crossing_seen[ACCESS_READ], crossing_seen[ACCESS_WRITE], core_period_ps, apb_period_ps, pairs);
+  endtask
+
+  // First falling edge of clk_apb after `after_fall` at which an access set up
+  // samples or acts at an edge from first_edge to last_edge. Returns the fall and
+  // sets target_edge, or returns -1.
+  function automatic int plan_access(input int kind, input int after_fall, input int first_edge, input int last_edge,
+                                     output int target_edge);
+    for (int fall = after_fall + 1; fall <= after_fall + 400; fall++) begin
+      target_edge = crossing_edge(kind, apb_fall_ps(fall));
+      if (target_edge >= first_edge && target_edge <= last_edge) begin
+        return fall;
+      end
+    end
+    target_edge = -1;
+    return -1;
+  endfunction
+
+  // The next access posted is set up at falling edge `fall`, which must lie ahead
+  // and find the bus free
+  task automatic wait_for_fall(input int fall);
+    wait (int'(apb_fall_count) >= fall - 1);
+    #1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Aims
+  // --------------------------------------------------------------------------
+
+  // Every access or event that a run places at a chosen core edge is reported in
+  // one line, and one that misses its edge fails the run.
+  task automatic report_aim(input string label, input int target_edge, input bit hit, input string detail);
+    aims_planned = aims_planned + 1;
+    if (hit) begin
+      aims_hit = aims_hit + 1;
+      $display("AIM %s edge %0d hit", label, target_edge);
+    end else begin
+      $display("AIM %s edge %0d missed", label, target_edge);
+      report_error($sformatf("aim %s at edge %0d missed: %s", label, target_edge, detail));
+    end
+  endtask
+
+  // Whether the last access was set up at falling edge `fall` and samples or
+  // acts at target_edge
+  function automatic bit access_on_plan(input int kind, input int fall, input int target_edge);
+    return fall >= 0 && apb_setup_fall == fall && crossing_edge(kind, apb_setup_ps) == target_edge;
+  endfunction
+
+  function automatic string access_text(input int kind);
+    return $sformatf("set up at fall %0d, its edge %0d", apb_setup_fall, crossing_edge(kind, apb_setup_ps));
+  endfunction
+
+  // --------------------------------------------------------------------------
   // APB master
   // --------------------------------------------------------------------------
 
@@ -642,6 +882,8 @@ module tb_puppis_trig;
         apb_paddr = apb_command_address;
         apb_pwdata = apb_command_write ? apb_command_data : $urandom;
         apb_start_edge = core_edge;
+        apb_setup_ps = now_ps();
+        apb_setup_fall = int'(apb_fall_count) + 1;
         gate_note_setup(apb_command_write, apb_command_address, apb_pwdata, int'(apb_start_edge));
         @(negedge clk_apb);
         apb_penable = 1'b1;
@@ -1482,6 +1724,68 @@ module tb_puppis_trig;
   endtask
 
   // --------------------------------------------------------------------------
+  // Crossing measurement
+  // --------------------------------------------------------------------------
+
+  // RING_POINTER reads and a STOP during an acquisition without gaps. The pointer
+  // moves at every edge there, so each read shows the edge that it sampled, and
+  // the rows written show the edge at which the STOP acted. Idle cycles of 0 to
+  // 2 between the reads vary the phase of their setup edges.
+  task automatic measure_crossing;
+    localparam int READS = 10;
+    logic [31:0] pointer;
+    logic [31:0] status;
+    longint      stop_setup;
+    int          lines;
+
+    lines = int'(real'(READS) * 10.0 * APB_PERIOD / core_period) + 80;
+    if (lines > RING_ROWS) begin
+      lines = RING_ROWS;
+    end
+    setup_own_set(507, offset_word(100, -100, 4, 6), 32'd0, 32'd0);
+    start_acquisition();
+    case_length = 0;
+    tail_valid = 1'b1;
+    fork
+      stream_case(lines);
+      begin
+        wait (stream_line >= 16);
+        for (int read = 0; read < READS; read++) begin
+          apb_cycles(read % 3);
+          apb_read(ADDRESS_RING_POINTER, pointer);
+          if (pointer > 0 && int'(pointer) < lines - NON_LIVE_BLOCKS) begin
+            crossing_observe(ACCESS_READ, apb_setup_ps,
+                             int'(line0_edge) + int'(pointer) + NON_LIVE_BLOCKS + RING_WRITE_EDGE - 1,
+                             "RING_POINTER read");
+          end
+        end
+        expect_not_readable = 1'b0;
+        apb_write(ADDRESS_CONTROL, COMMAND_STOP);
+        stop_setup = apb_setup_ps;
+      end
+    join
+    tail_valid = 1'b0;
+    wait_status(STATUS_READABLE, STATUS_READABLE, 50, status);
+    apb_read(ADDRESS_RING_POINTER, pointer);
+    if (status !== STATUS_READABLE || pointer == 0 || int'(pointer) >= lines - NON_LIVE_BLOCKS) begin
+      report_error($sformatf("crossing measurement: STATUS %h, RING_POINTER %0d after a STOP in %0d lines", status,
+                             pointer, lines));
+    end else begin
+      crossing_observe(ACCESS_WRITE, stop_setup, int'(line0_edge) + int'(pointer) + NON_LIVE_BLOCKS - 1, "STOP");
+    end
+    report_crossing();
+  endtask
+
+  // Stream whose line 0 is sampled at edge first_edge, which must lie ahead
+  task automatic stream_case_at(input int first_edge, input int total_lines);
+    @(negedge clk_core);
+    while (int'(core_edge) < first_edge - 2) begin
+      @(negedge clk_core);
+    end
+    stream_case(total_lines);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Test workload
   // --------------------------------------------------------------------------
 
@@ -1666,19 +1970,22 @@ module tb_puppis_trig;
 
   int unsigned stop_start_edge;
   int unsigned stop_end_edge;
+  longint      stop_setup_ps;
 
-  // STOP at a given line while the stream runs on
-  task automatic stream_with_stop(input int stop_line, input int total_lines);
+  // Stream from edge first_edge on, with a STOP set up at falling edge `fall` of
+  // clk_apb while the stream runs
+  task automatic stream_with_stop(input int fall, input int first_edge, input int total_lines);
     tail_valid = 1'b1;
     fork
-      stream_case(total_lines);
+      stream_case_at(first_edge, total_lines);
       begin
-        wait (stream_line >= stop_line);
+        wait_for_fall(fall);
         expect_not_readable = 1'b0;
         ready_low_until = -1;
         apb_write(ADDRESS_CONTROL, COMMAND_STOP);
         stop_start_edge = apb_start_edge;
         stop_end_edge = apb_end_edge;
+        stop_setup_ps = apb_setup_ps;
       end
     join
     tail_valid = 1'b0;
@@ -1712,9 +2019,12 @@ module tb_puppis_trig;
     end
 
     // The acquisition stopped at an edge from the last accepted block to the one
-    // before the first refused block.
+    // before the first refused block, which is known where the two are adjacent.
     if (line_of_block(rows + NON_LIVE_BLOCKS) >= 0) begin
       check_gate_drain(int'(line0_edge) + last_block_line, stop_edge - 1, {"case ", case_name, " stopped"});
+      if (stop_edge == int'(line0_edge) + last_block_line + 1) begin
+        crossing_observe(ACCESS_WRITE, stop_setup_ps, stop_edge - 1, {"STOP of case ", case_name});
+      end
     end
     compare_trig_truncated(last_block_line + TRIGGER_LATENCY - 1, stream_recorded - 1);
 
@@ -1773,6 +2083,8 @@ module tb_puppis_trig;
                                    input int release_cycles, output int unsigned start_edge);
     logic [19:0] held;
     bit          watching;
+    int          release_edge;
+    int          command_edge;
 
     capture_clear_list();
     for (int row = 0; row < rows; row++) begin
@@ -1791,6 +2103,7 @@ module tb_puppis_trig;
       begin
         core_cycles(delay_cycles);
         apb_write(ADDRESS_CONTROL, COMMAND_START);
+        command_edge = crossing_edge(ACCESS_WRITE, apb_setup_ps);
         expect_not_readable = 1'b1;
         start_done = 1'b1;
         capture_stop = 1'b1;
@@ -1798,6 +2111,7 @@ module tb_puppis_trig;
       begin
         core_cycles(delay_cycles + release_cycles);
         capture_response_override = 100;
+        release_edge = int'(core_edge) + 1;
       end
       begin
         while (watching) begin
@@ -1823,6 +2137,14 @@ module tb_puppis_trig;
     if (held == 20'd0) begin
       $display("%0.1f ns note: trigger bus held 0, start edge not visible", $realtime);
     end
+
+    // Held responses are released only after the START has acted behind them.
+    if (release_cycles > 0) begin
+      report_aim("drain.start_held", command_edge, command_edge > int'(capture_first_edge)
+                                                   && command_edge < release_edge,
+                 $sformatf("first read accepted at edge %0d, responses released at edge %0d", capture_first_edge,
+                           release_edge));
+    end
   endtask
 
   // First event line whose bus fields stay nonzero for six more lines, so the
@@ -1844,17 +2166,22 @@ module tb_puppis_trig;
   endfunction
 
   task automatic test_restart;
-    localparam int STOP_LEAD = 4;
+    localparam int STOP_AFTER = 5;
     int          rows;
     int          event_line;
     int          crossing_line;
     int          stop_line;
+    int          fall;
+    int          stop_edge;
+    int          first_edge;
     int unsigned start_edge;
     logic [31:0] status;
     logic [31:0] offset_first;
 
-    // first acquisition, stopped with a crossing in flight
-    // The STOP is written a few lines early because it takes some 8 cycles to act.
+    measure_crossing();
+
+    // First acquisition, stopped with a crossing in flight. The stream starts so
+    // that the STOP acts at the block before line crossing_line + STOP_AFTER.
     load_case("k6");
     event_line = held_event_line();
     crossing_line = event_line - TRIGGER_LATENCY + 1;
@@ -1865,14 +2192,18 @@ module tb_puppis_trig;
     offset_first = case_config[5];
     case_setup();
     start_acquisition();
-    stream_with_stop(crossing_line - STOP_LEAD, event_line + 60);
+    fall = plan_access(ACCESS_WRITE, int'(apb_fall_count) + 1, int'(core_edge) + 4 + crossing_line + STOP_AFTER,
+                       GATE_NEVER, stop_edge);
+    first_edge = stop_edge - (crossing_line + STOP_AFTER - 1);
+    stream_with_stop(fall, first_edge, event_line + 60);
     check_stopped_case(rows);
     stop_line = line_of_block(rows + NON_LIVE_BLOCKS);
     $display("%0.1f ns crossing block at line %0d, its event at line %0d, first refused block at line %0d",
              $realtime, crossing_line, event_line, stop_line);
-    if (stop_line <= crossing_line || stop_line > event_line) begin
-      $display("%0.1f ns note: the crossing was not in flight when the stop acted", $realtime);
-    end
+    report_aim("restart.stop", stop_edge, fall >= 0 && int'(line0_edge) == first_edge
+                                          && stop_line == crossing_line + STOP_AFTER,
+               $sformatf("line 0 at edge %0d for %0d, first refused block at line %0d", line0_edge, first_edge,
+                         stop_line));
     snapshot_rows(rows);
 
     // new levels, start while the ring is being read
@@ -2144,11 +2475,15 @@ module tb_puppis_trig;
   // Test core_reset
   // --------------------------------------------------------------------------
 
-  // Core reset while a write waits for the core, `apb_edges` falling APB edges after setup
-  task automatic write_under_core_reset(input logic [13:0] address, input logic [31:0] data, input int apb_edges);
+  // Core reset while a write waits for the core, `apb_edges` falling APB edges
+  // after setup. The reset must come before the edge at which the write would act.
+  task automatic write_under_core_reset(input logic [13:0] address, input logic [31:0] data, input int apb_edges,
+                                        input string label);
     logic [31:0] unused;
     logic        error;
     int unsigned reset_edge;
+    longint      reset_ps;
+    int          command_edge;
     fork
       begin
         apb_transfer(1'b1, address, data, unused, error);
@@ -2158,8 +2493,13 @@ module tb_puppis_trig;
         apb_cycles(apb_edges);
         rst_core_n = 1'b0;
         reset_edge = core_edge;
+        reset_ps = now_ps();
       end
     join
+    command_edge = crossing_edge(ACCESS_WRITE, apb_setup_ps);
+    report_aim(label, command_edge, command_edge >= 0 && reset_ps > apb_setup_ps
+                                    && reset_ps + CROSSING_GUARD_PS < core_edge_ps(command_edge),
+               $sformatf("core reset at %0d ps, write set up at %0d ps", reset_ps, apb_setup_ps));
     if (error !== 1'b1) begin
       report_error($sformatf("write to %h cut by a core reset completed without pslverr", address));
     end
@@ -2168,11 +2508,15 @@ module tb_puppis_trig;
     end
   endtask
 
-  // A core reset of one core cycle ends before the bridge sees it, so the request
-  // is still high when the core comes out of reset and must not be served.
+  // A core reset of one core cycle, set and released while the write is on its
+  // way to the core, ends before the bridge sees it. The write must not be served
+  // once the core is out of reset.
   task automatic write_under_short_core_reset(input logic [13:0] address, input logic [31:0] data);
     logic [31:0] unused;
     logic        error;
+    longint      reset_ps;
+    longint      release_ps;
+    int          command_edge;
     fork
       begin
         apb_transfer(1'b1, address, data, unused, error);
@@ -2180,11 +2524,17 @@ module tb_puppis_trig;
       begin
         apb_cycles(2);
         rst_core_n = 1'b0;
+        reset_ps = now_ps();
         #(core_period);
         rst_core_n = 1'b1;
+        release_ps = now_ps();
       end
     join
     reset_register_model();
+    command_edge = crossing_edge(ACCESS_WRITE, apb_setup_ps);
+    report_aim("core_reset.short", command_edge, command_edge >= 0 && reset_ps > apb_setup_ps
+                                                 && release_ps + CROSSING_GUARD_PS < core_edge_ps(command_edge),
+               $sformatf("core reset from %0d to %0d ps, write set up at %0d ps", reset_ps, release_ps, apb_setup_ps));
     if (error !== 1'b1) begin
       report_error($sformatf("write to %h across a short core reset completed without pslverr", address));
     end
@@ -2269,6 +2619,8 @@ module tb_puppis_trig;
     int          reset_line;
     int          model_rows;
 
+    measure_crossing();
+
     // SRAM words and settings away from their reset values
     for (int index = 0; index < 3; index++) begin
       old_words[index] = $urandom;
@@ -2277,8 +2629,8 @@ module tb_puppis_trig;
     write_set(77, old_words[0], old_words[1], old_words[2]);
     write_settings(32'd77, 32'd300, 32'd9, 32'd2);
 
-    // reset before the write can reach the core
-    write_under_core_reset(coef_address(77), new_words[0], 1);
+    // reset one APB cycle after the write is set up
+    write_under_core_reset(coef_address(77), new_words[0], 1, "core_reset.window_write_early");
     access_during_core_reset();
     release_core_reset();
     read_after_core_reset(ADDRESS_STATUS, value);
@@ -2298,14 +2650,14 @@ module tb_puppis_trig;
 
     // register write cut in the middle
     write_settings(32'd78, 32'd301, 32'd10, 32'd3);
-    write_under_core_reset(ADDRESS_POST_COUNT, 32'd5, 2);
+    write_under_core_reset(ADDRESS_POST_COUNT, 32'd5, 2, "core_reset.register_write");
     release_core_reset();
     read_after_core_reset(ADDRESS_STATUS, value);
     core_cycles(40);
     check_reset_values("after a core reset during a register write");
 
     // window write cut in the middle
-    write_under_core_reset(offset_address(77), new_words[2], 2);
+    write_under_core_reset(offset_address(77), new_words[2], 2, "core_reset.window_write");
     release_core_reset();
     read_after_core_reset(offset_address(77), first_value);
     if (first_value !== old_words[2] && first_value !== new_words[2]) begin
@@ -2392,9 +2744,12 @@ module tb_puppis_trig;
   // Test apb_reset
   // --------------------------------------------------------------------------
 
+  int unsigned apb_reset_edge;
+
   task automatic apb_reset_episode(input int hold_cycles);
     @(negedge clk_apb);
     rst_apb_n = 1'b0;
+    apb_reset_edge = core_edge;
     apb_cycles(hold_cycles);
     rst_apb_n = 1'b1;
   endtask
@@ -2431,6 +2786,9 @@ module tb_puppis_trig;
         if (apb_end_edge < release_edge) begin
           report_error("read across the APB reset completed before the reset ended");
         end
+        report_aim("apb_reset.read_held", int'(apb_reset_edge), apb_end_edge >= release_edge,
+                   $sformatf("read ended at edge %0d, reset from edge %0d to %0d", apb_end_edge, apb_reset_edge,
+                             release_edge));
 
         // an access in the first cycle after the reset
         apb_reset_episode(6);
@@ -2458,11 +2816,15 @@ module tb_puppis_trig;
       begin
         apb_cycles(2);
         apb_reset_episode(8);
+        release_edge = core_edge;
       end
     join
     if (error !== 1'b0) begin
       report_error("STOP across the APB reset ended with pslverr");
     end
+    report_aim("apb_reset.stop_held", int'(apb_reset_edge), apb_end_edge >= release_edge,
+               $sformatf("STOP ended at edge %0d, reset from edge %0d to %0d", apb_end_edge, apb_reset_edge,
+                         release_edge));
     wait_status(STATUS_READABLE, STATUS_READABLE, 50, status);
     check_final_registers(case_config[9], case_position_expected(), case_config[11]);
     check_settings("settings after the APB resets");
@@ -2497,6 +2859,7 @@ module tb_puppis_trig;
             apb_write(ADDRESS_CONTROL, COMMAND_STOP);
             stop_start_edge = apb_start_edge;
             stop_end_edge = apb_end_edge;
+            stop_setup_ps = apb_setup_ps;
           end
           capture_run(1, 100, 100, 1'b0);
         join
@@ -2532,16 +2895,23 @@ module tb_puppis_trig;
                              capture_first_edge, drain_edge + DRAIN_CYCLES));
     end
     check_gate_drain(drain_edge, drain_edge, "stop past the wrap");
+    crossing_observe(ACCESS_WRITE, stop_setup_ps, drain_edge, "STOP past the wrap");
   endtask
 
   task automatic test_drain;
+    localparam int COMMAND_EDGE = 2;
     logic [31:0] status;
     int          freeze_line;
     int          second_set;
+    int          fall;
+    int          command_edge;
+    bit          on_plan;
+    string       plan_text;
     int unsigned start_edge;
     string       second_case;
     logic [31:0] second_words [0:2];
 
+    measure_crossing();
     drain_with_request();
 
     // the second set is written now and loaded from the drain of a frozen acquisition
@@ -2562,31 +2932,46 @@ module tb_puppis_trig;
     model_set_select = 32'(second_set);
     start_acquisition();
 
-    // START right after the freeze waits for the drain
+    // A START that acts early in the drain of the freeze waits for its end. The
+    // stream starts so that the drain holds the planned edge.
+    fall = plan_access(ACCESS_WRITE, int'(apb_fall_count) + 1, int'(core_edge) + 4 + freeze_line + COMMAND_EDGE,
+                       GATE_NEVER, command_edge);
     cut_line = freeze_line + 1;
+    gate_start_aimed = 1'b1;
     fork
-      stream_case(freeze_line + DRAIN_CYCLES);
+      stream_case_at(command_edge - freeze_line - COMMAND_EDGE, freeze_line + DRAIN_CYCLES);
       begin
-        wait (stream_line > freeze_line);
+        wait_for_fall(fall);
         apb_write(ADDRESS_CONTROL, COMMAND_START);
+        on_plan = access_on_plan(ACCESS_WRITE, fall, command_edge);
+        plan_text = access_text(ACCESS_WRITE);
         expect_not_readable = 1'b1;
       end
     join
+    gate_start_aimed = 1'b0;
     cut_line = STREAM_DEPTH;
+    report_aim("drain.start", command_edge, on_plan && int'(line0_edge) + freeze_line + COMMAND_EDGE == command_edge,
+               $sformatf("%s, freeze at edge %0d", plan_text, int'(line0_edge) + freeze_line));
     compare_trig(0, freeze_line + DRAIN_CYCLES - 1);
     wait_status(STATUS_RUN, STATUS_RUN, 20, status);
     if (status !== STATUS_RUN) begin
       report_error($sformatf("STATUS %h after a start from the drain", status));
     end
 
-    // the same case again, with LOAD written in its drain
+    // the same case again, with LOAD acting early in its drain
+    fall = plan_access(ACCESS_WRITE, int'(apb_fall_count) + 1, int'(core_edge) + 4 + freeze_line + COMMAND_EDGE,
+                       GATE_NEVER, command_edge);
     fork
-      stream_case(case_length + TRIG_TAIL);
+      stream_case_at(command_edge - freeze_line - COMMAND_EDGE, case_length + TRIG_TAIL);
       begin
-        wait (stream_line > freeze_line);
+        wait_for_fall(fall);
         apb_write(ADDRESS_CONTROL, COMMAND_LOAD);
+        on_plan = access_on_plan(ACCESS_WRITE, fall, command_edge);
+        plan_text = access_text(ACCESS_WRITE);
       end
     join
+    report_aim("drain.load", command_edge, on_plan && int'(line0_edge) + freeze_line + COMMAND_EDGE == command_edge,
+               $sformatf("%s, freeze at edge %0d", plan_text, int'(line0_edge) + freeze_line));
     compare_trig(0, case_length + TRIG_TAIL - 1);
     case_finish();
     case_readback();

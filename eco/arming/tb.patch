@@ -26,7 +26,7 @@
    localparam int          STREAM_DEPTH    = 32768;
    localparam int          TRIG_TAIL       = 16;
    localparam int          SEEN_DEPTH      = STREAM_DEPTH + 4096;
-@@ -59,6 +62,7 @@
+@@ -60,6 +63,7 @@
    localparam int          APB_WAIT_LIMIT  = 4000;
    localparam real         APB_PERIOD      = 20.0;
    localparam real         APB_PHASE       = 3.7;
@@ -34,40 +34,16 @@
  
    // --------------------------------------------------------------------------
    // Clocks, resets and ports
-@@ -506,6 +510,11 @@
-     void'($urandom(seed * 16 + stream));
-   endfunction
- 
-+  // Time since the last rising edge of clk_core, in tenths of a nanosecond
-+  function automatic int phase_key(input real now);
-+    return int'((now - core_edge_time) * 10.0);
-+  endfunction
-+
-   function automatic bit chance(input int percent);
-     return ($urandom % 100) < percent;
-   endfunction
-@@ -559,7 +568,15 @@
- 
+@@ -800,6 +804,8 @@
    int unsigned apb_start_edge;
    int unsigned apb_end_edge;
-+  int          apb_start_phase;
    int          apb_wait_cycles;
-+  int unsigned apb_fall_count = 0;
 +  bit          apb_abandon = 1'b0;
 +  bit          apb_abandoned = 1'b0;
-+
-+  always @(negedge clk_apb) begin
-+    apb_fall_count <= apb_fall_count + 1;
-+  end
  
    // One process drives the bus and checks every access, and the tasks below only
    // post an access. The simulators expand a task at each call, so this keeps the
-@@ -642,11 +659,18 @@
-         apb_paddr = apb_command_address;
-         apb_pwdata = apb_command_write ? apb_command_data : $urandom;
-         apb_start_edge = core_edge;
-+        apb_start_phase = phase_key($realtime);
-         gate_note_setup(apb_command_write, apb_command_address, apb_pwdata, int'(apb_start_edge));
+@@ -888,7 +894,13 @@
          @(negedge clk_apb);
          apb_penable = 1'b1;
          waited = 0;
@@ -81,7 +57,7 @@
            if (rst_apb_n === 1'b1 && apb_pready !== 1'b0 && checking) begin
              report_error($sformatf("apb_pready unknown during access to %h", apb_command_address));
            end
-@@ -656,6 +680,13 @@
+@@ -898,6 +910,13 @@
            waited = waited + 1;
            @(negedge clk_apb);
          end
@@ -95,7 +71,7 @@
          apb_wait_cycles = waited;
          apb_result_data = apb_prdata;
          apb_result_error = apb_pslverr;
-@@ -678,6 +709,10 @@
+@@ -920,6 +939,10 @@
        end
  
        // outcome
@@ -106,7 +82,7 @@
        if ($isunknown(apb_result_error)) begin
          report_error($sformatf("apb_pslverr unknown at the end of access to %h", apb_command_address));
        end else if (!apb_command_write && apb_result_error === 1'b0 && $isunknown(apb_result_data)) begin
-@@ -759,14 +794,32 @@
+@@ -1001,14 +1024,32 @@
      wait_status(STATUS_LOADING, 32'd0, 50, status);
    endtask
  
@@ -139,7 +115,7 @@
    endtask
  
    task automatic perform_stop(output logic [31:0] status);
-@@ -816,9 +869,10 @@
+@@ -1058,9 +1099,10 @@
      for (int index = 0; index < 16; index++) begin
        case_config[index] = 32'hx;
      end
@@ -153,7 +129,7 @@
        return;
      end
      if (case_config[1] == 32'd0 || case_config[1] > STREAM_DEPTH || case_config[2] >= RING_ROWS) begin
-@@ -850,6 +904,30 @@
+@@ -1092,6 +1134,30 @@
      return case_config[12][0];
    endfunction
  
@@ -184,7 +160,7 @@
    function automatic int case_freeze_line();
      return case_config[12][0] ? int'(case_config[13]) : -1;
    endfunction
-@@ -1209,7 +1287,11 @@
+@@ -1451,7 +1517,11 @@
    task automatic perform_case_stream(input int extra_lines);
      int total;
      total = case_length + TRIG_TAIL + extra_lines;
@@ -197,7 +173,7 @@
      compare_trig(0, total - 1);
    endtask
  
-@@ -1252,7 +1334,7 @@
+@@ -1494,7 +1564,7 @@
        wait_status(STATUS_READABLE, STATUS_READABLE, 50, status);
      end
      expect_not_readable = 1'b0;
@@ -206,17 +182,16 @@
    endtask
  
    task automatic perform_case_readback;
-@@ -1264,6 +1346,209 @@
+@@ -1506,6 +1576,126 @@
    endtask
  
    // --------------------------------------------------------------------------
 +  // STATUS reads during a stream
 +  // --------------------------------------------------------------------------
 +
-+  // A read returns a register as it stood after one edge inside the access. That
-+  // edge lies a fixed number of edges after the setup edge for each phase of
-+  // clk_apb against clk_core, which calibrate_reads measures from RING_POINTER.
-+  int read_offset [int];
++  // A read returns a register as it stood after its sample edge, which the
++  // crossing measurement gives from the edges of both clocks at its setup. A
++  // read whose edge is left open is judged against the span of its access.
 +  bit status_aim_on = 1'b0;
 +  int status_aim = 0;
 +  int reads_exact = 0;
@@ -224,54 +199,11 @@
 +  int armed_last_low;
 +  int armed_first_high;
 +
-+  function automatic real fall_time(input int fall);
-+    return APB_PHASE + APB_PERIOD / 2.0 + real'(fall - 1) * APB_PERIOD;
-+  endfunction
-+
-+  function automatic int edges_by(input real when);
-+    return int'($floor((when - core_period / 2.0) / core_period)) + 1;
-+  endfunction
-+
-+  function automatic int phase_at(input real when);
-+    return int'((when - core_period / 2.0 - real'(edges_by(when) - 1) * core_period) * 10.0);
-+  endfunction
-+
-+  // Sample edge of the last access, or -1 where its phase is not calibrated
-+  function automatic int read_sample_edge();
-+    if (read_offset.exists(apb_start_phase)) begin
-+      return int'(apb_start_edge) + read_offset[apb_start_phase];
-+    end
-+    return -1;
-+  endfunction
-+
-+  // First falling edge of clk_apb after `after_fall` whose read samples at least
-+  // `lead` edges after now. Returns the fall and sets `sample`.
-+  function automatic int plan_read(input int after_fall, input int lead, output int sample);
-+    real when;
-+    for (int fall = after_fall + 1; fall < after_fall + 400; fall++) begin
-+      when = fall_time(fall);
-+      if (read_offset.exists(phase_at(when))) begin
-+        sample = edges_by(when) + read_offset[phase_at(when)];
-+        if (sample >= int'(core_edge) + lead) begin
-+          return fall;
-+        end
-+      end
-+    end
-+    sample = -1;
-+    return -1;
-+  endfunction
-+
-+  // Posts the next access at falling edge `fall`, which must lie ahead
-+  task automatic wait_for_fall(input int fall);
-+    wait (int'(apb_fall_count) >= fall - 1);
-+    #1;
-+  endtask
-+
 +  // A STATUS bit that rises at stream line rise_line and stays set, or never for -1
 +  task automatic judge_rise(input bit seen, input int rise_line, input string what);
 +    int sample;
 +    int rise_edge;
-+    sample = read_sample_edge();
++    sample = crossing_edge(ACCESS_READ, apb_setup_ps);
 +    rise_edge = rise_line < 0 ? 32'h7FFF_FFFF : int'(line0_edge) + rise_line;
 +    if (sample >= 0) begin
 +      reads_exact = reads_exact + 1;
@@ -293,7 +225,7 @@
 +    judge_rise((value & STATUS_ARMED) != 0, case_armed_line(), "ARMED");
 +    judge_rise((value & STATUS_TRIGGERED) != 0, first_event_line(), "TRIGGERED");
 +    judge_rise((value & STATUS_RUN) == 0, case_freeze_line(), "RUN clear");
-+    sample = read_sample_edge();
++    sample = crossing_edge(ACCESS_READ, apb_setup_ps);
 +    if (sample >= 0 && case_armed_line() >= 0) begin
 +      sample = sample - int'(line0_edge) - case_armed_line();
 +      if (sample < 0 && sample > armed_last_low) begin
@@ -315,16 +247,20 @@
 +    int          start_edge;
 +    bit          reading;
 +    bit          aimed;
++    bit          on_plan;
++    string       plan_text;
 +
 +    armed_line = case_armed_line();
 +    armed_last_low = -32'h7FFF_FFFF;
 +    armed_first_high = 32'h7FFF_FFFF;
 +    fall = -1;
++    sample = -1;
++    start_edge = -1;
++    on_plan = 1'b0;
++    plan_text = "no falling edge of clk_apb gives the edge";
 +    if (status_aim_on && armed_line >= 0) begin
-+      fall = plan_read(int'(apb_fall_count) + 1, armed_line + status_aim + 4, sample);
-+      if (fall < 0) begin
-+        report_error($sformatf("case %s: no read can be aimed at the ARMED edge", case_name));
-+      end
++      fall = plan_access(ACCESS_READ, int'(apb_fall_count) + 1, int'(core_edge) + 4 + armed_line + status_aim,
++                         GATE_NEVER, sample);
 +      start_edge = sample - armed_line - status_aim;
 +    end
 +
@@ -332,16 +268,15 @@
 +    fork
 +      begin
 +        if (fall >= 0) begin
-+          while (int'(core_edge) < start_edge - 2) begin
-+            @(negedge clk_core);
-+          end
++          stream_case_at(start_edge, total);
++        end else begin
++          stream_case(total);
 +        end
-+        stream_case(total);
 +        reading = 1'b0;
 +      end
 +      begin
 +        // reads before the aimed one stop while it can still be set up in time
-+        wait (stream_line >= 1);
++        wait (stream_line >= 1 || fall >= 0 && int'(apb_fall_count) + 10 >= fall);
 +        while (reading) begin
 +          aimed = fall >= 0 && int'(apb_fall_count) + 10 >= fall;
 +          if (aimed) begin
@@ -349,16 +284,18 @@
 +          end
 +          apb_read(ADDRESS_STATUS, value);
 +          if (aimed) begin
-+            if (read_sample_edge() != sample || int'(line0_edge) != start_edge) begin
-+              report_error($sformatf("case %s: aimed read sampled at edge %0d, line 0 at edge %0d, planned %0d and %0d",
-+                                     case_name, read_sample_edge(), line0_edge, sample, start_edge));
-+            end
++            on_plan = access_on_plan(ACCESS_READ, fall, sample);
++            plan_text = access_text(ACCESS_READ);
 +            fall = -1;
 +          end
 +          judge_status_read(value);
 +        end
 +      end
 +    join
++    if (status_aim_on && armed_line >= 0) begin
++      report_aim({case_name, ".armed"}, sample, on_plan && int'(line0_edge) == start_edge,
++                 $sformatf("%s, line 0 at edge %0d for %0d", plan_text, line0_edge, start_edge));
++    end
 +    if (armed_line >= 0) begin
 +      $display("%0.1f ns case %s: ARMED from edge %0d, read 0 at %0d and 1 at %0d edges from it", $realtime,
 +               case_name, int'(line0_edge) + armed_line, armed_last_low, armed_first_high);
@@ -368,55 +305,20 @@
 +    end
 +  endtask
 +
-+  // RING_POINTER reads at both phases during an acquisition without gaps
-+  task automatic calibrate_reads;
-+    localparam int LINES = 240;
-+    logic [31:0] pointer;
-+    logic [31:0] status;
-+    int          offset;
-+
-+    setup_own_set(507, offset_word(100, -100, 4, 6), 32'd0, 32'd0);
-+    start_acquisition();
-+    case_length = 0;
-+    tail_valid = 1'b1;
-+    fork
-+      stream_case(LINES);
-+      begin
-+        wait (stream_line >= 20);
-+        for (int read = 0; read < 8; read++) begin
-+          // one idle cycle of clk_apb moves the following reads to the other phase
-+          if (read == 4) begin
-+            apb_cycles(1);
-+          end
-+          apb_read(ADDRESS_RING_POINTER, pointer);
-+          offset = int'(line0_edge) + int'(pointer) + 8 - int'(apb_start_edge);
-+          if (read_offset.exists(apb_start_phase) && read_offset[apb_start_phase] != offset) begin
-+            report_error($sformatf("RING_POINTER read set up at edge %0d samples %0d edges later, before %0d",
-+                                   apb_start_edge, offset, read_offset[apb_start_phase]));
-+          end
-+          read_offset[apb_start_phase] = offset;
-+        end
-+      end
-+    join
-+    tail_valid = 1'b0;
-+    stop_and_wait_idle(status);
-+    if (status !== (STATUS_READABLE | STATUS_ARMED)) begin
-+      report_error($sformatf("read calibration acquisition: STATUS %h", status));
-+    end
-+    if (read_offset.num() < 2) begin
-+      report_error($sformatf("read calibration found %0d phases, expected 2", read_offset.num()));
-+    end
-+    foreach (read_offset[phase]) begin
-+      $display("%0.1f ns reads set up %0.1f ns after a core edge sample %0d edges later", $realtime,
-+               real'(phase) / 10.0, read_offset[phase]);
-+    end
-+  endtask
-+
 +  // --------------------------------------------------------------------------
    // Procedure runner
    // --------------------------------------------------------------------------
  
-@@ -1525,7 +1810,7 @@
+@@ -1767,7 +1957,7 @@
+     tail_valid = 1'b0;
+     wait_status(STATUS_READABLE, STATUS_READABLE, 50, status);
+     apb_read(ADDRESS_RING_POINTER, pointer);
+-    if (status !== STATUS_READABLE || pointer == 0 || int'(pointer) >= lines - NON_LIVE_BLOCKS) begin
++    if (status !== (STATUS_READABLE | STATUS_ARMED) || pointer == 0 || int'(pointer) >= lines - NON_LIVE_BLOCKS) begin
+       report_error($sformatf("crossing measurement: STATUS %h, RING_POINTER %0d after a STOP in %0d lines", status,
+                              pointer, lines));
+     end else begin
+@@ -1829,7 +2019,7 @@
      stop_and_wait_idle(status);
      apb_read(ADDRESS_RING_POINTER, pointer);
      rows = rows + int'((pointer - pointer_last) & 32'h1FF);
@@ -425,7 +327,7 @@
        report_error($sformatf("throughput acquisition: STATUS %h", status));
      end
      if (rows != LINES - NON_LIVE_BLOCKS) begin
-@@ -1571,7 +1856,7 @@
+@@ -1875,7 +2065,7 @@
  
      // Block 24 is row 20 and the freeze writes row 23, where b is already 15.
      case_name = "latency";
@@ -434,7 +336,7 @@
      capture_clear_list();
      for (int index = 0; index < 24; index++) begin
        row = 128'd0;
-@@ -1719,7 +2004,8 @@
+@@ -2029,7 +2219,8 @@
      compare_trig_truncated(last_block_line + TRIGGER_LATENCY - 1, stream_recorded - 1);
  
      event_line = first_event_line();
@@ -444,7 +346,7 @@
      if (event_line >= 0 && event_line <= last_block_line + TRIGGER_LATENCY - 1) begin
        status_expected = status_expected | STATUS_TRIGGERED;
        if (position !== case_config[10]) begin
-@@ -2086,9 +2372,10 @@
+@@ -2417,9 +2608,10 @@
        begin
          wait (stream_line >= 8);
          apb_read(ADDRESS_STATUS, value);
@@ -456,7 +358,7 @@
          apb_check(ADDRESS_SET_SELECT, model_set_select, "SET_SELECT during the stream");
          apb_check(ADDRESS_TRIGGER_MODE, model_trigger_mode, "TRIGGER_MODE during the stream");
          apb_read(ADDRESS_RING_POINTER, value);
-@@ -2116,7 +2403,7 @@
+@@ -2447,7 +2639,7 @@
      apb_write(ADDRESS_CONTROL, COMMAND_START);
      apb_write(ADDRESS_CONTROL, 32'd0);
      check_settings("settings after refused writes in Run");
@@ -465,7 +367,7 @@
      apb_check(ADDRESS_STATUS, status, "STATUS in Run after the stream");
      apb_check(ADDRESS_RING_POINTER, case_config[11], "RING_POINTER in Run after the stream");
      case_finish();
-@@ -2124,7 +2411,7 @@
+@@ -2455,7 +2647,7 @@
  
      // after the acquisition
      apb_write(ADDRESS_CONTROL, COMMAND_STOP);
@@ -474,7 +376,7 @@
      apb_check(coef_address(case_set), case_config[3], "COEF low after the acquisition");
      apb_check(coef_address(case_set) + 14'd4, case_config[4], "COEF high after the acquisition");
      apb_check(offset_address(case_set), case_config[5], "OFFSET after the acquisition");
-@@ -2250,7 +2537,7 @@
+@@ -2600,7 +2792,7 @@
  
      // every written row holds zeros
      stop_and_wait_idle(status);
@@ -483,16 +385,16 @@
      capture_clear_list();
      for (int row = 0; row < LINES - NON_LIVE_BLOCKS; row++) begin
        for (int pair = 0; pair < 4; pair++) begin
-@@ -2464,7 +2751,7 @@
-       report_error("STOP across the APB reset ended with pslverr");
-     end
+@@ -2826,7 +3018,7 @@
+                $sformatf("STOP ended at edge %0d, reset from edge %0d to %0d", apb_end_edge, apb_reset_edge,
+                          release_edge));
      wait_status(STATUS_READABLE, STATUS_READABLE, 50, status);
 -    check_final_registers(case_config[9], case_position_expected(), case_config[11]);
 +    check_final_registers(case_status_expected(), case_position_expected(), case_config[11]);
      check_settings("settings after the APB resets");
      case_readback();
    endtask
-@@ -2505,7 +2792,7 @@
+@@ -2868,7 +3060,7 @@
      tail_valid = 1'b0;
      wait_status(STATUS_READABLE, STATUS_READABLE, 50, status);
      apb_read(ADDRESS_RING_POINTER, pointer);
@@ -501,7 +403,7 @@
        report_error($sformatf("STATUS %h after a stop past the wrap", status));
      end
      for (int line = 0; line < STOP_LINE + 60; line++) begin
-@@ -2610,6 +2897,352 @@
+@@ -2995,6 +3187,352 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -512,7 +414,7 @@
 +  task automatic test_arming;
 +    string names [0:6];
 +    names = '{"arm_count100", "arm_one", "arm_max", "arm_gaps", "arm_stop", "arm_hold", "arm_second_set"};
-+    calibrate_reads();
++    measure_crossing();
 +    status_aim_on = 1'b1;
 +    foreach (names[index]) begin
 +      status_aim = index % 2 == 0 ? -1 : 0;
@@ -528,12 +430,13 @@
 +             reads_spanned);
 +  endtask
 +
-+  // STOP placed from its sample edge so that RUN falls `lead` edges after the
-+  // first armed block is taken. A block taken before the stop sets ARMED in Drain.
++  // STOP placed so that RUN falls `lead` edges after the first armed block is
++  // taken. A block taken before the stop sets ARMED in Drain.
 +  task automatic stop_near_arming(input int lead);
 +    int rows;
 +    int fall;
-+    int sample;
++    int stop_edge;
++    int first_edge;
 +    int block_line;
 +    int refused_line;
 +
@@ -544,21 +447,10 @@
 +    end
 +    case_setup();
 +    start_acquisition();
-+    fork
-+      stream_case(block_line + 40);
-+      begin
-+        wait (stream_line >= 1);
-+        fall = plan_read(int'(apb_fall_count) + 1, int'(line0_edge) + block_line + lead - int'(core_edge), sample);
-+        if (fall < 0) begin
-+          report_error("no STOP can be placed near the first armed block");
-+        end
-+        wait_for_fall(fall);
-+        expect_not_readable = 1'b0;
-+        apb_write(ADDRESS_CONTROL, COMMAND_STOP);
-+        stop_start_edge = apb_start_edge;
-+        stop_end_edge = apb_end_edge;
-+      end
-+    join
++    fall = plan_access(ACCESS_WRITE, int'(apb_fall_count) + 1, int'(core_edge) + 4 + block_line + lead, GATE_NEVER,
++                       stop_edge);
++    first_edge = stop_edge - block_line - lead;
++    stream_with_stop(fall, first_edge, block_line + 40);
 +    check_stopped_case(rows);
 +    refused_line = line_of_block(rows + NON_LIVE_BLOCKS);
 +    $display("%0.1f ns case %s stopped with %0d rows, first refused block at line %0d, ARMED edge at line %0d",
@@ -568,6 +460,10 @@
 +      report_error($sformatf("case %s: the stop did not fall %s the first armed block", case_name,
 +                             lead > 0 ? "just after" : "before"));
 +    end
++    report_aim(lead > 0 ? "arming.stop_after" : "arming.stop_before", stop_edge,
++               fall >= 0 && int'(line0_edge) == first_edge && refused_line == block_line + lead + 1,
++               $sformatf("line 0 at edge %0d for %0d, first refused block at line %0d", line0_edge, first_edge,
++                         refused_line));
 +  endtask
 +
 +  // The frozen ring keeps 511 - max(POST_COUNT, 3) rows before the trigger row
@@ -577,7 +473,7 @@
 +    int          index;
 +    int          post_rows;
 +
-+    calibrate_reads();
++    measure_crossing();
 +    status_aim_on = 1'b1;
 +    index = 0;
 +    foreach (WRAP_POST_COUNTS[post]) begin
@@ -621,12 +517,14 @@
 +    apb_check(ADDRESS_STATUS, STATUS_READABLE | STATUS_ARMED, "STATUS after the 0x00C writes in Idle");
 +  endtask
 +
-+  // Refused writes in Run before and after the ARMED edge, and one whose sample
-+  // edge is placed at the start of the drain after the freeze. A write acts a
-+  // few edges after its sample edge, which stays inside the eight of Drain.
++  // Refused writes in Run before and after the ARMED edge and in the drain after
++  // the freeze. Each of the last three is placed to act in its span as early as
++  // the bus allows, which at a clk_core period of 5 ns leaves no access to spare
++  // before the drain.
 +  task automatic arming_run_writes;
 +    int fall;
-+    int sample;
++    int command_edge;
++    int armed_edge;
 +    int freeze_edge;
 +
 +    load_case("arm_count100");
@@ -635,27 +533,32 @@
 +    fork
 +      stream_case(case_length + TRIG_TAIL);
 +      begin
-+        wait (stream_line >= 20);
++        wait (stream_line >= 1);
++        armed_edge = int'(line0_edge) + case_armed_line();
++        freeze_edge = int'(line0_edge) + case_freeze_line();
 +        apb_expect_error(1'b1, ADDRESS_POST_COUNT, 32'h0000_0028, "0x00C write with PRE_COUNT 0 in Run");
 +        apb_check(ADDRESS_POST_COUNT, model_post_count, "0x00C after a refused write in Run");
-+        wait (stream_line >= 90);
-+        apb_expect_error(1'b1, ADDRESS_POST_COUNT, 32'h01FF_0028, "0x00C write with PRE_COUNT 511 in Run");
-+        wait (stream_line > case_armed_line() + 2);
-+        apb_expect_error(1'b1, ADDRESS_POST_COUNT, 32'h01FF_0028, "0x00C write in Run after the ARMED edge");
 +
-+        freeze_edge = int'(line0_edge) + case_freeze_line();
-+        fall = plan_read(int'(apb_fall_count) + 1, freeze_edge + 1 - int'(core_edge), sample);
-+        if (fall < 0 || sample > freeze_edge + 3) begin
-+          report_error($sformatf("no access can be placed in the drain after edge %0d", freeze_edge));
-+        end
++        fall = plan_access(ACCESS_WRITE, int'(apb_fall_count) + 1, int'(core_edge), armed_edge - 1, command_edge);
++        wait_for_fall(fall);
++        apb_expect_error(1'b1, ADDRESS_POST_COUNT, 32'h01FF_0028, "0x00C write with PRE_COUNT 511 in Run");
++        report_aim("arming_access.run_write", command_edge, access_on_plan(ACCESS_WRITE, fall, command_edge),
++                   $sformatf("%s, ARMED edge %0d", access_text(ACCESS_WRITE), armed_edge));
++
++        fall = plan_access(ACCESS_WRITE, int'(apb_fall_count) + 1, armed_edge + 1, freeze_edge - 1, command_edge);
++        wait_for_fall(fall);
++        apb_expect_error(1'b1, ADDRESS_POST_COUNT, 32'h01FF_0028, "0x00C write in Run after the ARMED edge");
++        report_aim("arming_access.armed_write", command_edge, access_on_plan(ACCESS_WRITE, fall, command_edge),
++                   $sformatf("%s, ARMED edge %0d", access_text(ACCESS_WRITE), armed_edge));
++
++        fall = plan_access(ACCESS_WRITE, int'(apb_fall_count) + 1, freeze_edge + 1, freeze_edge + DRAIN_CYCLES,
++                           command_edge);
 +        wait_for_fall(fall);
 +        apb_expect_error(1'b1, ADDRESS_POST_COUNT, 32'h0000_0003, "0x00C write in Drain");
-+        $display("%0.1f ns 0x00C write in Drain sampled at edge %0d, freeze at edge %0d", $realtime,
-+                 read_sample_edge(), freeze_edge);
-+        if (read_sample_edge() <= freeze_edge || read_sample_edge() > freeze_edge + 3) begin
-+          report_error($sformatf("0x00C write sampled at edge %0d, outside the drain after edge %0d",
-+                                 read_sample_edge(), freeze_edge));
-+        end
++        $display("%0.1f ns 0x00C write in Drain acts at edge %0d, freeze at edge %0d", $realtime, command_edge,
++                 freeze_edge);
++        report_aim("arming_access.drain_write", command_edge, access_on_plan(ACCESS_WRITE, fall, command_edge),
++                   access_text(ACCESS_WRITE));
 +      end
 +    join
 +    compare_trig(0, case_length + TRIG_TAIL - 1);
@@ -663,32 +566,34 @@
 +    check_settings("settings after refused 0x00C writes in Run and Drain");
 +  endtask
 +
-+  // A START in the drain of a freeze waits for its end. An APB reset drops it
-+  // from the bus, and the write to 0x00C that follows meets the pending start.
-+  // The core serves one access at a time, so the write is decided once the
-+  // start has acted.
++  // A START in the drain of a freeze waits for its end. An APB reset right after
++  // the edge at which it acts drops it from the bus, and the write to 0x00C that
++  // follows meets the pending start. The core serves one access at a time, so
++  // the write is decided once the start has acted.
 +  task automatic arming_pending_write;
++    localparam int COMMAND_EDGE = 3;
 +    logic [31:0] status;
 +    int          freeze_line;
 +    int          freeze_edge;
 +    int          fall;
-+    int          sample;
++    int          command_edge;
++    bit          on_plan;
++    bit          dropped;
++    string       plan_text;
 +
 +    load_case("arm_one");
 +    case_setup();
 +    start_acquisition();
 +    freeze_line = case_freeze_line();
++    fall = plan_access(ACCESS_WRITE, int'(apb_fall_count) + 1, int'(core_edge) + 4 + freeze_line + COMMAND_EDGE,
++                       GATE_NEVER, command_edge);
++    freeze_edge = command_edge - COMMAND_EDGE;
 +    cut_line = freeze_line + 1;
 +    fork
-+      stream_case(freeze_line + DRAIN_CYCLES);
++      stream_case_at(freeze_edge - freeze_line, freeze_line + DRAIN_CYCLES);
 +      begin
-+        wait (stream_line >= 1);
-+        freeze_edge = int'(line0_edge) + freeze_line;
-+        fall = plan_read(int'(apb_fall_count) + 1, freeze_edge + 1 - int'(core_edge), sample);
-+        if (fall < 0 || sample > freeze_edge + 3) begin
-+          report_error($sformatf("no START can be placed early in the drain after edge %0d", freeze_edge));
-+        end
 +        apb_abandon = 1'b1;
++        gate_start_aimed = 1'b1;
 +        fork
 +          begin
 +            wait_for_fall(fall);
@@ -696,33 +601,30 @@
 +          end
 +          begin
 +            wait_for_fall(fall);
-+            apb_cycles(4);
++            wait (int'(core_edge) >= command_edge);
 +            apb_reset_episode(2);
-+          end
-+
-+          // The gate rules take the dropped START as one written in Drain,
-+          // which has acted once the next access has ended.
-+          begin
-+            wait (int'(core_edge) > freeze_edge + 1);
-+            @(negedge clk_core);
-+            #1;
-+            if (gate_state == GATE_DRAIN) begin
-+              gate_start_open = 1'b1;
-+            end
 +          end
 +        join
 +        apb_abandon = 1'b0;
-+        $display("%0.1f ns START sampled at edge %0d in the drain after edge %0d, dropped by an APB reset",
-+                 $realtime, sample, freeze_edge);
-+        if (!apb_abandoned) begin
-+          report_error("START completed before the APB reset, so no start was pending");
-+        end
++        gate_start_aimed = 1'b0;
++        on_plan = access_on_plan(ACCESS_WRITE, fall, command_edge);
++        plan_text = access_text(ACCESS_WRITE);
++        dropped = apb_abandoned;
++        $display("%0.1f ns START acts at edge %0d in the drain after edge %0d, dropped by an APB reset at edge %0d",
++                 $realtime, command_edge, freeze_edge, apb_reset_edge);
 +        expect_not_readable = 1'b1;
 +        apb_expect_error(1'b1, ADDRESS_POST_COUNT, 32'h0000_0003, "0x00C write with a start pending");
 +        gate_note_end(1'b1, ADDRESS_CONTROL, COMMAND_START, 1'b0, int'(apb_end_edge));
 +      end
 +    join
 +    cut_line = STREAM_DEPTH;
++    report_aim("arming_access.start_in_drain", command_edge,
++               on_plan && int'(line0_edge) + freeze_line == freeze_edge,
++               $sformatf("%s, freeze at edge %0d", plan_text, int'(line0_edge) + freeze_line));
++    report_aim("arming_access.start_dropped", int'(apb_reset_edge),
++               dropped && int'(apb_reset_edge) >= command_edge,
++               dropped ? "APB reset before the edge at which the START acts"
++                       : "START completed before the APB reset, so no start was pending");
 +    compare_trig(0, freeze_line + DRAIN_CYCLES - 1);
 +    wait_status(STATUS_RUN, STATUS_RUN, 20, status);
 +    if (status !== STATUS_RUN) begin
@@ -842,7 +744,7 @@
 +  endtask
 +
 +  task automatic test_arming_access;
-+    calibrate_reads();
++    measure_crossing();
 +    arming_idle_writes();
 +    arming_run_writes();
 +    arming_apb_reset();
@@ -854,7 +756,7 @@
    // Run
    // --------------------------------------------------------------------------
  
-@@ -2624,17 +3257,18 @@
+@@ -3009,17 +3547,18 @@
        seed = 1;
      end
      if ($value$plusargs("cases=%s", case_directory) == 0) begin
@@ -876,7 +778,7 @@
        report_fatal($sformatf("unknown test %s", test_name));
      end
      reset_both();
-@@ -2728,5 +3362,32 @@
+@@ -3113,5 +3652,32 @@
        end_test();
      end
    end
