@@ -247,7 +247,7 @@ signoff-eco-lock:
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --only lock --out $(BUILD)/signoff/$(DESIGN)_eco.lock
 
 ci: model-test signoff-function gate-rules ci-flow signoff-early signoff-eco-lock \
-    signoff-arming-function arming-gate-rules signoff-eco-arming-lock
+    signoff-arming-function arming-gate-rules signoff-eco-arming-lock periods-ci
 
 # ----------------------------------------------------------------------------
 # Housekeeping
@@ -467,3 +467,4 @@ include eco/eco.mk
 include eco/clock.mk
 include tb/gate_rules.mk
 include eco/arming/arming.mk
+include tools/periods.mk
