@@ -651,8 +651,15 @@ module tb_puppis_trig;
   localparam int     ACCESS_READ       = 0;
   localparam int     ACCESS_WRITE      = 1;
 
-  bit crossing_out [0:1][0:CROSSING_RISES-1][0:CROSSING_EDGES-1];
-  int crossing_seen [0:1] = '{0, 0};
+  // Edge counts still open for each rising edge, reads and writes apart
+  logic [CROSSING_EDGES-1:0] crossing_open [0:1][0:CROSSING_RISES-1];
+  int                        crossing_seen [0:1] = '{0, 0};
+
+  initial begin
+    foreach (crossing_open[kind, rise]) begin
+      crossing_open[kind][rise] = '1;
+    end
+  end
 
   // First rising edge of clk_core after a time, or -1 within the guard of an edge
   function automatic int core_edge_after(input longint time_ps);
@@ -670,37 +677,27 @@ module tb_puppis_trig;
   endfunction
 
   function automatic bit crossing_rise_open(input int rise);
-    bit read_open;
-    bit write_open;
-    read_open = 1'b0;
-    write_open = 1'b0;
-    for (int count = 0; count < CROSSING_EDGES; count++) begin
-      read_open = read_open || !crossing_out[ACCESS_READ][rise][count];
-      write_open = write_open || !crossing_out[ACCESS_WRITE][rise][count];
-    end
-    return read_open && write_open;
+    return crossing_open[ACCESS_READ][rise] != 0 && crossing_open[ACCESS_WRITE][rise] != 0;
   endfunction
 
   // Edge at which an access set up at setup_ps samples (read) or acts (write), or
   // -1 where the measured crossings disagree or an edge lies within the guard
   function automatic int crossing_edge(input int kind, input longint setup_ps);
-    int target_edge;
-    int first;
+    logic [CROSSING_EDGES-1:0] counts;
+    int                        target_edge;
+    int                        first;
     target_edge = -1;
     if (crossing_seen[kind] == 0) begin
       return -1;
     end
     for (int rise = 0; rise < CROSSING_RISES; rise++) begin
+      counts = crossing_open[kind][rise];
       if (crossing_rise_open(rise)) begin
         first = core_edge_after(apb_rise_after_ps(setup_ps, rise));
-        for (int count = 0; count < CROSSING_EDGES; count++) begin
-          if (!crossing_out[kind][rise][count]) begin
-            if (first < 0 || target_edge >= 0 && first + count != target_edge) begin
-              return -1;
-            end
-            target_edge = first + count;
-          end
+        if (first < 0 || $countones(counts) != 1 || target_edge >= 0 && first + $clog2(counts) != target_edge) begin
+          return -1;
         end
+        target_edge = first + $clog2(counts);
       end
     end
     return target_edge;
@@ -709,13 +706,14 @@ module tb_puppis_trig;
   // An access set up at setup_ps that was seen to sample or act at target_edge
   task automatic crossing_observe(input int kind, input longint setup_ps, input int target_edge, input string what);
     int first;
+    int count;
     bit open;
     for (int rise = 0; rise < CROSSING_RISES; rise++) begin
       first = core_edge_after(apb_rise_after_ps(setup_ps, rise));
-      for (int count = 0; count < CROSSING_EDGES; count++) begin
-        if (first >= 0 && first + count != target_edge) begin
-          crossing_out[kind][rise][count] = 1'b1;
-        end
+      count = target_edge - first;
+      if (first >= 0) begin
+        crossing_open[kind][rise] = count >= 0 && count < CROSSING_EDGES
+                                    ? crossing_open[kind][rise] & CROSSING_EDGES'(1) << count : '0;
       end
     end
     crossing_seen[kind] = crossing_seen[kind] + 1;
@@ -734,7 +732,7 @@ module tb_puppis_trig;
     for (int kind = 0; kind < 2; kind++) begin
       for (int rise = 0; rise < CROSSING_RISES; rise++) begin
         for (int count = 0; count < CROSSING_EDGES; count++) begin
-          if (crossing_rise_open(rise) && !crossing_out[kind][rise][count]) begin
+          if (crossing_rise_open(rise) && crossing_open[kind][rise][count]) begin
             pairs = {pairs, $sformatf(" %s %0d+%0d", kind == ACCESS_READ ? "read" : "write", rise, count)};
           end
         end
@@ -744,20 +742,68 @@ module tb_puppis_trig;
              $realtime, crossing_seen[ACCESS_READ], crossing_seen[ACCESS_WRITE], core_period_ps, apb_period_ps, pairs);
   endtask
 
-  // First falling edge of clk_apb after `after_fall` at which an access set up
-  // samples or acts at an edge from first_edge to last_edge. Returns the fall and
-  // sets target_edge, or returns -1.
-  function automatic int plan_access(input int kind, input int after_fall, input int first_edge, input int last_edge,
-                                     output int target_edge);
-    for (int fall = after_fall + 1; fall <= after_fall + 400; fall++) begin
-      target_edge = crossing_edge(kind, apb_fall_ps(fall));
-      if (target_edge >= first_edge && target_edge <= last_edge) begin
-        return fall;
+  // Tests post their questions to one process, so the loops of the crossing are
+  // compiled once. A question either asks for the edge of an access set up at a
+  // given time, or for the first falling edge of clk_apb after `after_fall` at
+  // which an access set up samples or acts at an edge from first_edge to
+  // last_edge. A fall or edge that cannot be given is -1.
+  localparam int QUESTION_EDGE = 0;
+  localparam int QUESTION_PLAN = 1;
+
+  bit     crossing_asked = 1'b0;
+  int     crossing_question;
+  int     crossing_kind;
+  longint crossing_setup_ps;
+  int     crossing_after_fall;
+  int     crossing_first_edge;
+  int     crossing_last_edge;
+  int     crossing_fall;
+  int     crossing_answer;
+
+  initial begin : crossing_desk
+    forever begin
+      wait (crossing_asked == 1'b1);
+      crossing_fall = -1;
+      crossing_answer = -1;
+      if (crossing_question == QUESTION_EDGE) begin
+        crossing_answer = crossing_edge(crossing_kind, crossing_setup_ps);
+      end else begin
+        for (int fall = crossing_after_fall + 1; fall <= crossing_after_fall + 400; fall++) begin
+          crossing_answer = crossing_edge(crossing_kind, apb_fall_ps(fall));
+          if (crossing_answer >= crossing_first_edge && crossing_answer <= crossing_last_edge) begin
+            crossing_fall = fall;
+            break;
+          end
+        end
+        if (crossing_fall < 0) begin
+          crossing_answer = -1;
+        end
       end
+      crossing_asked = 1'b0;
     end
-    target_edge = -1;
-    return -1;
-  endfunction
+  end
+
+  task automatic access_edge(input int kind, input longint setup_ps, output int target_edge);
+    crossing_question = QUESTION_EDGE;
+    crossing_kind = kind;
+    crossing_setup_ps = setup_ps;
+    crossing_asked = 1'b1;
+    wait (crossing_asked == 1'b0);
+    target_edge = crossing_answer;
+  endtask
+
+  task automatic plan_access(input int kind, input int after_fall, input int first_edge, input int last_edge,
+                             output int fall, output int target_edge);
+    crossing_question = QUESTION_PLAN;
+    crossing_kind = kind;
+    crossing_after_fall = after_fall;
+    crossing_first_edge = first_edge;
+    crossing_last_edge = last_edge;
+    crossing_asked = 1'b1;
+    wait (crossing_asked == 1'b0);
+    fall = crossing_fall;
+    target_edge = crossing_answer;
+  endtask
 
   // The next access posted is set up at falling edge `fall`, which must lie ahead
   // and find the bus free
@@ -784,14 +830,14 @@ module tb_puppis_trig;
   endtask
 
   // Whether the last access was set up at falling edge `fall` and samples or
-  // acts at target_edge
-  function automatic bit access_on_plan(input int kind, input int fall, input int target_edge);
-    return fall >= 0 && apb_setup_fall == fall && crossing_edge(kind, apb_setup_ps) == target_edge;
-  endfunction
-
-  function automatic string access_text(input int kind);
-    return $sformatf("set up at fall %0d, its edge %0d", apb_setup_fall, crossing_edge(kind, apb_setup_ps));
-  endfunction
+  // acts at target_edge, with what it did instead
+  task automatic check_plan(input int kind, input int fall, input int target_edge, output bit on_plan,
+                            output string text);
+    int seen;
+    access_edge(kind, apb_setup_ps, seen);
+    on_plan = fall >= 0 && apb_setup_fall == fall && seen == target_edge;
+    text = $sformatf("set up at fall %0d, its edge %0d", apb_setup_fall, seen);
+  endtask
 
   // --------------------------------------------------------------------------
   // APB master
@@ -1730,51 +1776,62 @@ module tb_puppis_trig;
   // RING_POINTER reads and a STOP during an acquisition without gaps. The pointer
   // moves at every edge there, so each read shows the edge that it sampled, and
   // the rows written show the edge at which the STOP acted. Idle cycles of 0 to
-  // 2 between the reads vary the phase of their setup edges.
+  // 2 between the reads vary the phase of their setup edges. Tests post the
+  // measurement to one process, so its body is compiled once.
+  bit measure_pending = 1'b0;
+
   task automatic measure_crossing;
+    measure_pending = 1'b1;
+    wait (measure_pending == 1'b0);
+  endtask
+
+  initial begin : crossing_measurement
     localparam int READS = 10;
     logic [31:0] pointer;
     logic [31:0] status;
     longint      stop_setup;
     int          lines;
-
-    lines = int'(real'(READS) * 10.0 * APB_PERIOD / core_period) + 80;
-    if (lines > RING_ROWS) begin
-      lines = RING_ROWS;
-    end
-    setup_own_set(507, offset_word(100, -100, 4, 6), 32'd0, 32'd0);
-    start_acquisition();
-    case_length = 0;
-    tail_valid = 1'b1;
-    fork
-      stream_case(lines);
-      begin
-        wait (stream_line >= 16);
-        for (int read = 0; read < READS; read++) begin
-          apb_cycles(read % 3);
-          apb_read(ADDRESS_RING_POINTER, pointer);
-          if (pointer > 0 && int'(pointer) < lines - NON_LIVE_BLOCKS) begin
-            crossing_observe(ACCESS_READ, apb_setup_ps,
-                             int'(line0_edge) + int'(pointer) + NON_LIVE_BLOCKS + RING_WRITE_EDGE - 1,
-                             "RING_POINTER read");
-          end
-        end
-        expect_not_readable = 1'b0;
-        apb_write(ADDRESS_CONTROL, COMMAND_STOP);
-        stop_setup = apb_setup_ps;
+    forever begin
+      wait (measure_pending == 1'b1);
+      lines = int'(real'(READS) * 10.0 * APB_PERIOD / core_period) + 80;
+      if (lines > RING_ROWS) begin
+        lines = RING_ROWS;
       end
-    join
-    tail_valid = 1'b0;
-    wait_status(STATUS_READABLE, STATUS_READABLE, 50, status);
-    apb_read(ADDRESS_RING_POINTER, pointer);
-    if (status !== STATUS_READABLE || pointer == 0 || int'(pointer) >= lines - NON_LIVE_BLOCKS) begin
-      report_error($sformatf("crossing measurement: STATUS %h, RING_POINTER %0d after a STOP in %0d lines", status,
-                             pointer, lines));
-    end else begin
-      crossing_observe(ACCESS_WRITE, stop_setup, int'(line0_edge) + int'(pointer) + NON_LIVE_BLOCKS - 1, "STOP");
+      setup_own_set(507, offset_word(100, -100, 4, 6), 32'd0, 32'd0);
+      start_acquisition();
+      case_length = 0;
+      tail_valid = 1'b1;
+      fork
+        stream_case(lines);
+        begin
+          wait (stream_line >= 16);
+          for (int read = 0; read < READS; read++) begin
+            apb_cycles(read % 3);
+            apb_read(ADDRESS_RING_POINTER, pointer);
+            if (pointer > 0 && int'(pointer) < lines - NON_LIVE_BLOCKS) begin
+              crossing_observe(ACCESS_READ, apb_setup_ps,
+                               int'(line0_edge) + int'(pointer) + NON_LIVE_BLOCKS + RING_WRITE_EDGE - 1,
+                               "RING_POINTER read");
+            end
+          end
+          expect_not_readable = 1'b0;
+          apb_write(ADDRESS_CONTROL, COMMAND_STOP);
+          stop_setup = apb_setup_ps;
+        end
+      join
+      tail_valid = 1'b0;
+      wait_status(STATUS_READABLE, STATUS_READABLE, 50, status);
+      apb_read(ADDRESS_RING_POINTER, pointer);
+      if (status !== STATUS_READABLE || pointer == 0 || int'(pointer) >= lines - NON_LIVE_BLOCKS) begin
+        report_error($sformatf("crossing measurement: STATUS %h, RING_POINTER %0d after a STOP in %0d lines", status,
+                               pointer, lines));
+      end else begin
+        crossing_observe(ACCESS_WRITE, stop_setup, int'(line0_edge) + int'(pointer) + NON_LIVE_BLOCKS - 1, "STOP");
+      end
+      report_crossing();
+      measure_pending = 1'b0;
     end
-    report_crossing();
-  endtask
+  end
 
   // Stream whose line 0 is sampled at edge first_edge, which must lie ahead
   task automatic stream_case_at(input int first_edge, input int total_lines);
@@ -2103,7 +2160,7 @@ module tb_puppis_trig;
       begin
         core_cycles(delay_cycles);
         apb_write(ADDRESS_CONTROL, COMMAND_START);
-        command_edge = crossing_edge(ACCESS_WRITE, apb_setup_ps);
+        access_edge(ACCESS_WRITE, apb_setup_ps, command_edge);
         expect_not_readable = 1'b1;
         start_done = 1'b1;
         capture_stop = 1'b1;
@@ -2192,8 +2249,8 @@ module tb_puppis_trig;
     offset_first = case_config[5];
     case_setup();
     start_acquisition();
-    fall = plan_access(ACCESS_WRITE, int'(apb_fall_count) + 1, int'(core_edge) + 4 + crossing_line + STOP_AFTER,
-                       GATE_NEVER, stop_edge);
+    plan_access(ACCESS_WRITE, int'(apb_fall_count) + 1, int'(core_edge) + 4 + crossing_line + STOP_AFTER, GATE_NEVER,
+                fall, stop_edge);
     first_edge = stop_edge - (crossing_line + STOP_AFTER - 1);
     stream_with_stop(fall, first_edge, event_line + 60);
     check_stopped_case(rows);
@@ -2496,7 +2553,7 @@ module tb_puppis_trig;
         reset_ps = now_ps();
       end
     join
-    command_edge = crossing_edge(ACCESS_WRITE, apb_setup_ps);
+    access_edge(ACCESS_WRITE, apb_setup_ps, command_edge);
     report_aim(label, command_edge, command_edge >= 0 && reset_ps > apb_setup_ps
                                     && reset_ps + CROSSING_GUARD_PS < core_edge_ps(command_edge),
                $sformatf("core reset at %0d ps, write set up at %0d ps", reset_ps, apb_setup_ps));
@@ -2531,7 +2588,7 @@ module tb_puppis_trig;
       end
     join
     reset_register_model();
-    command_edge = crossing_edge(ACCESS_WRITE, apb_setup_ps);
+    access_edge(ACCESS_WRITE, apb_setup_ps, command_edge);
     report_aim("core_reset.short", command_edge, command_edge >= 0 && reset_ps > apb_setup_ps
                                                  && release_ps + CROSSING_GUARD_PS < core_edge_ps(command_edge),
                $sformatf("core reset from %0d to %0d ps, write set up at %0d ps", reset_ps, release_ps, apb_setup_ps));
@@ -2934,8 +2991,8 @@ module tb_puppis_trig;
 
     // A START that acts early in the drain of the freeze waits for its end. The
     // stream starts so that the drain holds the planned edge.
-    fall = plan_access(ACCESS_WRITE, int'(apb_fall_count) + 1, int'(core_edge) + 4 + freeze_line + COMMAND_EDGE,
-                       GATE_NEVER, command_edge);
+    plan_access(ACCESS_WRITE, int'(apb_fall_count) + 1, int'(core_edge) + 4 + freeze_line + COMMAND_EDGE, GATE_NEVER,
+                fall, command_edge);
     cut_line = freeze_line + 1;
     gate_start_aimed = 1'b1;
     fork
@@ -2943,8 +3000,7 @@ module tb_puppis_trig;
       begin
         wait_for_fall(fall);
         apb_write(ADDRESS_CONTROL, COMMAND_START);
-        on_plan = access_on_plan(ACCESS_WRITE, fall, command_edge);
-        plan_text = access_text(ACCESS_WRITE);
+        check_plan(ACCESS_WRITE, fall, command_edge, on_plan, plan_text);
         expect_not_readable = 1'b1;
       end
     join
@@ -2959,15 +3015,14 @@ module tb_puppis_trig;
     end
 
     // the same case again, with LOAD acting early in its drain
-    fall = plan_access(ACCESS_WRITE, int'(apb_fall_count) + 1, int'(core_edge) + 4 + freeze_line + COMMAND_EDGE,
-                       GATE_NEVER, command_edge);
+    plan_access(ACCESS_WRITE, int'(apb_fall_count) + 1, int'(core_edge) + 4 + freeze_line + COMMAND_EDGE, GATE_NEVER,
+                fall, command_edge);
     fork
       stream_case_at(command_edge - freeze_line - COMMAND_EDGE, case_length + TRIG_TAIL);
       begin
         wait_for_fall(fall);
         apb_write(ADDRESS_CONTROL, COMMAND_LOAD);
-        on_plan = access_on_plan(ACCESS_WRITE, fall, command_edge);
-        plan_text = access_text(ACCESS_WRITE);
+        check_plan(ACCESS_WRITE, fall, command_edge, on_plan, plan_text);
       end
     join
     report_aim("drain.load", command_edge, on_plan && int'(line0_edge) + freeze_line + COMMAND_EDGE == command_edge,

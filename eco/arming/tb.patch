@@ -34,7 +34,7 @@
  
    // --------------------------------------------------------------------------
    // Clocks, resets and ports
-@@ -800,6 +804,8 @@
+@@ -846,6 +850,8 @@
    int unsigned apb_start_edge;
    int unsigned apb_end_edge;
    int          apb_wait_cycles;
@@ -43,7 +43,7 @@
  
    // One process drives the bus and checks every access, and the tasks below only
    // post an access. The simulators expand a task at each call, so this keeps the
-@@ -888,7 +894,13 @@
+@@ -934,7 +940,13 @@
          @(negedge clk_apb);
          apb_penable = 1'b1;
          waited = 0;
@@ -57,7 +57,7 @@
            if (rst_apb_n === 1'b1 && apb_pready !== 1'b0 && checking) begin
              report_error($sformatf("apb_pready unknown during access to %h", apb_command_address));
            end
-@@ -898,6 +910,13 @@
+@@ -944,6 +956,13 @@
            waited = waited + 1;
            @(negedge clk_apb);
          end
@@ -71,7 +71,7 @@
          apb_wait_cycles = waited;
          apb_result_data = apb_prdata;
          apb_result_error = apb_pslverr;
-@@ -920,6 +939,10 @@
+@@ -966,6 +985,10 @@
        end
  
        // outcome
@@ -82,7 +82,7 @@
        if ($isunknown(apb_result_error)) begin
          report_error($sformatf("apb_pslverr unknown at the end of access to %h", apb_command_address));
        end else if (!apb_command_write && apb_result_error === 1'b0 && $isunknown(apb_result_data)) begin
-@@ -1001,14 +1024,32 @@
+@@ -1047,14 +1070,32 @@
      wait_status(STATUS_LOADING, 32'd0, 50, status);
    endtask
  
@@ -115,7 +115,7 @@
    endtask
  
    task automatic perform_stop(output logic [31:0] status);
-@@ -1058,9 +1099,10 @@
+@@ -1104,9 +1145,10 @@
      for (int index = 0; index < 16; index++) begin
        case_config[index] = 32'hx;
      end
@@ -129,7 +129,7 @@
        return;
      end
      if (case_config[1] == 32'd0 || case_config[1] > STREAM_DEPTH || case_config[2] >= RING_ROWS) begin
-@@ -1092,6 +1134,30 @@
+@@ -1138,6 +1180,30 @@
      return case_config[12][0];
    endfunction
  
@@ -160,7 +160,7 @@
    function automatic int case_freeze_line();
      return case_config[12][0] ? int'(case_config[13]) : -1;
    endfunction
-@@ -1451,7 +1517,11 @@
+@@ -1497,7 +1563,11 @@
    task automatic perform_case_stream(input int extra_lines);
      int total;
      total = case_length + TRIG_TAIL + extra_lines;
@@ -173,7 +173,7 @@
      compare_trig(0, total - 1);
    endtask
  
-@@ -1494,7 +1564,7 @@
+@@ -1540,7 +1610,7 @@
        wait_status(STATUS_READABLE, STATUS_READABLE, 50, status);
      end
      expect_not_readable = 1'b0;
@@ -182,7 +182,7 @@
    endtask
  
    task automatic perform_case_readback;
-@@ -1506,6 +1576,126 @@
+@@ -1552,6 +1622,125 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -203,7 +203,7 @@
 +  task automatic judge_rise(input bit seen, input int rise_line, input string what);
 +    int sample;
 +    int rise_edge;
-+    sample = crossing_edge(ACCESS_READ, apb_setup_ps);
++    access_edge(ACCESS_READ, apb_setup_ps, sample);
 +    rise_edge = rise_line < 0 ? 32'h7FFF_FFFF : int'(line0_edge) + rise_line;
 +    if (sample >= 0) begin
 +      reads_exact = reads_exact + 1;
@@ -225,7 +225,7 @@
 +    judge_rise((value & STATUS_ARMED) != 0, case_armed_line(), "ARMED");
 +    judge_rise((value & STATUS_TRIGGERED) != 0, first_event_line(), "TRIGGERED");
 +    judge_rise((value & STATUS_RUN) == 0, case_freeze_line(), "RUN clear");
-+    sample = crossing_edge(ACCESS_READ, apb_setup_ps);
++    access_edge(ACCESS_READ, apb_setup_ps, sample);
 +    if (sample >= 0 && case_armed_line() >= 0) begin
 +      sample = sample - int'(line0_edge) - case_armed_line();
 +      if (sample < 0 && sample > armed_last_low) begin
@@ -259,8 +259,8 @@
 +    on_plan = 1'b0;
 +    plan_text = "no falling edge of clk_apb gives the edge";
 +    if (status_aim_on && armed_line >= 0) begin
-+      fall = plan_access(ACCESS_READ, int'(apb_fall_count) + 1, int'(core_edge) + 4 + armed_line + status_aim,
-+                         GATE_NEVER, sample);
++      plan_access(ACCESS_READ, int'(apb_fall_count) + 1, int'(core_edge) + 4 + armed_line + status_aim, GATE_NEVER,
++                  fall, sample);
 +      start_edge = sample - armed_line - status_aim;
 +    end
 +
@@ -284,8 +284,7 @@
 +          end
 +          apb_read(ADDRESS_STATUS, value);
 +          if (aimed) begin
-+            on_plan = access_on_plan(ACCESS_READ, fall, sample);
-+            plan_text = access_text(ACCESS_READ);
++            check_plan(ACCESS_READ, fall, sample, on_plan, plan_text);
 +            fall = -1;
 +          end
 +          judge_status_read(value);
@@ -309,16 +308,16 @@
    // Procedure runner
    // --------------------------------------------------------------------------
  
-@@ -1767,7 +1957,7 @@
-     tail_valid = 1'b0;
-     wait_status(STATUS_READABLE, STATUS_READABLE, 50, status);
-     apb_read(ADDRESS_RING_POINTER, pointer);
--    if (status !== STATUS_READABLE || pointer == 0 || int'(pointer) >= lines - NON_LIVE_BLOCKS) begin
-+    if (status !== (STATUS_READABLE | STATUS_ARMED) || pointer == 0 || int'(pointer) >= lines - NON_LIVE_BLOCKS) begin
-       report_error($sformatf("crossing measurement: STATUS %h, RING_POINTER %0d after a STOP in %0d lines", status,
-                              pointer, lines));
-     end else begin
-@@ -1829,7 +2019,7 @@
+@@ -1822,7 +2011,7 @@
+       tail_valid = 1'b0;
+       wait_status(STATUS_READABLE, STATUS_READABLE, 50, status);
+       apb_read(ADDRESS_RING_POINTER, pointer);
+-      if (status !== STATUS_READABLE || pointer == 0 || int'(pointer) >= lines - NON_LIVE_BLOCKS) begin
++      if (status !== (STATUS_READABLE | STATUS_ARMED) || pointer == 0 || int'(pointer) >= lines - NON_LIVE_BLOCKS) begin
+         report_error($sformatf("crossing measurement: STATUS %h, RING_POINTER %0d after a STOP in %0d lines", status,
+                                pointer, lines));
+       end else begin
+@@ -1886,7 +2075,7 @@
      stop_and_wait_idle(status);
      apb_read(ADDRESS_RING_POINTER, pointer);
      rows = rows + int'((pointer - pointer_last) & 32'h1FF);
@@ -327,7 +326,7 @@
        report_error($sformatf("throughput acquisition: STATUS %h", status));
      end
      if (rows != LINES - NON_LIVE_BLOCKS) begin
-@@ -1875,7 +2065,7 @@
+@@ -1932,7 +2121,7 @@
  
      // Block 24 is row 20 and the freeze writes row 23, where b is already 15.
      case_name = "latency";
@@ -336,7 +335,7 @@
      capture_clear_list();
      for (int index = 0; index < 24; index++) begin
        row = 128'd0;
-@@ -2029,7 +2219,8 @@
+@@ -2086,7 +2275,8 @@
      compare_trig_truncated(last_block_line + TRIGGER_LATENCY - 1, stream_recorded - 1);
  
      event_line = first_event_line();
@@ -346,7 +345,7 @@
      if (event_line >= 0 && event_line <= last_block_line + TRIGGER_LATENCY - 1) begin
        status_expected = status_expected | STATUS_TRIGGERED;
        if (position !== case_config[10]) begin
-@@ -2417,9 +2608,10 @@
+@@ -2474,9 +2664,10 @@
        begin
          wait (stream_line >= 8);
          apb_read(ADDRESS_STATUS, value);
@@ -358,7 +357,7 @@
          apb_check(ADDRESS_SET_SELECT, model_set_select, "SET_SELECT during the stream");
          apb_check(ADDRESS_TRIGGER_MODE, model_trigger_mode, "TRIGGER_MODE during the stream");
          apb_read(ADDRESS_RING_POINTER, value);
-@@ -2447,7 +2639,7 @@
+@@ -2504,7 +2695,7 @@
      apb_write(ADDRESS_CONTROL, COMMAND_START);
      apb_write(ADDRESS_CONTROL, 32'd0);
      check_settings("settings after refused writes in Run");
@@ -367,7 +366,7 @@
      apb_check(ADDRESS_STATUS, status, "STATUS in Run after the stream");
      apb_check(ADDRESS_RING_POINTER, case_config[11], "RING_POINTER in Run after the stream");
      case_finish();
-@@ -2455,7 +2647,7 @@
+@@ -2512,7 +2703,7 @@
  
      // after the acquisition
      apb_write(ADDRESS_CONTROL, COMMAND_STOP);
@@ -376,7 +375,7 @@
      apb_check(coef_address(case_set), case_config[3], "COEF low after the acquisition");
      apb_check(coef_address(case_set) + 14'd4, case_config[4], "COEF high after the acquisition");
      apb_check(offset_address(case_set), case_config[5], "OFFSET after the acquisition");
-@@ -2600,7 +2792,7 @@
+@@ -2657,7 +2848,7 @@
  
      // every written row holds zeros
      stop_and_wait_idle(status);
@@ -385,7 +384,7 @@
      capture_clear_list();
      for (int row = 0; row < LINES - NON_LIVE_BLOCKS; row++) begin
        for (int pair = 0; pair < 4; pair++) begin
-@@ -2826,7 +3018,7 @@
+@@ -2883,7 +3074,7 @@
                 $sformatf("STOP ended at edge %0d, reset from edge %0d to %0d", apb_end_edge, apb_reset_edge,
                           release_edge));
      wait_status(STATUS_READABLE, STATUS_READABLE, 50, status);
@@ -394,7 +393,7 @@
      check_settings("settings after the APB resets");
      case_readback();
    endtask
-@@ -2868,7 +3060,7 @@
+@@ -2925,7 +3116,7 @@
      tail_valid = 1'b0;
      wait_status(STATUS_READABLE, STATUS_READABLE, 50, status);
      apb_read(ADDRESS_RING_POINTER, pointer);
@@ -403,7 +402,7 @@
        report_error($sformatf("STATUS %h after a stop past the wrap", status));
      end
      for (int line = 0; line < STOP_LINE + 60; line++) begin
-@@ -2995,6 +3187,352 @@
+@@ -3050,6 +3241,355 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -447,8 +446,8 @@
 +    end
 +    case_setup();
 +    start_acquisition();
-+    fall = plan_access(ACCESS_WRITE, int'(apb_fall_count) + 1, int'(core_edge) + 4 + block_line + lead, GATE_NEVER,
-+                       stop_edge);
++    plan_access(ACCESS_WRITE, int'(apb_fall_count) + 1, int'(core_edge) + 4 + block_line + lead, GATE_NEVER, fall,
++                stop_edge);
 +    first_edge = stop_edge - block_line - lead;
 +    stream_with_stop(fall, first_edge, block_line + 40);
 +    check_stopped_case(rows);
@@ -522,10 +521,12 @@
 +  // the bus allows, which at a clk_core period of 5 ns leaves no access to spare
 +  // before the drain.
 +  task automatic arming_run_writes;
-+    int fall;
-+    int command_edge;
-+    int armed_edge;
-+    int freeze_edge;
++    int    fall;
++    int    command_edge;
++    int    armed_edge;
++    int    freeze_edge;
++    bit    on_plan;
++    string plan_text;
 +
 +    load_case("arm_count100");
 +    case_setup();
@@ -539,26 +540,28 @@
 +        apb_expect_error(1'b1, ADDRESS_POST_COUNT, 32'h0000_0028, "0x00C write with PRE_COUNT 0 in Run");
 +        apb_check(ADDRESS_POST_COUNT, model_post_count, "0x00C after a refused write in Run");
 +
-+        fall = plan_access(ACCESS_WRITE, int'(apb_fall_count) + 1, int'(core_edge), armed_edge - 1, command_edge);
++        plan_access(ACCESS_WRITE, int'(apb_fall_count) + 1, int'(core_edge), armed_edge - 1, fall, command_edge);
 +        wait_for_fall(fall);
 +        apb_expect_error(1'b1, ADDRESS_POST_COUNT, 32'h01FF_0028, "0x00C write with PRE_COUNT 511 in Run");
-+        report_aim("arming_access.run_write", command_edge, access_on_plan(ACCESS_WRITE, fall, command_edge),
-+                   $sformatf("%s, ARMED edge %0d", access_text(ACCESS_WRITE), armed_edge));
++        check_plan(ACCESS_WRITE, fall, command_edge, on_plan, plan_text);
++        report_aim("arming_access.run_write", command_edge, on_plan,
++                   $sformatf("%s, ARMED edge %0d", plan_text, armed_edge));
 +
-+        fall = plan_access(ACCESS_WRITE, int'(apb_fall_count) + 1, armed_edge + 1, freeze_edge - 1, command_edge);
++        plan_access(ACCESS_WRITE, int'(apb_fall_count) + 1, armed_edge + 1, freeze_edge - 1, fall, command_edge);
 +        wait_for_fall(fall);
 +        apb_expect_error(1'b1, ADDRESS_POST_COUNT, 32'h01FF_0028, "0x00C write in Run after the ARMED edge");
-+        report_aim("arming_access.armed_write", command_edge, access_on_plan(ACCESS_WRITE, fall, command_edge),
-+                   $sformatf("%s, ARMED edge %0d", access_text(ACCESS_WRITE), armed_edge));
++        check_plan(ACCESS_WRITE, fall, command_edge, on_plan, plan_text);
++        report_aim("arming_access.armed_write", command_edge, on_plan,
++                   $sformatf("%s, ARMED edge %0d", plan_text, armed_edge));
 +
-+        fall = plan_access(ACCESS_WRITE, int'(apb_fall_count) + 1, freeze_edge + 1, freeze_edge + DRAIN_CYCLES,
-+                           command_edge);
++        plan_access(ACCESS_WRITE, int'(apb_fall_count) + 1, freeze_edge + 1, freeze_edge + DRAIN_CYCLES, fall,
++                    command_edge);
 +        wait_for_fall(fall);
 +        apb_expect_error(1'b1, ADDRESS_POST_COUNT, 32'h0000_0003, "0x00C write in Drain");
 +        $display("%0.1f ns 0x00C write in Drain acts at edge %0d, freeze at edge %0d", $realtime, command_edge,
 +                 freeze_edge);
-+        report_aim("arming_access.drain_write", command_edge, access_on_plan(ACCESS_WRITE, fall, command_edge),
-+                   access_text(ACCESS_WRITE));
++        check_plan(ACCESS_WRITE, fall, command_edge, on_plan, plan_text);
++        report_aim("arming_access.drain_write", command_edge, on_plan, plan_text);
 +      end
 +    join
 +    compare_trig(0, case_length + TRIG_TAIL - 1);
@@ -585,8 +588,8 @@
 +    case_setup();
 +    start_acquisition();
 +    freeze_line = case_freeze_line();
-+    fall = plan_access(ACCESS_WRITE, int'(apb_fall_count) + 1, int'(core_edge) + 4 + freeze_line + COMMAND_EDGE,
-+                       GATE_NEVER, command_edge);
++    plan_access(ACCESS_WRITE, int'(apb_fall_count) + 1, int'(core_edge) + 4 + freeze_line + COMMAND_EDGE, GATE_NEVER,
++                fall, command_edge);
 +    freeze_edge = command_edge - COMMAND_EDGE;
 +    cut_line = freeze_line + 1;
 +    fork
@@ -607,9 +610,8 @@
 +        join
 +        apb_abandon = 1'b0;
 +        gate_start_aimed = 1'b0;
-+        on_plan = access_on_plan(ACCESS_WRITE, fall, command_edge);
-+        plan_text = access_text(ACCESS_WRITE);
 +        dropped = apb_abandoned;
++        check_plan(ACCESS_WRITE, fall, command_edge, on_plan, plan_text);
 +        $display("%0.1f ns START acts at edge %0d in the drain after edge %0d, dropped by an APB reset at edge %0d",
 +                 $realtime, command_edge, freeze_edge, apb_reset_edge);
 +        expect_not_readable = 1'b1;
@@ -756,7 +758,7 @@
    // Run
    // --------------------------------------------------------------------------
  
-@@ -3009,17 +3547,18 @@
+@@ -3064,17 +3604,18 @@
        seed = 1;
      end
      if ($value$plusargs("cases=%s", case_directory) == 0) begin
@@ -778,7 +780,7 @@
        report_fatal($sformatf("unknown test %s", test_name));
      end
      reset_both();
-@@ -3113,5 +3652,32 @@
+@@ -3168,5 +3709,32 @@
        end_test();
      end
    end
