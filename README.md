@@ -131,8 +131,9 @@ check, its bad case and the equivalence check; the early sign-off run on
 the placed DEF; `signoff run signoff/puppis_trig_eco.toml --only lock`;
 and for release 1.1 `signoff run signoff/puppis_trig_arming.toml --only
 lock,design,bench,coverage,mutants` on the patched RTL and testbench, the
-gate rules of the patched testbench and `signoff run
-signoff/puppis_trig_eco_arming.toml --only lock`.
+gate rules of the patched testbench, `signoff run
+signoff/puppis_trig_eco_arming.toml --only lock` and the twelve runs of the
+patched testbench at a `clk_core` period of 6.666 ns (`make periods-ci`).
 
 `make signoff` builds all four revisions from a clean checkout to GDS and the
 hand-off views, runs the whole sign-off of each, and then the scan shift
@@ -143,7 +144,9 @@ the bad case of every own check, and then the same for both revisions of
 release 1.1 (`make arming-signoff`). `make eco` builds the ECO revision
 alone, `make arming` both revisions with arming, and `make views` and
 `make arming-views` the hand-off views (`doc/integration.rst`).
-`make sim` runs the testbench in the simulator. `build/` must be a link
+`make sim` runs the testbench in the simulator, and `make periods` runs both
+testbenches at eight `clk_core` periods from 5 to 10 ns and writes the table
+`runs/period_table.rst` (`tb/README.rst`, section 9). `build/` must be a link
 to a folder outside the checkout, for example
 `ln -s /var/cache/puppis/build build`.
 
