@@ -402,7 +402,7 @@
        report_error($sformatf("STATUS %h after a stop past the wrap", status));
      end
      for (int line = 0; line < STOP_LINE + 60; line++) begin
-@@ -3050,6 +3241,355 @@
+@@ -3050,6 +3241,354 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -519,7 +519,7 @@
 +  // Refused writes in Run before and after the ARMED edge and in the drain after
 +  // the freeze. Each of the last three is placed to act in its span as early as
 +  // the bus allows, which at a clk_core period of 5 ns leaves no access to spare
-+  // before the drain.
++  // before the drain. The one in Drain acts 2 to 4 edges after the freeze.
 +  task automatic arming_run_writes;
 +    int    fall;
 +    int    command_edge;
@@ -540,22 +540,21 @@
 +        apb_expect_error(1'b1, ADDRESS_POST_COUNT, 32'h0000_0028, "0x00C write with PRE_COUNT 0 in Run");
 +        apb_check(ADDRESS_POST_COUNT, model_post_count, "0x00C after a refused write in Run");
 +
-+        plan_access(ACCESS_WRITE, int'(apb_fall_count) + 1, int'(core_edge), armed_edge - 1, fall, command_edge);
++        plan_access(ACCESS_WRITE, int'(apb_fall_count) + 1, int'(core_edge), armed_edge - 2, fall, command_edge);
 +        wait_for_fall(fall);
 +        apb_expect_error(1'b1, ADDRESS_POST_COUNT, 32'h01FF_0028, "0x00C write with PRE_COUNT 511 in Run");
 +        check_plan(ACCESS_WRITE, fall, command_edge, on_plan, plan_text);
 +        report_aim("arming_access.run_write", command_edge, on_plan,
 +                   $sformatf("%s, ARMED edge %0d", plan_text, armed_edge));
 +
-+        plan_access(ACCESS_WRITE, int'(apb_fall_count) + 1, armed_edge + 1, freeze_edge - 1, fall, command_edge);
++        plan_access(ACCESS_WRITE, int'(apb_fall_count) + 1, armed_edge + 1, freeze_edge - 2, fall, command_edge);
 +        wait_for_fall(fall);
 +        apb_expect_error(1'b1, ADDRESS_POST_COUNT, 32'h01FF_0028, "0x00C write in Run after the ARMED edge");
 +        check_plan(ACCESS_WRITE, fall, command_edge, on_plan, plan_text);
 +        report_aim("arming_access.armed_write", command_edge, on_plan,
 +                   $sformatf("%s, ARMED edge %0d", plan_text, armed_edge));
 +
-+        plan_access(ACCESS_WRITE, int'(apb_fall_count) + 1, freeze_edge + 1, freeze_edge + DRAIN_CYCLES, fall,
-+                    command_edge);
++        plan_access(ACCESS_WRITE, int'(apb_fall_count) + 1, freeze_edge + 2, freeze_edge + 4, fall, command_edge);
 +        wait_for_fall(fall);
 +        apb_expect_error(1'b1, ADDRESS_POST_COUNT, 32'h0000_0003, "0x00C write in Drain");
 +        $display("%0.1f ns 0x00C write in Drain acts at edge %0d, freeze at edge %0d", $realtime, command_edge,
@@ -758,7 +757,7 @@
    // Run
    // --------------------------------------------------------------------------
  
-@@ -3064,17 +3604,18 @@
+@@ -3064,17 +3603,18 @@
        seed = 1;
      end
      if ($value$plusargs("cases=%s", case_directory) == 0) begin
@@ -780,7 +779,7 @@
        report_fatal($sformatf("unknown test %s", test_name));
      end
      reset_both();
-@@ -3168,5 +3709,32 @@
+@@ -3168,5 +3708,32 @@
        end_test();
      end
    end
