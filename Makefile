@@ -434,7 +434,7 @@ netlist_checks = CHECK_NETLIST=$(1)/layout/final.v CHECK_CHAINS=$(OUT)/scan_chai
                  CHECKS=$(2)
 
 BAD_CASES := check-floorplan-bad scan-sim-bad scan-balance-bad four-state-bad idle-power-bad \
-             eco-check-floorplan-bad clock-network-bad views-check-bad gate-rules-bad
+             eco-check-floorplan-bad clock-network-bad views-check-bad gate-rules-bad periods-bad
 
 .PHONY: signoff bad-cases
 
