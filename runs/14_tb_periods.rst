@@ -57,8 +57,10 @@ testbench 35. The changes that a reader of the old runs should know:
   period, as it was at 8 ns.
 * ``drain`` places START and LOAD to act 2 edges after the freeze.
 * ``arming_access`` writes 0x00C with ``PRE_COUNT`` 511 at the first edge the
-  bus allows before the ``ARMED`` edge, rather than at line 90, because at 5 ns
-  the three writes before the drain did not fit otherwise.
+  bus allows at least two edges before the ``ARMED`` edge, rather than at line
+  90, because at 5 ns the three writes before the drain did not fit otherwise.
+  The write in Drain acts 2 to 4 edges after the freeze, the bound that the old
+  bench set through the read sample edge.
 * ``restart``, ``core_reset`` and ``drain`` start with a measurement
   acquisition, which adds about 770 core cycles to each. The release 1.1 runs
   had one already.
@@ -70,7 +72,7 @@ released sign-offs do not move.
 3. Runs
 =======
 
-``make -j 4 periods`` at commit fb8f6b7 ran all 21 runs of both testbenches at
+``make -j 4 periods`` at commit 3e6515e ran all 21 runs of both testbenches at
 eight periods in 19 seconds and wrote ``runs/period_table.rst``, which ends:
 
 ::
@@ -113,21 +115,24 @@ periods by hand, and passed.
 ==================
 
 ``signoff run CONFIG --only lock,design,bench,coverage,mutants`` passed for
-all four configurations before the change (commit 935e412) and after it
-(commit fb8f6b7). The table below gives the figures that moved and those that
-could have. The seconds are those of the bench and mutants groups, which
-include the bench's build.
+all four configurations before the change (commit 935e412) and after it, at
+commit fb8f6b7 for the two revisions of release 1.0 and at commit 3e6515e for
+the two with arming. The table below gives the figures that moved and those
+that could have. The seconds are those of the bench and mutants groups, which
+include the bench's build, and they vary by a few seconds from run to run on
+this machine. The arming configurations at commit fb8f6b7 gave 33.6 and
+32.4 s for the bench group.
 
 =========================  ==================  ==================  ==================  ==================
 Figure                     Base                ECO                 Base with arming    ECO with arming
 =========================  ==================  ==================  ==================  ==================
-Bench, s                   27.3 to 29.1        26.3 to 29.0        29.9 to 33.6        24.7 to 32.4
-RTL simulation, s          0.602 to 0.877      0.718 to 0.894      1.384 to 1.803      1.198 to 1.701
+Bench, s                   27.3 to 29.1        26.3 to 29.0        29.9 to 28.7        24.7 to 31.2
+RTL simulation, s          0.602 to 0.877      0.718 to 0.894      1.384 to 1.715      1.198 to 1.684
 Lines covered              572 of 577, same    572 of 577, same    591 of 595, same    591 of 595, same
 Branches covered           244 to 245 of 252   244 to 245 of 252   251 to 252 of 258   251 to 252 of 258
 Mutants caught, all        30 of 30, same      30 of 30, same      30 of 30, same      30 of 30, same
 Mutants caught, control    19 of 20, same      19 of 20, same      19 of 20, same      19 of 20, same
-Mutants, s                 123.1 to 119.3      126.3 to 128.8      128.5 to 141.9      117.0 to 131.5
+Mutants, s                 123.1 to 119.3      126.3 to 128.8      128.5 to 140.3      117.0 to 130.1
 Workload figures           same                same                same                same
 =========================  ==================  ==================  ==================  ==================
 
