@@ -109,7 +109,7 @@ refused as it should be:
 ``make gate-rules`` and ``make arming-gate-rules`` passed all 21 runs at 8 ns.
 The runs ``restart``, ``core_reset``, ``drain``, ``arming``, ``arming_wrap`` and
 ``arming_access`` were also run through ``tb_gate_rules`` at the other seven
-periods by hand, and passed.
+periods, outside any make target, and all 42 passed.
 
 4. Sign-off groups
 ==================
