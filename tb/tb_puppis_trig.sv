@@ -703,6 +703,38 @@ module tb_puppis_trig;
     return target_edge;
   endfunction
 
+  // Whether a read set up at setup_ps would tell the open candidates apart, as
+  // two of them outside the guard give different edges
+  function automatic bit crossing_splits(input longint setup_ps);
+    int first;
+    int seen;
+    seen = -1;
+    for (int rise = 0; rise < CROSSING_RISES; rise++) begin
+      first = core_edge_after(apb_rise_after_ps(setup_ps, rise));
+      if (crossing_rise_open(rise) && first >= 0) begin
+        for (int count = 0; count < CROSSING_EDGES; count++) begin
+          if (crossing_open[ACCESS_READ][rise][count]) begin
+            if (seen >= 0 && first + count != seen) begin
+              return 1'b1;
+            end
+            seen = first + count;
+          end
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Whether no open rising edge after setup_ps lies within the guard of a core edge
+  function automatic bit crossing_clear(input longint setup_ps);
+    for (int rise = 0; rise < CROSSING_RISES; rise++) begin
+      if (crossing_rise_open(rise) && core_edge_after(apb_rise_after_ps(setup_ps, rise)) < 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   // An access set up at setup_ps that was seen to sample or act at target_edge
   task automatic crossing_observe(input int kind, input longint setup_ps, input int target_edge, input string what);
     int first;
@@ -743,12 +775,17 @@ module tb_puppis_trig;
   endtask
 
   // Tests post their questions to one process, so the loops of the crossing are
-  // compiled once. A question either asks for the edge of an access set up at a
-  // given time, or for the first falling edge of clk_apb after `after_fall` at
-  // which an access set up samples or acts at an edge from first_edge to
+  // compiled once. A question asks for the edge of an access set up at a given
+  // time, or for the first falling edge of clk_apb after `after_fall` at which
+  // an access set up samples or acts at an edge from first_edge to last_edge,
+  // at which a read splits the open candidates, or at which no open rising edge
+  // is within the guard. The last two search only the falls up to the core edge
   // last_edge. A fall or edge that cannot be given is -1.
-  localparam int QUESTION_EDGE = 0;
-  localparam int QUESTION_PLAN = 1;
+  localparam int QUESTION_EDGE  = 0;
+  localparam int QUESTION_PLAN  = 1;
+  localparam int QUESTION_SPLIT = 2;
+  localparam int QUESTION_CLEAR = 3;
+  localparam int PLAN_FALLS     = 400;
 
   bit     crossing_asked = 1'b0;
   int     crossing_question;
@@ -767,8 +804,8 @@ module tb_puppis_trig;
       crossing_answer = -1;
       if (crossing_question == QUESTION_EDGE) begin
         crossing_answer = crossing_edge(crossing_kind, crossing_setup_ps);
-      end else begin
-        for (int fall = crossing_after_fall + 1; fall <= crossing_after_fall + 400; fall++) begin
+      end else if (crossing_question == QUESTION_PLAN) begin
+        for (int fall = crossing_after_fall + 1; fall <= crossing_after_fall + PLAN_FALLS; fall++) begin
           crossing_answer = crossing_edge(crossing_kind, apb_fall_ps(fall));
           if (crossing_answer >= crossing_first_edge && crossing_answer <= crossing_last_edge) begin
             crossing_fall = fall;
@@ -777,6 +814,14 @@ module tb_puppis_trig;
         end
         if (crossing_fall < 0) begin
           crossing_answer = -1;
+        end
+      end else begin
+        for (int fall = crossing_after_fall + 1; apb_fall_ps(fall) < core_edge_ps(crossing_last_edge); fall++) begin
+          if (crossing_question == QUESTION_SPLIT ? crossing_splits(apb_fall_ps(fall))
+                                                  : crossing_clear(apb_fall_ps(fall))) begin
+            crossing_fall = fall;
+            break;
+          end
         end
       end
       crossing_asked = 1'b0;
@@ -803,6 +848,17 @@ module tb_puppis_trig;
     wait (crossing_asked == 1'b0);
     fall = crossing_fall;
     target_edge = crossing_answer;
+  endtask
+
+  // First fall after after_fall, set up no later than core edge last_edge, at
+  // which an access meets the question, or -1
+  task automatic find_fall(input int question, input int after_fall, input int last_edge, output int fall);
+    crossing_question = question;
+    crossing_after_fall = after_fall;
+    crossing_last_edge = last_edge;
+    crossing_asked = 1'b1;
+    wait (crossing_asked == 1'b0);
+    fall = crossing_fall;
   endtask
 
   // The next access posted is set up at falling edge `fall`, which must lie ahead
@@ -1776,8 +1832,11 @@ module tb_puppis_trig;
   // RING_POINTER reads and a STOP during an acquisition without gaps. The pointer
   // moves at every edge there, so each read shows the edge that it sampled, and
   // the rows written show the edge at which the STOP acted. Idle cycles of 0 to
-  // 2 between the reads vary the phase of their setup edges. Tests post the
-  // measurement to one process, so its body is compiled once.
+  // 2 between the reads vary the phase of their setup edges. Further reads are
+  // then set up where the candidates left disagree, and the STOP where none of
+  // their rising edges is within the guard, so that it gives the write edge for
+  // each of them. Tests post the measurement to one process, so its body is
+  // compiled once.
   bit measure_pending = 1'b0;
 
   task automatic measure_crossing;
@@ -1786,14 +1845,17 @@ module tb_puppis_trig;
   endtask
 
   initial begin : crossing_measurement
-    localparam int READS = 10;
+    localparam int READS       = 10;
+    localparam int SPLIT_READS = 6;
     logic [31:0] pointer;
     logic [31:0] status;
     longint      stop_setup;
     int          lines;
+    int          last_setup;
+    int          fall;
     forever begin
       wait (measure_pending == 1'b1);
-      lines = int'(real'(READS) * 10.0 * APB_PERIOD / core_period) + 80;
+      lines = int'(real'(READS + SPLIT_READS) * 10.0 * APB_PERIOD / core_period) + 80;
       if (lines > RING_ROWS) begin
         lines = RING_ROWS;
       end
@@ -1805,8 +1867,19 @@ module tb_puppis_trig;
         stream_case(lines);
         begin
           wait (stream_line >= 16);
-          for (int read = 0; read < READS; read++) begin
-            apb_cycles(read % 3);
+          // Accesses set up after last_setup could act after the stream has ended.
+          last_setup = int'(line0_edge) + lines - NON_LIVE_BLOCKS - RING_WRITE_EDGE - CROSSING_EDGES
+                       - int'(real'(CROSSING_RISES) * APB_PERIOD / core_period) - 2;
+          for (int read = 0; read < READS + SPLIT_READS; read++) begin
+            if (read < READS) begin
+              apb_cycles(read % 3);
+            end else begin
+              find_fall(QUESTION_SPLIT, int'(apb_fall_count) + 1, last_setup, fall);
+              if (fall < 0) begin
+                break;
+              end
+              wait_for_fall(fall);
+            end
             apb_read(ADDRESS_RING_POINTER, pointer);
             if (pointer > 0 && int'(pointer) < lines - NON_LIVE_BLOCKS) begin
               crossing_observe(ACCESS_READ, apb_setup_ps,
@@ -1814,6 +1887,8 @@ module tb_puppis_trig;
                                "RING_POINTER read");
             end
           end
+          find_fall(QUESTION_CLEAR, int'(apb_fall_count) + 1, last_setup, fall);
+          wait_for_fall(fall);
           expect_not_readable = 1'b0;
           apb_write(ADDRESS_CONTROL, COMMAND_STOP);
           stop_setup = apb_setup_ps;

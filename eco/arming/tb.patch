@@ -34,7 +34,7 @@
  
    // --------------------------------------------------------------------------
    // Clocks, resets and ports
-@@ -846,6 +850,8 @@
+@@ -902,6 +906,8 @@
    int unsigned apb_start_edge;
    int unsigned apb_end_edge;
    int          apb_wait_cycles;
@@ -43,7 +43,7 @@
  
    // One process drives the bus and checks every access, and the tasks below only
    // post an access. The simulators expand a task at each call, so this keeps the
-@@ -934,7 +940,13 @@
+@@ -990,7 +996,13 @@
          @(negedge clk_apb);
          apb_penable = 1'b1;
          waited = 0;
@@ -57,7 +57,7 @@
            if (rst_apb_n === 1'b1 && apb_pready !== 1'b0 && checking) begin
              report_error($sformatf("apb_pready unknown during access to %h", apb_command_address));
            end
-@@ -944,6 +956,13 @@
+@@ -1000,6 +1012,13 @@
            waited = waited + 1;
            @(negedge clk_apb);
          end
@@ -71,7 +71,7 @@
          apb_wait_cycles = waited;
          apb_result_data = apb_prdata;
          apb_result_error = apb_pslverr;
-@@ -966,6 +985,10 @@
+@@ -1022,6 +1041,10 @@
        end
  
        // outcome
@@ -82,7 +82,7 @@
        if ($isunknown(apb_result_error)) begin
          report_error($sformatf("apb_pslverr unknown at the end of access to %h", apb_command_address));
        end else if (!apb_command_write && apb_result_error === 1'b0 && $isunknown(apb_result_data)) begin
-@@ -1047,14 +1070,32 @@
+@@ -1103,14 +1126,32 @@
      wait_status(STATUS_LOADING, 32'd0, 50, status);
    endtask
  
@@ -115,7 +115,7 @@
    endtask
  
    task automatic perform_stop(output logic [31:0] status);
-@@ -1104,9 +1145,10 @@
+@@ -1160,9 +1201,10 @@
      for (int index = 0; index < 16; index++) begin
        case_config[index] = 32'hx;
      end
@@ -129,7 +129,7 @@
        return;
      end
      if (case_config[1] == 32'd0 || case_config[1] > STREAM_DEPTH || case_config[2] >= RING_ROWS) begin
-@@ -1138,6 +1180,30 @@
+@@ -1194,6 +1236,30 @@
      return case_config[12][0];
    endfunction
  
@@ -160,7 +160,7 @@
    function automatic int case_freeze_line();
      return case_config[12][0] ? int'(case_config[13]) : -1;
    endfunction
-@@ -1497,7 +1563,11 @@
+@@ -1553,7 +1619,11 @@
    task automatic perform_case_stream(input int extra_lines);
      int total;
      total = case_length + TRIG_TAIL + extra_lines;
@@ -173,7 +173,7 @@
      compare_trig(0, total - 1);
    endtask
  
-@@ -1540,7 +1610,7 @@
+@@ -1596,7 +1666,7 @@
        wait_status(STATUS_READABLE, STATUS_READABLE, 50, status);
      end
      expect_not_readable = 1'b0;
@@ -182,7 +182,7 @@
    endtask
  
    task automatic perform_case_readback;
-@@ -1552,6 +1622,125 @@
+@@ -1608,6 +1678,125 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -308,7 +308,7 @@
    // Procedure runner
    // --------------------------------------------------------------------------
  
-@@ -1822,7 +2011,7 @@
+@@ -1897,7 +2086,7 @@
        tail_valid = 1'b0;
        wait_status(STATUS_READABLE, STATUS_READABLE, 50, status);
        apb_read(ADDRESS_RING_POINTER, pointer);
@@ -317,7 +317,7 @@
          report_error($sformatf("crossing measurement: STATUS %h, RING_POINTER %0d after a STOP in %0d lines", status,
                                 pointer, lines));
        end else begin
-@@ -1886,7 +2075,7 @@
+@@ -1961,7 +2150,7 @@
      stop_and_wait_idle(status);
      apb_read(ADDRESS_RING_POINTER, pointer);
      rows = rows + int'((pointer - pointer_last) & 32'h1FF);
@@ -326,7 +326,7 @@
        report_error($sformatf("throughput acquisition: STATUS %h", status));
      end
      if (rows != LINES - NON_LIVE_BLOCKS) begin
-@@ -1932,7 +2121,7 @@
+@@ -2007,7 +2196,7 @@
  
      // Block 24 is row 20 and the freeze writes row 23, where b is already 15.
      case_name = "latency";
@@ -335,7 +335,7 @@
      capture_clear_list();
      for (int index = 0; index < 24; index++) begin
        row = 128'd0;
-@@ -2086,7 +2275,8 @@
+@@ -2161,7 +2350,8 @@
      compare_trig_truncated(last_block_line + TRIGGER_LATENCY - 1, stream_recorded - 1);
  
      event_line = first_event_line();
@@ -345,7 +345,7 @@
      if (event_line >= 0 && event_line <= last_block_line + TRIGGER_LATENCY - 1) begin
        status_expected = status_expected | STATUS_TRIGGERED;
        if (position !== case_config[10]) begin
-@@ -2474,9 +2664,10 @@
+@@ -2549,9 +2739,10 @@
        begin
          wait (stream_line >= 8);
          apb_read(ADDRESS_STATUS, value);
@@ -357,7 +357,7 @@
          apb_check(ADDRESS_SET_SELECT, model_set_select, "SET_SELECT during the stream");
          apb_check(ADDRESS_TRIGGER_MODE, model_trigger_mode, "TRIGGER_MODE during the stream");
          apb_read(ADDRESS_RING_POINTER, value);
-@@ -2504,7 +2695,7 @@
+@@ -2579,7 +2770,7 @@
      apb_write(ADDRESS_CONTROL, COMMAND_START);
      apb_write(ADDRESS_CONTROL, 32'd0);
      check_settings("settings after refused writes in Run");
@@ -366,7 +366,7 @@
      apb_check(ADDRESS_STATUS, status, "STATUS in Run after the stream");
      apb_check(ADDRESS_RING_POINTER, case_config[11], "RING_POINTER in Run after the stream");
      case_finish();
-@@ -2512,7 +2703,7 @@
+@@ -2587,7 +2778,7 @@
  
      // after the acquisition
      apb_write(ADDRESS_CONTROL, COMMAND_STOP);
@@ -375,7 +375,7 @@
      apb_check(coef_address(case_set), case_config[3], "COEF low after the acquisition");
      apb_check(coef_address(case_set) + 14'd4, case_config[4], "COEF high after the acquisition");
      apb_check(offset_address(case_set), case_config[5], "OFFSET after the acquisition");
-@@ -2657,7 +2848,7 @@
+@@ -2732,7 +2923,7 @@
  
      // every written row holds zeros
      stop_and_wait_idle(status);
@@ -384,7 +384,7 @@
      capture_clear_list();
      for (int row = 0; row < LINES - NON_LIVE_BLOCKS; row++) begin
        for (int pair = 0; pair < 4; pair++) begin
-@@ -2883,7 +3074,7 @@
+@@ -2958,7 +3149,7 @@
                 $sformatf("STOP ended at edge %0d, reset from edge %0d to %0d", apb_end_edge, apb_reset_edge,
                           release_edge));
      wait_status(STATUS_READABLE, STATUS_READABLE, 50, status);
@@ -393,7 +393,7 @@
      check_settings("settings after the APB resets");
      case_readback();
    endtask
-@@ -2925,7 +3116,7 @@
+@@ -3000,7 +3191,7 @@
      tail_valid = 1'b0;
      wait_status(STATUS_READABLE, STATUS_READABLE, 50, status);
      apb_read(ADDRESS_RING_POINTER, pointer);
@@ -402,7 +402,7 @@
        report_error($sformatf("STATUS %h after a stop past the wrap", status));
      end
      for (int line = 0; line < STOP_LINE + 60; line++) begin
-@@ -3050,6 +3241,354 @@
+@@ -3125,6 +3316,354 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -757,7 +757,7 @@
    // Run
    // --------------------------------------------------------------------------
  
-@@ -3064,17 +3603,18 @@
+@@ -3139,17 +3678,18 @@
        seed = 1;
      end
      if ($value$plusargs("cases=%s", case_directory) == 0) begin
@@ -779,7 +779,7 @@
        report_fatal($sformatf("unknown test %s", test_name));
      end
      reset_both();
-@@ -3168,5 +3708,32 @@
+@@ -3243,5 +3783,32 @@
        end_test();
      end
    end
