@@ -2217,6 +2217,7 @@ module tb_puppis_trig;
     bit          watching;
     int          release_edge;
     int          command_edge;
+    int          fall;
 
     capture_clear_list();
     for (int row = 0; row < rows; row++) begin
@@ -2234,6 +2235,13 @@ module tb_puppis_trig;
       capture_run(0, 100, response_percent, 1'b0);
       begin
         core_cycles(delay_cycles);
+
+        // a START that must act before the release is set up where its edge is known
+        if (release_cycles > 0) begin
+          plan_access(ACCESS_WRITE, int'(apb_fall_count) + 1, int'(core_edge) + 1, int'(core_edge) + release_cycles,
+                      fall, command_edge);
+          wait_for_fall(fall);
+        end
         apb_write(ADDRESS_CONTROL, COMMAND_START);
         access_edge(ACCESS_WRITE, apb_setup_ps, command_edge);
         expect_not_readable = 1'b1;
@@ -2607,8 +2615,23 @@ module tb_puppis_trig;
   // Test core_reset
   // --------------------------------------------------------------------------
 
+  // First fall at which a write set up acts at a known edge that comes more
+  // than the guard after lead_ps from its setup, or -1
+  task automatic plan_cut_write(input longint lead_ps, output int fall);
+    int command_edge;
+    fall = -1;
+    for (int next = int'(apb_fall_count) + 2; next <= int'(apb_fall_count) + PLAN_FALLS; next++) begin
+      access_edge(ACCESS_WRITE, apb_fall_ps(next), command_edge);
+      if (command_edge >= 0 && apb_fall_ps(next) + lead_ps + CROSSING_GUARD_PS < core_edge_ps(command_edge)) begin
+        fall = next;
+        break;
+      end
+    end
+  endtask
+
   // Core reset while a write waits for the core, `apb_edges` falling APB edges
-  // after setup. The reset must come before the edge at which the write would act.
+  // after setup. The reset must come before the edge at which the write would
+  // act, so the write is set up where the crossing gives that edge.
   task automatic write_under_core_reset(input logic [13:0] address, input logic [31:0] data, input int apb_edges,
                                         input string label);
     logic [31:0] unused;
@@ -2616,6 +2639,9 @@ module tb_puppis_trig;
     int unsigned reset_edge;
     longint      reset_ps;
     int          command_edge;
+    int          fall;
+    plan_cut_write(longint'(apb_edges) * apb_period_ps, fall);
+    wait_for_fall(fall);
     fork
       begin
         apb_transfer(1'b1, address, data, unused, error);
@@ -2649,6 +2675,9 @@ module tb_puppis_trig;
     longint      reset_ps;
     longint      release_ps;
     int          command_edge;
+    int          fall;
+    plan_cut_write(apb_period_ps + core_period_ps, fall);
+    wait_for_fall(fall);
     fork
       begin
         apb_transfer(1'b1, address, data, unused, error);

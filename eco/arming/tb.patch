@@ -345,7 +345,7 @@
      if (event_line >= 0 && event_line <= last_block_line + TRIGGER_LATENCY - 1) begin
        status_expected = status_expected | STATUS_TRIGGERED;
        if (position !== case_config[10]) begin
-@@ -2549,9 +2739,10 @@
+@@ -2557,9 +2747,10 @@
        begin
          wait (stream_line >= 8);
          apb_read(ADDRESS_STATUS, value);
@@ -357,7 +357,7 @@
          apb_check(ADDRESS_SET_SELECT, model_set_select, "SET_SELECT during the stream");
          apb_check(ADDRESS_TRIGGER_MODE, model_trigger_mode, "TRIGGER_MODE during the stream");
          apb_read(ADDRESS_RING_POINTER, value);
-@@ -2579,7 +2770,7 @@
+@@ -2587,7 +2778,7 @@
      apb_write(ADDRESS_CONTROL, COMMAND_START);
      apb_write(ADDRESS_CONTROL, 32'd0);
      check_settings("settings after refused writes in Run");
@@ -366,7 +366,7 @@
      apb_check(ADDRESS_STATUS, status, "STATUS in Run after the stream");
      apb_check(ADDRESS_RING_POINTER, case_config[11], "RING_POINTER in Run after the stream");
      case_finish();
-@@ -2587,7 +2778,7 @@
+@@ -2595,7 +2786,7 @@
  
      // after the acquisition
      apb_write(ADDRESS_CONTROL, COMMAND_STOP);
@@ -375,7 +375,7 @@
      apb_check(coef_address(case_set), case_config[3], "COEF low after the acquisition");
      apb_check(coef_address(case_set) + 14'd4, case_config[4], "COEF high after the acquisition");
      apb_check(offset_address(case_set), case_config[5], "OFFSET after the acquisition");
-@@ -2732,7 +2923,7 @@
+@@ -2761,7 +2952,7 @@
  
      // every written row holds zeros
      stop_and_wait_idle(status);
@@ -384,7 +384,7 @@
      capture_clear_list();
      for (int row = 0; row < LINES - NON_LIVE_BLOCKS; row++) begin
        for (int pair = 0; pair < 4; pair++) begin
-@@ -2958,7 +3149,7 @@
+@@ -2987,7 +3178,7 @@
                 $sformatf("STOP ended at edge %0d, reset from edge %0d to %0d", apb_end_edge, apb_reset_edge,
                           release_edge));
      wait_status(STATUS_READABLE, STATUS_READABLE, 50, status);
@@ -393,7 +393,7 @@
      check_settings("settings after the APB resets");
      case_readback();
    endtask
-@@ -3000,7 +3191,7 @@
+@@ -3029,7 +3220,7 @@
      tail_valid = 1'b0;
      wait_status(STATUS_READABLE, STATUS_READABLE, 50, status);
      apb_read(ADDRESS_RING_POINTER, pointer);
@@ -402,7 +402,7 @@
        report_error($sformatf("STATUS %h after a stop past the wrap", status));
      end
      for (int line = 0; line < STOP_LINE + 60; line++) begin
-@@ -3125,6 +3316,354 @@
+@@ -3154,6 +3345,354 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -757,7 +757,7 @@
    // Run
    // --------------------------------------------------------------------------
  
-@@ -3139,17 +3678,18 @@
+@@ -3168,17 +3707,18 @@
        seed = 1;
      end
      if ($value$plusargs("cases=%s", case_directory) == 0) begin
@@ -779,7 +779,7 @@
        report_fatal($sformatf("unknown test %s", test_name));
      end
      reset_both();
-@@ -3243,5 +3783,32 @@
+@@ -3272,5 +3812,32 @@
        end_test();
      end
    end
