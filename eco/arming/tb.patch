@@ -402,7 +402,7 @@
        report_error($sformatf("STATUS %h after a stop past the wrap", status));
      end
      for (int line = 0; line < STOP_LINE + 60; line++) begin
-@@ -3154,6 +3345,354 @@
+@@ -3154,6 +3345,359 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -519,7 +519,10 @@
 +  // Refused writes in Run before and after the ARMED edge and in the drain after
 +  // the freeze. Each of the last three is placed to act in its span as early as
 +  // the bus allows, which at a clk_core period of 5 ns leaves no access to spare
-+  // before the drain. The one in Drain acts 2 to 4 edges after the freeze.
++  // before the drain. The one in Drain acts 2 to 4 edges after the freeze. The
++  // act edges of writes set up at successive falling edges of clk_apb can lie
++  // four core edges apart, so the stream starts where a write can act 2 edges
++  // after the freeze.
 +  task automatic arming_run_writes;
 +    int    fall;
 +    int    command_edge;
@@ -531,8 +534,10 @@
 +    load_case("arm_count100");
 +    case_setup();
 +    start_acquisition();
++    plan_access(ACCESS_WRITE, int'(apb_fall_count) + 1, int'(core_edge) + 4 + case_freeze_line() + 2, GATE_NEVER,
++                fall, command_edge);
 +    fork
-+      stream_case(case_length + TRIG_TAIL);
++      stream_case_at(command_edge - case_freeze_line() - 2, case_length + TRIG_TAIL);
 +      begin
 +        wait (stream_line >= 1);
 +        armed_edge = int'(line0_edge) + case_armed_line();
@@ -757,7 +762,7 @@
    // Run
    // --------------------------------------------------------------------------
  
-@@ -3168,17 +3707,18 @@
+@@ -3168,17 +3712,18 @@
        seed = 1;
      end
      if ($value$plusargs("cases=%s", case_directory) == 0) begin
@@ -779,7 +784,7 @@
        report_fatal($sformatf("unknown test %s", test_name));
      end
      reset_both();
-@@ -3272,5 +3812,32 @@
+@@ -3272,5 +3817,32 @@
        end_test();
      end
    end
