@@ -618,11 +618,11 @@ module tb_puppis_trig;
   end
 
   function automatic longint core_edge_ps(input int target_edge);
-    return core_first_ps + longint'(target_edge - 1) * core_period_ps;
+    return core_first_ps + (longint'(target_edge) - 1) * core_period_ps;
   endfunction
 
   function automatic longint apb_fall_ps(input int fall);
-    return apb_first_fall_ps + longint'(fall - 1) * apb_period_ps;
+    return apb_first_fall_ps + (longint'(fall) - 1) * apb_period_ps;
   endfunction
 
   // Rising edge of clk_apb after a time, 0 being the first one after it
