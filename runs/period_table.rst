@@ -1,11 +1,11 @@
 .. Made by make periods (scripts/period_table.py) from the run logs. Do not edit.
 
-====================================
+==================================
 Testbench runs at clk_core periods
-====================================
+==================================
 
 Each cell gives the result of one run and the aims that it hit of those
-that it planned. clk_apb runs at 20 ns in every run. The row
+that it planned, at seed 1. clk_apb runs at 20 ns in every run. The row
 ``(measured)`` gives the clk_core period that the bench measured, in ps.
 A cell marked ``!`` failed or holds a fault that the list below the
 tables gives.
@@ -28,6 +28,36 @@ drain       PASS 3/3  PASS 3/3  PASS 3/3  PASS 3/3  PASS 3/3  PASS 3/3  PASS 3/3
 seed        PASS 0/0  PASS 0/0  PASS 0/0  PASS 0/0  PASS 0/0  PASS 0/0  PASS 0/0  PASS 0/0
 ==========  ========  ========  ========  ========  ========  ========  ========  ========
 
+==========  ========  ========  ========  ========  ========  ========  ========  ========
+Run         5.1 ns    5.333 ns  5.5 ns    6.3 ns    6.5 ns    6.6 ns    6.7 ns    7.5 ns
+==========  ========  ========  ========  ========  ========  ========  ========  ========
+(measured)  5100      5334      5500      6300      6500      6600      6700      7500
+workload    PASS 0/0  PASS 0/0  PASS 0/0  PASS 0/0  PASS 0/0  PASS 0/0  PASS 0/0  PASS 0/0
+datapath    PASS 0/0  PASS 0/0  PASS 0/0  PASS 0/0  PASS 0/0  PASS 0/0  PASS 0/0  PASS 0/0
+restart     PASS 1/1  PASS 1/1  PASS 1/1  PASS 1/1  PASS 1/1  PASS 1/1  PASS 1/1  PASS 1/1
+capture     PASS 0/0  PASS 0/0  PASS 0/0  PASS 0/0  PASS 0/0  PASS 0/0  PASS 0/0  PASS 0/0
+apb         PASS 0/0  PASS 0/0  PASS 0/0  PASS 0/0  PASS 0/0  PASS 0/0  PASS 0/0  PASS 0/0
+core_reset  PASS 4/4  PASS 4/4  PASS 4/4  PASS 4/4  PASS 4/4  PASS 4/4  PASS 4/4  PASS 4/4
+apb_reset   PASS 2/2  PASS 2/2  PASS 2/2  PASS 2/2  PASS 2/2  PASS 2/2  PASS 2/2  PASS 2/2
+drain       PASS 3/3  PASS 3/3  PASS 3/3  PASS 3/3  PASS 3/3  PASS 3/3  PASS 3/3  PASS 3/3
+seed        PASS 0/0  PASS 0/0  PASS 0/0  PASS 0/0  PASS 0/0  PASS 0/0  PASS 0/0  PASS 0/0
+==========  ========  ========  ========  ========  ========  ========  ========  ========
+
+==========  ========  ========  ========
+Run         8.7 ns    9.3 ns    9.75 ns
+==========  ========  ========  ========
+(measured)  8700      9300      9750
+workload    PASS 0/0  PASS 0/0  PASS 0/0
+datapath    PASS 0/0  PASS 0/0  PASS 0/0
+restart     PASS 1/1  PASS 1/1  PASS 1/1
+capture     PASS 0/0  PASS 0/0  PASS 0/0
+apb         PASS 0/0  PASS 0/0  PASS 0/0
+core_reset  PASS 4/4  PASS 4/4  PASS 4/4
+apb_reset   PASS 2/2  PASS 2/2  PASS 2/2
+drain       PASS 3/3  PASS 3/3  PASS 3/3
+seed        PASS 0/0  PASS 0/0  PASS 0/0
+==========  ========  ========  ========
+
 Release 1.1 testbench (eco/arming/design.json)
 ----------------------------------------------
 
@@ -49,9 +79,45 @@ arming_wrap    PASS 12/12  PASS 12/12  PASS 12/12  PASS 12/12  PASS 12/12  PASS 
 arming_access  PASS 5/5    PASS 5/5    PASS 5/5    PASS 5/5    PASS 5/5    PASS 5/5    PASS 5/5    PASS 5/5
 =============  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
+=============  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+Run            5.1 ns      5.333 ns    5.5 ns      6.3 ns      6.5 ns      6.6 ns      6.7 ns      7.5 ns
+=============  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+(measured)     5100        5334        5500        6300        6500        6600        6700        7500
+workload       PASS 0/0    PASS 0/0    PASS 0/0    PASS 0/0    PASS 0/0    PASS 0/0    PASS 0/0    PASS 0/0
+datapath       PASS 0/0    PASS 0/0    PASS 0/0    PASS 0/0    PASS 0/0    PASS 0/0    PASS 0/0    PASS 0/0
+restart        PASS 1/1    PASS 1/1    PASS 1/1    PASS 1/1    PASS 1/1    PASS 1/1    PASS 1/1    PASS 1/1
+capture        PASS 0/0    PASS 0/0    PASS 0/0    PASS 0/0    PASS 0/0    PASS 0/0    PASS 0/0    PASS 0/0
+apb            PASS 0/0    PASS 0/0    PASS 0/0    PASS 0/0    PASS 0/0    PASS 0/0    PASS 0/0    PASS 0/0
+core_reset     PASS 4/4    PASS 4/4    PASS 4/4    PASS 4/4    PASS 4/4    PASS 4/4    PASS 4/4    PASS 4/4
+apb_reset      PASS 2/2    PASS 2/2    PASS 2/2    PASS 2/2    PASS 2/2    PASS 2/2    PASS 2/2    PASS 2/2
+drain          PASS 3/3    PASS 3/3    PASS 3/3    PASS 3/3    PASS 3/3    PASS 3/3    PASS 3/3    PASS 3/3
+seed           PASS 0/0    PASS 0/0    PASS 0/0    PASS 0/0    PASS 0/0    PASS 0/0    PASS 0/0    PASS 0/0
+arming         PASS 8/8    PASS 8/8    PASS 8/8    PASS 8/8    PASS 8/8    PASS 8/8    PASS 8/8    PASS 8/8
+arming_wrap    PASS 12/12  PASS 12/12  PASS 12/12  PASS 12/12  PASS 12/12  PASS 12/12  PASS 12/12  PASS 12/12
+arming_access  PASS 5/5    PASS 5/5    PASS 5/5    PASS 5/5    PASS 5/5    PASS 5/5    PASS 5/5    PASS 5/5
+=============  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+
+=============  ==========  ==========  ==========
+Run            8.7 ns      9.3 ns      9.75 ns
+=============  ==========  ==========  ==========
+(measured)     8700        9300        9750
+workload       PASS 0/0    PASS 0/0    PASS 0/0
+datapath       PASS 0/0    PASS 0/0    PASS 0/0
+restart        PASS 1/1    PASS 1/1    PASS 1/1
+capture        PASS 0/0    PASS 0/0    PASS 0/0
+apb            PASS 0/0    PASS 0/0    PASS 0/0
+core_reset     PASS 4/4    PASS 4/4    PASS 4/4
+apb_reset      PASS 2/2    PASS 2/2    PASS 2/2
+drain          PASS 3/3    PASS 3/3    PASS 3/3
+seed           PASS 0/0    PASS 0/0    PASS 0/0
+arming         PASS 8/8    PASS 8/8    PASS 8/8
+arming_wrap    PASS 12/12  PASS 12/12  PASS 12/12
+arming_access  PASS 5/5    PASS 5/5    PASS 5/5
+=============  ==========  ==========  ==========
+
 Faults
 ------
 
 None.
 
-168 of 168 runs passed with every aim hit.
+399 of 399 runs passed with every aim hit.
