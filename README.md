@@ -144,9 +144,12 @@ the bad case of every own check, and then the same for both revisions of
 release 1.1 (`make arming-signoff`). `make eco` builds the ECO revision
 alone, `make arming` both revisions with arming, and `make views` and
 `make arming-views` the hand-off views (`doc/integration.rst`).
-`make sim` runs the testbench in the simulator, and `make periods` runs both
-testbenches at eight `clk_core` periods from 5 to 10 ns and writes the table
-`runs/period_table.rst` (`tb/README.rst`, section 9). `build/` must be a link
+`make sim` runs the testbench in the simulator. `make periods` runs both
+testbenches at nineteen `clk_core` periods from 5 to 10 ns and writes the
+table `runs/period_table.rst`, and `make periods-sweep` runs them at seeds 1
+and 2 at every period from 5 to 10 ns in steps of 0.05 ns and eight more and
+writes the summary `runs/period_sweep.rst` (`tb/README.rst`, section 9).
+`build/` must be a link
 to a folder outside the checkout, for example
 `ln -s /var/cache/puppis/build build`.
 
