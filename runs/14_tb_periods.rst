@@ -143,7 +143,160 @@ still mutant 101, the data path gate, which the gate rules catch. A Verilator
 build of the release 1.0 bench alone took 37 seconds against 33 before. A first version of the change, which expanded
 the crossing into every test, had taken the bench group to 41 to 58 seconds.
 
-5. Not checked
+5. Any period from 5 to 10 ns
+=============================
+
+5.1 Cause
+---------
+
+A probe of the testbench at commit 27336bb in Verilator builds, at 23
+periods from 5.0 to 10.0 ns and seeds 1 and 2, ended 56 of 966 runs in
+``BENCH FAIL``. That probe was not repeated for this record, but failures of
+``core_reset`` at 6.5 ns and ``drain`` at 6.6 ns were reproduced in the
+simulator. The sweep of section 5.3, run on that testbench in the simulator
+at seed 1 outside any make target, failed 91 of 2,289 runs at 31 periods,
+and the same 31 periods at seed 2 failed the same runs. Every failure was an
+aim at edge -1, for which the bench found no falling edge of ``clk_apb`` at
+which its crossing gave one edge. The lines below are from those runs:
+
+::
+
+    5.1 ns    crossing from 10 reads and 1 writes, ... read 1+2 write 1+0 write 1+1 ... write 1+15
+    6.6 ns    aim drain.start at edge -1 missed: set up at fall 905, its edge -1, freeze at edge 2799
+    6.5 ns    aim core_reset.window_write_early at edge -1 missed: core reset at 8573700 ps, write set up at 8553700 ps
+    5.333 ns  aim arming_access.drain_write at edge -1 missed: set up at fall 658, its edge 2476
+
+There were three causes. The table below gives the periods of the sweep at
+which each one failed a run.
+
+==============================================  ===========================================================
+Cause                                           Periods
+==============================================  ===========================================================
+STOP of the measurement within the guard, so    5.1, 6.3, 6.6, 6.85, 7.5, 8.7 ns (``restart.stop``,
+that one rising edge kept all 16 write counts   ``arming.stop_after``, ``arming_access.run_write``,
+and no write could be placed after it           ``drain.start``)
+Access set up at the next falling edge and      ``core_reset`` at 5.1, 5.45, 6.05, 6.3, 6.5, 6.6, 6.85, 7.5,
+judged afterwards, at a falling edge whose      8.05, 8.2, 8.6, 8.7, 9.1, 9.25, 9.35, 9.4, 9.55, 9.7, 9.75,
+rising edge lay within the guard or at which    9.9 ns, ``drain.start_held`` at 6.2, 6.7, 8.7, 8.9, 9.3 ns
+the candidates disagreed
+Span of three edges after the freeze that no    ``arming_access.drain_write`` at 5.2, 5.333, 5.35, 5.45,
+usable falling edge reached, with the stream    5.5, 5.6, 6.2, 6.4, 6.55, 9.1, 9.25, 9.3, 9.4 ns
+started at once
+==============================================  ===========================================================
+
+At the periods of the first row, the second and third causes could not be
+told apart from the first. Below 6.67 ns, writes set up at successive
+falling edges act three or four core edges apart, so a span of three can lie
+between them. Above it, the falling edges that reached the span had a rising
+edge within the guard or disagreeing candidates. The search of 400 falling
+edges was not a cause. A plan with a bounded span gains nothing from falling
+edges past it, and the plans without one failed because the crossing gave no
+write edge at all.
+
+5.2 Fix
+-------
+
+The crossing measurement now adds up to six ``RING_POINTER`` reads after its
+ten, each set up at the first falling edge at which two remaining candidates
+give different edges outside the guard, and sets up its STOP at the first
+falling edge at which no remaining candidate lies within the guard. The
+writes cut by a core reset and the START of ``drain.start_held`` are set up
+at the first falling edge at which the crossing gives their edge and the
+reset or the release still comes on the right side of it. ``arming_access``
+starts its stream so that the write in Drain can act 2 edges after the
+freeze. The measurement acquisition is longer by six reads, 150 lines at
+8 ns, and the workload run is unchanged.
+
+No comparison was removed or widened. Every aim keeps the span that
+``tb/README.rst``, section 9.2 gives it, and an aim still fails the run when
+it misses. ``scripts/period_table.py`` now also fails a run that plans
+another number of aims than its test.
+
+The table below gives the runs that failed at the 31 periods of section 5.1
+at seeds 1 and 2 (1,302 runs) after each commit of the fix.
+
+========  ================================================================  ============
+Commit    Change                                                            Runs failed
+========  ================================================================  ============
+27336bb   before                                                            182
+1754240   reads that split the candidates, STOP clear of the guard          34
+2e7350a   cut writes and the held START set up where their edge is known    10
+ac991da   Drain write of ``arming_access`` placed through its stream        0
+========  ================================================================  ============
+
+5.3 Runs
+--------
+
+``make -j 6 periods-sweep`` at commit dfc004d ran both testbenches at seeds
+1 and 2 at every period from 5 to 10 ns in steps of 0.05 ns and at 6.666,
+6.6667, 6.667, 5.48, 5.333, 5.714, 7.777 and 9.999 ns, 4,578 runs in about
+6 minutes, and wrote ``runs/period_sweep.rst``, which ends:
+
+::
+
+    4578 of 4578 runs passed with every aim hit.
+
+Every run hit all of its aims, 20 of release 1.0 and 70 of release 1.1 at
+each period over both seeds. The crossing and every aimed edge came out the
+same at both seeds. ``make -j 6 periods`` then wrote ``runs/period_table.rst``
+from the same logs, 399 of 399 runs at the nineteen periods at seed 1, and
+``make periods-ci`` passed its twelve runs.
+
+The measurement added one read in 396 of the 1,962 runs that measure the
+crossing and two in 36. More than one candidate remained at 13 periods
+(``tb/README.rst``, section 9.1). Of the 248,718 ``STATUS`` reads of the
+``arming`` and ``arming_wrap`` runs, 5,760 were judged against their span,
+1,512 of them at 7.5 ns, where one of the three phases of the rising edges of
+``clk_apb`` lies 50 ps before a core edge.
+
+The same 4,578 runs passed in Verilator builds of both testbenches, made
+with the command of ``tb/README.rst``, section 6. That command had stopped
+on two width warnings that commit aa01087 added to the bench, which commit
+dfc004d removes. All 2,289 runs of both testbenches at seed 1 passed the
+gate rules through ``tb_gate_rules`` at the 109 periods, outside any make
+target, and ``make gate-rules`` and ``make arming-gate-rules`` passed their
+21 runs at 8 ns. ``make periods-bad`` refused the missed aim, the dropped aim
+and the missing log in both the table and the summary, which printed:
+
+::
+
+    FAULT release_1.1 drain at 6.666 ns, seed 1: no log
+    FAULT release_1.1 arming at 6.666 ns, seed 1: aim arm_count100.armed at edge 1624 missed
+    FAULT release_1.1 arming at 6.666 ns, seed 1: AIMS 8 of 8, but 7 of 8 AIM lines hit
+    FAULT release_1.1 arming_wrap at 6.666 ns, seed 1: 11 aims planned, 12 expected
+    9 passed, 3 failed
+
+5.4 Sign-off groups
+-------------------
+
+``signoff run CONFIG -j 6 --only lock,design,bench,coverage,mutants`` passed
+for all four configurations at commit dfc004d, one after the other. The
+table below compares them with the runs of section 4 at commits fb8f6b7 and
+3e6515e. The coverage reports list the same lines and branches as not
+covered, and the mutation check caught the same mutants, with mutant 101
+still the survivor.
+
+=========================  ==================  ==================  ==================  ==================
+Figure                     Base                ECO                 Base with arming    ECO with arming
+=========================  ==================  ==================  ==================  ==================
+Bench, s                   29.1 to 32.7        29.0 to 30.7        28.7 to 34.9        31.2 to 35.7
+RTL simulation, s          0.877 to 1.057      0.894 to 1.006      1.715 to 2.083      1.684 to 2.106
+Lines covered              572 of 577, same    572 of 577, same    591 of 595, same    591 of 595, same
+Branches covered           245 of 252, same    245 of 252, same    252 of 258, same    252 of 258, same
+Mutants caught, all        30 of 30, same      30 of 30, same      30 of 30, same      30 of 30, same
+Mutants caught, control    19 of 20, same      19 of 20, same      19 of 20, same      19 of 20, same
+Mutants, s                 119.3 to 134.7      128.8 to 126.7      140.3 to 136.8      130.1 to 144.2
+Workload figures           same                same                same                same
+=========================  ==================  ==================  ==================  ==================
+
+The RTL simulation time rose by 12 to 25 %, from the longer measurement
+acquisition and the added reads. The bench and mutants seconds include the
+build of the bench and vary by a few seconds from run to run. A run of the
+same groups at commit db9e744, before the width fix, gave 26.1 to 33.7 s for
+the bench group and 1.046 to 2.103 s of RTL simulation, with the same
+coverage and mutants.
+
+6. Not checked
 ==============
 
 * Aims shown by the crossing alone, such as the sample edge of a ``STATUS``
@@ -152,7 +305,11 @@ the crossing into every test, had taken the bench group to 41 to 58 seconds.
 * The crossing assumes a launch at a rising edge of ``clk_apb`` and fixed
   edge counts after it, and the measurement leaves 0 to 2 idle APB cycles
   between reads, so a dependence on back-to-back accesses would not be seen.
-* Periods other than the eight, seeds other than 1, and the gate rules at
-  periods other than 8 ns in a make target were not run. The sign-off runs the
-  bench at 8 ns only.
+* Periods between the points of the sweep, and seeds other than 1 and 2,
+  were not run. The sign-off runs the bench at 8 ns only, and the gate rules
+  run in a make target at 8 ns only.
+* The sweep is not part of ``make ci`` or ``make signoff``, which run the
+  release 1.1 runs at 6.666 ns and the bad case of the table.
+* The rest of ``make ci`` and the whole sign-off were not run for this
+  record.
 * The further points of ``tb/README.rst``, section 10, stand.

@@ -32,9 +32,11 @@ No.   Commit    Stage reached                WNS (ns)    TNS      Hold     Overf
                 (PASS, both)
 13    795611a   all four, clean checkout,    +0.867      0        +0.048   0         0    994,948     ``13_release.rst``
                 release bars (PASS)
-14    fb8f6b7   testbench at eight clk_core  --          --       --       --        --   --          ``14_tb_periods.rst``
-                periods, function groups
-                of all four (PASS)
+14    dfc004d   testbench at any clk_core    --          --       --       --        --   --          ``14_tb_periods.rst``
+                period from 5 to 10 ns
+                (109 periods, 2 seeds),
+                function groups of all four
+                (PASS)
 ====  ========  ===========================  ==========  =======  =======  ========  ===  ==========  ===========================
 
 Runs 6 to 8 are of the ECO revision. Areas include the 592,297 um2 of
@@ -47,8 +49,10 @@ failing endpoint, ADC setup +1.798 ns, trigger setup +2.093 ns, ADC hold
 +0.066 ns.
 Runs 10 to 13 are of release 1.1, with arming, and their figures are
 those of the base revision with arming (the ECO revision with arming has
-the same). Run 14 changed the testbench only, and its table of runs against
-``clk_core`` periods is ``period_table.rst``, written by ``make periods``. [4] the flow's own timing with global-route parasitics.
+the same). Run 14 changed the testbench only. Its table of runs against
+``clk_core`` periods is ``period_table.rst``, written by ``make periods``, and
+the summary of its sweep is ``period_sweep.rst``, written by ``make
+periods-sweep``. [4] the flow's own timing with global-route parasitics.
 ``signoff.csv`` holds the figures that runs 5 (``puppis_trig``), 8
 (``puppis_trig_eco``) and 12 (``puppis_trig_arming`` and
 ``puppis_trig_eco_arming``) recorded, written by ``signoff run --record``.
