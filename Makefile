@@ -247,7 +247,7 @@ signoff-eco-lock:
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --only lock --out $(BUILD)/signoff/$(DESIGN)_eco.lock
 
 ci: model-test signoff-function gate-rules ci-flow signoff-early signoff-eco-lock \
-    signoff-arming-function arming-gate-rules signoff-eco-arming-lock
+    signoff-arming-function arming-gate-rules signoff-eco-arming-lock periods-ci
 
 # ----------------------------------------------------------------------------
 # Housekeeping
@@ -434,7 +434,7 @@ netlist_checks = CHECK_NETLIST=$(1)/layout/final.v CHECK_CHAINS=$(OUT)/scan_chai
                  CHECKS=$(2)
 
 BAD_CASES := check-floorplan-bad scan-sim-bad scan-balance-bad four-state-bad idle-power-bad \
-             eco-check-floorplan-bad clock-network-bad views-check-bad gate-rules-bad
+             eco-check-floorplan-bad clock-network-bad views-check-bad gate-rules-bad periods-bad
 
 .PHONY: signoff bad-cases
 
@@ -467,4 +467,5 @@ include eco/eco.mk
 include eco/clock.mk
 include tb/gate_rules.mk
 include eco/arming/arming.mk
+include tools/periods.mk
 include grade/grade.mk
