@@ -155,8 +155,9 @@ several findings are still open.
 No.   Severity   Failing case                                    Fix                                                 Covered by
 ====  =========  ==============================================  ==================================================  ==========================================
 B1    serious    At 6.666 ns the arming runs of the 1.1          Every run of both testbenches measures the          run 14: every run of both testbenches on
-                 testbench find one APB-to-core phase where      relation of the two clocks that it needs while      its released RTL at six periods; CI runs
-                 they expect two, and fail on a correct design.  it runs, with no check removed or loosened.         the 1.1 testbench at 6.666 ns
+                 testbench find one APB-to-core phase where      relation of the two clocks that it needs while      its released RTL, every aim hit, at 109
+                 they expect two, and fail on a correct design.  it runs, with no check removed or loosened.         periods from 5 to 10 ns and seeds 1 and
+                                                                                                                     2; CI runs the 1.1 testbench at 6.666 ns
 B2    serious    Units taken from ``rtl/`` would give the grade  The grade's source is the patched 1.1 copy with     open: the grade's RTL is not written yet;
                  release 1.0's control and registers, without    its own files laid over it, and a CI check shows    run 15 synthesizes the patched copy
                  arming.                                         every other unit equal to the 1.1 copy.             unchanged

@@ -37,6 +37,8 @@ No.   Commit    Stage reached                WNS (ns)    TNS      Hold     Overf
                 (109 periods, 2 seeds),
                 function groups of all four
                 (PASS)
+15    ea6d188   grade what-if: release 1.1   -0.190 [2]  -13.122  +0.128   --        --   987,304     ``15_grade_whatif.rst``
+                placed at 6.666 ns
 ====  ========  ===========================  ==========  =======  =======  ========  ===  ==========  ===========================
 
 Runs 6 to 8 are of the ECO revision. Areas include the 592,297 um2 of
@@ -52,7 +54,10 @@ those of the base revision with arming (the ECO revision with arming has
 the same). Run 14 changed the testbench only. Its table of runs against
 ``clk_core`` periods is ``period_table.rst``, written by ``make periods``, and
 the summary of its sweep is ``period_sweep.rst``, written by ``make
-periods-sweep``. [4] the flow's own timing with global-route parasitics.
+periods-sweep``. Run 15 is analysis toward the 150 MHz grade, with
+``clk_core`` at 6.666 ns and the SRAM clock lead of 0.6 ns as ideal
+latency; its hold figure is with ideal clocks. [4] the flow's own timing
+with global-route parasitics.
 ``signoff.csv`` holds the figures that runs 5 (``puppis_trig``), 8
 (``puppis_trig_eco``) and 12 (``puppis_trig_arming`` and
 ``puppis_trig_eco_arming``) recorded, written by ``signoff run --record``.

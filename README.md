@@ -144,6 +144,9 @@ lock,design,bench,coverage,mutants` on the patched RTL and testbench, the
 gate rules of the patched testbench, `signoff run
 signoff/puppis_trig_eco_arming.toml --only lock` and the twelve runs of the
 patched testbench at a `clk_core` period of 6.666 ns (`make periods-ci`).
+It ends with the 150 MHz grade's what-if (`make grade-whatif`), which
+synthesizes and places release 1.1 at 6.666 ns and compares its floorplan
+with the base revision's, with that comparison's bad case.
 
 `make signoff` builds all four revisions from a clean checkout to GDS and the
 hand-off views, runs the whole sign-off of each, and then the scan shift
