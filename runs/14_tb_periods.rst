@@ -306,10 +306,16 @@ coverage and mutants.
   edge counts after it, and the measurement leaves 0 to 2 idle APB cycles
   between reads, so a dependence on back-to-back accesses would not be seen.
 * Periods between the points of the sweep, and seeds other than 1 and 2,
-  were not run. The sign-off runs the bench at 8 ns only, and the gate rules
+  were not run in the simulator. A separate probe in Verilator at commit
+  dfc004d ran both testbenches at 30 random periods from 5 to 10 ns and at
+  5.0, 5.1, 6.6, 6.666, 7.5 and 10.0 ns, seeds 1 to 3, and all 2,268 runs
+  passed with every aim hit. That probe's script is not in the repository. The sign-off runs the bench at 8 ns only, and the gate rules
   run in a make target at 8 ns only.
 * The sweep is not part of ``make ci`` or ``make signoff``, which run the
   release 1.1 runs at 6.666 ns and the bad case of the table.
-* The rest of ``make ci`` and the whole sign-off were not run for this
-  record.
+* The whole sign-off was not run for this record. ``make ci`` passed on a
+  fresh clone at commit 8e09886, with an empty ``HOME``, in 5 min 20 s. The
+  netlist idle-power check with the changed testbench gave the recorded
+  figures on the released netlists: 7.9% (1.956 of 24.749 mW) for the base
+  revision and 8.2% for the base revision with arming.
 * The further points of ``tb/README.rst``, section 10, stand.
