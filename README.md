@@ -50,7 +50,11 @@ in that form it is locked for the grade. Run 15
 analysis toward the grade: release 1.1's RTL, unchanged, synthesized and
 placed at 6.666 ns on the base floorplan. There only the coefficient and offset SRAM reads fail,
 by 0.190 and 0.049 ns. The grade's RTL, layout and sign-off are not built
-yet.
+yet. Open toward it are the two-cycle coefficient and offset reads with
+their multicycle and RTL assertion, the grade's own sources with the CI
+check that every other unit equals the 1.1 copy, the clock tree with the
+built SRAM lead, and power, idle ratio and IR drop at 6.666 ns (design
+review, section 6).
 
 Still open, and listed in the run records: 588 compare points of the
 sign-off's RTL check (of 9,220 in release 1.0 and 9,256 in release 1.1)
