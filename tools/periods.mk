@@ -16,6 +16,9 @@ PERIOD_OUT     := $(BUILD)/periods
 PERIOD_TIMEOUT := 600
 PERIOD_BENCHES := release_1.0 release_1.1
 
+# The 150 MHz grade runs release 1.1's testbench at its own period and at 8 ns.
+GRADE_PERIODS  := 8.0 6.666
+
 # The sweep runs 5 to 10 ns in steps of 0.05 ns and a few periods off that
 # grid, at two seeds. Grid periods are written as in PERIODS (8.0, 5.05).
 SWEEP_PERIODS  := $(shell awk 'BEGIN { for (step = 0; step <= 100; step++) { \
@@ -25,12 +28,16 @@ SWEEP_SEEDS    := 1 2
 
 PERIOD_TESTS_release_1.0   := $(BENCH_TESTS)
 PERIOD_TESTS_release_1.1   := $(ARMING_BENCH_TESTS)
+PERIOD_TESTS_release_1.2   := $(ARMING_BENCH_TESTS)
 PERIOD_SOURCES_release_1.0  = tb/tb_$(DESIGN).sv $(RTL_FILES)
 PERIOD_SOURCES_release_1.1  = $(ARMING_BENCH) $(ARMING_RTL)
+PERIOD_SOURCES_release_1.2  = $(ARMING_BENCH) $(GRADE_RTL)
 PERIOD_INPUTS_release_1.0   = tb/tb_$(DESIGN).sv $(RTL_FILES)
 PERIOD_INPUTS_release_1.1   = $(ARMING_SRC)/applied
+PERIOD_INPUTS_release_1.2   = $(ARMING_SRC)/applied $(GRADE_SRC)/copied
 PERIOD_DESIGN_release_1.0  := design.json
 PERIOD_DESIGN_release_1.1  := eco/arming/design.json
+PERIOD_DESIGN_release_1.2  := grade/design.json
 
 # $(call period_logs,BENCH,PERIODS,SEED)
 period_logs = $(foreach test,$(PERIOD_TESTS_$(1)),$(foreach period,$(2), \
@@ -52,7 +59,7 @@ $(PERIOD_OUT)/seed_$(2)/$(1)/%.log: $(PERIOD_INPUTS_$(1))
 	$$(call period_sim,$$(PERIOD_SOURCES_$(1)),$$(call test_of,$$*),$$(call period_of,$$*),$$@,$(2))
 endef
 
-$(foreach bench,$(PERIOD_BENCHES),$(foreach seed,$(SWEEP_SEEDS),$(eval $(call period_rule,$(bench),$(seed)))))
+$(foreach bench,$(PERIOD_BENCHES) release_1.2,$(foreach seed,$(SWEEP_SEEDS),$(eval $(call period_rule,$(bench),$(seed)))))
 
 # ----------------------------------------------------------------------------
 # Table and sweep summary
@@ -64,8 +71,10 @@ period_table = $(PYTHON) scripts/period_table.py --logs $(6) --periods $(2) --se
 
 .PHONY: periods periods-sweep periods-ci periods-bad
 
-periods: $(foreach bench,$(PERIOD_BENCHES),$(call period_logs,$(bench),$(PERIODS),1))
+periods: $(foreach bench,$(PERIOD_BENCHES),$(call period_logs,$(bench),$(PERIODS),1)) \
+         $(call period_logs,release_1.2,$(GRADE_PERIODS),1)
 	$(call period_table,$(PERIOD_BENCHES),$(PERIODS),1,make periods,runs/period_table.rst,$(PERIOD_OUT))
+	$(call period_table,release_1.2,$(GRADE_PERIODS),1,make periods,runs/period_table_grade.rst,$(PERIOD_OUT))
 
 periods-sweep: $(foreach bench,$(PERIOD_BENCHES),$(foreach seed,$(SWEEP_SEEDS), \
                $(call period_logs,$(bench),$(SWEEP_PERIODS),$(seed))))

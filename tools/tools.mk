@@ -65,6 +65,12 @@ sim_run = $(SIMULATOR) sim +define+FUNCTIONAL --top tb_puppis_trig --seed 1 --th
           +test=$(1) +seed=1 +period_ns=8 > $(2) 2>&1 \
           && tail -1 $(2) | grep -q "BENCH PASS" || { tail -20 $(2); false; }
 
+# $(call bench_sim,SOURCES,TEST,PERIOD,LOG): one testbench run of the given
+# sources at a clk_core period; passes when the run ends on BENCH PASS
+bench_sim = $(SIMULATOR) sim +define+FUNCTIONAL --top tb_puppis_trig --seed 1 --threads 4 \
+            $(1) tb/cells/*.v $(SRAM_MODELS) +test=$(2) +seed=1 +period_ns=$(3) > $(4) 2>&1 \
+            && tail -1 $(4) | grep -q "BENCH PASS"
+
 # ----------------------------------------------------------------------------
 # Tool check
 # ----------------------------------------------------------------------------
