@@ -57,7 +57,10 @@ if {[llength $sram_clocks] != 10} {
 }
 foreach mode $modes {
     set_mode $mode
-    set_clock_latency [expr {-$sram_clock_lead}] $sram_clocks
+    foreach pin $sram_clocks {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        set_clock_latency [expr {-[dict get $sram_clock_leads $master]}] $pin
+    }
 }
 set_mode func
 

@@ -86,8 +86,13 @@ set place_seed    1
 set cts_cluster_size 8
 set cts_max_skew     0.15
 
-# The SRAMs are clocked this much ahead of the registers (see cts.tcl).
-set sram_clock_lead  0.6
+# The SRAMs are clocked this much ahead of the registers (see cts.tcl),
+# set by macro.
+set sram_clock_leads {
+    RM_IHPSG13_1P_512x64_c2_bm_bist 0.6
+    RM_IHPSG13_1P_512x32_c2_bm_bist 0.6
+    RM_IHPSG13_1P_512x16_c2_bm_bist 0.6
+}
 
 # Hold into the SRAMs needs 0.1 ns in hand.
 set hold_margin      0.1
@@ -111,3 +116,12 @@ set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 set extraction_rules $platform/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Configuration settings
+# ----------------------------------------------------------------------------
+# Another configuration, such as the 150 MHz grade, runs these stages with
+# its own settings file read last.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    source $::env(FLOW_SETTINGS)
+}
