@@ -18,17 +18,6 @@ set_case_analysis 0 [get_ports test_mode]
 # functional input.
 set_case_analysis 0 [get_ports scan_en]
 
-# ----------------------------------------------------------------------------
-# SRAM clock lead
-# ----------------------------------------------------------------------------
-# The tree clocks the ten SRAMs this much ahead of the registers, so until
-# it is built their clock pins carry the lead as ideal latency. The reads
-# are credited with it and the paths into the SRAMs are charged.
-set sram_clock_lead 0.6
-if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-    set_clock_latency -$sram_clock_lead [get_pins -hierarchical */A_CLK]
-}
-
 set apb_clock clk_apb
 source [file join [file dirname [info script]] ../../constraints/puppis_trig_common.sdc]
 
@@ -49,3 +38,19 @@ set_max_delay 6.666 -ignore_clock_latency -from [get_clocks clk_core] -to [get_c
 set_false_path -hold -from [get_clocks clk_apb] -to [get_clocks clk_core]
 # The same holds toward the APB domain.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]
+
+# ----------------------------------------------------------------------------
+# Coefficient and offset SRAM reads
+# ----------------------------------------------------------------------------
+set read_clocks [get_pins {u_loader.u_coef_ram.u_macro/A_CLK u_loader.u_offs_ram.u_macro/A_CLK}]
+set read_words  [get_cells {u_loader.coef_word* u_loader.offset_word*}]
+
+# Two-cycle reads. The loader accesses an SRAM at one edge, makes no access
+# at the next, holds the address, and loads coef_word and offset_word only at
+# the second edge, as the assertion two_cycle_read in the loader checks in
+# every testbench run. The outputs change only after an access edge and are
+# taken two edges later, so the setup check moves to the second edge.
+set_multicycle_path 2 -setup -from $read_clocks -to $read_words
+# The next access comes at least three edges after the load, so the hold
+# check stays at the access edge.
+set_multicycle_path 1 -hold  -from $read_clocks -to $read_words
