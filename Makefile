@@ -247,7 +247,7 @@ signoff-eco-lock:
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --only lock --out $(BUILD)/signoff/$(DESIGN)_eco.lock
 
 ci: model-test signoff-function gate-rules ci-flow signoff-early signoff-eco-lock \
-    signoff-arming-function arming-gate-rules signoff-eco-arming-lock periods-ci grade-whatif
+    signoff-arming-function arming-gate-rules signoff-eco-arming-lock periods-ci grade-ci
 
 # ----------------------------------------------------------------------------
 # Housekeeping
@@ -467,5 +467,5 @@ include eco/eco.mk
 include eco/clock.mk
 include tb/gate_rules.mk
 include eco/arming/arming.mk
-include tools/periods.mk
 include grade/grade.mk
+include tools/periods.mk

@@ -1,16 +1,31 @@
 # ============================================================================
-# whatif.tcl  Placed grade timed by path class
+# classes.tcl  Grade timed by path class
 # ============================================================================
 
-source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] ../flow/puppis_trig/setup.tcl]
 
-load_stage 4_place
+set stage  $::env(CLASS_STAGE)
+set report classes_$stage.rpt
+set paths_report classes_${stage}_paths.rpt
+
+# Before the tree the SRAM leads are ideal latency, after it they are built.
+if {$stage ni {3_global 4_place}} {
+    set ::clock_tree_built 1
+}
+
+load_stage $stage
 read_scenes
 set_wire_values
 estimate_parasitics -placement
 
-file delete $reports/whatif.rpt $reports/whatif_paths.rpt
-report_scenes whatif.rpt "Placement, ideal clocks, SRAM clock pins 0.6 ns early"
+file delete $reports/$report $reports/$paths_report
+if {[info exists ::clock_tree_built]} {
+    set clocks "clock tree built"
+} else {
+    set clocks "SRAM clock leads as ideal latency: [join [lmap {master lead} $sram_clock_leads {
+        format "%s %.1f ns" $master $lead }] ", "]"
+}
+report_scenes $report "$stage, placement parasitics, $clocks"
 
 # ----------------------------------------------------------------------------
 # Path classes
@@ -118,7 +133,7 @@ proc report_classes {scene side title} {
         }
         dict unset stats $class
     }
-    set channel [open $::reports/whatif.rpt a]
+    set channel [open $::reports/$::report a]
     puts -nonewline $channel $text
     close $channel
     puts -nonewline $text
@@ -136,10 +151,10 @@ proc report_worst_paths {scene side paths} {
             continue
         }
         lappend done $class
-        set channel [open $::reports/whatif_paths.rpt a]
+        set channel [open $::reports/$::paths_report a]
         puts $channel "==== $class, $scene, [expr {$side eq "max" ? "setup" : "hold"}]"
         close $channel
-        write_report whatif_paths.rpt [list report_checks -path_delay $side -scenes $scene \
+        write_report $::paths_report [list report_checks -path_delay $side -scenes $scene \
             -through [get_property $path endpoint] -format full_clock_expanded \
             -fields {slew capacitance fanout} -digits 3]
     }
@@ -166,8 +181,8 @@ foreach inst [$block getInsts] {
     incr cells
 }
 set text [format "Standard cells after repair: %d cells, %.0f um2\n" $cells $cell_area]
-set channel [open $reports/whatif.rpt a]
+set channel [open $reports/$report a]
 puts -nonewline $channel $text
 close $channel
 puts -nonewline $text
-write_report whatif.rpt {report_design_area}
+write_report $report {report_design_area}

@@ -2,7 +2,7 @@
 # floorplan.tcl  Grade netlist on the base revision's floorplan
 # ============================================================================
 
-source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] ../flow/puppis_trig/setup.tcl]
 source $flow_dir/scan.tcl
 
 load_netlist $::env(SYNTH_NETLIST)

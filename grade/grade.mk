@@ -1,35 +1,82 @@
 # ============================================================================
-# grade.mk  150 MHz grade, what-if of release 1.1 at 6.666 ns
+# grade.mk  150 MHz grade, from the grade's sources to the layout
 # ============================================================================
 
-GRADE_DESIGN := $(DESIGN)_150
-GRADE_OUT    := $(BUILD)/$(GRADE_DESIGN)
-GRADE_LOGS   := $(GRADE_OUT)/logs
-GRADE_STAMPS := $(GRADE_OUT)/stamps
-GRADE_SDCS   := $(sort $(wildcard grade/constraints/*.sdc))
-GRADE_SETUP  := grade/setup.tcl $(SETUP) $(GRADE_SDCS)
+GRADE_DESIGN   := $(DESIGN)_150
+GRADE_OUT      := $(BUILD)/$(GRADE_DESIGN)
+GRADE_LOGS     := $(GRADE_OUT)/logs
+GRADE_STAMPS   := $(GRADE_OUT)/stamps
+GRADE_SDCS     := $(sort $(wildcard grade/constraints/*.sdc))
+GRADE_SETTINGS := grade/settings.tcl
+GRADE_SETUP    := $(GRADE_SETTINGS) $(SETUP) $(GRADE_SDCS)
+GRADE_CONFIG   := signoff/$(GRADE_DESIGN).toml
 
-# $(call grade_run,SCRIPT,LOG)
-grade_run = BUILD_DIR=$(abspath $(GRADE_OUT)) BASE_BUILD_DIR=$(abspath $(OUT)) $(call pnr_run,$(1),$(2))
+# $(call grade_run,SCRIPT,LOG): a layout stage with the grade's settings
+grade_run = BUILD_DIR=$(abspath $(GRADE_OUT)) FLOW_SETTINGS=$(abspath $(GRADE_SETTINGS)) \
+            $(call pnr_run,$(1),$(2))
 
-.PHONY: grade-synth grade-floorplan grade-global grade-place grade-whatif
+.PHONY: grade-src grade-sources-check grade-sources-check-bad grade-synth grade-floorplan \
+        grade-global grade-place grade-cts grade-groute grade-route grade-final grade-classes \
+        grade-floorplan-check grade-floorplan-check-bad grade-check-floorplan grade-equivalence \
+        grade-signoff-early grade-signoff-function grade-ci
 
 # ----------------------------------------------------------------------------
-# Synthesis of release 1.1 at 6.666 ns
+# Sources
 # ----------------------------------------------------------------------------
-$(GRADE_STAMPS)/synth: $(ARMING_SRC)/applied FORCE
-	$(call stamp,$(ARMING_RTL) $(SYNTH_SCRIPT) $(SDC_FILES) $(GRADE_SDCS) $(TECH_LEF) $(CELL_LEFS) $(SLOW_LIBS),$(SYNTH_VERSION) $(SYNTH_FLAGS))
+# Release 1.1's patched copy with the grade's own units laid over it
+GRADE_UNITS := $(sort $(wildcard grade/rtl/*.v))
+GRADE_SRC   := $(GRADE_OUT)/src
+GRADE_RTL   := $(addprefix $(GRADE_SRC)/rtl/,$(notdir $(ARMING_RTL)))
+
+$(GRADE_STAMPS)/src: $(ARMING_SRC)/applied FORCE
+	$(call stamp,$(ARMING_RTL) $(GRADE_UNITS),)
+
+$(GRADE_SRC)/copied: $(GRADE_STAMPS)/src
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)/rtl
+	cp $(ARMING_RTL) $(GRADE_SRC)/rtl/
+	cp $(GRADE_UNITS) $(GRADE_SRC)/rtl/
+	touch $@
+
+$(GRADE_RTL): $(GRADE_SRC)/copied ;
+
+grade-src: $(GRADE_SRC)/copied
+
+SOURCE_CHECK = $(PYTHON) grade/check_sources.py --release $(ARMING_SRC)/rtl --own grade/rtl
+
+grade-sources-check: $(GRADE_SRC)/copied
+	$(SOURCE_CHECK) --copy $(GRADE_SRC)/rtl
+
+# The bad case changes one character of pt_ring.v, which the grade does not
+# own, in a copy of the sources, and the check has to refuse it.
+grade-sources-check-bad: $(GRADE_SRC)/copied
+	@rm -rf $(GRADE_OUT)/bad/src && mkdir -p $(GRADE_OUT)/bad/src
+	cp $(GRADE_SRC)/rtl/*.v $(GRADE_OUT)/bad/src/
+	sed -i '0,/ring/s//rung/' $(GRADE_OUT)/bad/src/pt_ring.v
+	@if $(SOURCE_CHECK) --copy $(GRADE_OUT)/bad/src > $(GRADE_OUT)/bad/sources.log 2>&1; then \
+	    cat $(GRADE_OUT)/bad/sources.log; echo "the source check passed a changed pt_ring.v"; false; \
+	elif grep -q '^pt_ring.v .*DIFFERENT' $(GRADE_OUT)/bad/sources.log; then \
+	    grep DIFFERENT $(GRADE_OUT)/bad/sources.log; echo "the source check refused the changed pt_ring.v, as it should"; \
+	else \
+	    cat $(GRADE_OUT)/bad/sources.log; echo "the source check failed, but not on pt_ring.v"; false; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(GRADE_STAMPS)/synth: $(GRADE_SRC)/copied FORCE
+	$(call stamp,$(GRADE_RTL) $(SYNTH_SCRIPT) $(SDC_FILES) $(GRADE_SDCS) $(TECH_LEF) $(CELL_LEFS) $(SLOW_LIBS),$(SYNTH_VERSION) $(SYNTH_FLAGS))
 
 $(GRADE_OUT)/1_synth.v: $(GRADE_STAMPS)/synth
 	@mkdir -p $(GRADE_OUT)/synth $(GRADE_LOGS)
-	RTL_FILES="$(ARMING_RTL)" SYNTH_DIR=$(abspath $(GRADE_OUT))/synth SYNTH_NETLIST=$(abspath $@) \
+	RTL_FILES="$(GRADE_RTL)" SYNTH_DIR=$(abspath $(GRADE_OUT))/synth SYNTH_NETLIST=$(abspath $@) \
 	    SDC_FILE=$(abspath grade/constraints/$(GRADE_DESIGN)_func.sdc) \
 	    $(call synth_run,$(GRADE_LOGS)/1_synth.log)
 
 grade-synth: $(GRADE_OUT)/1_synth.v
 
 # ----------------------------------------------------------------------------
-# Base floorplan with the grade netlist
+# Floorplan of the base revision
 # ----------------------------------------------------------------------------
 GRADE_MACROS := $(addprefix --macro ,$(SRAMS))
 
@@ -49,40 +96,70 @@ $(GRADE_OUT)/2_floorplan.odb: $(GRADE_STAMPS)/floorplan
 grade-floorplan: $(GRADE_OUT)/2_floorplan.odb
 
 # ----------------------------------------------------------------------------
-# Placement
+# Placement to routing, on the base revision's stage scripts
 # ----------------------------------------------------------------------------
-$(GRADE_STAMPS)/global: $(GRADE_OUT)/2_floorplan.odb FORCE
-	$(call stamp,$< $(GRADE_SETUP) grade/place.tcl $(FLOW)/scan.tcl,$(PNR_VERSION))
+# $(call grade_stage,DATABASE,FROM,SCRIPT,STEP)
+define grade_stage
+$(GRADE_STAMPS)/$(1): $(GRADE_OUT)/$(2).odb FORCE
+	$$(call stamp,$$< $(GRADE_SETUP) $(3) $(FLOW)/scan.tcl,$$(PNR_VERSION))
 
-$(GRADE_OUT)/3_global.odb: $(GRADE_STAMPS)/global
-	PLACE_STEP=global $(call grade_run,grade/place.tcl,$(GRADE_LOGS)/3_global.log)
+$(GRADE_OUT)/$(1).odb: $(GRADE_STAMPS)/$(1)
+	$(4) $$(call grade_run,$(3),$(GRADE_LOGS)/$(1).log)
+endef
+
+$(eval $(call grade_stage,3_global,2_floorplan,$(FLOW)/place.tcl,PLACE_STEP=global))
+$(eval $(call grade_stage,4_place,3_global,$(FLOW)/place.tcl,PLACE_STEP=detail))
+$(eval $(call grade_stage,5_cts,4_place,$(FLOW)/cts.tcl,))
+$(eval $(call grade_stage,6_groute,5_cts,$(FLOW)/route.tcl,ROUTE_STEP=global))
+$(eval $(call grade_stage,7_route,6_groute,$(FLOW)/route.tcl,ROUTE_STEP=detail))
 
 grade-global: $(GRADE_OUT)/3_global.odb
+grade-place:  $(GRADE_OUT)/4_place.odb
+grade-cts:    $(GRADE_OUT)/5_cts.odb
+grade-groute: $(GRADE_OUT)/6_groute.odb
+grade-route:  $(GRADE_OUT)/7_route.odb
 
-$(GRADE_STAMPS)/place: $(GRADE_OUT)/3_global.odb FORCE
-	$(call stamp,$< $(GRADE_SETUP) grade/place.tcl,$(PNR_VERSION))
-
-$(GRADE_OUT)/4_place.odb: $(GRADE_STAMPS)/place
-	PLACE_STEP=detail $(call grade_run,grade/place.tcl,$(GRADE_LOGS)/4_place.log)
-
-grade-place: $(GRADE_OUT)/4_place.odb
-
-# ----------------------------------------------------------------------------
-# What-if reports and picture
-# ----------------------------------------------------------------------------
-$(GRADE_OUT)/reports/whatif.rpt: $(GRADE_OUT)/4_place.odb grade/whatif.tcl
-	$(call grade_run,grade/whatif.tcl,$(GRADE_LOGS)/whatif.log)
-
-$(GRADE_OUT)/4_place.png: $(GRADE_OUT)/4_place.odb $(FLOW)/image.tcl
-	IMAGE_DEF=$(GRADE_OUT)/4_place.def IMAGE_PNG=$@ $(call view_run,$(FLOW)/image.tcl,$(GRADE_LOGS)/4_place_image.log)
-
-grade-whatif: $(GRADE_OUT)/reports/whatif.rpt $(GRADE_OUT)/4_place.png grade-floorplan-check grade-floorplan-check-bad
+$(GRADE_OUT)/3_global.v $(GRADE_OUT)/placed.def $(GRADE_OUT)/scan_chains.txt: $(GRADE_OUT)/3_global.odb ;
+$(GRADE_OUT)/4_place.def: $(GRADE_OUT)/4_place.odb ;
 
 # ----------------------------------------------------------------------------
-# Floorplan check
+# Final views, picture and GDS
 # ----------------------------------------------------------------------------
-.PHONY: grade-floorplan-check grade-floorplan-check-bad
+GRADE_FINAL_STAGE ?= 7_route
 
+$(GRADE_STAMPS)/final: $(GRADE_OUT)/$(GRADE_FINAL_STAGE).odb FORCE
+	$(call stamp,$< $(GRADE_SETUP) $(FLOW)/final.tcl,$(PNR_VERSION) $(GRADE_FINAL_STAGE))
+
+$(GRADE_OUT)/final.def $(GRADE_OUT)/final.v &: $(GRADE_STAMPS)/final
+	FINAL_STAGE=$(GRADE_FINAL_STAGE) $(call grade_run,$(FLOW)/final.tcl,$(GRADE_LOGS)/8_final.log)
+
+$(GRADE_OUT)/final.png: $(GRADE_OUT)/final.def $(FLOW)/image.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$@ $(call view_run,$(FLOW)/image.tcl,$(GRADE_LOGS)/8_final_image.log)
+
+$(GRADE_OUT)/4_place.png: $(GRADE_OUT)/4_place.def $(FLOW)/image.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$@ $(call view_run,$(FLOW)/image.tcl,$(GRADE_LOGS)/4_place_image.log)
+
+$(GRADE_OUT)/final.gds: $(GRADE_OUT)/final.def $(FLOW)/gds.py $(GDS_FILES)
+	$(TIME) -o $(GRADE_LOGS)/8_gds.log.time $(PYTHON_EXE) $(FLOW)/gds.py --def $< \
+	    --tech $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
+	    $(foreach lef,$(TECH_LEF) $(CELL_LEFS),--lef $(lef)) \
+	    $(foreach gds,$(GDS_FILES),--gds $(gds)) \
+	    --top $(DESIGN) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ \
+	    > $(GRADE_LOGS)/8_gds.log 2>&1 || { tail -20 $(GRADE_LOGS)/8_gds.log; false; }
+
+grade-final: $(GRADE_OUT)/final.def $(GRADE_OUT)/final.png $(GRADE_OUT)/final.gds
+
+# ----------------------------------------------------------------------------
+# Timing by path class
+# ----------------------------------------------------------------------------
+$(GRADE_OUT)/reports/classes_%.rpt: $(GRADE_OUT)/%.odb grade/classes.tcl
+	CLASS_STAGE=$* $(call grade_run,grade/classes.tcl,$(GRADE_LOGS)/classes_$*.log)
+
+grade-classes: $(GRADE_OUT)/reports/classes_4_place.rpt $(GRADE_OUT)/4_place.png
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan checks
+# ----------------------------------------------------------------------------
 grade-floorplan-check: $(GRADE_OUT)/2_floorplan.odb grade/compare_floorplan.py
 	$(PYTHON) grade/compare_floorplan.py $(OUT)/2_floorplan.def $(GRADE_OUT)/2_floorplan.def
 
@@ -99,4 +176,54 @@ grade-floorplan-check-bad: $(GRADE_OUT)/2_floorplan.odb grade/compare_floorplan.
 	else \
 	    grep -E 'DIFFERENT|FAIL' $(GRADE_OUT)/bad/check.log; \
 	    echo "the floorplan comparison refused the moved pin, as it should"; \
+	fi
+
+# The placed grade held to the plan's floorplan and scan targets
+grade-check-floorplan: $(GRADE_OUT)/3_global.odb $(OUT)/3_global.odb
+	$(PYTHON) scripts/check_floorplan.py --plan $(OUT)/floorplan.json --chains $(GRADE_OUT)/scan_chains.txt \
+	    $(foreach lef,$(CELL_LEFS),--lef $(lef)) --def $(GRADE_OUT)/placed.def
+
+$(GRADE_OUT)/equivalence/passed: $(GRADE_OUT)/3_global.odb $(EQUIV_SCRIPT)
+	RTL_FILES="$(GRADE_RTL)" SYNTH_DIR=$(abspath $(GRADE_OUT))/synth \
+	    $(call equiv_run,$(GRADE_OUT)/3_global.v,$(GRADE_OUT)/equivalence,$(GRADE_LOGS)/equivalence.log)
+	touch $@
+
+grade-equivalence: $(GRADE_OUT)/equivalence/passed
+
+# ----------------------------------------------------------------------------
+# Sign-off runs
+# ----------------------------------------------------------------------------
+grade-signoff-early: $(GRADE_OUT)/3_global.odb
+	$(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE_OUT)/placed.def
+
+grade-signoff-function: $(GRADE_SRC)/copied $(ARMING_BENCH)
+	$(SIGNOFF) run $(GRADE_CONFIG) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/$(GRADE_DESIGN).function
+
+grade-ci: grade-signoff-function grade-sources-check grade-sources-check-bad grade-global \
+          grade-floorplan-check grade-floorplan-check-bad grade-check-floorplan grade-equivalence \
+          grade-signoff-early
+
+# ----------------------------------------------------------------------------
+# Two-cycle read assertion
+# ----------------------------------------------------------------------------
+# The bad case is a copy of the loader that loads its word registers one edge
+# early. Data still match in a zero-delay simulation, so the testbench's apb
+# run has to fail on the assertion alone.
+GRADE_BAD_LOADER  := $(GRADE_OUT)/bad/early_load
+GRADE_BAD_SOURCES  = $(ARMING_BENCH) $(addprefix $(GRADE_BAD_LOADER)/,$(notdir $(GRADE_RTL)))
+
+grade-assertion-bad: $(GRADE_SRC)/copied $(ARMING_BENCH)
+	@rm -rf $(GRADE_BAD_LOADER) && mkdir -p $(GRADE_BAD_LOADER)
+	cp $(GRADE_RTL) $(GRADE_BAD_LOADER)/
+	sed -i 's/assign word_load   = (step == 3.d3);/assign word_load   = (step == 3'"'"'d2);/' \
+	    $(GRADE_BAD_LOADER)/pt_loader.v
+	@grep -q "word_load   = (step == 3'd2)" $(GRADE_BAD_LOADER)/pt_loader.v \
+	    || { echo "the loader holds no word load to move"; false; }
+	@if $(call bench_sim,$(GRADE_BAD_SOURCES),apb,6.666,$(GRADE_BAD_LOADER)/apb.log); then \
+	    tail -3 $(GRADE_BAD_LOADER)/apb.log; echo "the testbench passed a loader that loads one edge early"; false; \
+	elif grep -q 'two-cycle read rule broken' $(GRADE_BAD_LOADER)/apb.log; then \
+	    grep -m2 'two-cycle read rule broken' $(GRADE_BAD_LOADER)/apb.log; \
+	    echo "the assertion refused the early load, as it should"; \
+	else \
+	    tail -5 $(GRADE_BAD_LOADER)/apb.log; echo "the run failed, but not on the assertion"; false; \
 	fi
