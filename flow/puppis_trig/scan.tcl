@@ -107,7 +107,7 @@ proc scan::swap_flops {swap} {
 # ----------------------------------------------------------------------------
 # The flops are taken along a serpentine over bands of rows, cut into equal
 # parts, one for each chain. Each chain ends at the end nearer its scan_out
-# pin, and never on a synchronizer's first stage.
+# pin, never on a synchronizer's first stage and never on an APB register.
 proc scan::stitch {chains band_height order_file} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -159,13 +159,30 @@ proc scan::pin_centre {bterm} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# The APB registers are clocked through the test clock multiplexer.
+proc scan::is_apb_flop {inst} {
+    set net [scan::net_of $inst CLK]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_mux2* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# scan_out is timed against clk_core in func mode, so a chain that ended on
+# an APB register would leave an unlisted crossing to the port.
 proc scan::safe_end {members} {
     set last [expr {[llength $members] - 1}]
     for {set index $last} {$index >= 0} {incr index -1} {
-        if {![scan::is_sync_first_stage [lindex $members $index]]} break
+        set flop [lindex $members $index]
+        if {![scan::is_sync_first_stage $flop] && ![scan::is_apb_flop $flop]} break
     }
     if {$index < 0} {
-        error "scan: a chain holds only synchronizer first stages"
+        error "scan: a chain holds no flop of clk_core that may end it"
     }
     if {$index != $last} {
         set swap [lindex $members $index]
