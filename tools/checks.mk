@@ -25,10 +25,12 @@ check_sim = $(TIME) -o $(4).time $(SIMULATOR) sim +define+FUNCTIONAL --top $(1) 
             && tail -1 $(4) | grep -qx '$(5)' || { tail -20 $(4); false; }
 
 # $(call workload_vcd,NETLIST,VCD,LOG): the testbench's workload run on a
-# netlist, with every signal dumped by the simulator
-WORKLOAD_BENCH ?= tb/tb_puppis_trig.sv
+# netlist at the clk_core period of the configuration, with every signal
+# dumped by the simulator
+WORKLOAD_BENCH  ?= tb/tb_puppis_trig.sv
+WORKLOAD_PERIOD ?= 8
 workload_vcd = $(call check_sim,tb_puppis_trig,$(WORKLOAD_BENCH) $(1) $(CELL_MODELS), \
-               $(NETLIST_SIM_FLAGS) -vcd $(2) +test=workload +seed=1 +period_ns=8,$(3),BENCH PASS)
+               $(NETLIST_SIM_FLAGS) -vcd $(2) +test=workload +seed=1 +period_ns=$(WORKLOAD_PERIOD),$(3),BENCH PASS)
 
 # $(call power_run,SCRIPT,LOG)
 power_run = $(TIME) -o $(2).time $(POWER_TOOL) $(POWER_FLAGS) -log $(2) $(1) > /dev/null 2>&1 \
