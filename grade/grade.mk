@@ -227,3 +227,109 @@ grade-assertion-bad: $(GRADE_SRC)/copied $(ARMING_BENCH)
 	else \
 	    tail -5 $(GRADE_BAD_LOADER)/apb.log; echo "the run failed, but not on the assertion"; false; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Checks of the routed grade
+# ----------------------------------------------------------------------------
+.PHONY: grade-assertion-bad grade-area grade-area-bad grade-final-floorplan grade-final-floorplan-bad \
+        grade-clock-report grade-clock-report-bad grade-netlist-checks grade-signoff grade-views
+
+GRADE_CHECKS := $(GRADE_OUT)/checks
+
+# Standard cells of the routed grade, fill left out, against 53% of the
+# core with the SRAMs
+GRADE_AREA = $(PYTHON) grade/check_area.py $(foreach lef,$(CELL_LEFS),--lef $(lef)) --budget 417900 --core 0.53
+
+grade-area: $(GRADE_OUT)/final.def grade/check_area.py
+	$(GRADE_AREA) --def $(GRADE_OUT)/final.def
+
+# The bad case counts the 8-site fill cells as decoupling cells of the same
+# size, and the area has to fail.
+grade-area-bad: $(GRADE_OUT)/final.def grade/check_area.py
+	@mkdir -p $(GRADE_OUT)/bad
+	sed 's/ sg13g2_fill_8 / sg13g2_decap_8 /' $(GRADE_OUT)/final.def > $(GRADE_OUT)/bad/decap.def
+	@if $(GRADE_AREA) --def $(GRADE_OUT)/bad/decap.def > $(GRADE_OUT)/bad/area.log 2>&1; then \
+	    cat $(GRADE_OUT)/bad/area.log; echo "the area check passed the fill counted as cells"; false; \
+	else \
+	    tail -1 $(GRADE_OUT)/bad/area.log; echo "the area check refused the fill counted as cells, as it should"; \
+	fi
+
+# Outline, rows, tracks, pins in order, supply straps, macros and the
+# trigger-event region of the routed grade against the routed base revision
+grade-final-floorplan: $(GRADE_OUT)/final.def $(OUT)/final.def grade/compare_floorplan.py
+	$(PYTHON) grade/compare_floorplan.py $(OUT)/final.def $(GRADE_OUT)/final.def
+
+grade-final-floorplan-bad: $(GRADE_OUT)/final.def $(OUT)/final.def grade/compare_floorplan.py
+	@mkdir -p $(GRADE_OUT)/bad
+	awk '/^ *- trig_valid \+ NET/ { pin = 1 } \
+	     pin && /\+ (FIXED|PLACED) \(/ { sub(/\( [0-9]+ /, "( 100000 "); pin = 0 } { print }' \
+	    $(GRADE_OUT)/final.def > $(GRADE_OUT)/bad/final_pin_moved.def
+	@if $(PYTHON) grade/compare_floorplan.py $(OUT)/final.def $(GRADE_OUT)/bad/final_pin_moved.def \
+	        > $(GRADE_OUT)/bad/final_check.log 2>&1; then \
+	    cat $(GRADE_OUT)/bad/final_check.log; echo "the floorplan comparison passed a moved pin"; false; \
+	else \
+	    grep -E 'DIFFERENT|FAIL' $(GRADE_OUT)/bad/final_check.log; \
+	    echo "the floorplan comparison refused the moved pin, as it should"; \
+	fi
+
+# Built SRAM leads, gated branches and the ring read's own slack. The bad
+# case is the placed database, before the tree has built any lead, and the
+# ring read has to fail.
+# $(call clock_report,STAGE,REPORT)
+clock_report = CLOCK_STAGE=$(1) CLOCK_REPORT=$(abspath $(2)) $(call grade_run,grade/clock_report.tcl,$(2:.rpt=.log))
+
+$(GRADE_CHECKS)/clock_network.rpt: $(GRADE_OUT)/$(GRADE_FINAL_STAGE).odb grade/clock_report.tcl $(GRADE_SETUP)
+	@mkdir -p $(@D)
+	$(call clock_report,$(GRADE_FINAL_STAGE),$@)
+
+grade-clock-report: $(GRADE_CHECKS)/clock_network.rpt
+
+grade-clock-report-bad: $(GRADE_OUT)/4_place.odb grade/clock_report.tcl $(GRADE_SETUP)
+	@mkdir -p $(GRADE_OUT)/bad
+	@if $(call clock_report,4_place,$(GRADE_OUT)/bad/clock_network.rpt) > /dev/null 2>&1; then \
+	    echo "the clock report passed the ring read without a built lead"; false; \
+	elif grep -q 'CLOCK REPORT FAIL' $(GRADE_OUT)/bad/clock_network.rpt; then \
+	    tail -2 $(GRADE_OUT)/bad/clock_network.rpt; \
+	    echo "the clock report refused the ring read without a built lead, as it should"; \
+	else \
+	    tail -5 $(GRADE_OUT)/bad/clock_network.log; echo "the clock report failed, but not on the ring read"; false; \
+	fi
+
+# Scan shift, four-state reset and idle power on the netlist and parasitics
+# that the grade's sign-off run extracted, with the workload at 6.666 ns
+GRADE_SIGNOFF_OUT := $(BUILD)/signoff/$(GRADE_DESIGN)
+grade_netlist_checks = CHECK_NETLIST=$(GRADE_SIGNOFF_OUT)/layout/final.v CHECK_CHAINS=$(GRADE_OUT)/scan_chains.txt \
+                       POWER_NETLIST=$(GRADE_SIGNOFF_OUT)/layout/final.v \
+                       POWER_SPEF=$(GRADE_SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
+                       CHECKS=$(GRADE_CHECKS) WORKLOAD_BENCH=$(ARMING_BENCH) WORKLOAD_PERIOD=6.666 \
+                       SDC_FILE=$(abspath grade/constraints/$(GRADE_DESIGN)_func.sdc) \
+                       FOUR_STATE_RTL="scripts/four_state_tb.sv $(GRADE_RTL) tb/cells/*.v"
+
+grade-netlist-checks: $(GRADE_SRC)/copied $(ARMING_BENCH)
+	@status=0; \
+	for check in scan-sim four-state idle-power scan-sim-bad four-state-bad idle-power-bad; do \
+	    $(MAKE) --no-print-directory $(grade_netlist_checks) $$check || status=1; \
+	done; \
+	exit $$status
+
+GRADE_BAD_CASES := grade-sources-check-bad grade-assertion-bad grade-floorplan-check-bad grade-area-bad \
+                   grade-final-floorplan-bad grade-clock-report-bad
+
+# The whole sign-off run of the grade, then its own checks and bad cases
+grade-signoff: grade-final grade-views $(OUT)/final.def
+	@status=0; \
+	$(SIGNOFF) run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	for check in grade-netlist-checks grade-sources-check grade-area grade-final-floorplan \
+	        grade-clock-report views-check-grade $(GRADE_BAD_CASES); do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Named after the grade, with the cell puppis_trig inside, as for the base
+# revision, so that the grade's files take the base revision's place.
+$(eval $(call revision_views,grade,$(GRADE_DESIGN),$(GRADE_OUT),$(GRADE_FINAL_STAGE),grade/constraints))
+
+grade-views: views-grade
