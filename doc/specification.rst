@@ -770,3 +770,115 @@ Function                     equivalent to the patched RTL resynthesized     sig
 Cells touched                at most 400 added, removed, resized or moved    sign-off goal ``cells_touched``
 Requirements, section 3      as for the revision that it starts from         the whole sign-off
 ===========================  ==============================================  ==============================
+
+9. 150 MHz grade (release 1.2)
+==============================
+
+The grade ``puppis_trig_150`` pairs the block with a 1.2 GS/s trigger ADC,
+whose demultiplexer gives the same eight lanes on a 150 MHz clock. It is a
+drop-in for the base revision's slot on the chip: the die, the pins and
+their order and the supply pins are those of the base revision, with the
+trigger events on the north edge. It has release 1.1's function, arming
+included, and is built from its RTL through the whole flow as a sign-off
+configuration of its own.
+
+9.1 Clocks and targets
+----------------------
+
+The table below gives the clocks of the grade. Every other target of
+sections 4 and 5 holds unchanged, the port budgets included as absolute
+times, and the crossings and the reset release keep a maximum delay of one
+core period.
+
+============  =========  ========  ============================================
+Clock         Port       Period    Use
+============  =========  ========  ============================================
+``clk_core``  clk_core   6.666 ns  sample clock divided by eight, 150 MHz
+``clk_apb``   clk_apb    20.0 ns   APB bridge; asynchronous to ``clk_core``
+shift         clk_core   40.0 ns   scan shift and capture, test modes only
+============  =========  ========  ============================================
+
+The standard cells may take at most 53% of the base revision's core with
+the SRAMs, which leaves them 417,900 um2 (the base revision has 401,140).
+
+9.2 Two-cycle coefficient and offset reads
+------------------------------------------
+
+The coefficient and offset SRAMs need 6.74 to 6.77 ns from their clock to
+valid data at the slow corner, more than a core period. The loader of the
+grade therefore reads them in two cycles. Edges count from the one that
+accepts a load or window request (edge 0).
+
+=====  ====  =================================================================
+Edge   Step  Action
+=====  ====  =================================================================
+0      0     request accepted; address, enable and write data registered
+1      1     SRAM access (read, or write for a window write)
+2      2     no access; address held
+3      3     ``coef_word`` and ``offset_word`` load the SRAM outputs
+4      4     set loaded into the tap and level registers, or window data
+               returned; loader idle again
+=====  ====  =================================================================
+
+The word registers load only at edge 3. The SRAM outputs change only after
+an access edge, and the next access can come at edge 6 at the earliest, so
+the func constraints carry a multicycle of 2 for setup and 1 for hold from
+the clock pins of the two SRAMs to the word registers, and on no other
+path. The assertion ``two_cycle_read`` in the loader states the rule (a
+word load only two edges after an access, no access at the edge between,
+the address held) and fails any simulation that breaks it. Synthesis
+leaves it out.
+
+9.3 What the ports see
+----------------------
+
+A load or a coefficient or offset window access takes one more core
+cycle than in release 1.1 (five edges against four). The APB handshake
+and ``STATUS.LOADING`` absorb it:
+
+* a window access can see one more ``apb_pready`` wait state, since its
+  acknowledge leaves the core one cycle later,
+* ``STATUS.LOADING`` stays set one cycle longer, and a START held behind a
+  load acts one edge later.
+
+Everything else at the ports is release 1.1's, cycle for cycle. A trigger
+event leaves 8 cycles after its ADC block, a capture response follows 3
+cycles after its request is accepted, one request is accepted in every
+cycle, and block ``j`` subtracts ``A`` as it stood after the update of
+block ``j-3``.
+
+9.4 Pipeline
+------------
+
+The data path keeps the stages of section 2.4, edge for edge, so the table
+below equals release 1.1's. The SRAM reads of the loader are the only
+paths whose cycle count changes (section 9.2). The rounding constant of
+the FIR stays in the edge-2 sum.
+
+=====  ===================  ============================================
+Edge   Unit                 Register contents after the edge
+=====  ===================  ============================================
+0      input stage          lanes and ``adc_valid``, as received
+1      FIR                  40 products ``ct * x``
+2      FIR                  eight sums
+3      FIR                  eight equalized samples ``eq``
+4      baseline             eight restored samples ``y``, lane sum ``S``
+5      comparators, loop    comparator states, updated ``A``; ring row written
+6      edge qualifier       first qualified crossing, broadcast ``b``
+7      output               ``trig_*`` registers
+=====  ===================  ============================================
+
+The capture ring is still read in one cycle into ``lane_word``. Its SRAMs
+are clocked about 1.0 ns ahead of their registers, against 0.6 ns for the
+coefficient and offset SRAMs, and the ring read must keep at least 5% of
+the period (0.333 ns) of setup slack at the slow corner after the clock
+tree is built.
+
+9.5 Sources
+-----------
+
+The grade's source is release 1.1's patched RTL with the grade's own units
+laid over it, each a whole file that started from the patched unit. The
+grade owns only the loader (``grade/rtl/pt_loader.v``). Every other unit
+equals release 1.1's copy byte for byte, which ``make grade-sources-check``
+shows.
