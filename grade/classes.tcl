@@ -166,6 +166,28 @@ set hold_paths [report_classes func_fast min "Hold by class, func, fast corner"]
 report_worst_paths func_fast min $hold_paths
 
 # ----------------------------------------------------------------------------
+# SRAM reads
+# ----------------------------------------------------------------------------
+# A word register's worst path can start at the loader's control, so the
+# reads are also timed from the SRAM clock pins themselves.
+set text "SRAM reads from their clock pins, func, slow corner\n"
+append text [format "  %-24s %9s %9s\n" class worst_ns endpoint]
+foreach {class pattern} {
+    "coefficient SRAM read" u_loader.u_coef_ram.u_macro/A_CLK
+    "offset SRAM read"      u_loader.u_offs_ram.u_macro/A_CLK
+    "ring read"             u_ring.u_ring_ram*.u_sram.u_macro/A_CLK
+} {
+    set path [lindex [find_timing_paths -path_delay max -scenes func_slow -from [get_pins $pattern] \
+                          -sort_by_slack -group_path_count 1] 0]
+    append text [format "  %-24s %9.3f  %s\n" $class [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]]]
+}
+set channel [open $reports/$report a]
+puts -nonewline $channel $text
+close $channel
+puts -nonewline $text
+
+# ----------------------------------------------------------------------------
 # Cell area against the grade's budget
 # ----------------------------------------------------------------------------
 set block [ord::get_db_block]
