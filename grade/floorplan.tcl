@@ -26,6 +26,13 @@ foreach bterm [$block getBTerms] {
 }
 
 # ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+# The swap replaces each flop by a new instance, so it comes before the
+# region's group takes its members.
+scan::swap_flops $scan_swap
+
+# ----------------------------------------------------------------------------
 # Trigger-event region
 # ----------------------------------------------------------------------------
 # The DEF reader takes no regions or groups in this mode, so the region and
@@ -53,10 +60,8 @@ foreach member $members {
 puts "trigger-event registers in the corner region: [llength $members]"
 
 # ----------------------------------------------------------------------------
-# Scan flops and power grid
+# Power grid
 # ----------------------------------------------------------------------------
-scan::swap_flops $scan_swap
-
 source $flow_dir/pdn.tcl
 
 check_macros
