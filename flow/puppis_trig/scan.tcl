@@ -107,7 +107,8 @@ proc scan::swap_flops {swap} {
 # ----------------------------------------------------------------------------
 # The flops are taken along a serpentine over bands of rows, cut into equal
 # parts, one for each chain. Each chain ends at the end nearer its scan_out
-# pin, never on a synchronizer's first stage and never on an APB register.
+# pin, never on a synchronizer's first stage, an APB register or a flop
+# without a reset.
 proc scan::stitch {chains band_height order_file} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -173,16 +174,43 @@ proc scan::is_apb_flop {inst} {
     return 0
 }
 
+# A flop without a reset has its RESET_B tied high, through buffers at
+# most.
+proc scan::has_reset {inst} {
+    set net [scan::net_of $inst RESET_B]
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return 1
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            return 0
+        }
+        if {![string match sg13g2_buf_* $master]} {
+            return 1
+        }
+        set net [scan::net_of $driver A]
+    }
+    return 1
+}
+
 # scan_out is timed against clk_core in func mode, so a chain that ended on
-# an APB register would leave an unlisted crossing to the port.
+# an APB register would leave an unlisted crossing to the port. A flop
+# without a reset would leave scan_out unknown after reset.
 proc scan::safe_end {members} {
     set last [expr {[llength $members] - 1}]
     for {set index $last} {$index >= 0} {incr index -1} {
         set flop [lindex $members $index]
-        if {![scan::is_sync_first_stage $flop] && ![scan::is_apb_flop $flop]} break
+        if {![scan::is_sync_first_stage $flop] && ![scan::is_apb_flop $flop] && [scan::has_reset $flop]} break
     }
     if {$index < 0} {
-        error "scan: a chain holds no flop of clk_core that may end it"
+        error "scan: a chain holds no flop of clk_core with a reset that may end it"
     }
     if {$index != $last} {
         set swap [lindex $members $index]
