@@ -16,7 +16,13 @@ if {$stage ni {3_global 4_place}} {
 load_stage $stage
 read_scenes
 set_wire_values
-estimate_parasitics -placement
+if {$stage in {7_route 7_eco}} {
+    set parasitics "extracted parasitics"
+    extract_parasitics -ext_model_file $extraction_rules -for_timing
+} else {
+    set parasitics "placement parasitics"
+    estimate_parasitics -placement
+}
 
 file delete $reports/$report $reports/$paths_report
 if {[info exists ::clock_tree_built]} {
@@ -25,7 +31,7 @@ if {[info exists ::clock_tree_built]} {
     set clocks "SRAM clock leads as ideal latency: [join [lmap {master lead} $sram_clock_leads {
         format "%s %.1f ns" $master $lead }] ", "]"
 }
-report_scenes $report "$stage, placement parasitics, $clocks"
+report_scenes $report "$stage, $parasitics, $clocks"
 
 # ----------------------------------------------------------------------------
 # Path classes

@@ -199,9 +199,9 @@ grade-signoff-early: $(GRADE_OUT)/3_global.odb
 grade-signoff-function: $(GRADE_SRC)/copied $(ARMING_BENCH)
 	$(SIGNOFF) run $(GRADE_CONFIG) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/$(GRADE_DESIGN).function
 
-grade-ci: grade-signoff-function grade-sources-check grade-sources-check-bad grade-global \
+grade-ci: grade-signoff-function grade-gate-rules grade-sources-check grade-sources-check-bad grade-global \
           grade-floorplan-check grade-floorplan-check-bad grade-check-floorplan grade-equivalence \
-          grade-signoff-early
+          grade-signoff-early grade-assertion-bad
 
 # ----------------------------------------------------------------------------
 # Two-cycle read assertion
@@ -320,7 +320,7 @@ grade-signoff: grade-final grade-views $(OUT)/final.def
 	@status=0; \
 	$(SIGNOFF) run $(GRADE_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in grade-netlist-checks grade-sources-check grade-area grade-final-floorplan \
-	        grade-clock-report views-check-grade $(GRADE_BAD_CASES); do \
+	        grade-clock-report views-check-grade grade-gate-rules $(GRADE_BAD_CASES); do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -333,3 +333,19 @@ grade-signoff: grade-final grade-views $(OUT)/final.def
 $(eval $(call revision_views,grade,$(GRADE_DESIGN),$(GRADE_OUT),$(GRADE_FINAL_STAGE),grade/constraints))
 
 grade-views: views-grade
+
+# ----------------------------------------------------------------------------
+# Data path clock gate rules on the grade's RTL
+# ----------------------------------------------------------------------------
+GRADE_GATE_RULES := $(GRADE_OUT)/gate_rules
+GRADE_GATE_RTL   ?= $(GRADE_RTL)
+
+.PHONY: grade-gate-rules
+
+grade-gate-rules: $(addprefix grade-gate-rules-,$(ARMING_BENCH_TESTS))
+
+grade-gate-rules-%: $(GRADE_SRC)/copied $(ARMING_BENCH)
+	@mkdir -p $(GRADE_GATE_RULES)
+	$(call check_sim,tb_gate_rules,tb/tb_gate_rules.sv $(ARMING_BENCH) $(GRADE_GATE_RTL) tb/cells/*.v, \
+	    +test=$* +seed=1 +period_ns=6.666,$(GRADE_GATE_RULES)/$*.log,BENCH PASS)
+	@grep 'data path gate:' $(GRADE_GATE_RULES)/$*.log
