@@ -39,6 +39,9 @@ No.   Commit    Stage reached                WNS (ns)    TNS      Hold     Overf
                 (PASS)
 15    ea6d188   grade what-if: release 1.1   -0.190 [2]  -13.122  +0.128   --        --   987,304     ``15_grade_whatif.rst``
                 placed at 6.666 ns
+16    cde0920   grade placed, gate met       +0.500 [2]  0        +0.106   --        --   990,151     ``16_grade_place.rst``
+17    804c64f   grade, whole sign-off        +0.449      0        +0.047   0         0    1,000,847   ``17_grade_signoff.rst``
+                (PASS)
 ====  ========  ===========================  ==========  =======  =======  ========  ===  ==========  ===========================
 
 Runs 6 to 8 are of the ECO revision. Areas include the 592,297 um2 of
@@ -56,8 +59,14 @@ the same). Run 14 changed the testbench only. Its table of runs against
 the summary of its sweep is ``period_sweep.rst``, written by ``make
 periods-sweep``. Run 15 is analysis toward the 150 MHz grade, with
 ``clk_core`` at 6.666 ns and the SRAM clock lead of 0.6 ns as ideal
-latency; its hold figure is with ideal clocks. [4] the flow's own timing
-with global-route parasitics.
+latency; its hold figure is with ideal clocks. Runs 16 and 17 are of the
+grade, ``puppis_trig_150``, at 6.666 ns. Run 16's hold is with ideal
+clocks and the SRAM leads as ideal latency, and run 17's figures are the
+sign-off command's. The table of the grade's testbench runs at 8.0 and
+6.666 ns is ``period_table_grade.rst``, written by ``make periods``.
+[4] the flow's own timing with global-route parasitics.
+
 ``signoff.csv`` holds the figures that runs 5 (``puppis_trig``), 8
-(``puppis_trig_eco``) and 12 (``puppis_trig_arming`` and
-``puppis_trig_eco_arming``) recorded, written by ``signoff run --record``.
+(``puppis_trig_eco``), 12 (``puppis_trig_arming`` and
+``puppis_trig_eco_arming``) and 17 (``puppis_trig_150``) recorded,
+written by ``signoff run --record``.
