@@ -145,11 +145,12 @@ A5    minor      Gating only the event leaves slope and lane     The arming bit 
 
 The plan of the 150 MHz grade (release 1.2) was reviewed against the
 requirements, the released specification, RTL, testbench and run records
-before any of it was built, and the plan was fixed for each finding. The
-table gives the findings and what covers each so far. Run 14 is the
-testbench at any core period and run 15 the what-if of release 1.1 placed
-at 6.666 ns. The grade's RTL, flow and sign-off are not built yet, so
-several findings are still open.
+before any of it was built, and the plan was fixed for each finding
+(B1 to B7). The plan was revised once on the placement what-if of run 15,
+and the revised plan was reviewed again (C1 and C2). The table gives every
+finding and what covers it. Run 14 is the testbench at any core period,
+run 15 the what-if of release 1.1 at 6.666 ns, run 16 the grade's
+placement gate and run 17 the grade built to GDS and signed off.
 
 ====  =========  ==============================================  ==================================================  ==========================================
 No.   Severity   Failing case                                    Fix                                                 Covered by
@@ -157,19 +158,36 @@ No.   Severity   Failing case                                    Fix            
 B1    serious    At 6.666 ns the arming runs of the 1.1          Every run of both testbenches measures the          run 14: every run of both testbenches on
                  testbench find one APB-to-core phase where      relation of the two clocks that it needs while      its released RTL, every aim hit, at 109
                  they expect two, and fail on a correct design.  it runs, with no check removed or loosened.         periods from 5 to 10 ns and seeds 1 and
-                                                                                                                     2; CI runs the 1.1 testbench at 6.666 ns
-B2    serious    Units taken from ``rtl/`` would give the grade  The grade's source is the patched 1.1 copy with     open: the grade's RTL is not written yet;
-                 release 1.0's control and registers, without    its own files laid over it, and a CI check shows    run 15 synthesizes the patched copy
-                 arming.                                         every other unit equal to the 1.1 copy.             unchanged
-B3    serious    With ideal clocks the ring read cannot meet     The planned SRAM clock lead is an ideal latency     run 15: the lead is carried as -0.6 ns on
-                 6.666 ns at placement.                          on the SRAM clock pins from placement on.           all ten SRAM clock pins, ring read
-                                                                                                                     +0.104 ns; the built lead is open
-B4    serious    The grade has no area budget, and the die-area  The grade's standard cells may take at most 53%     run 15: 395,008 um2 placed, about 405,400
-                 goal cannot see growth.                         of the core with the SRAMs, about 417,900 um2.      projected after routing
-B5    minor      Rounding was planned at edge 3.                 The rounding constant stays in the edge-2 sum.      run 15: no RTL change, edge 2 keeps
-                                                                                                                     +0.386 ns at placement
-B6    minor      A loader that loads one edge early passes       The multicycle's RTL assertion fails the run, and   open: the two-cycle read is not written
-                 every zero-delay run.                           the proof is written with the constraint.           yet
-B7    minor      Power figures would come from 125 MHz           The grade's workload, power, idle ratio and IR      open: no power run of the grade yet
-                 activity.                                       figures use 6.666 ns.
+                                                                                                                     2; the twelve runs on the grade's RTL at
+                                                                                                                     8.0 and 6.666 ns (``make periods``) and
+                                                                                                                     in sign-off ``bench`` at 6.666 ns (run 17)
+B2    serious    Units taken from ``rtl/`` would give the grade  The grade's source is the patched 1.1 copy with     ``make grade-sources-check`` in CI: 20
+                 release 1.0's control and registers, without    its own files laid over it, and a CI check shows    units equal to the 1.1 copy, the loader
+                 arming.                                         every other unit equal to the 1.1 copy.             the grade's own; its bad case (a changed
+                                                                                                                     ``pt_ring.v``) is refused; the arming
+                                                                                                                     runs pass on the grade (run 17)
+B3    serious    With ideal clocks the ring read cannot meet     The planned SRAM clock lead is an ideal latency     run 16: leads as ideal latency from
+                 6.666 ns at placement.                          on the SRAM clock pins from placement on.           placement, ring read +0.500 ns placed;
+                                                                                                                     ``make grade-clock-report``: built leads
+                                                                                                                     at both corners (run 17)
+B4    serious    The grade has no area budget, and the die-area  The grade's standard cells may take at most 53%     ``make grade-area`` on the routed grade
+                 goal cannot see growth.                         of the core with the SRAMs, about 417,900 um2.      (run 17), with its bad case
+B5    minor      Rounding was planned at edge 3.                 The rounding constant stays in the edge-2 sum.      runs 16 and 17: no FIR change, edge 2
+                                                                                                                     keeps +0.588 ns placed
+B6    minor      A loader that loads one edge early passes       The multicycle's RTL assertion fails the run, and   ``make grade-assertion-bad``: the
+                 every zero-delay run.                           the proof is written with the constraint.           testbench's apb run fails on the
+                                                                                                                     assertion with a loader that loads one
+                                                                                                                     edge early; the reason stands with the
+                                                                                                                     multicycle in the grade's func SDC
+B7    minor      Power figures would come from 125 MHz           The grade's workload, power, idle ratio and IR      sign-off ``power`` and ``ir`` at 6.666 ns
+                 activity.                                       figures use 6.666 ns.                               and ``make grade-netlist-checks`` with the
+                                                                                                                     workload at 6.666 ns (run 17)
+C1    serious    A tree built to a 0.6 ns floor on the ring      The ring lead is about 1.0 ns, set per SRAM in      ``make grade-clock-report`` (run 17): the
+                 SRAMs passes a lead check and leaves the ring   the grade's settings, and the ring read is judged   ring read's own slack at the slow corner
+                 read at about 0 ns after the derate of the      by its own slack after the tree.                    against 5% of the period, each SRAM's
+                 unshared branches.                                                                                  built lead at both corners; its bad case
+                                                                                                                     (the placed database) is refused
+C2    minor      One more loader step delays the window          The specification states the exception: a load      specification section 9.3; the locked
+                 acknowledge and a START held behind a load,     and a coefficient or offset window access may       testbench's twelve runs at 6.666 ns on
+                 which the plan said could not change.           take one more core cycle.                           the grade's RTL (run 17)
 ====  =========  ==============================================  ==================================================  ==========================================

@@ -237,3 +237,58 @@ more registers, 331 to 337 in all, and the existing registers keep their
 order. The chain order of each revision goes with its views as
 ``scan_chains.txt`` (chain, position, instance), and test patterns of
 release 1.0 do not apply to release 1.1.
+
+8. Release 1.2: the 150 MHz grade
+=================================
+
+Release 1.2 adds the 150 MHz grade, ``puppis_trig_150``, for the channel
+card whose trigger ADC runs at 1.2 GS/s (Puppis-TRIG block specification,
+section 9). It is a drop-in for the slot of the base revision: the die,
+the pins and their order, the supply pins, the feed points and the
+keep-outs are those of sections 2, 4 and 5, with the trigger events on the
+north edge, and the cell in every view is ``puppis_trig``. The chip uses
+either the base revision with arming or the grade in that slot. The
+table below lists what differs for the chip.
+
+=============================  ==================================  ==================================
+Item                           Base revision, release 1.1          Grade, release 1.2
+=============================  ==================================  ==================================
+``clk_core``                   8.0 ns (125 MHz)                    6.666 ns (150 MHz)
+Crossing and reset bound       8.0 ns                              6.666 ns
+Port budgets                   as section 3 of the specification   the same, in ns
+Sign-off configuration         ``puppis_trig_arming``              ``puppis_trig_150``
+View folder                    ``build/puppis_trig_arming/views``  ``build/puppis_trig_150/views``
+View file names                ``puppis_trig``                     ``puppis_trig_150``
+=============================  ==================================  ==================================
+
+Inside the block the grade is built afresh from its RTL: placement, clock
+tree, scan chains and routing all differ from the base revision's. The
+coefficient and offset SRAMs are read in two cycles, so a load and a
+coefficient or offset window access take one more core cycle. Firmware
+can see one more ``apb_pready`` wait state on a window access, and a
+START held behind a load acts one edge later. Everything else at the
+ports, the register map and ``STATUS`` included, is release 1.1's.
+
+The scan chains are new: eight chains of 333 registers each, whose order
+goes with the views as ``build/puppis_trig_150/scan_chains.txt``. Test
+patterns of the base revision do not apply to the grade.
+
+The table below gives the mean arrival of each clock at the grade's
+registers from its pin, as ``make grade-clock-report`` measured it on the
+routed database in func (run 17). The timing models carry it. The ring
+SRAMs are clocked about 1.0 ns ahead of their registers and the
+coefficient and offset SRAMs about 0.6 ns, inside the block.
+
+==================  ============  ============
+Clock               Slow          Fast
+==================  ============  ============
+``clk_core``        2.156 ns      0.933 ns
+``clk_apb``         0.619 ns      0.268 ns
+==================  ============  ============
+
+``make views-check-grade`` compares the grade's models with its own
+timing at the pins, as section 6 does for the base revision. The delay
+arcs of the models are nominal, and the block's derated timing lies within
+the same 5% of them (slow: trigger outputs +0.164 ns late and -0.165 ns
+early; fast: +0.066 and -0.066 ns), so the chip must derate the models by
+5% late and early, as for the base revision.

@@ -13,59 +13,98 @@ SRAMs, delivered in two revisions: the base revision with the trigger
 events on the north edge, and the ECO revision with them on the east edge.
 Release 1.1 adds pre-trigger arming to both revisions by an ECO on their
 routed databases, as `puppis_trig_arming` and `puppis_trig_eco_arming`.
+Release 1.2 adds a 150 MHz speed grade, `puppis_trig_150`, built from its
+RTL through the whole flow in the base revision's die and pins.
 
-<img src="runs/08_eco_route.png" alt="Routed ECO revision, run 8" width="500">
+<img src="runs/17_grade_route.png" alt="Routed 150 MHz grade, run 17" width="500">
 <img src="runs/11_arming_cells.png" alt="Cells added by the arming ECO, run 11" width="340">
 
 ## Status
 
-Release 1.1, with pre-trigger arming, is **signed off** in both
-revisions, and release 1.1 is commit 795611a, tagged v1.1. From a clean
-checkout of that commit, `make signoff SIGNOFF_FLAGS=--release` gave
-SIGNOFF PASS for all four revisions, `puppis_trig`, `puppis_trig_eco`,
-`puppis_trig_arming` and `puppis_trig_eco_arming`, with every record check
-and every own check and bad case passing, in 95 minutes (run 13, in
+The 150 MHz grade, `puppis_trig_150`, is **signed off**: `signoff run
+signoff/puppis_trig_150.toml` gave SIGNOFF PASS on its layout at commit
+804c64f, and every own check of the grade and every bad case passed (run
+17, `runs/17_grade_signoff.rst`). The grade has release 1.1's function in
+the base revision's die, pins, pin order and supply pins, with
+`clk_core` at 6.666 ns. Its coefficient and offset SRAMs are read in two
+cycles, so a load or window access takes one more core cycle
+(specification, section 9). The four released revisions rebuild to the
+same netlists, DEFs, GDS and views as at release 1.1 (run 17, section 6).
+The clean-checkout run of `make signoff SIGNOFF_FLAGS=--release` for all
+five configurations, which makes release 1.2, has not been run yet.
+
+Release 1.1, with pre-trigger arming, is signed off in both revisions,
+and release 1.1 is commit 795611a, tagged v1.1. From a clean checkout of
+that commit, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for
+all four revisions, `puppis_trig`, `puppis_trig_eco`,
+`puppis_trig_arming` and `puppis_trig_eco_arming`, with every record
+check and every own check and bad case passing, in 95 minutes (run 13, in
 `runs/13_release.rst`). Run 12 first signed off both revisions with
 arming and recorded their figures.
 
 Release 1.0 is commit a7ba431, tagged v1.0. From a clean checkout of that
 commit, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for
 `puppis_trig` and `puppis_trig_eco`, and every own check and bad case
-passed (run 9). Its RTL, constraints, flow and ECO scripts are unchanged
-in release 1.1, so `make signoff` still rebuilds both 1.0 revisions
-exactly. Nothing stands in `signoff/pending`.
+passed (run 9). Nothing stands in `signoff/pending` or `tb/pending`.
 
 The ECO revision is built by `make eco` from the base's routed database.
 It moves the 21 trigger-event pins to the east edge and their 21 port
 buffers beside them, and touches nothing else. The change of release 1.1
 is `eco/arming/rtl.patch`, applied by make to a copy of the RTL, and
 `make arming` builds it on the routed database of each revision by adding
-89 cells and moving none (specification, section 8).
-
-Work toward a 150 MHz speed grade (release 1.2, `puppis_trig_150`) has
-started, and nothing of it is released. The testbench now runs at any
-`clk_core` period from 5 to 10 ns (run 14, `runs/14_tb_periods.rst`), and
-in that form it is locked for the grade. Run 15
-(`runs/15_grade_whatif.rst`, `make grade-whatif` at commit ea6d188) is
-analysis toward the grade: release 1.1's RTL, unchanged, synthesized and
-placed at 6.666 ns on the base floorplan. There only the coefficient and offset SRAM reads fail,
-by 0.190 and 0.049 ns. The grade's RTL, layout and sign-off are not built
-yet. Open toward it are the two-cycle coefficient and offset reads with
-their multicycle and RTL assertion, the grade's own sources with the CI
-check that every other unit equals the 1.1 copy, the clock tree with the
-built SRAM lead, and power, idle ratio and IR drop at 6.666 ns (design
-review, section 6).
+89 cells and moving none (specification, section 8). The grade's source
+is release 1.1's patched copy with its own loader, `grade/rtl/pt_loader.v`,
+laid over it, and `make grade-final` builds it on the base revision's
+stage scripts with the grade's settings, `grade/settings.tcl`.
 
 Still open, and listed in the run records: 588 compare points of the
-sign-off's RTL check (of 9,220 in release 1.0 and 9,256 in release 1.1)
-rest on random cycles rather than proof, DRC ran without density rules,
-LVS treats the kit's SRAMs as black boxes, and the sign-off's mutant count
-cannot include the data path gate mutant, which only `make gate-rules` and
-`make arming-gate-rules` catch. The sign-off's mutant draw on the patched
-RTL holds one mutant of the change, which is caught. The duplicate finder
-lists the legalization step of `eco/arming/arming.tcl`, which repeats
-that of `eco/eco.tcl` and `flow/puppis_trig/eco.tcl`, whose content
-release 1.1 keeps unchanged.
+sign-off's RTL check (of 9,220 in release 1.0, 9,256 in release 1.1 and
+9,259 in the grade) rest on random cycles rather than proof, DRC ran
+without density rules, LVS treats the kit's SRAMs as black boxes, and the
+ADC inputs keep the thinnest hold (+0.047 to +0.048 ns in every configuration). The
+sign-off's mutant count cannot include the data path gate mutant (101 in
+release 1.1, 102 in the grade), which only `make gate-rules`, `make
+arming-gate-rules` and `make grade-gate-rules` catch. The sign-off's
+mutant draw on the patched RTL holds one mutant of the change, which is
+caught. The duplicate finder lists the legalization step of
+`eco/arming/arming.tcl`, which repeats that of `eco/eco.tcl` and
+`flow/puppis_trig/eco.tcl`, whose content release 1.1 keeps unchanged,
+and the grade's loader, which repeats release 1.1's unit by design. The
+ECO revision's trigger-pin move has not been repeated on the grade, which
+section 11 of the plan leaves to a later release.
+
+## Targets of release 1.2
+
+The table lists every target of the requirements' section 3 for the 150
+MHz grade, `puppis_trig_150`, and the grade's own targets. All figures
+come from run 17 at commit 804c64f: the sign-off command's, or the own
+check named.
+
+| Target | Specification | 150 MHz grade |
+|---|---|---|
+| Throughput | 8 samples per cycle, no stall | 8.000 |
+| Latency, ADC to trigger event | at most 10 cycles | 8 cycles |
+| Size | about 31,000 cells (estimate) | 24,762 synthesized, 28,049 placed |
+| Setup, func, 6.666 ns | slack at least 0, slow, typical and fast | +0.449, +1.525, +2.011 ns |
+| Setup, shift and capture, 40 ns | slack at least 0 | +3.100, +4.436, +5.180 ns |
+| Hold, func | slack at least 0 at every corner | +0.257, +0.121, +0.048 ns |
+| Hold, shift and capture | slack at least 0 at every corner | +0.190, +0.114, +0.047 ns |
+| Uncertainty and OCV | 240/50 ps, 5% | sdc check passes |
+| Port budgets | ADC 3.2, trigger 3.2, capture 3.6, APB 9 ns | met, port check passes |
+| Crossings and reset release | within 6.666 ns | met |
+| Port-register skew | within 300 ps of the mean | 43 ps |
+| Idle power | at most 15% of full load, at 6.666 ns | 8.0% (2.393 of 29.966 mW), `make grade-netlist-checks` |
+| Outline, pins, pin order | the base revision's | frozen against the base's routed DEF (sign-off `frozen`), `make grade-final-floorplan` |
+| Standard-cell area | at most 417,900 um2 (53% of the core with the SRAMs) | 408,550 um2, `make grade-area` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes |
+| Static IR drop | at most 3% per rail | 2.03% |
+| Scan | 8 chains within 10% | 8 chains of 333, shift passes |
+| DRC and LVS | no marker, no waiver | 0, LVS clean |
+| Ring read after the tree | at least 5% of the period (0.333 ns), slow corner | +0.449 ns (sign-off), +0.425 ns (`make grade-clock-report`) |
+| SRAM leads built | about 1.0 ns ring, 0.6 ns coefficient and offset | 0.989 to 1.012 ns ring, 0.626 and 0.610 ns (slow); 0.421 to 0.428, 0.262 and 0.258 ns (fast) |
+| Sources | units not owned equal to release 1.1's | 20 of 20 equal, `make grade-sources-check` |
+| Two-cycle read | multicycle 2 with its assertion | assertion passes in every run, early load refused |
+| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.3% and 97.6%; 30 of 30, 19 of 20 |
 
 ## Targets of release 1.1
 
@@ -148,24 +187,37 @@ lock,design,bench,coverage,mutants` on the patched RTL and testbench, the
 gate rules of the patched testbench, `signoff run
 signoff/puppis_trig_eco_arming.toml --only lock` and the twelve runs of the
 patched testbench at a `clk_core` period of 6.666 ns (`make periods-ci`).
-It ends with the 150 MHz grade's what-if (`make grade-whatif`), which
-synthesizes and places release 1.1 at 6.666 ns and compares its floorplan
-with the base revision's, with that comparison's bad case.
+For the 150 MHz grade it runs `signoff run signoff/puppis_trig_150.toml
+--only lock,design,bench,coverage,mutants` on the grade's sources, the gate
+rules of the twelve tests on the grade's RTL at 6.666 ns, the source check
+against release 1.1 with its bad case, the grade's flow through global
+placement with the floorplan comparison against the base revision and its
+bad case, the floorplan and scan check, the equivalence check, the early
+sign-off run on the placed DEF, and the bad case of the two-cycle read
+assertion (`make grade-ci`).
 
-`make signoff` builds all four revisions from a clean checkout to GDS and the
-hand-off views, runs the whole sign-off of each, and then the scan shift
-simulation, the four-state check and the idle-power check on the netlist
-and parasitics that sign-off extracted for each, the clock network
+`make signoff` builds all five configurations from a clean checkout to GDS
+and the hand-off views, runs the whole sign-off of each, and then the scan
+shift simulation, the four-state check and the idle-power check on the
+netlist and parasitics that sign-off extracted for each, the clock network
 comparison, the ECO floorplan check, the model checks, the gate rules and
-the bad case of every own check, and then the same for both revisions of
-release 1.1 (`make arming-signoff`). `make eco` builds the ECO revision
-alone, `make arming` both revisions with arming, and `make views` and
-`make arming-views` the hand-off views (`doc/integration.rst`).
-`make sim` runs the testbench in the simulator. `make periods` runs both
-testbenches at nineteen `clk_core` periods from 5 to 10 ns and writes the
-table `runs/period_table.rst`, and `make periods-sweep` runs them at seeds 1
-and 2 at every period from 5 to 10 ns in steps of 0.05 ns and eight more and
-writes the summary `runs/period_sweep.rst` (`tb/README.rst`, section 9).
+the bad case of every own check, then the same for both revisions of
+release 1.1 (`make arming-signoff`), and last the grade's (`make
+grade-signoff`): its sign-off, the netlist checks with the workload at
+6.666 ns, the source check, the standard-cell area, the routed floorplan
+against the base revision, the clock-network report, the model check, the
+gate rules and their bad cases. `make eco` builds the ECO revision
+alone, `make arming` both revisions with arming, `make grade-final` the
+grade, and `make views`, `make arming-views` and `make grade-views` the
+hand-off views (`doc/integration.rst`). `make grade-classes` times the
+placed grade by path class. `make sim` runs the testbench in the
+simulator. `make periods` runs both testbenches at nineteen `clk_core`
+periods from 5 to 10 ns and writes the table `runs/period_table.rst`, and
+runs release 1.1's testbench on the grade's RTL at 8.0 and 6.666 ns for
+`runs/period_table_grade.rst`. `make periods-sweep` runs both testbenches
+at seeds 1 and 2 at every period from 5 to 10 ns in steps of 0.05 ns and
+eight more and writes the summary `runs/period_sweep.rst` (`tb/README.rst`,
+section 9).
 `build/` must be a link
 to a folder outside the checkout, for example
 `ln -s /var/cache/puppis/build build`.
@@ -189,9 +241,9 @@ beyond the sign-off's own timing of the whole layout.
 | `flow/` | layout scripts by stage, hand-off views |
 | `eco/` | the ECO revision: its constraints, what-if, ECO and clock network rules |
 | `eco/arming/` | release 1.1: RTL and testbench patches, cell plan, ECO script, make rules |
-| `grade/` | 150 MHz grade: its constraints by mode and the what-if at 6.666 ns |
+| `grade/` | 150 MHz grade: its own loader, constraints by mode, settings, design file, make rules and checks |
 | `tools/` | tool layer: make includes, synthesis, hooks, equivalence |
 | `scripts/` | floorplan, clock network and model checks, netlist checks, idle power |
-| `signoff/` | sign-off configurations of the four revisions, the specification's limits, feed points |
+| `signoff/` | sign-off configurations of the five configurations, the specification's limits, feed points |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table, run records, sign-off figures and layout pictures |
