@@ -42,6 +42,8 @@ No.   Commit    Stage reached                WNS (ns)    TNS      Hold     Overf
 16    cde0920   grade placed, gate met       +0.500 [2]  0        +0.106   --        --   990,151     ``16_grade_place.rst``
 17    804c64f   grade, whole sign-off        +0.449      0        +0.047   0         0    1,000,847   ``17_grade_signoff.rst``
                 (PASS)
+18    d2a4d0d   all five, clean checkout,    +0.449      0        +0.047   0         0    1,000,847   ``18_release.rst``
+                release bars (PASS)
 ====  ========  ===========================  ==========  =======  =======  ========  ===  ==========  ===========================
 
 Runs 6 to 8 are of the ECO revision. Areas include the 592,297 um2 of
@@ -62,7 +64,8 @@ periods-sweep``. Run 15 is analysis toward the 150 MHz grade, with
 latency; its hold figure is with ideal clocks. Runs 16 and 17 are of the
 grade, ``puppis_trig_150``, at 6.666 ns. Run 16's hold is with ideal
 clocks and the SRAM leads as ideal latency, and run 17's figures are the
-sign-off command's. The table of the grade's testbench runs at 8.0 and
+sign-off command's. Run 18 is release 1.2, and its figures are the
+grade's. The table of the grade's testbench runs at 8.0 and
 6.666 ns is ``period_table_grade.rst``, written by ``make periods``.
 [4] the flow's own timing with global-route parasitics.
 

@@ -21,17 +21,20 @@ RTL through the whole flow in the base revision's die and pins.
 
 ## Status
 
-The 150 MHz grade, `puppis_trig_150`, is **signed off**: `signoff run
-signoff/puppis_trig_150.toml` gave SIGNOFF PASS on its layout at commit
-804c64f, and every own check of the grade and every bad case passed (run
-17, `runs/17_grade_signoff.rst`). The grade has release 1.1's function in
-the base revision's die, pins, pin order and supply pins, with
-`clk_core` at 6.666 ns. Its coefficient and offset SRAMs are read in two
-cycles, so a load or window access takes one more core cycle
-(specification, section 9). The four released revisions rebuild to the
-same netlists, DEFs, GDS and views as at release 1.1 (run 17, section 6).
-The clean-checkout run of `make signoff SIGNOFF_FLAGS=--release` for all
-five configurations, which makes release 1.2, has not been run yet.
+Release 1.2 is commit d2a4d0d, tagged v1.2. From a clean checkout of
+that commit with an empty `HOME`, `make signoff SIGNOFF_FLAGS=--release`
+gave SIGNOFF PASS for all five configurations, `puppis_trig`,
+`puppis_trig_eco`, `puppis_trig_arming`, `puppis_trig_eco_arming` and the
+150 MHz grade `puppis_trig_150`, with every record check and every own
+check and bad case passing, in 105 minutes (run 18, in
+`runs/18_release.rst`). The grade was first signed off at commit 804c64f
+(run 17, `runs/17_grade_signoff.rst`), and run 18 repeated its figures.
+The grade has release 1.1's function in the base revision's die, pins,
+pin order and supply pins, with `clk_core` at 6.666 ns. Its coefficient
+and offset SRAMs are read in two cycles, so a load or window access takes
+one more core cycle (specification, section 9). The four released
+revisions rebuild to the same netlists, DEFs, GDS and views as at release
+1.1 (run 17, section 6).
 
 Release 1.1, with pre-trigger arming, is signed off in both revisions,
 and release 1.1 is commit 795611a, tagged v1.1. From a clean checkout of
@@ -60,7 +63,8 @@ stage scripts with the grade's settings, `grade/settings.tcl`.
 Still open, and listed in the run records: 588 compare points of the
 sign-off's RTL check (of 9,220 in release 1.0, 9,256 in release 1.1 and
 9,259 in the grade) rest on random cycles rather than proof, DRC ran
-without density rules, LVS treats the kit's SRAMs as black boxes, and the
+without density rules and, in the release runs, without the kit's extra
+rules, LVS treats the kit's SRAMs as black boxes, and the
 ADC inputs keep the thinnest hold (+0.047 to +0.048 ns in every configuration). The
 sign-off's mutant count cannot include the data path gate mutant (101 in
 release 1.1, 102 in the grade), which only `make gate-rules`, `make
@@ -78,7 +82,8 @@ section 11 of the plan leaves to a later release.
 The table lists every target of the requirements' section 3 for the 150
 MHz grade, `puppis_trig_150`, and the grade's own targets. All figures
 come from run 17 at commit 804c64f: the sign-off command's, or the own
-check named.
+check named. Run 18 at commit d2a4d0d (release 1.2) gave the same
+figures.
 
 | Target | Specification | 150 MHz grade |
 |---|---|---|
