@@ -199,8 +199,8 @@ grade-signoff-early: $(GRADE_OUT)/3_global.odb
 grade-signoff-function: $(GRADE_SRC)/copied $(ARMING_BENCH)
 	$(SIGNOFF) run $(GRADE_CONFIG) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/$(GRADE_DESIGN).function
 
-grade-ci: grade-signoff-function grade-gate-rules grade-sources-check grade-sources-check-bad grade-global \
-          grade-floorplan-check grade-floorplan-check-bad grade-check-floorplan grade-equivalence \
+grade-ci: grade-signoff-function grade-gate-rules grade-gate-rules-bad grade-sources-check grade-sources-check-bad \
+          grade-global grade-floorplan-check grade-floorplan-check-bad grade-check-floorplan grade-equivalence \
           grade-signoff-early grade-assertion-bad
 
 # ----------------------------------------------------------------------------
@@ -313,7 +313,7 @@ grade-netlist-checks: $(GRADE_SRC)/copied $(ARMING_BENCH)
 	exit $$status
 
 GRADE_BAD_CASES := grade-sources-check-bad grade-assertion-bad grade-floorplan-check-bad grade-area-bad \
-                   grade-final-floorplan-bad grade-clock-report-bad
+                   grade-final-floorplan-bad grade-clock-report-bad grade-gate-rules-bad
 
 # The whole sign-off run of the grade, then its own checks and bad cases
 grade-signoff: grade-final grade-views $(OUT)/final.def
@@ -340,12 +340,48 @@ grade-views: views-grade
 GRADE_GATE_RULES := $(GRADE_OUT)/gate_rules
 GRADE_GATE_RTL   ?= $(GRADE_RTL)
 
-.PHONY: grade-gate-rules
+.PHONY: grade-gate-rules grade-gate-rules-bad
+
+# $(call grade_gate_sim,RTL FILES,TEST,LOG)
+grade_gate_sim = $(call check_sim,tb_gate_rules,tb/tb_gate_rules.sv $(ARMING_BENCH) $(1) tb/cells/*.v, \
+                 +test=$(2) +seed=1 +period_ns=6.666,$(3),BENCH PASS)
 
 grade-gate-rules: $(addprefix grade-gate-rules-,$(ARMING_BENCH_TESTS))
 
 grade-gate-rules-%: $(GRADE_SRC)/copied $(ARMING_BENCH)
 	@mkdir -p $(GRADE_GATE_RULES)
-	$(call check_sim,tb_gate_rules,tb/tb_gate_rules.sv $(ARMING_BENCH) $(GRADE_GATE_RTL) tb/cells/*.v, \
-	    +test=$* +seed=1 +period_ns=6.666,$(GRADE_GATE_RULES)/$*.log,BENCH PASS)
+	$(call grade_gate_sim,$(GRADE_GATE_RTL),$*,$(GRADE_GATE_RULES)/$*.log)
 	@grep 'data path gate:' $(GRADE_GATE_RULES)/$*.log
+
+# The bad case is the survivor of the sign-off's mutation check (mutant 102),
+# start stuck at 1 in the data path clock enable of pt_acq_ctrl.v. The
+# workload run through the wrapper has to fail on the gate rules, and the same
+# run of the testbench alone has to pass, since the ports cannot show it.
+GRADE_BAD_GATE     := $(GRADE_OUT)/bad/gate_always_on
+GRADE_BAD_GATE_RTL  = $(addprefix $(GRADE_BAD_GATE)/,$(notdir $(GRADE_RTL)))
+
+grade-gate-rules-bad: $(GRADE_SRC)/copied $(ARMING_BENCH)
+	@rm -rf $(GRADE_BAD_GATE) && mkdir -p $(GRADE_BAD_GATE)
+	cp $(GRADE_RTL) $(GRADE_BAD_GATE)/
+	sed -i 's/assign datapath_clock_enable = run | drain | start;/assign datapath_clock_enable = run | drain | 1'"'"'b1;/' \
+	    $(GRADE_BAD_GATE)/pt_acq_ctrl.v
+	@diff $(GRADE_SRC)/rtl/pt_acq_ctrl.v $(GRADE_BAD_GATE)/pt_acq_ctrl.v > $(GRADE_BAD_GATE)/mutant.diff; \
+	grep -qx "> *assign datapath_clock_enable = run | drain | 1'b1;" $(GRADE_BAD_GATE)/mutant.diff \
+	    && test $$(grep -c '^[<>]' $(GRADE_BAD_GATE)/mutant.diff) -eq 2 \
+	    || { echo "pt_acq_ctrl.v holds no run | drain | start to change"; false; }
+
+	@if $(call grade_gate_sim,$(GRADE_BAD_GATE_RTL),workload,$(GRADE_BAD_GATE)/gate_rules.log) > /dev/null; then \
+	    echo "the gate rules passed a data path gate that is always on"; false; \
+	elif grep -m3 'ERROR .*data path clock gate on for edge' $(GRADE_BAD_GATE)/gate_rules.log; then \
+	    echo "the gate rules refused the data path gate that is always on, as they should"; \
+	else \
+	    tail -5 $(GRADE_BAD_GATE)/gate_rules.log; echo "the workload run failed, but not on the gate rules"; false; \
+	fi
+
+	@if $(call bench_sim,$(ARMING_BENCH) $(GRADE_BAD_GATE_RTL),workload,6.666,$(GRADE_BAD_GATE)/bench.log); then \
+	    tail -1 $(GRADE_BAD_GATE)/bench.log; \
+	    echo "the testbench alone passed the data path gate that is always on, so the mutant survives there"; \
+	else \
+	    tail -5 $(GRADE_BAD_GATE)/bench.log; \
+	    echo "the testbench alone failed the data path gate that is always on, so the mutant is no survivor"; false; \
+	fi

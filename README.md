@@ -194,12 +194,12 @@ signoff/puppis_trig_eco_arming.toml --only lock` and the twelve runs of the
 patched testbench at a `clk_core` period of 6.666 ns (`make periods-ci`).
 For the 150 MHz grade it runs `signoff run signoff/puppis_trig_150.toml
 --only lock,design,bench,coverage,mutants` on the grade's sources, the gate
-rules of the twelve tests on the grade's RTL at 6.666 ns, the source check
-against release 1.1 with its bad case, the grade's flow through global
-placement with the floorplan comparison against the base revision and its
-bad case, the floorplan and scan check, the equivalence check, the early
-sign-off run on the placed DEF, and the bad case of the two-cycle read
-assertion (`make grade-ci`).
+rules of the twelve tests on the grade's RTL at 6.666 ns and their bad case
+(mutant 102), the source check against release 1.1 with its bad case, the
+grade's flow through global placement with the floorplan comparison
+against the base revision and its bad case, the floorplan and scan check,
+the equivalence check, the early sign-off run on the placed DEF, and the
+bad case of the two-cycle read assertion (`make grade-ci`).
 
 `make signoff` builds all five configurations from a clean checkout to GDS
 and the hand-off views, runs the whole sign-off of each, and then the scan
