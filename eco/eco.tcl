@@ -162,7 +162,9 @@ foreach {side states others} [list after $after $before before $before $after] {
         }
         set kind [expr {[lindex $state 0] in $fill_cells ? "fill" : "cells"}]
         dict set counts $kind $change [expr {[dict get $counts $kind $change] + 1}]
-        lappend lines [format "  %-5s %-8s %-28s %-18s %s" $kind $change $name [lindex $state 0] [lrange $state 1 end]]
+        set was [expr {$change in {resized moved} ? [join [dict get $others $name]] : "-"}]
+        lappend lines [format "  %-5s %-8s %-28s %-18s %-26s %s" $kind $change $name [lindex $state 0] \
+                           [lrange $state 1 end] $was]
     }
 }
 set channel [open $reports/cells_touched.rpt w]
@@ -174,7 +176,7 @@ foreach change {added removed resized moved} {
 puts $channel [format "  %-8s %6d %6d" total \
     [tcl::mathop::+ {*}[dict values [dict get $counts cells]]] \
     [tcl::mathop::+ {*}[dict values [dict get $counts fill]]]]
-puts $channel "\n  kind  change   instance                     master             location (dbu), orientation"
+puts $channel "\n  kind  change   instance                     master             location (dbu), orientation  before"
 puts $channel [join [lsort $lines] \n]
 close $channel
 

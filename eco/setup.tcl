@@ -8,9 +8,10 @@ source [file join [file dirname [info script]] ../flow/puppis_trig/setup.tcl]
 set eco_dir        [file normalize [file dirname [info script]]]
 set constraint_dir $eco_dir/constraints
 set base_build     $::env(BASE_BUILD_DIR)
+set eco_level      ${design}_eco
 
 proc read_constraints {{mode func}} {
-    set sdc [file join $::constraint_dir ${::design}_eco_${mode}.sdc]
+    set sdc [file join $::constraint_dir ${::eco_level}_${mode}.sdc]
     utl::teeStringBegin
     read_sdc -mode $mode $sdc
     set text [utl::teeStringEnd]
@@ -75,7 +76,7 @@ proc report_interfaces {file title} {
                                            -group_path_count 100000 -endpoint_path_count 1] }
                     trig  { set paths [find_timing_paths -path_delay $side -scenes $scene -to $trig \
                                            -group_path_count 100000 -endpoint_path_count 1] }
-                    other { set paths [find_timing_paths -path_delay $side -scenes $scene -slack_max 0.0 \
+                    other { set paths [find_timing_paths -path_delay $side -scenes $scene \
                                            -group_path_count 100000 -endpoint_path_count 1] }
                 }
                 set worst ""
@@ -117,4 +118,52 @@ proc report_worst {file title args} {
         write_report $file [list report_checks {*}$args -scenes $scene -format full_clock_expanded \
                                      -fields {fanout cap slew} -digits 3]
     }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints as read
+# ----------------------------------------------------------------------------
+# Clocks, bounds, exceptions and the two raised budgets of every mode, from
+# the constraints that the tool holds after reading the files.
+proc report_mode_constraints {file} {
+    set text "Constraints as read, by mode\n"
+    foreach mode $::modes {
+        set_mode $mode
+        set sdc [file join $::reports constraints_$mode.sdc]
+        write_sdc $sdc
+        set channel [open $sdc]
+        set lines [split [string map {"\\\n" " "} [read $channel]] \n]
+        close $channel
+        append text "  $mode\n"
+        set found {}
+        foreach line $lines {
+            set line [regsub -all {\s+} $line " "]
+            if {[regexp {^(create_clock|set_max_delay) } $line -> command]} {
+                append text "    $line\n"
+                lappend found $command
+            } elseif {[regexp {^set_multicycle_path (-\w+) -from (.*) -to (.*) (\d+)$} $line -> side from to count]} {
+                set pins [regexp -all -inline {[\w.\[\]]+/A_CLK} $from]
+                append text "    set_multicycle_path $side $count from [join $pins {, }] to [regexp -all {get_cells} $to] cells\n"
+            } elseif {[regexp {^set_(input|output)_delay (\S+) .* -max .*\[get_ports \{(adc_data\[0\]|trig_valid)\}\]} $line -> side delay port]} {
+                append text "    $side delay -max $delay on $port\n"
+                lappend found $side
+            }
+        }
+        foreach kind {create_clock input output} {
+            if {$kind ni $found} {
+                error "the constraints of $mode as written hold no $kind line to report"
+            }
+        }
+    }
+    set_mode func
+    set channel [open $::reports/$file a]
+    puts -nonewline $channel $text
+    close $channel
+    puts -nonewline $text
+}
+
+# Another revision built by these scripts, such as the 150 MHz grade's,
+# names its constraints in a settings file read last.
+if {[info exists ::env(ECO_SETTINGS)]} {
+    source $::env(ECO_SETTINGS)
 }

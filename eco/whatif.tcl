@@ -10,6 +10,7 @@ read_db $base_build/7_route.odb
 read_scenes
 set_wire_values
 file delete $reports/whatif.rpt
+report_mode_constraints whatif.rpt
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer share} $layer_adjustments {
@@ -41,6 +42,7 @@ report_interfaces whatif.rpt "East-edge pins, only the port nets routed again, e
 report_worst whatif.rpt "Worst setup path to a trigger-event pin" -path_delay max -to [get_ports trig_*]
 report_worst whatif.rpt "Worst setup path from an ADC lane" -path_delay max -from [get_ports adc_*]
 report_worst whatif.rpt "Worst hold path from an ADC lane" -path_delay min -from [get_ports adc_*]
+report_worst whatif.rpt "Worst hold path to a trigger-event pin" -path_delay min -to [get_ports trig_*]
 write_report whatif.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
 save_stage whatif def

@@ -32,14 +32,16 @@ model_sdc = sed -e '/^ *set_driving_cell /d' -e 's|\.\./\.\./constraints/||' $(1
 # Each revision is written from its own signed-off database into its own
 # views folder, and every file is named for the revision. The cell in the
 # LEF, the Liberty models and the GDS is puppis_trig in both.
-# $(call revision_views,TAG,NAME,BUILD FOLDER,DATABASE STAGE,CONSTRAINT FOLDER)
+# $(call revision_views,TAG,NAME,BUILD FOLDER,DATABASE STAGE,CONSTRAINT FOLDER[,SOURCED FILES])
+# SOURCED FILES are the constraint files of another configuration that the
+# revision's files source, copied beside them for the models.
 define revision_views
 VIEWS_$(1)        := $(3)/views
 SDCS_$(1)         := $(foreach mode,$(VIEW_MODES),$(5)/$(2)_$(mode).sdc)
 VIEW_SPEFS_$(1)   := $(foreach corner,$(VIEW_CORNERS),$(3)/views/$(2)_$(corner).spef)
 VIEW_MODELS_$(1)  := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(3)/views/$(2)_$(mode)_$(corner).lib))
 VIEW_SDCS_$(1)    := $(foreach mode,$(VIEW_MODES),$(3)/views/$(2)_$(mode).sdc)
-MODEL_SDCS_$(1)   := $(addprefix $(3)/model_sdc/,$(sort $(notdir $(SDC_FILES) $(foreach mode,$(VIEW_MODES),$(2)_$(mode).sdc))))
+MODEL_SDCS_$(1)   := $(addprefix $(3)/model_sdc/,$(sort $(notdir $(SDC_FILES) $(6) $(foreach mode,$(VIEW_MODES),$(2)_$(mode).sdc))))
 MODEL_STAMPS_$(1) := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(3)/stamps/views_model_$(mode)_$(corner)))
 SDC_NAMES_$(1)    := $(foreach mode,$(VIEW_MODES),$(mode) $(2)_$(mode).sdc)
 VIEWS_ENV_$(1)     = BUILD_DIR=$(abspath $(3)) VIEWS_NAME=$(2) VIEWS_STAGE=$(4) VIEWS_SDCS="$$(SDC_NAMES_$(1))"
@@ -64,7 +66,7 @@ $(3)/views/$(2).lef $$(VIEW_SPEFS_$(1)) &: $(3)/stamps/views_layout
 	    $$(call pnr_run,$$(FLOW)/views.tcl,$(3)/views/logs/layout.log)
 
 # Timing models, one for each mode and corner, each from a session of its own
-$$(MODEL_SDCS_$(1)) &: $$(SDC_FILES) $$(SDCS_$(1))
+$$(MODEL_SDCS_$(1)) &: $$(SDC_FILES) $(6) $$(SDCS_$(1))
 	@mkdir -p $(3)/model_sdc
 	$$(foreach sdc,$$^,$$(call model_sdc,$$(sdc),$(3)/model_sdc/$$(notdir $$(sdc))) &&) true
 
