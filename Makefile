@@ -247,7 +247,7 @@ signoff-eco-lock:
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --only lock --out $(BUILD)/signoff/$(DESIGN)_eco.lock
 
 ci: model-test signoff-function gate-rules ci-flow signoff-early signoff-eco-lock \
-    signoff-arming-function arming-gate-rules signoff-eco-arming-lock periods-ci grade-ci
+    signoff-arming-function arming-gate-rules signoff-eco-arming-lock periods-ci grade-ci grade-eco-ci
 
 # ----------------------------------------------------------------------------
 # Housekeeping
@@ -451,7 +451,7 @@ signoff: final eco views arming arming-views
 	    $(MAKE) --no-print-directory $(call netlist_checks,$(ECO_SIGNOFF_OUT),$(ECO_OUT)/checks) $$check || status=1; \
 	done; \
 	for check in clock-network eco-check-floorplan views-check gate-rules bad-cases arming-signoff \
-	        grade-signoff; do \
+	        grade-signoff grade-eco-signoff; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -469,4 +469,5 @@ include eco/clock.mk
 include tb/gate_rules.mk
 include eco/arming/arming.mk
 include grade/grade.mk
+include grade/eco/eco.mk
 include tools/periods.mk
