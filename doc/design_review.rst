@@ -191,3 +191,41 @@ C2    minor      One more loader step delays the window          The specificati
                  acknowledge and a START held behind a load,     and a coefficient or offset window access may       testbench's twelve runs at 6.666 ns on
                  which the plan said could not change.           take one more core cycle.                           the grade's RTL (run 17)
 ====  =========  ==============================================  ==================================================  ==========================================
+
+7. 150 MHz grade in the ECO pinout
+==================================
+
+The plan of ``puppis_trig_150_eco`` (release 1.3), the requirements' ECO
+made on the grade's routed database, was reviewed against the
+requirements, the plan's ECO and grade sections, runs 6, 7, 16 and 17 and
+the two sign-off configurations, with the port budgets recomputed at
+6.666 ns. The plan was fixed for each finding (D1 to D5). The table gives
+every finding and what covers it. Run 19 is the what-if on the grade's
+routed database, run 20 the revision built and held to the repair rule,
+and run 21 its sign-off.
+
+====  =========  ==============================================  ==================================================  ==========================================
+No.   Severity   Failing case                                    Fix                                                 Covered by
+====  =========  ==============================================  ==================================================  ==========================================
+D1    serious    The 125 MHz ECO revision's files source the     Each mode has its own file that sources the         runs 19 to 21: each mode's clocks, bounds,
+                 8 ns files, so a what-if or build that reads    grade's file of that mode and raises only the       multicycle lines and the two budgets as
+                 them times the grade at 8 ns, without its       two budgets. The what-if, the ECO stage and the     the tool holds them (``write_sdc``);
+                 crossing bounds and two-cycle exceptions.       sign-off configuration read these files.            ``make grade-eco-constraints`` and its bad
+                                                                                                                     case in CI
+D2    serious    A trigger register moved toward its pin         No register is moved. Fixes are the port            run 20: 21 port buffers moved, nothing
+                 reroutes its clock leaf, scan and test-mode     buffer's size, the register's drive and one         else; sign-off ``frozen`` and the clock
+                 reset nets and can break the shift and          repeater, and every fix is timed again with         network comparison with the grade (run
+                 capture recovery check.                         recovery and removal in every mode.                 21); recovery in shift and capture
+                                                                                                                     +3.243 ns (run 20)
+D3    minor      The plan's margins came from the wrong run,     Both estimates are given, the 0.1 ns rule holds     run 19: ADC +0.583 ns and trigger
+                 and the ADC side, with +0.048 ns of hold, may   for both classes, an ADC fix starts at the input    +0.696 ns beside the estimates; run 20:
+                 be the thinner.                                 buffer and keeps every hold buffer, and the         ADC class +0.583 ns and ADC hold
+                                                                 fast-corner ADC hold is reported.                   +0.057 ns after the build
+D4    minor      A repeater on the port net gains nothing once   The one repeater goes on the longest net from a     run 20: the rule is met, so no repeater
+                 the buffer stands beside its pin.               trigger register to its port buffer.                is added; the long wire is the register's
+                                                                                                                     (43 fF on the worst path)
+D5    minor      The what-if judges the trigger paths with the   The rule is applied again to the built database,    run 20: ``grade/eco/port_rule.tcl`` on
+                 buffers still at the north edge, which the      by class in every mode at both corners.             the built database, trigger +1.181 ns,
+                 build changes.                                                                                      ADC +0.583 ns, the stage fails when the
+                                                                                                                     rule fires
+====  =========  ==============================================  ==================================================  ==========================================

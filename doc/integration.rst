@@ -292,3 +292,58 @@ arcs of the models are nominal, and the block's derated timing lies within
 the same 5% of them (slow: trigger outputs +0.164 ns late and -0.165 ns
 early; fast: +0.066 and -0.066 ns), so the chip must derate the models by
 5% late and early, as for the base revision.
+
+9. Release 1.3: the 150 MHz grade in the ECO pinout
+===================================================
+
+Release 1.3 adds ``puppis_trig_150_eco``, the 150 MHz grade with the ECO
+revision's pin move made on the grade's routed database. It is a drop-in
+for the slot of the ECO revision: the die, the supply pins, the feed points
+and the keep-outs are those of sections 2, 4 and 5, the 21 trigger-event
+pins lie on the east edge at the positions, layer, shape and order of
+section 2.4, every other pin is where the base revision has it, and the
+cell in every view is ``puppis_trig``. The chip uses either the ECO
+revision with arming or this revision in that slot. The table below
+lists what differs for the chip.
+
+=============================  ======================================  ======================================
+Item                           ECO revision, release 1.1               Grade's ECO revision, release 1.3
+=============================  ======================================  ======================================
+``clk_core``                   8.0 ns (125 MHz)                        6.666 ns (150 MHz)
+Crossing and reset bound       8.0 ns                                  6.666 ns
+ADC input budget               4.0 ns                                  4.0 ns
+Trigger-event output budget    4.4 ns                                  4.4 ns
+Other port budgets             as section 3 of the specification       the same, in ns
+Sign-off configuration         ``puppis_trig_eco_arming``              ``puppis_trig_150_eco``
+View folder                    ``build/puppis_trig_eco_arming/views``  ``build/puppis_trig_150_eco/views``
+View file names                ``puppis_trig_eco``                     ``puppis_trig_150_eco``
+=============================  ======================================  ======================================
+
+Inside the block the revision is the grade of section 8 with the 21
+trigger-event port buffers moved beside their new pins. Nothing else was
+added, removed or resized, so the function, the two-cycle coefficient and
+offset reads, the clock tree and the scan chains are the grade's
+(``build/puppis_trig_150/scan_chains.txt``), and test patterns of the grade
+apply unchanged. The clock arrivals at the registers are those of the
+grade in section 8.
+
+The table below gives the block's timing at its pins in func, as ``make
+views-check-grade_eco`` measured it on the routed database with 20 fF on
+each output (run 21). Clock-to-output counts from the ``clk_core`` pin and
+is derated by 5%. ADC setup is the time the data must be stable before the
+``clk_core`` edge at the pin, and a negative figure means after the edge.
+
+=================================  ===========================  ===========================
+Figure                             Slow corner                  Fast corner
+=================================  ===========================  ===========================
+Trigger clock-to-output, latest    3.133 ns (``trig_cmp[10]``)  1.277 ns (``trig_cmp[10]``)
+Trigger clock-to-output, earliest  2.742 ns (``trig_cmp[3]``)   1.122 ns (``trig_cmp[3]``)
+ADC setup, worst                   -0.320 ns (``adc_valid``)    -0.264 ns (``adc_valid``)
+=================================  ===========================  ===========================
+
+The timing models of each mode and corner carry these arcs. The models'
+delay arcs are nominal, and the block's derated timing lies within 5% of
+them (slow: trigger outputs +0.148 ns late and -0.150 ns early; fast:
++0.061 and -0.060 ns), so the chip must derate the models by 5% late and
+early, as for the other revisions. Each model was written in a session of
+its own, with one corner loaded.

@@ -882,3 +882,61 @@ laid over it, each a whole file that started from the patched unit. The
 grade owns only the loader (``grade/rtl/pt_loader.v``). Every other unit
 equals release 1.1's copy byte for byte, which ``make grade-sources-check``
 shows.
+
+10. 150 MHz grade in the ECO pinout (release 1.3)
+=================================================
+
+``puppis_trig_150_eco`` is the grade of section 9 with the change of
+section 7 made on the grade's routed database. It takes the ECO revision's
+slot on the chip at 150 MHz, and its pins equal the ECO revision's.
+
+10.1 Changes
+------------
+
+The table below lists what the revision changes against the grade.
+
+==============================  ==========================  ==========================
+Item                            Grade                       Grade's ECO revision
+==============================  ==========================  ==========================
+Trigger-event pins (21)         north edge, Metal2          east edge, Metal3, as 7.2
+ADC input budget                3.2 ns                      4.0 ns
+Trigger-event output budget     3.2 ns                      4.4 ns
+Trigger-event port buffers      at the north pins           at the east pins
+==============================  ==========================  ==========================
+
+The budgets count from the mean clock arrival at the registers and hold in
+func, shift and capture. Each mode's constraint file sources the grade's
+file of that mode, so the grade's period, crossing bounds and two-cycle
+read exceptions stay in force. The frozen scope is that of section 7.3,
+held against the grade's routed layout, and the grade's area budget holds.
+
+10.2 Build
+----------
+
+``make grade-eco`` runs the ECO revision's stage of section 7.4 on the
+grade's routed database with the grade's layout settings and the
+revision's constraints: the pins move, each trigger-event port buffer goes
+to the row of its pin, and the 42 nets on the buffers are routed again.
+No register moves, because each is a clock sink, a scan link and a load of
+the test-mode reset.
+
+The built database is then held to one rule in every mode at both corners
+(``grade/eco/port_rule.tcl``). A trigger-event or ADC path with less than
+0.1 ns of setup slack is fixed at its cause: for the trigger events the
+port buffer's size, then the drive of the register that feeds it, then one
+repeater on the longest net from a trigger register to its port buffer;
+for the ADC lanes the input buffer's size, with every hold buffer kept.
+The stage fails while the rule is broken. On the built revision the worst
+trigger path keeps +1.181 ns and the worst ADC path +0.583 ns at the slow
+corner in func (run 20), so no fix is made.
+
+10.3 Checks
+-----------
+
+The revision is signed off with ``signoff/puppis_trig_150_eco.toml``,
+whose final netlist must prove equivalent to the grade's routed netlist.
+The project's own checks compare the routed floorplan with
+``puppis_trig_eco``'s and the clock network with the grade's, run the scan
+shift, the four-state check and the idle power at 6.666 ns on the
+revision's netlist, measure the standard-cell area against 417,900 um2 and
+repeat the grade's clock report.

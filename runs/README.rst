@@ -44,6 +44,12 @@ No.   Commit    Stage reached                WNS (ns)    TNS      Hold     Overf
                 (PASS)
 18    d2a4d0d   all five, clean checkout,    +0.449      0        +0.047   0         0    1,000,847   ``18_release.rst``
                 release bars (PASS)
+19    7ee9256   grade's ECO what-if, grade   -- [5]      0        -- [5]   --        --   1,000,847   ``19_grade_eco_whatif.rst``
+                database, pins moved
+20    7ee9256   grade's ECO built, repair    -- [5]      0        -- [5]   --        --   1,000,847   ``20_grade_eco_build.rst``
+                rule met, no fix
+21    7ee9256   grade's ECO, whole           +0.438      0        +0.047   0         0    1,000,847   ``21_grade_eco_signoff.rst``
+                sign-off (PASS)
 ====  ========  ===========================  ==========  =======  =======  ========  ===  ==========  ===========================
 
 Runs 6 to 8 are of the ECO revision. Areas include the 592,297 um2 of
@@ -68,8 +74,15 @@ sign-off command's. Run 18 is release 1.2, and its figures are the
 grade's. The table of the grade's testbench runs at 8.0 and
 6.666 ns is ``period_table_grade.rst``, written by ``make periods``.
 [4] the flow's own timing with global-route parasitics.
+Runs 19 to 21 are of the grade's ECO revision, ``puppis_trig_150_eco``, at
+6.666 ns with the ADC budget at 4.0 ns and the trigger budget at 4.4 ns.
+[5] runs 19 and 20 report slack by class in the flow's own extraction: no
+failing endpoint; ADC setup +0.583 ns, trigger setup +0.696 ns with the
+port buffers at the north edge (run 19) and +1.181 ns with them beside
+the pins (run 20), ADC hold +0.057 ns.
 
 ``signoff.csv`` holds the figures that runs 5 (``puppis_trig``), 8
 (``puppis_trig_eco``), 12 (``puppis_trig_arming`` and
-``puppis_trig_eco_arming``) and 17 (``puppis_trig_150``) recorded,
+``puppis_trig_eco_arming``), 17 (``puppis_trig_150``) and 21
+(``puppis_trig_150_eco``) recorded,
 written by ``signoff run --record``.

@@ -38,6 +38,27 @@ puppis_trig_150,setup_slack_ns,0.448956
 puppis_trig_150,synth_cells,24762
 puppis_trig_150,timed_endpoints,25119
 puppis_trig_150,wire_length_um,1.58856e+06
+puppis_trig_150_eco,bench_full_load_end_ns,18708.1
+puppis_trig_150_eco,bench_full_load_start_ns,3343
+puppis_trig_150_eco,bench_idle_end_ns,29573.7
+puppis_trig_150_eco,bench_idle_start_ns,21581.2
+puppis_trig_150_eco,bench_latency_cycles,8
+puppis_trig_150_eco,bench_samples_per_cycle,8
+puppis_trig_150_eco,cell_area_um2,408550
+puppis_trig_150_eco,cells_touched,21
+puppis_trig_150_eco,core_area_um2,1.90601e+06
+puppis_trig_150_eco,die_area_um2,1.9676e+06
+puppis_trig_150_eco,excepted_endpoints,15879
+puppis_trig_150_eco,exceptions,19
+puppis_trig_150_eco,hold_slack_ns,0.046713
+puppis_trig_150_eco,max_delays_ns,6.666
+puppis_trig_150_eco,multicycles,3
+puppis_trig_150_eco,period_ns,6.666
+puppis_trig_150_eco,power_mw,57.9465
+puppis_trig_150_eco,setup_slack_ns,0.43751
+puppis_trig_150_eco,synth_cells,28047
+puppis_trig_150_eco,timed_endpoints,25119
+puppis_trig_150_eco,wire_length_um,1.58543e+06
 puppis_trig_arming,bench_full_load_end_ns,21924
 puppis_trig_arming,bench_full_load_start_ns,3484
 puppis_trig_arming,bench_idle_end_ns,34796

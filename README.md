@@ -14,12 +14,31 @@ events on the north edge, and the ECO revision with them on the east edge.
 Release 1.1 adds pre-trigger arming to both revisions by an ECO on their
 routed databases, as `puppis_trig_arming` and `puppis_trig_eco_arming`.
 Release 1.2 adds a 150 MHz speed grade, `puppis_trig_150`, built from its
-RTL through the whole flow in the base revision's die and pins.
+RTL through the whole flow in the base revision's die and pins. Release
+1.3 adds the grade in the ECO revision's pinout, `puppis_trig_150_eco`,
+by the ECO revision's pin move on the grade's routed database.
 
-<img src="runs/17_grade_route.png" alt="Routed 150 MHz grade, run 17" width="500">
+<img src="runs/21_grade_eco_route.png" alt="Routed 150 MHz grade in the ECO pinout, run 21" width="500">
 <img src="runs/11_arming_cells.png" alt="Cells added by the arming ECO, run 11" width="340">
 
 ## Status
+
+Release 1.3 adds `puppis_trig_150_eco`, the 150 MHz grade with the 21
+trigger-event pins on the east edge at the positions, layer, shape and
+order of `puppis_trig_eco`, the ADC input budget at 4.0 ns and the
+trigger-event output budget at 4.4 ns. `make grade-eco` builds it from the
+grade's routed database with the ECO revision's stage, `eco/eco.tcl`, run
+with the grade's settings and the revision's own constraints
+(`grade/eco/constraints`), which source the grade's file of each mode. It
+moves the 21 port buffers beside their pins and touches nothing else. The
+repair rule of the plan found no trigger or ADC path under 0.1 ns on the
+built database, so no fix was made (run 20). The revision reached SIGNOFF
+PASS at commit 7ee9256 (run 21, `runs/21_grade_eco_signoff.rst`),
+with every own check and bad case passing. The five released
+configurations rebuild to the same 132 netlist, DEF, GDS, chain and view
+files as at release 1.2 (run 21, section 5). The release run of all six
+configurations from a clean checkout is still to come, so release 1.3 is
+not yet tagged.
 
 Release 1.2 is commit d2a4d0d, tagged v1.2. From a clean checkout of
 that commit with an empty `HOME`, `make signoff SIGNOFF_FLAGS=--release`
@@ -62,20 +81,61 @@ stage scripts with the grade's settings, `grade/settings.tcl`.
 
 Still open, and listed in the run records: 588 compare points of the
 sign-off's RTL check (of 9,220 in release 1.0, 9,256 in release 1.1 and
-9,259 in the grade) rest on random cycles rather than proof, DRC ran
+9,259 in the grade and its ECO revision) rest on random cycles rather than proof, DRC ran
 without density rules and, in the release runs, without the kit's extra
 rules, LVS treats the kit's SRAMs as black boxes, and the
 ADC inputs keep the thinnest hold (+0.047 to +0.048 ns in every configuration). The
 sign-off's mutant count cannot include the data path gate mutant (101 in
 release 1.1, 102 in the grade), which only `make gate-rules`, `make
-arming-gate-rules` and `make grade-gate-rules` catch. The sign-off's
+arming-gate-rules` and `make grade-gate-rules` catch, as `make
+grade-gate-rules-bad` shows for the grade in every CI run. The sign-off's
 mutant draw on the patched RTL holds one mutant of the change, which is
 caught. The duplicate finder lists the legalization step of
 `eco/arming/arming.tcl`, which repeats that of `eco/eco.tcl` and
 `flow/puppis_trig/eco.tcl`, whose content release 1.1 keeps unchanged,
-and the grade's loader, which repeats release 1.1's unit by design. The
-ECO revision's trigger-pin move has not been repeated on the grade, which
-section 11 of the plan leaves to a later release.
+and the grade's loader, which repeats release 1.1's unit by design, and
+three make rules of `grade/eco/eco.mk` (the GDS and the bad cases of the
+clock report and the clock network) that have the shape of the grade's and
+the ECO revision's rules. In
+`puppis_trig_150_eco` the sign-off times the worst ADC path 0.146 ns
+worse than the flow's own extraction (+0.438 against +0.583 ns at the
+slow corner); both lie above the repair rule's 0.1 ns (run 21).
+
+## Targets of release 1.3
+
+The table lists every target of the requirements' section 3 for the 150
+MHz grade in the ECO revision's pinout, `puppis_trig_150_eco`, and the
+revision's own targets. All figures come from run 21 at commit 7ee9256:
+the sign-off command's, or the own check named. Setup includes recovery.
+
+| Target | Specification | Grade's ECO revision |
+|---|---|---|
+| Throughput | 8 samples per cycle, no stall | 8.000 |
+| Latency, ADC to trigger event | at most 10 cycles | 8 cycles |
+| Size | about 31,000 cells (estimate) | 28,049 placed, the grade's, 21 moved |
+| Setup, func, 6.666 ns | slack at least 0, slow, typical and fast | +0.438, +1.271, +1.708 ns |
+| Setup, shift and capture, 40 ns | slack at least 0 | +3.099, +4.436, +5.180 ns |
+| Hold, func | slack at least 0 at every corner | +0.257, +0.121, +0.048 ns |
+| Hold, shift and capture | slack at least 0 at every corner | +0.190, +0.114, +0.047 ns |
+| ADC input budget | 4.0 ns in func, shift and capture | met; ADC class +0.438, +1.271, +1.723 ns in func |
+| Trigger-event output budget | 4.4 ns in func, shift and capture | met; trigger class +1.185, +1.520, +1.708 ns in func |
+| Repair rule | trigger and ADC setup at least 0.1 ns after the build | met in every mode and corner, no fix (run 20) |
+| Other port budgets | capture 3.6, APB 9 ns | met, port check passes |
+| Uncertainty and OCV | 240/50 ps, 5% | sdc check passes |
+| Crossings and reset release | within 6.666 ns | met |
+| Port-register skew | within 300 ps of the mean | 43 ps |
+| Idle power | at most 15% of full load, at 6.666 ns | 8.0% (2.393 of 29.966 mW), `make grade-eco-netlist-checks` |
+| Pins | `puppis_trig_eco`'s, every other pin the grade's | `make grade-eco-floorplan`: every section equal to `puppis_trig_eco`'s |
+| Frozen against the grade | ports, clock tree, logic, outline, pins but the trigger events | 0 changes (sign-off `frozen`), `make grade-eco-clock-network`: 0 of 545 cells differ |
+| Cells touched | at most 400 | 21 moved, 0 added, removed or resized |
+| Equivalence | final netlist equal to the grade's routed netlist | proved (sign-off `equiv`) |
+| Standard-cell area | at most 417,900 um2 | 408,550 um2, `make grade-eco-area` |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes |
+| Static IR drop | at most 3% per rail | 2.03% |
+| Scan | 8 chains within 10% | 8 chains of 333, shift passes |
+| DRC and LVS | no marker, no waiver | 0, LVS clean |
+| Ring read after the tree | at least 0.333 ns, slow corner | +0.425 ns (`make grade-eco-clock-report`) |
+| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.3% and 97.6%; 30 of 30, 19 of 20 |
 
 ## Targets of release 1.2
 
@@ -199,9 +259,13 @@ rules of the twelve tests on the grade's RTL at 6.666 ns and their bad case
 grade's flow through global placement with the floorplan comparison
 against the base revision and its bad case, the floorplan and scan check,
 the equivalence check, the early sign-off run on the placed DEF, and the
-bad case of the two-cycle read assertion (`make grade-ci`).
+bad case of the two-cycle read assertion (`make grade-ci`). For the
+grade's ECO revision it runs `signoff run signoff/puppis_trig_150_eco.toml
+--only lock` and reads the revision's three SDC files on the grade's
+placed database, where a warning such as a name that matches nothing
+fails, with its bad case, a misspelt port (`make grade-eco-ci`).
 
-`make signoff` builds all five configurations from a clean checkout to GDS
+`make signoff` builds all six configurations from a clean checkout to GDS
 and the hand-off views, runs the whole sign-off of each, and then the scan
 shift simulation, the four-state check and the idle-power check on the
 netlist and parasitics that sign-off extracted for each, the clock network
@@ -211,10 +275,17 @@ release 1.1 (`make arming-signoff`), and last the grade's (`make
 grade-signoff`): its sign-off, the netlist checks with the workload at
 6.666 ns, the source check, the standard-cell area, the routed floorplan
 against the base revision, the clock-network report, the model check, the
-gate rules and their bad cases. `make eco` builds the ECO revision
+gate rules and their bad cases, and then the grade's ECO revision's
+(`make grade-eco-signoff`): its sign-off, the netlist checks with the
+workload at 6.666 ns, the constraint check, the moved pins of the what-if
+and the routed floorplan against `puppis_trig_eco`, the clock network
+against the grade, the standard-cell area, the grade's clock report, the
+model check and the bad cases. `make eco` builds the ECO revision
 alone, `make arming` both revisions with arming, `make grade-final` the
-grade, and `make views`, `make arming-views` and `make grade-views` the
-hand-off views (`doc/integration.rst`). `make grade-classes` times the
+grade, `make grade-eco` the grade's ECO revision with its repair rule
+(`make grade-eco-whatif` times the grade with the moved pins first), and
+`make views`, `make arming-views`, `make grade-views` and `make
+grade-eco-views` the hand-off views (`doc/integration.rst`). `make grade-classes` times the
 placed grade by path class. `make sim` runs the testbench in the
 simulator. `make periods` runs both testbenches at nineteen `clk_core`
 periods from 5 to 10 ns and writes the table `runs/period_table.rst`, and
@@ -247,8 +318,9 @@ beyond the sign-off's own timing of the whole layout.
 | `eco/` | the ECO revision: its constraints, what-if, ECO and clock network rules |
 | `eco/arming/` | release 1.1: RTL and testbench patches, cell plan, ECO script, make rules |
 | `grade/` | 150 MHz grade: its own loader, constraints by mode, settings, design file, make rules and checks |
+| `grade/eco/` | the grade's ECO revision: constraints by mode, settings, repair rule, constraint check, make rules |
 | `tools/` | tool layer: make includes, synthesis, hooks, equivalence |
 | `scripts/` | floorplan, clock network and model checks, netlist checks, idle power |
-| `signoff/` | sign-off configurations of the five configurations, the specification's limits, feed points |
+| `signoff/` | sign-off configurations of the six configurations, the specification's limits, feed points |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table, run records, sign-off figures and layout pictures |
