@@ -86,6 +86,11 @@ net of a few micrometres:
                            -4.400    4.255   output external delay
                                      1.181   slack (MET)
 
+The report opens with the constraints as the tool held them, the same
+as in run 19: ``clk_core`` at 6.666 ns in func and 40 ns in shift and
+capture, the crossing and reset bounds at 6.666 ns, both multicycle lines
+in func, and the ADC and trigger budgets of 4.0 and 4.4 ns in every mode.
+
 The same report gives setup, hold, recovery and removal in every mode at
 both corners. Slack below is the worst of all paths, in the flow's
 extraction.

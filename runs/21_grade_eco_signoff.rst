@@ -48,6 +48,26 @@ same layout again in 38 minutes and wrote its figures into
     PASS  goals        5 of 5 items passed, 0 s
     SIGNOFF PASS puppis_trig_150_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
+The constraints that the sign-off timed, from its ``effective.sdc`` of
+each mode at the slow corner (trimmed), carry the grade's period, crossing
+bounds and two-cycle read exceptions with the revision's two budgets:
+
+::
+
+    func     create_clock -name clk_core -period 6.666000 [get_ports {clk_core}]
+             create_clock -name clk_apb -period 20.000000 [get_ports {clk_apb}]
+             set_input_delay 4.000000 -clock [get_clocks {clk_core}] -max ... [adc_valid]
+             set_output_delay 4.400000 -clock [get_clocks {clk_core}] -max ... [trig_valid]
+             set_multicycle_path -hold -from [list [get_pins {u_loader.u_coef_ram.u_macro/A_CLK}] ...
+             set_multicycle_path -setup -from [list [get_pins {u_loader.u_coef_ram.u_macro/A_CLK}] ...
+             set_max_delay -ignore_clock_latency -from [get_clocks {clk_core}] -to [get_clocks {clk_apb}] 6.666000
+             set_max_delay -ignore_clock_latency -from [get_clocks {clk_apb}] -to [get_clocks {clk_core}] 6.666000
+             set_max_delay -ignore_clock_latency -from [list [get_ports {rst_apb_n}] [get_ports {rst_core_n}]] 6.666000
+    shift    create_clock -name clk_core -period 40.000000 [get_ports {clk_core}]
+             set_input_delay 4.000000 ... -max ... ; set_output_delay 4.400000 ... -max ...
+             set_max_delay -ignore_clock_latency -from [list [get_ports {rst_apb_n}] [get_ports {rst_core_n}]] 6.666000
+    capture  as shift
+
 The picture ``21_grade_eco_route.png`` is ``build/puppis_trig_150_eco/final.png``
 of ``make grade-eco``, reduced to 256 colours. The trigger-event pins are
 the green group at the top of the east edge.
