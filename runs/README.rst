@@ -50,6 +50,8 @@ No.   Commit    Stage reached                WNS (ns)    TNS      Hold     Overf
                 rule met, no fix
 21    7ee9256   grade's ECO, whole           +0.438      0        +0.047   0         0    1,000,847   ``21_grade_eco_signoff.rst``
                 sign-off (PASS)
+22    d6a94f1   all six, clean checkout,     +0.438      0        +0.047   0         0    1,000,847   ``22_release.rst``
+                release bars (PASS)
 ====  ========  ===========================  ==========  =======  =======  ========  ===  ==========  ===========================
 
 Runs 6 to 8 are of the ECO revision. Areas include the 592,297 um2 of
@@ -79,7 +81,8 @@ Runs 19 to 21 are of the grade's ECO revision, ``puppis_trig_150_eco``, at
 [5] runs 19 and 20 report slack by class in the flow's own extraction: no
 failing endpoint; ADC setup +0.583 ns, trigger setup +0.696 ns with the
 port buffers at the north edge (run 19) and +1.181 ns with them beside
-the pins (run 20), ADC hold +0.057 ns.
+the pins (run 20), ADC hold +0.057 ns. Run 22 is release 1.3, and its
+figures are those of the grade's ECO revision.
 
 ``signoff.csv`` holds the figures that runs 5 (``puppis_trig``), 8
 (``puppis_trig_eco``), 12 (``puppis_trig_arming`` and

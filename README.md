@@ -23,22 +23,26 @@ by the ECO revision's pin move on the grade's routed database.
 
 ## Status
 
-Release 1.3 adds `puppis_trig_150_eco`, the 150 MHz grade with the 21
-trigger-event pins on the east edge at the positions, layer, shape and
-order of `puppis_trig_eco`, the ADC input budget at 4.0 ns and the
-trigger-event output budget at 4.4 ns. `make grade-eco` builds it from the
-grade's routed database with the ECO revision's stage, `eco/eco.tcl`, run
-with the grade's settings and the revision's own constraints
-(`grade/eco/constraints`), which source the grade's file of each mode. It
-moves the 21 port buffers beside their pins and touches nothing else. The
-repair rule of the plan found no trigger or ADC path under 0.1 ns on the
-built database, so no fix was made (run 20). The revision reached SIGNOFF
-PASS at commit 7ee9256 (run 21, `runs/21_grade_eco_signoff.rst`),
-with every own check and bad case passing. The five released
-configurations rebuild to the same 132 netlist, DEF, GDS, chain and view
-files as at release 1.2 (run 21, section 5). The release run of all six
-configurations from a clean checkout is still to come, so release 1.3 is
-not yet tagged.
+Release 1.3 is commit d6a94f1, tagged v1.3. From a clean checkout of
+that commit with an empty `HOME`, `make signoff SIGNOFF_FLAGS=--release`
+gave SIGNOFF PASS for all six configurations, `puppis_trig`,
+`puppis_trig_eco`, `puppis_trig_arming`, `puppis_trig_eco_arming`,
+`puppis_trig_150` and `puppis_trig_150_eco`, with every record check and
+every own check and bad case passing, in 142 minutes (run 22, in
+`runs/22_release.rst`). The new configuration, `puppis_trig_150_eco`, is
+the 150 MHz grade with the 21 trigger-event pins on the east edge at the
+positions, layer, shape and order of `puppis_trig_eco`, the ADC input
+budget at 4.0 ns and the trigger-event output budget at 4.4 ns. `make
+grade-eco` builds it from the grade's routed database with the ECO
+revision's stage, `eco/eco.tcl`, run with the grade's settings and the
+revision's own constraints (`grade/eco/constraints`), which source the
+grade's file of each mode. It moves the 21 port buffers beside their pins
+and touches nothing else. The repair rule of the plan found no trigger or
+ADC path under 0.1 ns on the built database, so no fix was made (run 20).
+The revision first reached SIGNOFF PASS at commit 7ee9256 (run 21,
+`runs/21_grade_eco_signoff.rst`), and run 22 repeated its figures. The
+five released configurations rebuild to the same 132 netlist, DEF, GDS,
+chain and view files as at release 1.2 (run 21, section 5).
 
 Release 1.2 is commit d2a4d0d, tagged v1.2. From a clean checkout of
 that commit with an empty `HOME`, `make signoff SIGNOFF_FLAGS=--release`
@@ -106,7 +110,8 @@ slow corner); both lie above the repair rule's 0.1 ns (run 21).
 The table lists every target of the requirements' section 3 for the 150
 MHz grade in the ECO revision's pinout, `puppis_trig_150_eco`, and the
 revision's own targets. All figures come from run 21 at commit 7ee9256:
-the sign-off command's, or the own check named. Setup includes recovery.
+the sign-off command's, or the own check named. Run 22 at commit d6a94f1
+(release 1.3) gave the same figures. Setup includes recovery.
 
 | Target | Specification | Grade's ECO revision |
 |---|---|---|
