@@ -470,4 +470,5 @@ include tb/gate_rules.mk
 include eco/arming/arming.mk
 include grade/grade.mk
 include grade/eco/eco.mk
+include compact/compact.mk
 include tools/periods.mk

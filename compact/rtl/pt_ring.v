@@ -1,0 +1,236 @@
+// ============================================================================
+// pt_ring.v  Capture ring in two SRAMs and capture read port, compact
+//            derivative
+// ============================================================================
+
+module pt_ring (
+    input             clk,
+    input             clk_ring,
+    input             rst_n,
+
+    input             ring_write,
+    input      [8:0]  ring_pointer,
+    input      [79:0] ring_data,
+
+    input             capture_allowed,
+    output            capture_busy,
+    output            response_held,
+
+    input             cap_req_valid,
+    output reg        cap_req_ready,
+    input      [10:0] cap_req_addr,
+    output reg        cap_rsp_valid,
+    input             cap_rsp_ready,
+    output reg [31:0] cap_rsp_data
+);
+
+    // Words held by the read path and the response buffer together. A grant
+    // leaves room for the request that the present ready may still admit,
+    // because the ready register sees neither cap_req_valid nor cap_rsp_ready.
+    // Six places keep full rate.
+    localparam CAPACITY = 4'd6;
+
+    reg          request_valid;
+    reg          request_ready;
+    reg  [10:0]  request_addr;
+    reg          read_valid;
+    reg  [1:0]   read_pair;
+    reg          word_valid;
+    reg  [1:0]   word_pair;
+    reg  [79:0]  lane_word;
+    wire [79:0]  lane_dout;
+    wire         request_taken;
+    wire         ram_enable;
+    wire [8:0]   ram_address;
+    wire [19:0]  pair_samples;
+
+    reg  [31:0]  queue_data [0:3];
+    reg  [1:0]   queue_head;
+    reg  [1:0]   queue_tail;
+    reg  [2:0]   queue_count;
+    reg          skid_valid;
+    reg  [31:0]  skid_data;
+    wire [31:0]  pair_word;
+    wire         queue_empty;
+    wire         feed_valid;
+    wire [31:0]  feed_data;
+    wire         feed_taken;
+    wire         queue_pop;
+    wire         queue_push;
+    wire         output_load;
+    wire [3:0]   outstanding;
+
+    // ------------------------------------------------------------------------
+    // Request registers
+    // ------------------------------------------------------------------------
+
+    // The request registers and cap_req_ready stay on the ungated clock,
+    // because they must see a request while the ring gate is off.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request_valid <= 1'b0;
+            request_ready <= 1'b0;
+            request_addr  <= 11'd0;
+        end else begin
+            request_valid <= cap_req_valid;
+            request_ready <= cap_req_ready;
+            request_addr  <= cap_req_addr;
+        end
+    end
+
+    assign request_taken = request_valid & request_ready;
+
+    // ------------------------------------------------------------------------
+    // Ring SRAMs, one 80-bit row in two
+    // ------------------------------------------------------------------------
+
+    // A row holds the eight 10-bit samples of one block, lane i in row bits
+    // 10i+9:10i. Row bits 63:0 (lanes 0 to 5 and bits 3:0 of lane 6) are in
+    // the lower SRAM, row bits 79:64 (bits 9:4 of lane 6 and lane 7) in the
+    // upper one. Every write and every read takes both SRAMs.
+    assign ram_address = request_taken ? request_addr[10:2] : ring_pointer;
+    assign ram_enable  = ring_write | request_taken;
+
+    pt_sram_512x64 u_ring_ram_lower (
+        .clk        (clk_ring),
+        .enable     (ram_enable),
+        .write      (ring_write),
+        .address    (ram_address),
+        .write_data (ring_data[63:0]),
+        .write_mask ({64{1'b1}}),
+        .read_data  (lane_dout[63:0])
+    );
+
+    pt_sram_512x16 u_ring_ram_upper (
+        .clk        (clk_ring),
+        .enable     (ram_enable),
+        .write      (ring_write),
+        .address    (ram_address),
+        .write_data (ring_data[79:64]),
+        .write_mask ({16{1'b1}}),
+        .read_data  (lane_dout[79:64])
+    );
+
+    // SRAM output registers
+    always @(posedge clk_ring or negedge rst_n) begin
+        if (!rst_n) begin
+            lane_word <= 80'd0;
+        end else begin
+            lane_word <= lane_dout;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Read path valids
+    // ------------------------------------------------------------------------
+
+    // The read path runs on the ring clock from here on. Its gate is kept on
+    // until the last word has been taken (response_held), because a word left
+    // in the queue or the skid buffer would otherwise be frozen.
+    always @(posedge clk_ring or negedge rst_n) begin
+        if (!rst_n) begin
+            read_valid <= 1'b0;
+            read_pair  <= 2'd0;
+            word_valid <= 1'b0;
+            word_pair  <= 2'd0;
+        end else begin
+            read_valid <= request_taken;
+            read_pair  <= request_addr[1:0];
+            word_valid <= read_valid;
+            word_pair  <= read_pair;
+        end
+    end
+
+    assign capture_busy  = request_taken | read_valid | word_valid;
+    assign response_held = ~queue_empty | skid_valid | cap_rsp_valid;
+
+    // Lane pair select, then each 10-bit sample sign-extended to 16 bits,
+    // lane 2j in bits 15:0 and lane 2j+1 in bits 31:16
+    assign pair_samples = lane_word[20*word_pair +: 20];
+    assign pair_word    = {{6{pair_samples[19]}}, pair_samples[19:10],
+                           {6{pair_samples[9]}},  pair_samples[9:0]};
+
+    // ------------------------------------------------------------------------
+    // Response queue
+    // ------------------------------------------------------------------------
+
+    // A word bypasses the queue when the queue is empty and the skid buffer
+    // can take it, which gives the 3-cycle latency.
+    assign queue_empty = (queue_count == 3'd0);
+    assign feed_valid  = word_valid | ~queue_empty;
+    assign feed_data   = queue_empty ? pair_word : queue_data[queue_head];
+    assign feed_taken  = feed_valid & ~skid_valid;
+    assign queue_pop   = feed_taken & ~queue_empty;
+    assign queue_push  = word_valid & ~(feed_taken & queue_empty);
+
+    always @(posedge clk_ring or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_head  <= 2'd0;
+            queue_tail  <= 2'd0;
+            queue_count <= 3'd0;
+        end else begin
+            if (queue_pop) begin
+                queue_head <= queue_head + 2'd1;
+            end
+            if (queue_push) begin
+                queue_tail <= queue_tail + 2'd1;
+            end
+            if (queue_push && !queue_pop) begin
+                queue_count <= queue_count + 3'd1;
+            end else if (queue_pop && !queue_push) begin
+                queue_count <= queue_count - 3'd1;
+            end
+        end
+    end
+
+    integer entry;
+
+    always @(posedge clk_ring or negedge rst_n) begin
+        if (!rst_n) begin
+            for (entry = 0; entry < 4; entry = entry + 1) begin
+                queue_data[entry] <= 32'd0;
+            end
+        end else if (queue_push) begin
+            queue_data[queue_tail] <= pair_word;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Output skid buffer
+    // ------------------------------------------------------------------------
+
+    // cap_rsp_ready drives the output load enable with no register in between
+    assign output_load = cap_rsp_ready | ~cap_rsp_valid;
+
+    always @(posedge clk_ring or negedge rst_n) begin
+        if (!rst_n) begin
+            cap_rsp_valid <= 1'b0;
+            cap_rsp_data  <= 32'd0;
+            skid_valid    <= 1'b0;
+            skid_data     <= 32'd0;
+        end else if (output_load) begin
+            cap_rsp_valid <= skid_valid | feed_valid;
+            cap_rsp_data  <= skid_valid ? skid_data : feed_data;
+            skid_valid    <= 1'b0;
+        end else if (feed_taken) begin
+            skid_valid <= 1'b1;
+            skid_data  <= feed_data;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Request ready
+    // ------------------------------------------------------------------------
+
+    assign outstanding = {3'd0, request_taken} + {3'd0, read_valid} + {3'd0, word_valid}
+                       + {1'd0, queue_count} + {3'd0, skid_valid} + {3'd0, cap_rsp_valid};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cap_req_ready <= 1'b0;
+        end else begin
+            cap_req_ready <= capture_allowed & (outstanding + {3'd0, cap_req_ready} < CAPACITY);
+        end
+    end
+
+endmodule
