@@ -32,6 +32,11 @@ WORKLOAD_PERIOD ?= 8
 workload_vcd = $(call check_sim,tb_puppis_trig,$(WORKLOAD_BENCH) $(1) $(CELL_MODELS), \
                $(NETLIST_SIM_FLAGS) -vcd $(2) +test=workload +seed=1 +period_ns=$(WORKLOAD_PERIOD),$(3),BENCH PASS)
 
+# $(call bench_vcd,SOURCES,TEST,PERIOD,VCD,LOG): one run of tb_puppis_trig on
+# the given sources with every signal dumped; passes on BENCH PASS
+bench_vcd = $(call check_sim,tb_puppis_trig,$(1) tb/cells/*.v, \
+            -vcd $(4) +test=$(2) +seed=1 +period_ns=$(3),$(5),BENCH PASS)
+
 # $(call power_run,SCRIPT,LOG)
 power_run = $(TIME) -o $(2).time $(POWER_TOOL) $(POWER_FLAGS) -log $(2) $(1) > /dev/null 2>&1 \
             || { tail -30 $(2); false; }
