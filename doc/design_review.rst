@@ -229,3 +229,39 @@ D5    minor      The what-if judges the trigger paths with the   The rule is app
                  build changes.                                                                                      ADC +0.583 ns, the stage fails when the
                                                                                                                      rule fires
 ====  =========  ==============================================  ==================================================  ==========================================
+
+8. Compact derivative (release 1.4)
+====================================
+
+The plan of ``puppis_trig_compact`` (release 1.4), which keeps the capture
+ring as one 80-bit row in a 512x64 and a 512x16 SRAM on a smaller die, was
+reviewed against the requirements, the plan, the specification, the ring
+unit, the stage scripts and checks, the run records and the kit's SRAM
+views. The area, the outline, the pin spans, the ring read timing and the
+hold at the SRAM inputs were recomputed. The plan was fixed for each
+finding (F1 to F4), and the table gives every finding and what covers it.
+
+====  =========  ==============================================  ==================================================  ==========================================
+No.   Severity   Failing case                                    Fix                                                 Covered by
+====  =========  ==============================================  ==================================================  ==========================================
+F1    serious    Each planned spare group held a scan flop with  No spare cells, because every cell must serve the   the derivative's scan shift through every
+                 its clock tied, kept out of the chains. The     function. A later fix adds or resizes cells on      chain on its final netlist, and its
+                 placement stage stops on 25 unclocked register  the routed database, as the ECOs of releases 1.0    floorplan check (run 26)
+                 pins, and a spare stitched into a chain fails   and 1.1 did.
+                 the shift, so full scan in 8 chains breaks.
+F2    serious    The clock-tree stage and the clock-network      Every stage script and check that counts or names   the rebuild comparison of the six released
+                 report stop on a count of ten SRAM clock pins   the SRAMs reads the count and arrangement from the  configurations with release 1.3 (run 26)
+                 (4 found), and the floorplan check requires     configuration's settings, with defaults that leave  and the derivative's floorplan check with
+                 ``u_ring_ram[0..7]`` in two rows of four, so    the released configurations unchanged. The          its bad case (runs 25 and 26)
+                 the first full pass ends at the clock tree.     derivative's floorplan check has its own bad case.
+F3    minor      The requirements' section 1 names eight         The specification states that the derivative        specification section 11.4
+                 512x16 ring SRAMs, one per lane, ten SRAMs in   departs from that memory list, which stays that of
+                 all, and section 3.2 sends lane ``i`` to        the block and its revisions, and gives the
+                 ``u_ring_ram[i]``, while the plan claimed only  derivative's ring row layout.
+                 the targets of the requirements' section 3.
+F4    minor      The power settings that every configuration     The derivative has its own power settings, with     the derivative's IR drop in its sign-off
+                 includes come from the base revision's routed   feed points derived from its own grid at the same   (run 26)
+                 grid and place feed points at x up to           pitch.
+                 1,686.88 um and y up to 1,100 um, outside the
+                 derivative's smaller die.
+====  =========  ==============================================  ==================================================  ==========================================

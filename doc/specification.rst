@@ -940,3 +940,211 @@ The project's own checks compare the routed floorplan with
 shift, the four-state check and the idle power at 6.666 ns on the
 revision's netlist, measure the standard-cell area against 417,900 um2 and
 repeat the grade's clock report.
+
+11. Compact derivative (release 1.4)
+====================================
+
+``puppis_trig_compact`` is the block for a new tapeout of the channel ASIC
+on which die area sets the cost. It runs at 125 MHz with the function of
+release 1.1, arming included, and the same ports and register map. Only
+the storage of the capture ring changes, which gives a smaller die.
+Releases 1.0 to 1.3 stay as they are and still rebuild exactly.
+
+11.1 Changes
+------------
+
+The restored samples that the ring stores are 10 bits wide, and release
+1.1 sign-extends each one to 16 bits before the write (section 3.2). Of
+the 128 bits in a row, 48 are therefore copies of a sign bit. The
+derivative keeps each row as one 80-bit word in a 512x64 and a 512x16 SRAM
+instead of eight 512x16 SRAMs. The table below lists what changes against
+release 1.1.
+
+=================================  ==========================  ==========================
+Item                               Release 1.1                 Compact derivative
+=================================  ==========================  ==========================
+Ring SRAMs                         eight 512x16, one per lane  one 512x64, one 512x16
+SRAMs in all                       ten                         four
+Ring row                           128 bits                    80 bits
+Sign extension to 16 bits          before the ring write       after ``lane_word``
+Ring SRAMs read by a request       the two of the lane pair    both
+=================================  ==========================  ==========================
+
+The ports behave as in release 1.1, cycle for cycle. A trigger event
+leaves 8 cycles after its ADC block, a capture response follows 3 cycles
+after its request is accepted, and one request is accepted in each cycle.
+The derivative is judged at 8 ns by the locked testbench of release 1.1,
+unchanged, with its arming runs and gate rules.
+
+11.2 Ring row layout
+--------------------
+
+The sample of lane ``i`` is row bits ``10i+9:10i``. Row bits 63:0 are held
+in ``u_ring_ram_lower`` and row bits 79:64 in ``u_ring_ram_upper``, which
+splits lane 6 between the two SRAMs. The table below gives the place of
+each lane.
+
+=====  ========  ==========================================================
+Lane   Row bits  SRAM bits
+=====  ========  ==========================================================
+0      9:0       ``u_ring_ram_lower`` 9:0
+1      19:10     ``u_ring_ram_lower`` 19:10
+2      29:20     ``u_ring_ram_lower`` 29:20
+3      39:30     ``u_ring_ram_lower`` 39:30
+4      49:40     ``u_ring_ram_lower`` 49:40
+5      59:50     ``u_ring_ram_lower`` 59:50
+6      69:60     ``u_ring_ram_lower`` 63:60 (sample bits 3:0) and
+                 ``u_ring_ram_upper`` 5:0 (sample bits 9:4)
+7      79:70     ``u_ring_ram_upper`` 15:6
+=====  ========  ==========================================================
+
+The derivative has four kit SRAMs, each behind the wrapper of its size.
+The coefficient and offset SRAMs are those of the block.
+
+====================  ===============================  ===============  ============================
+Instance              Macro                            Size (um)        Contents
+====================  ===============================  ===============  ============================
+``u_coef_ram``        RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34  512 coefficient sets
+``u_offs_ram``        RM_IHPSG13_1P_512x32_c2_bm_bist  416.64 x 191.34  512 offset words
+``u_ring_ram_lower``  RM_IHPSG13_1P_512x64_c2_bm_bist  784.48 x 191.34  ring row bits 63:0
+``u_ring_ram_upper``  RM_IHPSG13_1P_512x16_c2_bm_bist  236.80 x 191.34  ring row bits 79:64
+====================  ===============================  ===============  ============================
+
+Section 3.2 otherwise holds for the derivative.
+
+11.3 Write and read
+-------------------
+
+A live block writes its row at edge 5, the edge of release 1.1's ring
+write. Both SRAMs are written at the row pointer with a full write mask.
+
+A capture read reads both SRAMs at the requested row. Their outputs load
+the 80-bit register ``lane_word`` at their pin edges, with no logic in
+front of it. The lane-pair select and the sign extension to 16 bits come
+after that register. The response word holds lane ``2j`` in bits 15:0 and
+lane ``2j+1`` in bits 31:16, bit for bit the word of release 1.1. The read
+path keeps the stages, the handshake and the ring clock gate of sections
+3.4 and 4.1.
+
+11.4 Memory list and targets
+----------------------------
+
+The derivative departs from the memory list of the requirements, section
+1, which names eight 512x16 ring SRAMs, one per lane and ten SRAMs in all.
+That list stays the one of the block and its revisions (the plan review,
+finding F3).
+
+Every target of the requirements, section 3, holds for the derivative as
+for the base revision at 125 MHz. The table below lists them.
+
+======================  ============================================================
+Target                  Value
+======================  ============================================================
+Port budgets            ADC 3.2 ns, trigger events 3.2 ns, capture 3.6 ns, APB 9 ns
+Crossings               maximum delay of one core period (8 ns)
+Uncertainty             240 ps setup, 50 ps hold, with 5% OCV at both corners
+Idle power              at most 15% of full load
+Scan                    8 chains within 10% of the longest
+Layers                  signals on Metal1 to Metal5, grid on Metal5 and TopMetal1
+Static IR drop          at most 3% per rail
+Physical checks         DRC and LVS clean
+Latency                 at most 10 cycles
+======================  ============================================================
+
+The ring read now comes from a 512x64, the macro of the coefficient SRAM,
+whose access time at the slow corner is longer than that of the 512x16. It
+must keep at least 5% of the period (0.4 ns) of setup slack at the slow
+corner after the clock tree is built. The derivative has no 150 MHz grade,
+because the one-cycle read of a 512x64 failed at 6.666 ns (run 15) and one
+request in every cycle leaves no room for a two-cycle read.
+
+11.5 Floorplan
+--------------
+
+The outline is the 3:2 rectangle, wide east-west, that 52% utilization
+gives to the standard cells and SRAMs of the derivative. It is derived
+from the first synthesis of the derivative as in section 6.1, with core
+margins of 10.08 um, and fixed at RTL freeze (section 11.7). The table
+below gives the outline.
+
+==========================================  ==============
+Quantity                                    Value
+==========================================  ==============
+Core (width x height)                       see run 24
+Die (width x height)                        see run 24
+Planned utilization                         see run 24
+==========================================  ==============
+
+The macros are placed as follows.
+
+======================  ======================================================
+SRAMs                   Placement
+======================  ======================================================
+``u_coef_ram``          north edge from the west corner, R0, pins facing south
+``u_offs_ram``          north edge east of ``u_coef_ram``, R0
+``u_ring_ram_lower``    south edge from the west corner, mirrored (MX), pins up
+``u_ring_ram_upper``    south edge east of ``u_ring_ram_lower``, MX, pins up
+======================  ======================================================
+
+The ring write registers and ``lane_word`` are placed along the pin edges
+of the ring row, and the capture read logic at its east end. Macros are
+40 um apart, with halos and soft blockages as in section 6.2. Because the
+cells are denser outside the macros than in the base revision, congestion
+is judged at global route before the placement is fixed in detail.
+
+Pins keep the edges and orders of section 6.3. The test pins lie east of
+``u_offs_ram`` and its halo, and the capture and APB pins east of the ring
+row. No pin lies within the span of an SRAM on its edge. The east edge has
+no pin and no macro and is kept free for the pin move of the ECO revision.
+The power grid is built as in section 6.4, with the same layers and strap
+pitch.
+
+No spare cells are placed (the plan review, finding F1). A later fix adds
+or resizes cells on the routed database of the derivative, as the ECOs of
+releases 1.0 and 1.1 did.
+
+11.6 Sources and build
+----------------------
+
+The source of the derivative is the patched copy of release 1.1 with
+``compact/rtl/pt_ring.v`` laid over it, and the ring unit is the only unit
+that it owns. ``make compact-sources-check`` shows in CI that each other
+unit equals the 1.1 copy byte for byte, and its bad case,
+``make compact-sources-check-bad``, must be refused. The SRAM wrappers are
+used as they are.
+
+The base revision's stage scripts, constraints and settings are reused,
+except that the derivative has its own floorplan script and settings
+(``compact/floorplan.tcl`` and ``compact/settings.tcl``), because the base
+floorplan script places the ring by its eight instance names. Every stage
+script and check that counts or names the SRAMs reads the count and
+arrangement from the configuration's settings. The defaults leave the
+released configurations unchanged (the plan review, finding F2), and the
+six of them must rebuild to the same netlists, layouts and views as at
+release 1.3. The floorplan check of the derivative has a bad case that it
+must refuse.
+
+The released power settings place the chip's feed points over the base
+revision's die, partly beyond the derivative's outline. The derivative
+therefore has separate power settings, with feed points taken from its
+grid at the same pitch (the plan review, finding F4). It is signed off
+with ``signoff/puppis_trig_compact.toml``, which has no frozen table
+because the layout is new.
+
+11.7 RTL freeze
+---------------
+
+The RTL freeze is declared with its commit and the routed areas in the
+table below.
+
+==========================================  ==============
+Quantity                                    Value
+==========================================  ==============
+Commit                                      pending
+Standard-cell area                          pending
+SRAM area                                   pending
+Sum                                         pending
+Core                                        pending
+Die                                         pending
+Utilization                                 pending
+==========================================  ==============
