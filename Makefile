@@ -76,8 +76,10 @@ synth: $(OUT)/1_synth.v
 # ----------------------------------------------------------------------------
 # Floorplan, scan swap and power grid
 # ----------------------------------------------------------------------------
+FLOORPLAN_SCRIPTS := $(FLOW)/floorplan.tcl $(FLOW)/floorplan_outline.tcl $(FLOW)/floorplan_edges.tcl
+
 $(STAMPS)/floorplan: $(OUT)/1_synth.v FORCE
-	$(call stamp,$< $(SETUP) $(FLOW)/floorplan.tcl $(FLOW)/scan.tcl $(FLOW)/pdn.tcl,$(PNR_VERSION))
+	$(call stamp,$< $(SETUP) $(FLOORPLAN_SCRIPTS) $(FLOW)/scan.tcl $(FLOW)/pdn.tcl,$(PNR_VERSION))
 
 $(OUT)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(call pnr_run,$(FLOW)/floorplan.tcl,$(LOGS)/2_floorplan.log)

@@ -181,7 +181,7 @@ append text [format "  %-24s %9s %9s\n" class worst_ns endpoint]
 foreach {class pattern} {
     "coefficient SRAM read" u_loader.u_coef_ram.u_macro/A_CLK
     "offset SRAM read"      u_loader.u_offs_ram.u_macro/A_CLK
-    "ring read"             u_ring.u_ring_ram*.u_sram.u_macro/A_CLK
+    "ring read"             u_ring.u_ring_ram*u_macro/A_CLK
 } {
     set path [lindex [find_timing_paths -path_delay max -scenes func_slow -from [get_pins $pattern] \
                           -sort_by_slack -group_path_count 1] 0]

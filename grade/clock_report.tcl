@@ -101,8 +101,8 @@ proc register_loads {nets stop_at_clock_cells} {
 # outputs less the arrival at its own clock pin. The read slack is the worst
 # setup slack from its clock pin, and the input slack the worst into its pins.
 set srams [lsort [lmap cell [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] { get_full_name $cell }]]
-if {[llength $srams] != 10} {
-    error "expected ten SRAMs, found [llength $srams]"
+if {[llength $srams] != $sram_count} {
+    error "expected $sram_count SRAMs, found [llength $srams]"
 }
 
 append text "\nSRAM leads against the registers that take their outputs (ns)\n"

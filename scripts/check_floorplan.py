@@ -30,6 +30,8 @@ CHIP_STRAP_CLEARANCE   = 5.0
 TRIG_ORDER             = (["trig_valid", "trig_slope"] + [f"trig_lane[{bit}]" for bit in range(3)]
                           + [f"trig_cmp[{bit}]" for bit in range(16)])
 
+FILL                   = re.compile(r"^sg13g2_fill_\d+$")
+
 RING_MASTER            = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 COEF_MASTER            = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 OFFS_MASTER            = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -200,8 +202,15 @@ class Report:
             print(f"PASS  {name}" + (f"  ({detail})" if detail else ""))
 
 
-def macros_of(layout, masters):
-    found = {"ring": {}, "coef": None, "offs": None}
+def macros_of(layout, masters, plan):
+    """Ring, coefficient and offset SRAMs. A plan with a ring_row names its
+    SRAMs; without one the ring is eight 512x16s in two rows."""
+    if "ring_row" in plan:
+        components = layout["components"]
+        ring = {index: name for index, name in enumerate(plan["ring_row"]) if name in components}
+        coef, offs = (name if name in components else None for name in plan["north_row"])
+        return {"ring": ring, "coef": coef, "offs": offs, "row": plan["ring_row"]}
+    found = {"ring": {}, "coef": None, "offs": None, "row": None}
     for name, component in layout["components"].items():
         master = component["master"]
         if master == RING_MASTER:
@@ -228,18 +237,26 @@ def check_outline(report, layout, plan, core):
     report.result("outline 3:2", faults, f"{width:.2f} x {height:.2f} um, ratio {ratio:.3f}")
 
 
-def check_utilization(report, layout, plan, masters, core):
+def check_utilization(report, layout, plan, masters, core, routed):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cells = macros = 0.0
     for component in layout["components"].values():
         width, height = masters[component["master"]]["size"]
         if masters[component["master"]]["class"] == "BLOCK":
             macros += width * height
-        else:
+        elif not FILL.match(component["master"]):
             cells += width * height
     placed = (cells + macros) / core_area
     planned = plan["planned_utilization"]
     faults = []
+    if routed:
+        if abs(placed - UTILIZATION) > UTILIZATION_TOLERANCE:
+            faults.append(f"routed cells and SRAMs fill {100 * placed:.2f}% of the core, "
+                          f"not {100 * UTILIZATION:.0f}% within 1 point")
+        report.result("utilization", faults,
+                      f"routed {100 * placed:.2f}%: cells {cells:,.0f} um2 and SRAMs {macros:,.0f} um2 "
+                      f"over a core of {core_area:,.0f} um2, fill left out")
+        return
     if abs(planned - UTILIZATION) > UTILIZATION_TOLERANCE:
         faults.append(f"planned utilization {100 * planned:.1f}% is not {100 * UTILIZATION:.0f}% within 1 point")
     if placed > planned + UTILIZATION_TOLERANCE:
@@ -248,7 +265,43 @@ def check_utilization(report, layout, plan, masters, core):
                   f"planned {100 * planned:.1f}% after repair and tree, placed {100 * placed:.1f}% now")
 
 
-def check_macros(report, layout, masters, macros, core):
+def check_ring_row(report, layout, masters, macros, core, plan):
+    components = layout["components"]
+    faults = []
+    blocks = [name for name, component in components.items() if masters[component["master"]]["class"] == "BLOCK"]
+    if len(blocks) != plan["sram_count"]:
+        faults.append(f"{len(blocks)} SRAMs, the plan has {plan['sram_count']}")
+    missing = [name for name in macros["row"] + plan["north_row"] if name not in components]
+    if missing:
+        faults.append(f"missing SRAMs {missing}")
+        report.result("macro orientation and order", faults)
+        return
+    for row, orient, edge in ((macros["row"], "FS", "south"), (plan["north_row"], "N", "north")):
+        boxes = [footprint(components[name], masters) for name in row]
+        for name in row:
+            if components[name]["orient"] != orient:
+                faults.append(f"{name} is {components[name]['orient']}, the {edge} row wants {orient}")
+        if abs(boxes[0][0] - core[0]) > 1.0:
+            faults.append(f"the {edge} row does not start at the west edge of the core")
+        for name, box in zip(row, boxes):
+            height = box[1] - core[1] if edge == "south" else core[3] - box[3]
+            if abs(height) > 1.0:
+                faults.append(f"{name} is not on the {edge} edge of the core")
+        for (left, left_box), (right, right_box) in zip(zip(row, boxes), zip(row[1:], boxes[1:])):
+            gap = right_box[0] - left_box[2]
+            if abs(gap - MACRO_HALO) > 1.0:
+                faults.append(f"{left} and {right} stand {gap:.1f} um apart, not in order {MACRO_HALO:.0f} um apart")
+    for name in blocks:
+        if layout["die"][2] - footprint(components[name], masters)[2] < EDGE_REACH:
+            faults.append(f"{name} stands at the east edge")
+    report.result("macro orientation and order", faults,
+                  f"ring row of {len(macros['row'])} FS on the south edge, {len(plan['north_row'])} R0 on the north")
+
+
+def check_macros(report, layout, masters, macros, core, plan):
+    if macros["row"]:
+        check_ring_row(report, layout, masters, macros, core, plan)
+        return
     components = layout["components"]
     faults = []
     ring = macros["ring"]
@@ -294,8 +347,9 @@ def check_macros(report, layout, masters, macros, core):
     report.result("macro orientation and order", faults, "ring rows MX and R0, coef and offs R0")
 
 
-def check_halos(report, layout, masters):
+def check_halos(report, layout, masters, macros, plan):
     components = layout["components"]
+    ring_names = set(macros["ring"].values())
     faults = []
     zones = []
     for name, component in components.items():
@@ -305,7 +359,7 @@ def check_halos(report, layout, masters):
             faults.append(f"{name} has no halo")
             continue
         left, bottom, right, top = component["halo"]
-        channel_side = bottom if component["master"] == RING_MASTER else MACRO_HALO
+        channel_side = bottom if name in ring_names else MACRO_HALO
         if min(left, right, top) < MACRO_HALO or channel_side < CHANNEL_HALO:
             faults.append(f"{name} has a halo of {component['halo']} um")
         box = footprint(component, masters)
@@ -325,8 +379,9 @@ def check_halos(report, layout, masters):
     if intruders > 5:
         faults.append(f"{intruders} cells lie in macro halos")
     soft = [box for kind, box in layout["blockages"] if kind == "soft"]
-    if len(soft) < 7:
-        faults.append(f"{len(soft)} soft blockages; the gaps between neighbouring SRAMs need 7")
+    gaps = plan.get("soft_blockages", 7)
+    if len(soft) < gaps:
+        faults.append(f"{len(soft)} soft blockages; the gaps between neighbouring SRAMs need {gaps}")
     report.result("keep-outs and halos", faults, f"{len(zones)} halos, {len(soft)} soft blockages")
 
 
@@ -567,13 +622,15 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--revision", choices=["base", "eco"], default="base")
     parser.add_argument("--check", action="append", help="run only this check (repeatable)")
+    parser.add_argument("--routed", action="store_true",
+                        help="a routed layout: utilization from its cells and SRAMs, at 52%% within 1 point")
     arguments = parser.parse_args()
 
     masters = read_lefs(arguments.lef)
     layout = read_def(arguments.layout)
     plan = json.load(open(arguments.plan))
     core = core_box(layout["rows"])
-    macros = macros_of(layout, masters)
+    macros = macros_of(layout, masters, plan)
 
     unknown = {component["master"] for component in layout["components"].values()} - set(masters)
     if unknown:
@@ -582,9 +639,9 @@ def main():
 
     checks = {
         "outline":     lambda: check_outline(report, layout, plan, core),
-        "utilization": lambda: check_utilization(report, layout, plan, masters, core),
-        "macros":      lambda: check_macros(report, layout, masters, macros, core),
-        "halos":       lambda: check_halos(report, layout, masters),
+        "utilization": lambda: check_utilization(report, layout, plan, masters, core, arguments.routed),
+        "macros":      lambda: check_macros(report, layout, masters, macros, core, plan),
+        "halos":       lambda: check_halos(report, layout, masters, macros, plan),
         "pins":        lambda: check_pins(report, layout, masters, macros, arguments.revision),
         "trigger":     lambda: check_trig_registers(report, layout, masters),
         "chains":      lambda: check_chains(report, layout, masters, arguments.chains),

@@ -52,8 +52,8 @@ set_dont_touch [concat $root_gates [list $test_mux]]
 # paths into the SRAMs keep over 2 ns, and their hold slack grows. The tree
 # builds this latency as skew and removes it, so the SDC never carries it.
 set sram_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]
-if {[llength $sram_clocks] != 10} {
-    error "expected ten SRAM clock pins, found [llength $sram_clocks]"
+if {[llength $sram_clocks] != $sram_count} {
+    error "expected $sram_count SRAM clock pins, found [llength $sram_clocks]"
 }
 foreach mode $modes {
     set_mode $mode

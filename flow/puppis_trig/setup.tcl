@@ -86,6 +86,10 @@ set place_seed    1
 set cts_cluster_size 8
 set cts_max_skew     0.15
 
+# SRAM instances of the level, counted by the clock-tree stage and the
+# clock report
+set sram_count 10
+
 # The SRAMs are clocked this much ahead of the registers (see cts.tcl),
 # set by macro.
 set sram_clock_leads {
