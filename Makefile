@@ -249,7 +249,8 @@ signoff-eco-lock:
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --only lock --out $(BUILD)/signoff/$(DESIGN)_eco.lock
 
 ci: model-test signoff-function gate-rules ci-flow signoff-early signoff-eco-lock \
-    signoff-arming-function arming-gate-rules signoff-eco-arming-lock periods-ci grade-ci grade-eco-ci
+    signoff-arming-function arming-gate-rules signoff-eco-arming-lock periods-ci grade-ci grade-eco-ci \
+    compact-ci
 
 # ----------------------------------------------------------------------------
 # Housekeeping

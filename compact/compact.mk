@@ -170,11 +170,11 @@ $(COMPACT_OUT)/equivalence/passed: $(COMPACT_OUT)/3_global.odb $(EQUIV_SCRIPT)
 compact-equivalence: $(COMPACT_OUT)/equivalence/passed
 
 compact-signoff-early: $(COMPACT_OUT)/3_global.odb
-	$(SIGNOFF) run $(COMPACT_CONFIG) --early $(COMPACT_OUT)/placed.def
+	$(SIGNOFF) run $(COMPACT_CONFIG) --early $(COMPACT_OUT)/placed.def --out $(BUILD)/signoff/$(COMPACT_DESIGN).early
 
 compact-ci: compact-lock compact-sources-check compact-sources-check-bad compact-signoff-function \
             compact-gate-rules compact-global compact-check-floorplan compact-check-floorplan-bad \
-            compact-equivalence compact-signoff-early
+            compact-equivalence compact-signoff-early compact-ring-cases compact-ring-cases-bad
 
 # ----------------------------------------------------------------------------
 # Timing by path class and pictures

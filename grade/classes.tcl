@@ -170,6 +170,8 @@ set setup_paths [report_classes func_slow max "Setup by class, func, slow corner
 report_worst_paths func_slow max $setup_paths
 set hold_paths [report_classes func_fast min "Hold by class, func, fast corner"]
 report_worst_paths func_fast min $hold_paths
+report_classes func_fast max "Setup by class, func, fast corner"
+report_classes func_slow min "Hold by class, func, slow corner"
 
 # ----------------------------------------------------------------------------
 # SRAM reads
