@@ -425,7 +425,9 @@ feed-points: $(OUT)/$(FINAL_STAGE).odb
 # project's own checks on the netlist and typical-corner parasitics that it
 # extracted, the ECO revision's own reports, the model checks and the bad
 # cases of every own check, then the same for the two revisions of release
-# 1.1 (make arming-signoff) and for the 150 MHz grade (make grade-signoff).
+# 1.1 (make arming-signoff), for the 150 MHz grade and its ECO revision
+# (make grade-signoff, make grade-eco-signoff) and for the compact
+# derivative (make compact-signoff).
 # Every step runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT      = $(BUILD)/signoff/$(DESIGN)
@@ -454,7 +456,7 @@ signoff: final eco views arming arming-views
 	    $(MAKE) --no-print-directory $(call netlist_checks,$(ECO_SIGNOFF_OUT),$(ECO_OUT)/checks) $$check || status=1; \
 	done; \
 	for check in clock-network eco-check-floorplan views-check gate-rules bad-cases arming-signoff \
-	        grade-signoff grade-eco-signoff; do \
+	        grade-signoff grade-eco-signoff compact-signoff; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -7,7 +7,7 @@ COMPACT_OUT      := $(BUILD)/$(COMPACT_DESIGN)
 COMPACT_LOGS     := $(COMPACT_OUT)/logs
 COMPACT_STAMPS   := $(COMPACT_OUT)/stamps
 COMPACT_SETTINGS := compact/settings.tcl
-COMPACT_SETUP    := $(COMPACT_SETTINGS) $(SETUP)
+COMPACT_SETUP    := $(COMPACT_SETTINGS) $(FLOW)/sram_leads.tcl $(SETUP)
 COMPACT_CONFIG   := signoff/$(COMPACT_DESIGN).toml
 
 # $(call compact_run,SCRIPT,LOG): a layout stage with the derivative's settings
@@ -92,6 +92,14 @@ compact-gate-rules-%: $(COMPACT_SRC)/copied $(ARMING_BENCH)
 	    +test=$* +seed=1 +period_ns=8,$(COMPACT_GATE_RULES)/$*.log,BENCH PASS)
 	@grep 'data path gate:' $(COMPACT_GATE_RULES)/$*.log
 
+# Survivor 101 of the derivative's mutation check, start stuck at 1 in the
+# data path clock enable, refused by the gate rules and passed by the
+# testbench alone
+.PHONY: compact-gate-rules-bad
+
+compact-gate-rules-bad: $(COMPACT_SRC)/copied $(ARMING_BENCH)
+	$(call gate_always_on,$(COMPACT_RTL),$(COMPACT_OUT)/bad/gate_always_on,8)
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
@@ -173,7 +181,7 @@ compact-signoff-early: $(COMPACT_OUT)/3_global.odb
 	$(SIGNOFF) run $(COMPACT_CONFIG) --early $(COMPACT_OUT)/placed.def --out $(BUILD)/signoff/$(COMPACT_DESIGN).early
 
 compact-ci: compact-lock compact-sources-check compact-sources-check-bad compact-signoff-function \
-            compact-gate-rules compact-global compact-check-floorplan compact-check-floorplan-bad \
+            compact-gate-rules compact-gate-rules-bad compact-global compact-check-floorplan compact-check-floorplan-bad \
             compact-equivalence compact-signoff-early compact-ring-cases compact-ring-cases-bad
 
 # ----------------------------------------------------------------------------
@@ -302,7 +310,7 @@ compact-feed-points: $(COMPACT_OUT)/$(COMPACT_FINAL_STAGE).odb
 	    $(call compact_run,$(FLOW)/feed_points.tcl,$(COMPACT_LOGS)/feed_points.log)
 
 COMPACT_BAD_CASES := compact-sources-check-bad compact-check-floorplan-bad compact-final-floorplan-bad \
-                     compact-clock-report-bad compact-ring-cases-bad
+                     compact-clock-report-bad compact-ring-cases-bad compact-gate-rules-bad
 
 # The whole sign-off run of the derivative, then its own checks and bad cases
 compact-signoff: compact-final

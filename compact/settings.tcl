@@ -16,20 +16,11 @@ set north_srams {u_loader.u_coef_ram.u_macro u_loader.u_offs_ram.u_macro}
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-# Until the tree is built, the SRAM clock pins carry their lead as ideal
-# latency, so that the reads are credited with it and the paths into the
-# SRAMs charged.
+# The SRAM leads are ideal latency until the tree is built.
+source [file join $flow_dir sram_leads.tcl]
 rename read_constraints read_base_constraints
 
 proc read_constraints {{mode func}} {
     read_base_constraints $mode
-    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-        return
-    }
-    set_mode $mode
-    foreach pin [get_pins -hierarchical */A_CLK] {
-        set master [get_property [get_cells -of_objects $pin] ref_name]
-        set_clock_latency [expr {-[dict get $::sram_clock_leads $master]}] $pin
-    }
-    set_mode func
+    set_ideal_sram_leads $mode
 }

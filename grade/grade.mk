@@ -8,7 +8,7 @@ GRADE_LOGS     := $(GRADE_OUT)/logs
 GRADE_STAMPS   := $(GRADE_OUT)/stamps
 GRADE_SDCS     := $(sort $(wildcard grade/constraints/*.sdc))
 GRADE_SETTINGS := grade/settings.tcl
-GRADE_SETUP    := $(GRADE_SETTINGS) $(SETUP) $(GRADE_SDCS)
+GRADE_SETUP    := $(GRADE_SETTINGS) $(FLOW)/sram_leads.tcl $(SETUP) $(GRADE_SDCS)
 GRADE_CONFIG   := signoff/$(GRADE_DESIGN).toml
 
 # $(call grade_run,SCRIPT,LOG): a layout stage with the grade's settings
@@ -357,31 +357,35 @@ grade-gate-rules-%: $(GRADE_SRC)/copied $(ARMING_BENCH)
 # start stuck at 1 in the data path clock enable of pt_acq_ctrl.v. The
 # workload run through the wrapper has to fail on the gate rules, and the same
 # run of the testbench alone has to pass, since the ports cannot show it.
-GRADE_BAD_GATE     := $(GRADE_OUT)/bad/gate_always_on
-GRADE_BAD_GATE_RTL  = $(addprefix $(GRADE_BAD_GATE)/,$(notdir $(GRADE_RTL)))
-
-grade-gate-rules-bad: $(GRADE_SRC)/copied $(ARMING_BENCH)
-	@rm -rf $(GRADE_BAD_GATE) && mkdir -p $(GRADE_BAD_GATE)
-	cp $(GRADE_RTL) $(GRADE_BAD_GATE)/
+# $(call gate_always_on,RTL FILES,FOLDER,PERIOD) runs it on any copy of
+# release 1.1's control unit.
+define gate_always_on
+	@rm -rf $(2) && mkdir -p $(2)
+	cp $(1) $(2)/
 	sed -i 's/assign datapath_clock_enable = run | drain | start;/assign datapath_clock_enable = run | drain | 1'"'"'b1;/' \
-	    $(GRADE_BAD_GATE)/pt_acq_ctrl.v
-	@diff $(GRADE_SRC)/rtl/pt_acq_ctrl.v $(GRADE_BAD_GATE)/pt_acq_ctrl.v > $(GRADE_BAD_GATE)/mutant.diff; \
-	grep -qx "> *assign datapath_clock_enable = run | drain | 1'b1;" $(GRADE_BAD_GATE)/mutant.diff \
-	    && test $$(grep -c '^[<>]' $(GRADE_BAD_GATE)/mutant.diff) -eq 2 \
+	    $(2)/pt_acq_ctrl.v
+	@diff $(filter %/pt_acq_ctrl.v,$(1)) $(2)/pt_acq_ctrl.v > $(2)/mutant.diff; \
+	grep -qx "> *assign datapath_clock_enable = run | drain | 1'b1;" $(2)/mutant.diff \
+	    && test $$(grep -c '^[<>]' $(2)/mutant.diff) -eq 2 \
 	    || { echo "pt_acq_ctrl.v holds no run | drain | start to change"; false; }
 
-	@if $(call grade_gate_sim,$(GRADE_BAD_GATE_RTL),workload,$(GRADE_BAD_GATE)/gate_rules.log) > /dev/null; then \
+	@if $(call check_sim,tb_gate_rules,tb/tb_gate_rules.sv $(ARMING_BENCH) $(addprefix $(2)/,$(notdir $(1))) tb/cells/*.v, \
+	        +test=workload +seed=1 +period_ns=$(3),$(2)/gate_rules.log,BENCH PASS) > /dev/null; then \
 	    echo "the gate rules passed a data path gate that is always on"; false; \
-	elif grep -m3 'ERROR .*data path clock gate on for edge' $(GRADE_BAD_GATE)/gate_rules.log; then \
+	elif grep -m3 'ERROR .*data path clock gate on for edge' $(2)/gate_rules.log; then \
 	    echo "the gate rules refused the data path gate that is always on, as they should"; \
 	else \
-	    tail -5 $(GRADE_BAD_GATE)/gate_rules.log; echo "the workload run failed, but not on the gate rules"; false; \
+	    tail -5 $(2)/gate_rules.log; echo "the workload run failed, but not on the gate rules"; false; \
 	fi
 
-	@if $(call bench_sim,$(ARMING_BENCH) $(GRADE_BAD_GATE_RTL),workload,6.666,$(GRADE_BAD_GATE)/bench.log); then \
-	    tail -1 $(GRADE_BAD_GATE)/bench.log; \
+	@if $(call bench_sim,$(ARMING_BENCH) $(addprefix $(2)/,$(notdir $(1))),workload,$(3),$(2)/bench.log); then \
+	    tail -1 $(2)/bench.log; \
 	    echo "the testbench alone passed the data path gate that is always on, so the mutant survives there"; \
 	else \
-	    tail -5 $(GRADE_BAD_GATE)/bench.log; \
+	    tail -5 $(2)/bench.log; \
 	    echo "the testbench alone failed the data path gate that is always on, so the mutant is no survivor"; false; \
 	fi
+endef
+
+grade-gate-rules-bad: $(GRADE_SRC)/copied $(ARMING_BENCH)
+	$(call gate_always_on,$(GRADE_RTL),$(GRADE_OUT)/bad/gate_always_on,6.666)
