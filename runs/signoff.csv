@@ -79,6 +79,25 @@ puppis_trig_arming,setup_slack_ns,0.86703
 puppis_trig_arming,synth_cells,24300
 puppis_trig_arming,timed_endpoints,25110
 puppis_trig_arming,wire_length_um,1.55122e+06
+puppis_trig_compact,bench_full_load_end_ns,21924
+puppis_trig_compact,bench_full_load_start_ns,3484
+puppis_trig_compact,bench_idle_end_ns,34796
+puppis_trig_compact,bench_idle_start_ns,25204
+puppis_trig_compact,bench_latency_cycles,8
+puppis_trig_compact,bench_samples_per_cycle,8
+puppis_trig_compact,cell_area_um2,395793
+puppis_trig_compact,core_area_um2,1.5882e+06
+puppis_trig_compact,die_area_um2,1.64447e+06
+puppis_trig_compact,excepted_endpoints,10398
+puppis_trig_compact,exceptions,14
+puppis_trig_compact,hold_slack_ns,0.044642
+puppis_trig_compact,max_delays_ns,8
+puppis_trig_compact,period_ns,8
+puppis_trig_compact,power_mw,37.1887
+puppis_trig_compact,setup_slack_ns,0.948837
+puppis_trig_compact,synth_cells,24215
+puppis_trig_compact,timed_endpoints,24318
+puppis_trig_compact,wire_length_um,1.40541e+06
 puppis_trig_eco,bench_full_load_end_ns,21924
 puppis_trig_eco,bench_full_load_start_ns,3484
 puppis_trig_eco,bench_idle_end_ns,34796
