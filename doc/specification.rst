@@ -1065,15 +1065,17 @@ The outline is the 3:2 rectangle, wide east-west, that 52% utilization
 gives to the standard cells and SRAMs of the derivative. It is derived
 from the first synthesis of the derivative as in section 6.1, with core
 margins of 10.08 um, and fixed at RTL freeze (section 11.7). The table
-below gives the outline.
+below gives the outline that run 24 derived from 334,419 um2 of
+synthesized cells, 37,957 um2 added by the scan swap, 7% growth and
+425,234 um2 of SRAMs.
 
-==========================================  ==============
+==========================================  ==========================
 Quantity                                    Value
-==========================================  ==============
-Core (width x height)                       see run 24
-Die (width x height)                        see run 24
-Planned utilization                         see run 24
-==========================================  ==============
+==========================================  ==========================
+Core (width x height)                       1,550.40 x 1,024.38 um
+Die (width x height)                        1,570.56 x 1,047.06 um
+Planned utilization                         51.9%
+==========================================  ==========================
 
 The macros are placed as follows.
 
@@ -1134,17 +1136,20 @@ because the layout is new.
 11.7 RTL freeze
 ---------------
 
-The RTL freeze is declared with its commit and the routed areas in the
-table below.
+The first full pass (run 26) called for no RTL change, so the RTL of the
+derivative is frozen at commit 2c8a850, the last change of
+``compact/rtl/pt_ring.v``. The table below gives the routed design at the
+freeze. The outline of section 11.5 is kept, and a later RTL change of
+the derivative needs a reason from a report, a review or a failing test.
 
-==========================================  ==============
+==========================================  ===========================
 Quantity                                    Value
-==========================================  ==============
-Commit                                      pending
-Standard-cell area                          pending
-SRAM area                                   pending
-Sum                                         pending
-Core                                        pending
-Die                                         pending
-Utilization                                 pending
-==========================================  ==============
+==========================================  ===========================
+Commit                                      2c8a850
+Standard-cell area                          395,793 um2
+SRAM area                                   425,234 um2
+Sum                                         821,027 um2
+Core                                        1,550.40 x 1,024.38 um
+Die                                         1,570.56 x 1,047.06 um
+Utilization                                 51.70%
+==========================================  ===========================

@@ -52,6 +52,14 @@ No.   Commit    Stage reached                WNS (ns)    TNS      Hold     Overf
                 sign-off (PASS)
 22    d6a94f1   all six, clean checkout,     +0.438      0        +0.047   0         0    1,000,847   ``22_release.rst``
                 release bars (PASS)
+23    b97e8d0   compact: locked testbench    --          --       --       --        --   --          ``23_compact_rtl.rst``
+                on its RTL, ring cases
+24    b97e8d0   compact: first synthesis,    --          --       --       --        --   759,534     ``24_compact_synthesis.rst``
+                outline
+25    b97e8d0   compact: detailed placement  +0.984 [6]  0        +0.116   0 [7]     --   811,467     ``25_compact_place.rst``
+26    b97e8d0   compact: GDS, whole          +0.949      0        +0.045   0         0    821,027     ``26_compact_route.rst``
+                sign-off (record only
+                failed), RTL freeze
 ====  ========  ===========================  ==========  =======  =======  ========  ===  ==========  ===========================
 
 Runs 6 to 8 are of the ECO revision. Areas include the 592,297 um2 of
@@ -84,8 +92,14 @@ port buffers at the north edge (run 19) and +1.181 ns with them beside
 the pins (run 20), ADC hold +0.057 ns. Run 22 is release 1.3, and its
 figures are those of the grade's ECO revision.
 
+Runs 23 to 26 are of the compact derivative, ``puppis_trig_compact``, at
+8 ns. [6] the flow's own timing with placement parasitics and the SRAM
+leads as ideal latency. [7] the router's global route of the placed
+design before the tree. The area of run 26 is the routed standard cells
+and SRAMs, fill left out.
+
 ``signoff.csv`` holds the figures that runs 5 (``puppis_trig``), 8
 (``puppis_trig_eco``), 12 (``puppis_trig_arming`` and
-``puppis_trig_eco_arming``), 17 (``puppis_trig_150``) and 21
-(``puppis_trig_150_eco``) recorded,
+``puppis_trig_eco_arming``), 17 (``puppis_trig_150``), 21
+(``puppis_trig_150_eco``) and 26 (``puppis_trig_compact``) recorded,
 written by ``signoff run --record``.

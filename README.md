@@ -16,12 +16,39 @@ routed databases, as `puppis_trig_arming` and `puppis_trig_eco_arming`.
 Release 1.2 adds a 150 MHz speed grade, `puppis_trig_150`, built from its
 RTL through the whole flow in the base revision's die and pins. Release
 1.3 adds the grade in the ECO revision's pinout, `puppis_trig_150_eco`,
-by the ECO revision's pin move on the grade's routed database.
+by the ECO revision's pin move on the grade's routed database. Release
+1.4, in progress, adds the compact derivative `puppis_trig_compact`,
+which keeps the capture ring in two SRAMs instead of eight on a die 16%
+smaller.
 
-<img src="runs/21_grade_eco_route.png" alt="Routed 150 MHz grade in the ECO pinout, run 21" width="500">
+<img src="runs/26_compact_route.png" alt="Routed compact derivative, run 26" width="420">
+<img src="runs/21_grade_eco_route.png" alt="Routed 150 MHz grade in the ECO pinout, run 21" width="420">
 <img src="runs/11_arming_cells.png" alt="Cells added by the arming ECO, run 11" width="340">
 
 ## Status
+
+Release 1.4 is open. Its first part, the compact derivative
+`puppis_trig_compact` from RTL through its first full pass to its RTL
+freeze, is done (runs 23 to 26). The derivative keeps each ring row of eight 10-bit
+samples as one 80-bit word in a 512x64 and a 512x16 SRAM
+(`compact/rtl/pt_ring.v` over release 1.1's patched copy), with the same
+ports, register map and cycle timing as release 1.1 (specification,
+section 11). The twelve locked testbench runs pass on it at 8 ns, read
+lane pair 3 and both sides of the ring's wrap, and toggle every bit of
+both ring SRAMs (run 23). Its outline, derived from its first synthesis,
+is 1,570.56 x 1,047.06 um (run 24), and the placement gate was met at
++0.984 ns with no global-route overflow (run 25). The first full pass
+(run 26, commit b97e8d0) routed it with no violation, and its first whole sign-off
+passed every check but `record`, which had no row for the new
+configuration. A second whole run with `--record` wrote its row and
+ended SIGNOFF PASS with the same figures. The RTL is frozen at commit
+2c8a850, with 395,793 um2 of standard cells and 425,234 um2 of SRAMs
+(821,027 um2) in a core of 1,550.40 x 1,024.38 um, 51.70% used. The six
+released configurations rebuild to the same 155 files as at release 1.3,
+and the derivative to the same layout, from a clean clone of commit
+966c41d (run 26, section 7), where CI also passed. Still open for
+release 1.4: the lock's die-area goal for the derivative's outline, closure to SIGNOFF PASS with `--release`,
+its hand-off views and integration notes, and the release itself.
 
 Release 1.3 is commit d6a94f1, tagged v1.3. From a clean checkout of
 that commit with an empty `HOME`, `make signoff SIGNOFF_FLAGS=--release`
@@ -104,6 +131,49 @@ the ECO revision's rules. In
 `puppis_trig_150_eco` the sign-off times the worst ADC path 0.146 ns
 worse than the flow's own extraction (+0.438 against +0.583 ns at the
 slow corner); both lie above the repair rule's 0.1 ns (run 21).
+
+For the compact derivative, 588 of its 8,752 compare points rest on
+random cycles, and two mutants of the sign-off's draw survive the locked
+testbench (run 23): 101, the data path gate mutant, which `make
+compact-gate-rules` catches, and 18, the lower ring SRAM's read enable
+held high during writes, which no port and no own check can show. The
+thinnest hold is into the lower ring SRAM's data inputs, +0.045 ns at the
+fast corner in the sign-off. The
+duplicate finder lists the derivative's ring unit, which repeats
+`rtl/pt_ring.v` outside the SRAMs by design, and six make rules of
+`compact/compact.mk` (synthesis, GDS, netlist checks and the clock
+report's bad case) that have the shape of the grade's, which it marks as
+boilerplate.
+
+## Targets of the compact derivative, first pass
+
+The table lists every target of the requirements' section 3 for
+`puppis_trig_compact` and its own targets, from run 26 at commit b97e8d0:
+the sign-off command's first whole run, or the own check named. Setup
+includes recovery. The derivative is not released yet.
+
+| Target | Specification | Compact derivative |
+|---|---|---|
+| Throughput | 8 samples per cycle, no stall | 8.000 |
+| Latency, ADC to trigger event | at most 10 cycles | 8 cycles |
+| Size | about 31,000 cells (estimate) | 24,215 synthesized, 27,117 placed |
+| Setup, func, 8 ns | slack at least 0, slow, typical and fast | +0.949, +2.740, +3.236 ns |
+| Setup, shift and capture, 40 ns | slack at least 0 | +3.078, +4.982, +6.058 ns |
+| Hold, every mode | slack at least 0 at every corner | +0.232, +0.106, +0.045 ns |
+| Port budgets | ADC 3.2, trigger 3.2, capture 3.6, APB 9 ns | met, port check passes |
+| Uncertainty and OCV | 240/50 ps, 5% | sdc check passes |
+| Crossings and reset release | within 8 ns | met |
+| Port-register skew | within 300 ps of the mean | 54 ps |
+| Idle power | at most 15% of full load | 8.4% (2.016 of 24.093 mW), `make compact-netlist-checks` |
+| Outline | 3:2 at 52% of its own cells and SRAMs | 1,570.56 x 1,047.06 um, 51.70%, `make compact-final-floorplan` |
+| Pins and macros | base revision's edges and orders, east edge free | `make compact-final-floorplan` passes |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes |
+| Static IR drop | at most 3% per rail | 1.42%, feed points from its own grid |
+| Scan | 8 chains within 10% | 326 and 327 flops, shift passes |
+| DRC and LVS | no marker, no waiver | 0, LVS clean |
+| Ring read after the tree | at least 0.4 ns, slow corner | +0.952 ns (`make compact-clock-report`) |
+| Sources | units not owned equal to release 1.1's | 20 of 20 equal, `make compact-sources-check` |
+| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.3% and 97.7%; 29 of 30, 19 of 20 |
 
 ## Targets of release 1.3
 
@@ -269,9 +339,17 @@ grade's ECO revision it runs `signoff run signoff/puppis_trig_150_eco.toml
 --only lock` and reads the revision's three SDC files on the grade's
 placed database, where a warning such as a name that matches nothing
 fails, with its bad case, a misspelt port (`make grade-eco-ci`).
+For the compact derivative it runs `signoff run
+signoff/puppis_trig_compact.toml --only lock` and `--only
+lock,design,bench,coverage,mutants` on its sources, the gate rules of the
+twelve tests on its RTL at 8 ns with their bad case (mutant 101), the
+source check against release 1.1 with its bad case, the ring case check of
+the twelve runs with its two bad cases, its flow through global placement
+with its floorplan and scan check and its bad case, the equivalence check
+and the early sign-off run on the placed DEF (`make compact-ci`).
 
-`make signoff` builds all six configurations from a clean checkout to GDS
-and the hand-off views, runs the whole sign-off of each, and then the scan
+`make signoff` builds all seven configurations from a clean checkout to GDS,
+and the six released ones to the hand-off views, runs the whole sign-off of each, and then the scan
 shift simulation, the four-state check and the idle-power check on the
 netlist and parasitics that sign-off extracted for each, the clock network
 comparison, the ECO floorplan check, the model checks, the gate rules and
@@ -285,13 +363,20 @@ gate rules and their bad cases, and then the grade's ECO revision's
 workload at 6.666 ns, the constraint check, the moved pins of the what-if
 and the routed floorplan against `puppis_trig_eco`, the clock network
 against the grade, the standard-cell area, the grade's clock report, the
-model check and the bad cases. `make eco` builds the ECO revision
+model check and the bad cases, and last the compact derivative's (`make
+compact-signoff`): its sign-off, the netlist checks, the source check, the
+routed floorplan and utilization, the clock report, the ring cases, the
+gate rules and the bad cases. `make eco` builds the ECO revision
 alone, `make arming` both revisions with arming, `make grade-final` the
 grade, `make grade-eco` the grade's ECO revision with its repair rule
 (`make grade-eco-whatif` times the grade with the moved pins first), and
 `make views`, `make arming-views`, `make grade-views` and `make
 grade-eco-views` the hand-off views (`doc/integration.rst`). `make grade-classes` times the
-placed grade by path class. `make sim` runs the testbench in the
+placed grade by path class. `make compact-final` builds the compact
+derivative to GDS, `make compact-classes` times it by class with its
+global-route trial and congestion map, and `make compact-signoff` runs its
+sign-off and then its own checks and bad cases, which `make signoff`
+runs last. `make sim` runs the testbench in the
 simulator. `make periods` runs both testbenches at nineteen `clk_core`
 periods from 5 to 10 ns and writes the table `runs/period_table.rst`, and
 runs release 1.1's testbench on the grade's RTL at 8.0 and 6.666 ns for
@@ -324,8 +409,9 @@ beyond the sign-off's own timing of the whole layout.
 | `eco/arming/` | release 1.1: RTL and testbench patches, cell plan, ECO script, make rules |
 | `grade/` | 150 MHz grade: its own loader, constraints by mode, settings, design file, make rules and checks |
 | `grade/eco/` | the grade's ECO revision: constraints by mode, settings, repair rule, constraint check, make rules |
+| `compact/` | compact derivative: its ring unit, floorplan, settings, design file, make rules and checks |
 | `tools/` | tool layer: make includes, synthesis, hooks, equivalence |
 | `scripts/` | floorplan, clock network and model checks, netlist checks, idle power |
-| `signoff/` | sign-off configurations of the six configurations, the specification's limits, feed points |
+| `signoff/` | sign-off configurations of the seven configurations, the specification's limits, feed points |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table, run records, sign-off figures and layout pictures |
