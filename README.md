@@ -41,7 +41,9 @@ is 1,570.56 x 1,047.06 um (run 24), and the placement gate was met at
 (run 26, commit b97e8d0) routed it with no violation, and its first whole sign-off
 passed every check but `record`, which had no row for the new
 configuration. A second whole run with `--record` wrote its row and
-ended SIGNOFF PASS with the same figures. The RTL is frozen at commit
+ended SIGNOFF PASS with the same figures, and `make compact-signoff` at
+commit 3a8bb1c gave SIGNOFF PASS with 30 checks passed, record included,
+and passed every own check and bad case. The RTL is frozen at commit
 2c8a850, with 395,793 um2 of standard cells and 425,234 um2 of SRAMs
 (821,027 um2) in a core of 1,550.40 x 1,024.38 um, 51.70% used. The six
 released configurations rebuild to the same 155 files as at release 1.3,
