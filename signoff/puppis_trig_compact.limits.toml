@@ -72,5 +72,10 @@ min = 8.0
 figure = "bench_latency_cycles"
 max = 10
 
-# Outline: the 3:2 die that 52% utilization gives to the derivative's own
-# cells and SRAMs joins these limits at its RTL freeze
+# Outline: the 3:2 die that 52% utilization gives to the derivative's frozen
+# RTL's routed cells and SRAMs (821,027 um2), within one point of
+# utilization either way
+[[goal]]
+figure = "die_area_um2"
+min = 1600000
+max = 1663000
