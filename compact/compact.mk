@@ -309,15 +309,35 @@ compact-feed-points: $(COMPACT_OUT)/$(COMPACT_FINAL_STAGE).odb
 	FEED_ODB=$(abspath $<) FEED_TOML=$(abspath signoff/$(COMPACT_DESIGN)_power.toml) \
 	    $(call compact_run,$(FLOW)/feed_points.tcl,$(COMPACT_LOGS)/feed_points.log)
 
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Named after the derivative and written from the base revision's
+# constraints, which it keeps. The cell inside is puppis_trig, and the scan
+# chain order goes with the views.
+$(eval $(call revision_views,compact,$(COMPACT_DESIGN),$(COMPACT_OUT),$(COMPACT_FINAL_STAGE),constraints,,$(DESIGN)))
+$(eval $(call views_check_bad,compact,$(COMPACT_DESIGN),views-check-compact-bad))
+
+$(COMPACT_OUT)/views/scan_chains.txt: $(COMPACT_OUT)/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: compact-views
+
+compact-views: views-compact $(COMPACT_OUT)/views/scan_chains.txt
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
 COMPACT_BAD_CASES := compact-sources-check-bad compact-check-floorplan-bad compact-final-floorplan-bad \
-                     compact-clock-report-bad compact-ring-cases-bad compact-gate-rules-bad
+                     compact-clock-report-bad compact-ring-cases-bad compact-gate-rules-bad views-check-compact-bad
 
 # The whole sign-off run of the derivative, then its own checks and bad cases
-compact-signoff: compact-final
+compact-signoff: compact-final compact-views
 	@status=0; \
 	$(SIGNOFF) run $(COMPACT_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in compact-netlist-checks compact-sources-check compact-final-floorplan compact-clock-report \
-	        compact-ring-cases compact-gate-rules $(COMPACT_BAD_CASES); do \
+	        compact-ring-cases compact-gate-rules views-check-compact $(COMPACT_BAD_CASES); do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

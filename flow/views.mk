@@ -32,18 +32,19 @@ model_sdc = sed -e '/^ *set_driving_cell /d' -e 's|\.\./\.\./constraints/||' $(1
 # Each revision is written from its own signed-off database into its own
 # views folder, and every file is named for the revision. The cell in the
 # LEF, the Liberty models and the GDS is puppis_trig in both.
-# $(call revision_views,TAG,NAME,BUILD FOLDER,DATABASE STAGE,CONSTRAINT FOLDER[,SOURCED FILES])
+# $(call revision_views,TAG,NAME,BUILD FOLDER,DATABASE STAGE,CONSTRAINT FOLDER[,SOURCED FILES[,SDC NAME]])
 # SOURCED FILES are the constraint files of another configuration that the
-# revision's files source, copied beside them for the models.
+# revision's files source, copied beside them for the models. SDC NAME is
+# the stem of the constraint files where it is not NAME.
 define revision_views
 VIEWS_$(1)        := $(3)/views
-SDCS_$(1)         := $(foreach mode,$(VIEW_MODES),$(5)/$(2)_$(mode).sdc)
+SDCS_$(1)         := $(foreach mode,$(VIEW_MODES),$(5)/$(or $(7),$(2))_$(mode).sdc)
 VIEW_SPEFS_$(1)   := $(foreach corner,$(VIEW_CORNERS),$(3)/views/$(2)_$(corner).spef)
 VIEW_MODELS_$(1)  := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(3)/views/$(2)_$(mode)_$(corner).lib))
 VIEW_SDCS_$(1)    := $(foreach mode,$(VIEW_MODES),$(3)/views/$(2)_$(mode).sdc)
-MODEL_SDCS_$(1)   := $(addprefix $(3)/model_sdc/,$(sort $(notdir $(SDC_FILES) $(6) $(foreach mode,$(VIEW_MODES),$(2)_$(mode).sdc))))
+MODEL_SDCS_$(1)   := $(addprefix $(3)/model_sdc/,$(sort $(notdir $(SDC_FILES) $(6) $(foreach mode,$(VIEW_MODES),$(or $(7),$(2))_$(mode).sdc))))
 MODEL_STAMPS_$(1) := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(3)/stamps/views_model_$(mode)_$(corner)))
-SDC_NAMES_$(1)    := $(foreach mode,$(VIEW_MODES),$(mode) $(2)_$(mode).sdc)
+SDC_NAMES_$(1)    := $(foreach mode,$(VIEW_MODES),$(mode) $(or $(7),$(2))_$(mode).sdc)
 VIEWS_ENV_$(1)     = BUILD_DIR=$(abspath $(3)) VIEWS_NAME=$(2) VIEWS_STAGE=$(4) VIEWS_SDCS="$$(SDC_NAMES_$(1))"
 
 .PHONY: views-$(1) views-check-$(1)
@@ -119,46 +120,53 @@ views: views-base views-eco
 # ----------------------------------------------------------------------------
 views-check: views-check-base views-check-eco
 
-# The bad cases damage copies of the base's slow functional model: one has
+# The bad cases damage copies of a revision's slow functional model: one has
 # the trigger-event clock-to-output scaled by 1.1, the other has lost the
 # setup arc of adc_data[7]. The check has to refuse both.
-BAD_MODELS   := $(VIEWS_base)/check/bad
-BAD_SOURCE   := $(VIEWS_base)/$(DESIGN)_func_slow_1p08V_125C.lib
-BAD_CHECK     = $(PYTHON) scripts/check_models.py --revision $(DESIGN) --report $(BAD_MODELS)/$(1).rpt \
-                --timing slow_1p08V_125C $(VIEWS_base)/check/slow_1p08V_125C.timing \
-                --model func slow_1p08V_125C $(BAD_MODELS)/$(1).lib > $(BAD_MODELS)/$(1).log 2>&1
+# $(call views_check_bad,TAG,NAME,TARGET)
+define views_check_bad
+BAD_MODELS_$(1) := $$(VIEWS_$(1))/check/bad
+BAD_SOURCE_$(1) := $$(VIEWS_$(1))/$(2)_func_slow_1p08V_125C.lib
+BAD_CHECK_$(1)   = $$(PYTHON) scripts/check_models.py --revision $(2) --report $$(BAD_MODELS_$(1))/$$(1).rpt \
+                   --timing slow_1p08V_125C $$(VIEWS_$(1))/check/slow_1p08V_125C.timing \
+                   --model func slow_1p08V_125C $$(BAD_MODELS_$(1))/$$(1).lib > $$(BAD_MODELS_$(1))/$$(1).log 2>&1
 
-views-check-bad: $(BAD_SOURCE) $(VIEWS_base)/check/slow_1p08V_125C.timing scripts/check_models.py
-	@mkdir -p $(BAD_MODELS)
-	awk '/^ *(pin|bus)\("/ { trig = ($$0 ~ /\("trig_/) } \
+.PHONY: $(3)
+
+$(3): $$(BAD_SOURCE_$(1)) $$(VIEWS_$(1))/check/slow_1p08V_125C.timing scripts/check_models.py
+	@mkdir -p $$(BAD_MODELS_$(1))
+	awk '/^ *(pin|bus)\("/ { trig = ($$$$0 ~ /\("trig_/) } \
 	     trig && /cell_(rise|fall)\(/ { table = 1 } \
-	     table && /"/ { count = split($$0, part, "\""); line = part[1]; \
+	     table && /"/ { count = split($$$$0, part, "\""); line = part[1]; \
 	                    for (i = 2; i <= count; i++) { \
 	                        if (i % 2 == 0) { size = split(part[i], value, ","); part[i] = ""; \
 	                            for (j = 1; j <= size; j++) part[i] = part[i] (j > 1 ? "," : "") value[j] * 1.1 } \
 	                        line = line "\"" part[i] } \
-	                    $$0 = line } \
-	     table && /}/ { table = 0 } { print }' $(BAD_SOURCE) > $(BAD_MODELS)/trig_scaled.lib
-	awk '/^ *(pin|bus)\("/ { target = ($$0 ~ /pin\("adc_data\[7\]"\)/) } \
+	                    $$$$0 = line } \
+	     table && /}/ { table = 0 } { print }' $$(BAD_SOURCE_$(1)) > $$(BAD_MODELS_$(1))/trig_scaled.lib
+	awk '/^ *(pin|bus)\("/ { target = ($$$$0 ~ /pin\("adc_data\[7\]"\)/) } \
 	     target && /timing\(\) *\{/ { group = 1; depth = 0; text = "" } \
-	     group { text = text $$0 "\n"; depth += gsub(/\{/, "{") - gsub(/\}/, "}"); \
+	     group { text = text $$$$0 "\n"; depth += gsub(/\{/, "{") - gsub(/\}/, "}"); \
 	             if (depth == 0) { group = 0; if (text !~ /setup_rising/) printf "%s", text } next } \
-	     { print }' $(BAD_SOURCE) > $(BAD_MODELS)/adc_arc_lost.lib
+	     { print }' $$(BAD_SOURCE_$(1)) > $$(BAD_MODELS_$(1))/adc_arc_lost.lib
 	@status=0; \
-	if $(call BAD_CHECK,trig_scaled); then \
+	if $$(call BAD_CHECK_$(1),trig_scaled); then \
 	    echo "the model check passed trigger-event arcs scaled by 1.1"; status=1; \
-	elif grep -q 'FAIL func slow_1p08V_125C: trig late trig_.*differ by' $(BAD_MODELS)/trig_scaled.rpt; then \
-	    grep -m2 '^FAIL' $(BAD_MODELS)/trig_scaled.rpt; \
+	elif grep -q 'FAIL func slow_1p08V_125C: trig late trig_.*differ by' $$(BAD_MODELS_$(1))/trig_scaled.rpt; then \
+	    grep -m2 '^FAIL' $$(BAD_MODELS_$(1))/trig_scaled.rpt; \
 	    echo "the model check refused the scaled trigger-event arcs, as it should"; \
 	else \
-	    tail -5 $(BAD_MODELS)/trig_scaled.log; echo "the model check failed, but not on the scaled arcs"; status=1; \
+	    tail -5 $$(BAD_MODELS_$(1))/trig_scaled.log; echo "the model check failed, but not on the scaled arcs"; status=1; \
 	fi; \
-	if $(call BAD_CHECK,adc_arc_lost); then \
+	if $$(call BAD_CHECK_$(1),adc_arc_lost); then \
 	    echo "the model check passed a model without the setup arc of adc_data[7]"; status=1; \
-	elif grep -q 'FAIL func slow_1p08V_125C: adc_data\[7\] has no setup_rising' $(BAD_MODELS)/adc_arc_lost.rpt; then \
-	    grep -m2 '^FAIL' $(BAD_MODELS)/adc_arc_lost.rpt; \
+	elif grep -q 'FAIL func slow_1p08V_125C: adc_data\[7\] has no setup_rising' $$(BAD_MODELS_$(1))/adc_arc_lost.rpt; then \
+	    grep -m2 '^FAIL' $$(BAD_MODELS_$(1))/adc_arc_lost.rpt; \
 	    echo "the model check refused the lost setup arc, as it should"; \
 	else \
-	    tail -5 $(BAD_MODELS)/adc_arc_lost.log; echo "the model check failed, but not on the lost arc"; status=1; \
+	    tail -5 $$(BAD_MODELS_$(1))/adc_arc_lost.log; echo "the model check failed, but not on the lost arc"; status=1; \
 	fi; \
-	exit $$status
+	exit $$$$status
+endef
+
+$(eval $(call views_check_bad,base,$(DESIGN),views-check-bad))
