@@ -477,3 +477,4 @@ include grade/grade.mk
 include grade/eco/eco.mk
 include compact/compact.mk
 include tools/periods.mk
+include tb/sram_enables.mk
