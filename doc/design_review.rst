@@ -239,7 +239,9 @@ reviewed against the requirements, the plan, the specification, the ring
 unit, the stage scripts and checks, the run records and the kit's SRAM
 views. The area, the outline, the pin spans, the ring read timing and the
 hold at the SRAM inputs were recomputed. The plan was fixed for each
-finding (F1 to F4), and the table gives every finding and what covers it.
+finding (F1 to F4). Finding F5 came later from the mutation check of the
+first full pass (run 26) and is covered by an own check, with no change to
+the design. The table gives every finding and what covers it.
 
 ====  =========  ==============================================  ==================================================  ==========================================
 No.   Severity   Failing case                                    Fix                                                 Covered by
@@ -264,4 +266,10 @@ F4    minor      The power settings that every configuration     The derivative 
                  grid and place feed points at x up to           pitch.
                  1,686.88 um and y up to 1,100 um, outside the
                  derivative's smaller die.
+F5    minor      Mutant 18 of the sign-off, ``write`` stuck at   No design change. An own check outside the locked   ``make compact-sram-enables``: the twelve
+                 0 in ``.A_REN (~write)`` of                     testbench judges the enables of every SRAM at each  runs at 8 ns pass; ``make
+                 ``pt_sram_512x64.v``, leaves the read enable    edge. No SRAM may have ``A_WEN`` and ``A_REN``      compact-sram-enables-bad`` refuses the
+                 of the lower ring SRAM asserted while a row is  asserted together, and a ring SRAM may be enabled   mutant in the workload run, which the
+                 written. No port shows it, so it survives the   only by a ring write or by a request taken at the   testbench alone passes; the same rules
+                 locked testbench.                               edge before.                                        hold on releases 1.0 to 1.3 (run 27)
 ====  =========  ==============================================  ==================================================  ==========================================
