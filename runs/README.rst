@@ -60,6 +60,9 @@ No.   Commit    Stage reached                WNS (ns)    TNS      Hold     Overf
 26    b97e8d0   compact: GDS, whole          +0.949      0        +0.045   0         0    821,027     ``26_compact_route.rst``
                 sign-off (record only
                 failed), RTL freeze
+27    7b13009   compact and releases: SRAM   --          --       --       --        --   --          ``27_compact_sram_enables.rst``
+                enable rules, mutant 18
+                refused
 ====  ========  ===========================  ==========  =======  =======  ========  ===  ==========  ===========================
 
 Runs 6 to 8 are of the ECO revision. Areas include the 592,297 um2 of
@@ -92,11 +95,11 @@ port buffers at the north edge (run 19) and +1.181 ns with them beside
 the pins (run 20), ADC hold +0.057 ns. Run 22 is release 1.3, and its
 figures are those of the grade's ECO revision.
 
-Runs 23 to 26 are of the compact derivative, ``puppis_trig_compact``, at
-8 ns. [6] the flow's own timing with placement parasitics and the SRAM
-leads as ideal latency. [7] the router's global route of the placed
-design before the tree. The area of run 26 is the routed standard cells
-and SRAMs, fill left out.
+Runs 23 to 27 are of the compact derivative, ``puppis_trig_compact``, at
+8 ns, and run 27 also judges the released RTL. [6] the flow's own timing
+with placement parasitics and the SRAM leads as ideal latency. [7] the
+router's global route of the placed design before the tree. The area of
+run 26 is the routed standard cells and SRAMs, fill left out.
 
 ``signoff.csv`` holds the figures that runs 5 (``puppis_trig``), 8
 (``puppis_trig_eco``), 12 (``puppis_trig_arming`` and
