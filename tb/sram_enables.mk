@@ -94,4 +94,6 @@ compact-sram-enables-bad: $(COMPACT_SRC)/copied $(ARMING_BENCH)
 # ----------------------------------------------------------------------------
 SRAM_ENABLE_CI := compact-sram-enables compact-sram-enables-bad
 
+ci: $(SRAM_ENABLE_CI)
+
 sram-enables-all: sram-enables arming-sram-enables grade-sram-enables $(SRAM_ENABLE_CI)
