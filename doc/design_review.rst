@@ -240,7 +240,7 @@ unit, the stage scripts and checks, the run records and the kit's SRAM
 views. The area, the outline, the pin spans, the ring read timing and the
 hold at the SRAM inputs were recomputed. The plan was fixed for each
 finding (F1 to F4). Finding F5 came later from the mutation check of the
-first full pass (run 26) and is covered by an own check, with no change to
+derivative's RTL (run 23) and is covered by an own check, with no change to
 the design. The table gives every finding and what covers it.
 
 ====  =========  ==============================================  ==================================================  ==========================================

@@ -347,3 +347,184 @@ them (slow: trigger outputs +0.148 ns late and -0.150 ns early; fast:
 +0.061 and -0.060 ns), so the chip must derate the models by 5% late and
 early, as for the other revisions. Each model was written in a session of
 its own, with one corner loaded.
+
+10. Release 1.4: the compact derivative
+=======================================
+
+Release 1.4 adds ``puppis_trig_compact``, the block for a tapeout on which
+die area sets the cost (Puppis-TRIG block specification, section 11). It
+carries the function of release 1.1, pre-trigger arming included, at
+125 MHz, and keeps the capture ring in one 512x64 and one 512x16 SRAM, so
+it has four kit SRAMs instead of ten. It is not a drop-in for the slot of
+the base revision, because its die, its pin positions and its supply
+straps differ. Its pin edges and orders, clocks, resets, register map,
+cycle timing and latency equal those of the base revision in release 1.1.
+There is no 150 MHz grade of the derivative and no ECO pinout of it, and
+the cell in every view is ``puppis_trig``. The table below lists what
+differs for the chip.
+
+=============================  ==================================  ==================================
+Item                           Base revision, release 1.1          Compact derivative, release 1.4
+=============================  ==================================  ==================================
+Die                            1,717.92 x 1,145.34 um              1,570.56 x 1,047.06 um
+Die area                       1,967,602 um2                       1,644,471 um2 (16.4% less)
+Core                           1,697.76 x 1,122.66 um              1,550.40 x 1,024.38 um
+Kit SRAMs                      ten                                 four
+Supply straps (VDD, VSS)       22, 23                              20, 21
+Feed points (VDD, VSS)         132, 115                            100, 105
+Sign-off configuration         ``puppis_trig_arming``              ``puppis_trig_compact``
+View folder                    ``build/puppis_trig_arming/views``  ``build/puppis_trig_compact/views``
+View file names                ``puppis_trig``                     ``puppis_trig_compact``
+=============================  ==================================  ==================================
+
+10.1 Outline and pins
+---------------------
+
+The die is 1,570.56 x 1,047.06 um, with the core inset by 10.08 um on the
+east and west and 11.34 um on the north and south. Pins sit on the same
+edges, in the same order and on the same layers and shapes as in section
+2, at the positions below, which are the centres of the pins in the
+routed layout of run 26. The LEF in the view folder gives every pin
+exactly. The west edge holds the ADC lanes with the core clock and reset
+in their middle, lane 0 to the south, at a pitch of about 7.9 um
+(x = 0.36 um).
+
+=====================  ==========  ==========
+Pins                   First y     Last y
+=====================  ==========  ==========
+``adc_data[0..31]``    262.50      507.78
+``clk_core``           515.76
+``rst_core_n``         523.74
+``adc_valid``          531.30
+``adc_data[32..63]``   539.28      784.56
+=====================  ==========  ==========
+
+The north edge holds the test pins and the trigger events, east of the
+offset SRAM, at a pitch of about 6.2 um (y = 1,046.70 um), in the order
+below from the west.
+
+===========================================  ==========  ==========
+Pins, west to east                           First x     Last x
+===========================================  ==========  ==========
+``test_mode``, ``scan_en``                   1,311.36    1,317.60
+``scan_in[n]``, ``scan_out[n]``, n = 0..7    1,323.84    1,418.40
+``trig_valid``, ``trig_slope``               1,424.64    1,430.88
+``trig_lane[0..2]``                          1,437.12    1,449.60
+``trig_cmp[0..15]``                          1,455.84    1,550.40
+===========================================  ==========  ==========
+
+The south edge holds the capture port and APB, east of the ring SRAMs, at
+a pitch of about 3.4 um (y = 0.36 um), in the order below from the west.
+
+=======================================================  ==========  ==========
+Pins, west to east                                       First x     Last x
+=======================================================  ==========  ==========
+``cap_req_valid``, ``cap_req_ready``, ``cap_req_addr``   1,131.36    1,169.76
+``cap_rsp_valid``, ``cap_rsp_ready``, ``cap_rsp_data``   1,173.12    1,278.72
+``apb_paddr``, ``apb_psel``, ``apb_penable``,            1,281.60    1,435.20
+``apb_pwrite``, ``apb_pwdata``
+``clk_apb``, ``rst_apb_n``                               1,438.56    1,441.92
+``apb_prdata``, ``apb_pready``, ``apb_pslverr``          1,444.80    1,550.40
+=======================================================  ==========  ==========
+
+The east edge holds no pin.
+
+10.2 Clocks and resets
+----------------------
+
+Clocks, resets and ``test_mode`` are used as in section 3. The table below
+gives the mean arrival of each clock at the derivative's registers from
+its pin, as ``make compact-clock-report`` measured it on the routed
+database in func (run 26). The timing models carry it. The four SRAMs are
+clocked 0.59 to 0.64 ns ahead of the registers that take their outputs at
+the slow corner, and 0.25 to 0.27 ns at the fast corner, inside the block.
+
+==================  ============  ============
+Clock               Slow          Fast
+==================  ============  ============
+``clk_core``        1.639 ns      0.714 ns
+``clk_apb``         0.642 ns      0.277 ns
+==================  ============  ============
+
+10.3 Power
+----------
+
+The supply pins are vertical TopMetal1 straps at a pitch of 75.6 um, as
+in section 4, but over the smaller die there are 20 of ``VDD``, from
+x = 61.48 um to 1,497.88 um, and 21 of ``VSS``, from x = 23.68 um to
+1,535.68 um. The chip's horizontal TopMetal2 straps keep the positions of
+section 4, counted from the block's south edge: ``VDD`` at 100, 300, 500,
+700 and 900 um, and ``VSS`` at 200, 400, 600, 800 and 1,000 um. The
+sign-off drop analysis feeds each rail where these cross the block's
+straps of the same net, at 100 points on ``VDD`` and 105 on ``VSS``
+(``signoff/puppis_trig_compact_power.toml``). The worst static drop from
+those points was 1.42% (17.1 mV) in run 26, against the limit of 3% per
+rail.
+
+The table below gives the derivative's power beside that of the base
+revision in release 1.1, both from the workload run of the locked
+testbench at 8 ns. Full load is the sign-off's figure for the whole
+block, SRAMs included, at the typical corner. Idle is the project's own figure for the standard cells over an
+idle window of the same run, against their power over the full-load
+window.
+
+==================================  ========================  ========================
+Figure                              Base revision, 1.1        Compact derivative
+==================================  ========================  ========================
+Power at full load (sign-off)       48.1 mW                   37.2 mW
+Standard cells at full load         24.848 mW                 24.093 mW
+Standard cells at idle              2.028 mW (8.2%)           2.016 mW (8.4%)
+==================================  ========================  ========================
+
+10.4 Keep-outs
+--------------
+
+The keep-outs are those of section 5 over the derivative's outline. The
+chip must not route on Metal1 to Metal5 over the block, and the LEF
+obstructs Metal1 to TopMetal1 over the whole outline. TopMetal2 is free
+for the straps above and the chip's own routes. The four SRAMs lie along
+the north and south edges west of the pins, so no pin lies within the
+span of an SRAM on its edge.
+
+10.5 Hand-off views and timing at the pins
+------------------------------------------
+
+``make compact-views`` writes the set of section 6 for the derivative from
+its signed-off routed database into ``build/puppis_trig_compact/views``,
+with the file stem ``puppis_trig_compact``: the GDS, LEF, netlist,
+parasitics at each corner, a timing model of each mode at each corner
+(each written in a session of its own with one corner loaded), the
+flattened SDC of each mode and the scan chain order
+(``scan_chains.txt``). The models and SDC are written from the base
+revision's constraints, which the derivative keeps. The scan chains are
+new, eight chains of 326 and 327 registers, and test patterns of the
+other configurations do not apply to the derivative.
+
+The table below gives the block's timing at its pins in func, as ``make
+views-check-compact`` measured it on the routed database of run 26 with
+20 fF on each output, beside the base revision of release 1.1 measured
+the same way. Clock-to-output counts from the ``clk_core`` pin and is
+derated by 5%. ADC setup is the time the data must be stable before the
+``clk_core`` edge at the pin, and a negative figure means after the
+edge.
+
+=================================  ==============  ============================  ============================
+Figure                             Corner          Base revision, 1.1            Compact derivative
+=================================  ==============  ============================  ============================
+Trigger clock-to-output, latest    slow            2.699 ns (``trig_cmp[14]``)   2.793 ns (``trig_cmp[11]``)
+Trigger clock-to-output, earliest  slow            2.277 ns (``trig_cmp[3]``)    2.349 ns (``trig_valid``)
+ADC setup, worst                   slow            0.386 ns (``adc_valid``)      -0.461 ns (``adc_data[7]``)
+Trigger clock-to-output, latest    fast            1.137 ns (``trig_cmp[14]``)   1.142 ns (``trig_cmp[11]``)
+Trigger clock-to-output, earliest  fast            0.978 ns (``trig_cmp[3]``)    0.974 ns (``trig_valid``)
+ADC setup, worst                   fast            -0.044 ns (``adc_valid``)     -0.293 ns (``adc_data[7]``)
+=================================  ==============  ============================  ============================
+
+The timing models of each mode and corner carry these arcs, and ``make
+views-check-compact`` compares them with the block's own timing at the
+slow and fast corners. Its bad case, ``make views-check-compact-bad``,
+must refuse a model with the trigger-event arcs scaled by 1.1 and one
+that has lost the setup arc of ``adc_data[7]``. The models' delay arcs
+are nominal, and the block's derated timing lies within 5% of them
+(slow: trigger outputs +0.133 ns late and -0.133 ns early; fast: +0.054
+and -0.055 ns), so the chip must derate the models by 5% late and early,
+as for the other configurations.

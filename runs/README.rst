@@ -63,6 +63,9 @@ No.   Commit    Stage reached                WNS (ns)    TNS      Hold     Overf
 27    7b13009   compact and releases: SRAM   --          --       --       --        --   --          ``27_compact_sram_enables.rst``
                 enable rules, mutant 18
                 refused
+28    31fc64a   compact: whole sign-off      +0.949      0        +0.045   0         0    821,027     ``28_compact_release_signoff.rst``
+                with release bars and the
+                outline goal (PASS), views
 ====  ========  ===========================  ==========  =======  =======  ========  ===  ==========  ===========================
 
 Runs 6 to 8 are of the ECO revision. Areas include the 592,297 um2 of
@@ -95,7 +98,7 @@ port buffers at the north edge (run 19) and +1.181 ns with them beside
 the pins (run 20), ADC hold +0.057 ns. Run 22 is release 1.3, and its
 figures are those of the grade's ECO revision.
 
-Runs 23 to 27 are of the compact derivative, ``puppis_trig_compact``, at
+Runs 23 to 28 are of the compact derivative, ``puppis_trig_compact``, at
 8 ns, and run 27 also judges the released RTL. [6] the flow's own timing
 with placement parasitics and the SRAM leads as ideal latency. [7] the
 router's global route of the placed design before the tree. The area of

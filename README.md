@@ -17,9 +17,8 @@ Release 1.2 adds a 150 MHz speed grade, `puppis_trig_150`, built from its
 RTL through the whole flow in the base revision's die and pins. Release
 1.3 adds the grade in the ECO revision's pinout, `puppis_trig_150_eco`,
 by the ECO revision's pin move on the grade's routed database. Release
-1.4, in progress, adds the compact derivative `puppis_trig_compact`,
-which keeps the capture ring in two SRAMs instead of eight on a die 16%
-smaller.
+1.4 adds the compact derivative `puppis_trig_compact`, which keeps the
+capture ring in two SRAMs instead of eight on a die 16% smaller.
 
 <img src="runs/26_compact_route.png" alt="Routed compact derivative, run 26" width="420">
 <img src="runs/21_grade_eco_route.png" alt="Routed 150 MHz grade in the ECO pinout, run 21" width="420">
@@ -27,30 +26,26 @@ smaller.
 
 ## Status
 
-Release 1.4 is open. Its first part, the compact derivative
-`puppis_trig_compact` from RTL through its first full pass to its RTL
-freeze, is done (runs 23 to 26). The derivative keeps each ring row of eight 10-bit
-samples as one 80-bit word in a 512x64 and a 512x16 SRAM
-(`compact/rtl/pt_ring.v` over release 1.1's patched copy), with the same
-ports, register map and cycle timing as release 1.1 (specification,
-section 11). The twelve locked testbench runs pass on it at 8 ns, read
-lane pair 3 and both sides of the ring's wrap, and toggle every bit of
-both ring SRAMs (run 23). Its outline, derived from its first synthesis,
-is 1,570.56 x 1,047.06 um (run 24), and the placement gate was met at
-+0.984 ns with no global-route overflow (run 25). The first full pass
-(run 26, commit b97e8d0) routed it with no violation, and its first whole sign-off
-passed every check but `record`, which had no row for the new
-configuration. A second whole run with `--record` wrote its row and
-ended SIGNOFF PASS with the same figures, and `make compact-signoff` at
-commit 3a8bb1c gave SIGNOFF PASS with 30 checks passed, record included,
-and passed every own check and bad case. The RTL is frozen at commit
-2c8a850, with 395,793 um2 of standard cells and 425,234 um2 of SRAMs
-(821,027 um2) in a core of 1,550.40 x 1,024.38 um, 51.70% used. The six
-released configurations rebuild to the same 155 files as at release 1.3,
-and the derivative to the same layout, from a clean clone of commit
-966c41d (run 26, section 7), where CI also passed. Still open for
-release 1.4: the lock's die-area goal for the derivative's outline, closure to SIGNOFF PASS with `--release`,
-its hand-off views and integration notes, and the release itself.
+Release 1.4 adds the compact derivative `puppis_trig_compact`, which
+keeps each ring row of eight 10-bit samples as one 80-bit word in a
+512x64 and a 512x16 SRAM (`compact/rtl/pt_ring.v` over release 1.1's
+patched copy), with the same ports, register map and cycle timing as
+release 1.1 (specification, section 11). Its RTL is frozen at commit
+2c8a850 (runs 23 to 26). The lock of release 1.4 adds its outline as a
+goal on the die area, 1,600,000 to 1,663,000 um2, and the routed
+derivative of run 26, with a die of 1,644,471 um2, gave SIGNOFF PASS with
+`--release` at commit 31fc64a, 30 checks passed and the goal met, with no
+change (run 28, `runs/28_compact_release_signoff.rst`). Its hand-off
+views are written by `make compact-views` under its own name and pass the
+model check and its bad case (run 28), and `doc/integration.rst`,
+section 10, gives its outline, pins, straps, feed points, keep-outs,
+power and timing at the pins for the chip. Mutant 18 of its mutation
+check, read and write enables both asserted in the lower ring SRAM, is
+now refused by the SRAM enable rules (`make compact-sram-enables-bad`),
+an own check on the twelve locked runs that also holds on the RTL of
+every released configuration (run 27). The release run of all seven
+configurations from a clean checkout is still to come, so release 1.4 is
+not yet tagged.
 
 Release 1.3 is commit d6a94f1, tagged v1.3. From a clean checkout of
 that commit with an empty `HOME`, `make signoff SIGNOFF_FLAGS=--release`
@@ -138,7 +133,10 @@ For the compact derivative, 588 of its 8,752 compare points rest on
 random cycles, and two mutants of the sign-off's draw survive the locked
 testbench (run 23): 101, the data path gate mutant, which `make
 compact-gate-rules` catches, and 18, the lower ring SRAM's read enable
-held high during writes, which no port and no own check can show. The
+held high during writes, which no port can show and `make
+compact-sram-enables` catches (run 27). The SRAM enable rules' bad case
+changes the wrapper file, so it also reaches the coefficient SRAM, while
+the sign-off's mutant changes the lower ring SRAM alone. The
 thinnest hold is into the lower ring SRAM's data inputs, +0.045 ns at the
 fast corner in the sign-off. The
 duplicate finder lists the derivative's ring unit, which repeats
@@ -147,35 +145,66 @@ duplicate finder lists the derivative's ring unit, which repeats
 report's bad case) that have the shape of the grade's, which it marks as
 boilerplate.
 
-## Targets of the compact derivative, first pass
+## Targets of release 1.4
 
-The table lists every target of the requirements' section 3 for
-`puppis_trig_compact` and its own targets, from run 26 at commit b97e8d0:
-the sign-off command's first whole run, or the own check named. Setup
-includes recovery. The derivative is not released yet.
+The table lists every target of the requirements' section 3 for the
+compact derivative, `puppis_trig_compact`, and its own targets, beside the
+base revision of release 1.1 (`puppis_trig_arming`, run 12 at commit
+32ddb21) where the issue asks for the comparison. The derivative's
+figures come from the sign-off command's run 28 with `--release` at
+commit 31fc64a, on the layout of run 26 at commit b97e8d0, or from the own
+check or run named. Setup includes recovery.
 
-| Target | Specification | Compact derivative |
-|---|---|---|
-| Throughput | 8 samples per cycle, no stall | 8.000 |
-| Latency, ADC to trigger event | at most 10 cycles | 8 cycles |
-| Size | about 31,000 cells (estimate) | 24,215 synthesized, 27,117 placed |
-| Setup, func, 8 ns | slack at least 0, slow, typical and fast | +0.949, +2.740, +3.236 ns |
-| Setup, shift and capture, 40 ns | slack at least 0 | +3.078, +4.982, +6.058 ns |
-| Hold, every mode | slack at least 0 at every corner | +0.232, +0.106, +0.045 ns |
-| Port budgets | ADC 3.2, trigger 3.2, capture 3.6, APB 9 ns | met, port check passes |
-| Uncertainty and OCV | 240/50 ps, 5% | sdc check passes |
-| Crossings and reset release | within 8 ns | met |
-| Port-register skew | within 300 ps of the mean | 54 ps |
-| Idle power | at most 15% of full load | 8.4% (2.016 of 24.093 mW), `make compact-netlist-checks` |
-| Outline | 3:2 at 52% of its own cells and SRAMs | 1,570.56 x 1,047.06 um, 51.70%, `make compact-final-floorplan` |
-| Pins and macros | base revision's edges and orders, east edge free | `make compact-final-floorplan` passes |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes |
-| Static IR drop | at most 3% per rail | 1.42%, feed points from its own grid |
-| Scan | 8 chains within 10% | 326 and 327 flops, shift passes |
-| DRC and LVS | no marker, no waiver | 0, LVS clean |
-| Ring read after the tree | at least 0.4 ns, slow corner | +0.952 ns (`make compact-clock-report`) |
-| Sources | units not owned equal to release 1.1's | 20 of 20 equal, `make compact-sources-check` |
-| Coverage and mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.3% and 97.7%; 29 of 30, 19 of 20 |
+| Target | Specification | Base revision, release 1.1 | Compact derivative |
+|---|---|---|---|
+| Die | 3:2 at 52% of its own cells and SRAMs | 1,717.92 x 1,145.34 um, 1,967,602 um2 | 1,570.56 x 1,047.06 um, 1,644,471 um2 (16.4% less) |
+| Die-area goal | 1,600,000 to 1,663,000 um2 | -- | met (sign-off `goals`, run 28) |
+| Core | | 1,697.76 x 1,122.66 um, 1,906,007 um2 | 1,550.40 x 1,024.38 um, 1,588,199 um2 |
+| Utilization, routed cells and SRAMs | 52% within one point | 52.2% (994,948 um2) | 51.70% (821,027 um2), `make compact-final-floorplan` (run 26) |
+| Standard-cell area | | 402,652 um2 | 395,793 um2 |
+| SRAMs | | ten, 592,297 um2 | four, 425,234 um2 |
+| Size | about 31,000 cells (estimate) | 24,300 synthesized, 27,376 placed | 24,215 synthesized, 27,117 placed |
+| Throughput | 8 samples per cycle, no stall | 8.000 | 8.000 |
+| Latency, ADC to trigger event | at most 10 cycles | 8 cycles | 8 cycles |
+| Setup, func, 8 ns | slack at least 0, slow, typical and fast | +0.867 ns at slow | +0.949, +2.740, +3.236 ns |
+| Setup, shift and capture, 40 ns | slack at least 0 | +2.712 ns at slow | +3.078, +4.982, +6.058 ns |
+| Hold, func, shift and capture | slack at least 0 at every corner | +0.048 ns at fast | +0.232, +0.106, +0.045 ns in each mode |
+| Port budgets | ADC 3.2, trigger 3.2, capture 3.6, APB 9 ns | met, port check passes | met, port check passes |
+| Uncertainty and OCV | 240/50 ps, 5% | sdc check passes | sdc check passes |
+| Crossings and reset release | within 8 ns | met | met |
+| Port-register skew | within 300 ps of the mean | 61 ps | 54 ps |
+| Idle power | at most 15% of full load | 8.2% (2.028 of 24.848 mW) | 8.4% (2.016 of 24.093 mW), `make compact-netlist-checks` |
+| Power at full load | | 48.1 mW | 37.2 mW, 13.3 mW of it in the SRAMs (typical corner) |
+| Static IR drop | at most 3% per rail | 1.49%, 247 feed points | 1.42% (17.1 mV), 205 feed points of its own grid |
+| Pins and macros | base revision's edges and orders, east edge free | frozen (sign-off `frozen`) | `make compact-final-floorplan` passes |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | routing check passes | routing check passes |
+| Scan | 8 chains within 10% | 331 to 337 flops, shift passes | 326 and 327 flops, shift passes |
+| DRC and LVS | no marker, no waiver | 0, LVS clean | 0, LVS clean |
+| Ring read after the tree | at least 0.4 ns, slow corner | -- | +0.952 ns (`make compact-clock-report`, run 26) |
+| Sources | units not owned equal to release 1.1's | -- | 20 of 20 equal, `make compact-sources-check` |
+| SRAM enables | no read with write, ring enabled only by a write or a taken request | -- | twelve runs pass, mutant 18 refused (`make compact-sram-enables`, run 27) |
+| Timing models | within 0.01 ns of the block at its pins | met (`make arming-views-check`) | met, derate 4.94 to 5.01% (`make views-check-compact`, run 28) |
+| Coverage | 90% lines and branches | -- | 99.3% and 97.7% |
+| Mutants | 26 of 30, 14 of 20 | -- | 29 of 30, 19 of 20; survivors 18 (caught by the SRAM enable rules) and 101 (caught by the gate rules) |
+
+The table below gives the worst path of each class in func after
+routing, from `grade/classes.tcl` on the routed database with the flow's
+own extraction (run 26 at commit b97e8d0), setup at the slow corner and
+hold at the fast one.
+
+| Class | Setup (ns) | Hold (ns) | Class | Setup (ns) | Hold (ns) |
+|---|---|---|---|---|---|
+| Ring read | +0.952 | +1.917 | ADC port | +3.290 | +0.056 |
+| Coefficient SRAM read | +0.955 | +2.023 | Trigger-event port | +3.586 | +0.222 |
+| Offset SRAM read | +1.071 | +1.976 | Capture port in | +1.879 | +0.071 |
+| Paths into the SRAMs | +3.621 | +0.051 | Capture port out | +2.930 | +0.140 |
+| Baseline loop | +1.284 | +0.145 | APB port in | +9.926 | +0.110 |
+| FIR edge 1 | +1.270 | +0.153 | APB port out | +9.863 | +0.208 |
+| FIR edge 2 | +1.072 | +0.164 | Test ports | +2.863 | +0.137 |
+| FIR edge 3 | +3.300 | +0.169 | Crossings | +2.112 | -- |
+| Lane sum | +2.171 | +0.116 | Reset release | +6.598 | -- |
+| Baseline broadcast | +3.893 | +0.174 | Control and settings | +1.762 | +0.099 |
+| Comparators | +1.833 | +0.123 | Qualifier | +4.270 | +0.149 |
 
 ## Targets of release 1.3
 
@@ -348,10 +377,12 @@ twelve tests on its RTL at 8 ns with their bad case (mutant 101), the
 source check against release 1.1 with its bad case, the ring case check of
 the twelve runs with its two bad cases, its flow through global placement
 with its floorplan and scan check and its bad case, the equivalence check
-and the early sign-off run on the placed DEF (`make compact-ci`).
+and the early sign-off run on the placed DEF (`make compact-ci`), and the
+SRAM enable rules on its twelve runs with their bad case, mutant 18
+(`make compact-sram-enables`, `make compact-sram-enables-bad`).
 
-`make signoff` builds all seven configurations from a clean checkout to GDS,
-and the six released ones to the hand-off views, runs the whole sign-off of each, and then the scan
+`make signoff` builds all seven configurations from a clean checkout to GDS
+and to the hand-off views, runs the whole sign-off of each, and then the scan
 shift simulation, the four-state check and the idle-power check on the
 netlist and parasitics that sign-off extracted for each, the clock network
 comparison, the ECO floorplan check, the model checks, the gate rules and
@@ -366,14 +397,16 @@ workload at 6.666 ns, the constraint check, the moved pins of the what-if
 and the routed floorplan against `puppis_trig_eco`, the clock network
 against the grade, the standard-cell area, the grade's clock report, the
 model check and the bad cases, and last the compact derivative's (`make
-compact-signoff`): its sign-off, the netlist checks, the source check, the
-routed floorplan and utilization, the clock report, the ring cases, the
-gate rules and the bad cases. `make eco` builds the ECO revision
+compact-signoff`): its views, its sign-off, the netlist checks, the source
+check, the routed floorplan and utilization, the clock report, the ring
+cases, the gate rules, the model check and the bad cases. Last come the
+SRAM enable rules on the RTL of every configuration (`make
+sram-enables-all`). `make eco` builds the ECO revision
 alone, `make arming` both revisions with arming, `make grade-final` the
 grade, `make grade-eco` the grade's ECO revision with its repair rule
 (`make grade-eco-whatif` times the grade with the moved pins first), and
-`make views`, `make arming-views`, `make grade-views` and `make
-grade-eco-views` the hand-off views (`doc/integration.rst`). `make grade-classes` times the
+`make views`, `make arming-views`, `make grade-views`, `make
+grade-eco-views` and `make compact-views` the hand-off views (`doc/integration.rst`). `make grade-classes` times the
 placed grade by path class. `make compact-final` builds the compact
 derivative to GDS, `make compact-classes` times it by class with its
 global-route trial and congestion map, and `make compact-signoff` runs its
@@ -401,7 +434,7 @@ beyond the sign-off's own timing of the whole layout.
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog RTL, one module per file |
-| `tb/` | self-checking testbench, its gate-rule wrapper, cell models for the simulators |
+| `tb/` | self-checking testbench, its gate-rule and SRAM-enable wrappers, cell models for the simulators |
 | `model/` | reference model, case generator and the model's own tests |
 | `tests/cases/` | case vectors generated by the model |
 | `tests/cases_arming/` | case vectors of release 1.1, generated by the model |
