@@ -66,6 +66,8 @@ No.   Commit    Stage reached                WNS (ns)    TNS      Hold     Overf
 28    31fc64a   compact: whole sign-off      +0.949      0        +0.045   0         0    821,027     ``28_compact_release_signoff.rst``
                 with release bars and the
                 outline goal (PASS), views
+29    ee427d9   all seven, clean checkout,   +0.949      0        +0.045   0         0    821,027     ``29_release.rst``
+                release bars (PASS)
 ====  ========  ===========================  ==========  =======  =======  ========  ===  ==========  ===========================
 
 Runs 6 to 8 are of the ECO revision. Areas include the 592,297 um2 of
@@ -99,7 +101,8 @@ the pins (run 20), ADC hold +0.057 ns. Run 22 is release 1.3, and its
 figures are those of the grade's ECO revision.
 
 Runs 23 to 28 are of the compact derivative, ``puppis_trig_compact``, at
-8 ns, and run 27 also judges the released RTL. [6] the flow's own timing
+8 ns, and run 27 also judges the released RTL. Run 29 is release 1.4, and
+its figures are those of the derivative. [6] the flow's own timing
 with placement parasitics and the SRAM leads as ideal latency. [7] the
 router's global route of the placed design before the tree. The area of
 run 26 is the routed standard cells and SRAMs, fill left out.

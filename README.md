@@ -26,26 +26,34 @@ capture ring in two SRAMs instead of eight on a die 16% smaller.
 
 ## Status
 
-Release 1.4 adds the compact derivative `puppis_trig_compact`, which
-keeps each ring row of eight 10-bit samples as one 80-bit word in a
-512x64 and a 512x16 SRAM (`compact/rtl/pt_ring.v` over release 1.1's
-patched copy), with the same ports, register map and cycle timing as
-release 1.1 (specification, section 11). Its RTL is frozen at commit
-2c8a850 (runs 23 to 26). The lock of release 1.4 adds its outline as a
-goal on the die area, 1,600,000 to 1,663,000 um2, and the routed
-derivative of run 26, with a die of 1,644,471 um2, gave SIGNOFF PASS with
-`--release` at commit 31fc64a, 30 checks passed and the goal met, with no
-change (run 28, `runs/28_compact_release_signoff.rst`). Its hand-off
-views are written by `make compact-views` under its own name and pass the
-model check and its bad case (run 28), and `doc/integration.rst`,
-section 10, gives its outline, pins, straps, feed points, keep-outs,
-power and timing at the pins for the chip. Mutant 18 of its mutation
-check, read and write enables both asserted in the lower ring SRAM, is
-now refused by the SRAM enable rules (`make compact-sram-enables-bad`),
-an own check on the twelve locked runs that also holds on the RTL of
-every released configuration (run 27). The release run of all seven
-configurations from a clean checkout is still to come, so release 1.4 is
-not yet tagged.
+Release 1.4 is commit ee427d9, tagged v1.4. From a clean checkout of
+that commit with an empty `HOME`, `make signoff SIGNOFF_FLAGS=--release`
+gave SIGNOFF PASS for all seven configurations, `puppis_trig`,
+`puppis_trig_eco`, `puppis_trig_arming`, `puppis_trig_eco_arming`,
+`puppis_trig_150`, `puppis_trig_150_eco` and `puppis_trig_compact`, with
+every record check and every own check and bad case passing, in 160
+minutes (run 29, in `runs/29_release.rst`). The six released
+configurations rebuilt to the same 155 files as at release 1.3, and the
+derivative to the layout of run 26.
+
+The new configuration, `puppis_trig_compact`, keeps each ring row of
+eight 10-bit samples as one 80-bit word in a 512x64 and a 512x16 SRAM
+(`compact/rtl/pt_ring.v` over release 1.1's patched copy), with the same
+ports, register map and cycle timing as release 1.1 (specification,
+section 11). Its RTL is frozen at commit 2c8a850 (runs 23 to 26). The
+lock of release 1.4 adds its outline as a goal on the die area, 1,600,000
+to 1,663,000 um2, and the routed derivative of run 26, with a die of
+1,644,471 um2, first gave SIGNOFF PASS with `--release` at commit 31fc64a,
+30 checks passed and the goal met, with no change (run 28,
+`runs/28_compact_release_signoff.rst`). Run 29 repeated its figures. Its
+hand-off views are written by `make compact-views` under its own name and
+pass the model check and its bad case, and `doc/integration.rst`, section
+10, gives its outline, pins, straps, feed points, keep-outs, power and
+timing at the pins for the chip. Mutant 18 of its mutation check, read
+and write enables both asserted in the lower ring SRAM, is now refused by
+the SRAM enable rules (`make compact-sram-enables-bad`), an own check on
+the twelve locked runs that also holds on the RTL of every released
+configuration (run 27).
 
 Release 1.3 is commit d6a94f1, tagged v1.3. From a clean checkout of
 that commit with an empty `HOME`, `make signoff SIGNOFF_FLAGS=--release`
@@ -136,7 +144,8 @@ compact-gate-rules` catches, and 18, the lower ring SRAM's read enable
 held high during writes, which no port can show and `make
 compact-sram-enables` catches (run 27). The SRAM enable rules' bad case
 changes the wrapper file, so it also reaches the coefficient SRAM, while
-the sign-off's mutant changes the lower ring SRAM alone. The
+the sign-off's mutant changes the lower ring SRAM alone, and the rules
+ran at seed 1 on the RTL only, not on a netlist. The
 thinnest hold is into the lower ring SRAM's data inputs, +0.045 ns at the
 fast corner in the sign-off. The
 duplicate finder lists the derivative's ring unit, which repeats
@@ -153,7 +162,8 @@ base revision of release 1.1 (`puppis_trig_arming`, run 12 at commit
 32ddb21) where the issue asks for the comparison. The derivative's
 figures come from the sign-off command's run 28 with `--release` at
 commit 31fc64a, on the layout of run 26 at commit b97e8d0, or from the own
-check or run named. Setup includes recovery.
+check or run named. Run 29 at commit ee427d9 (release 1.4) gave the same
+figures. Setup includes recovery.
 
 | Target | Specification | Base revision, release 1.1 | Compact derivative |
 |---|---|---|---|
