@@ -1,0 +1,82 @@
+# Puppis-TRIG low-power version of the base revision with pre-trigger
+# arming: the specification's limits of the base revision in its die.
+# The goal on full-load power joins these limits after the power analysis.
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 62000                     # ceiling, twice the planned 31,000 cells
+
+[limits]
+ir_drop_pct = 3.0                 # static drop on each rail
+
+[routing]
+top_layer = "Metal5"              # signals on Metal1 to Metal5
+top_supply_layer = "TopMetal1"    # grid on Metal5 and TopMetal1, TopMetal2 left to the chip
+
+[timing]
+max_delay_ns = 8.0                # crossings and asynchronous inputs, one core period
+
+# Clocks by mode
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 8.0
+uncertainty_ns = [0.05, 0.24]
+
+[[timing.clock]]
+name = "clk_apb"
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.24]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.24]
+
+# Port budgets, functional mode
+[[timing.port]]
+name = "adc_*"
+modes = ["func"]
+input_ns = [0.0, 3.2]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "trig_*"
+modes = ["func"]
+output_ns = [0.0, 3.2]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "cap_*"
+modes = ["func"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "apb_*"
+modes = ["func"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Throughput and latency, from FIGURE lines of the workload run
+[[goal]]
+figure = "bench_samples_per_cycle"
+min = 8.0
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 10
+
+# Outline: the base revision's die, which the low-power version keeps as a
+# drop-in (3:2, 52% utilization of the base revision's routed cells and SRAMs)
+[[goal]]
+figure = "die_area_um2"
+min = 1936000
+max = 2010000
