@@ -4,11 +4,12 @@
 
 # Clock tree with a bound on skew, counting insertion latency as skew so
 # that gated and free branches are balanced together.
-proc build_clock_tree {cluster_size max_skew} {
+proc build_clock_tree {cluster_size max_skew {options {}}} {
     clock_tree_synthesis \
         -sink_clustering_size $cluster_size \
         -max_skew             $max_skew \
-        -latency_as_skew
+        -latency_as_skew \
+        {*}$options
 }
 
 # Design repair that also buffers nets of inputs held by case analysis,
