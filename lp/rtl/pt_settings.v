@@ -69,76 +69,90 @@ module pt_settings #(
     // Loads and settings writes are refused from a start until the drain
     // ends, and the data path clock runs only from the start edge to the end
     // of the drain. A copy can therefore differ from its source only at the
-    // start edge, so each group of copies is clocked at that edge alone.
+    // start edge, so the copies are clocked at that edge alone. Each gate
+    // drives at most eight copy registers, the kit's fanout limit, so that it
+    // takes the place of a leaf buffer and the tree keeps its depth.
+    localparam COPY_WIDTH  = 8*TAPS + 61;
+    localparam COPY_GROUPS = (COPY_WIDTH + 7) / 8;
+
     genvar pair;
+    genvar group;
     generate
         for (pair = 0; pair < 4; pair = pair + 1) begin : g_pair
-            wire clk_copy;
+            wire [COPY_WIDTH-1:0] source;
+            wire [COPY_WIDTH-1:0] copy;
 
-            pt_clock_gate u_copy_gate (
-                .clk         (clk),
-                .enable      (start),
-                .test_enable (test_enable),
-                .clk_gated   (clk_copy)
-            );
+            assign source = {lower_clear, level_lower, upper_clear, level_upper, round, shift, taps[8*TAPS-1:0]};
 
-            (* keep *) reg [8*TAPS-1:0] taps_copy;
-            (* keep *) reg [3:0]        shift_copy;
-            (* keep *) reg [14:0]       round_copy;
-            (* keep *) reg [9:0]        upper_copy;
-            (* keep *) reg [10:0]       upper_clear_copy;
-            (* keep *) reg [9:0]        lower_copy;
-            (* keep *) reg [10:0]       lower_clear_copy;
+            for (group = 0; group < COPY_GROUPS; group = group + 1) begin : g_group
+                localparam LOW  = 8*group;
+                localparam BITS = (COPY_WIDTH - LOW < 8) ? COPY_WIDTH - LOW : 8;
 
-            always @(posedge clk_copy or negedge rst_n) begin
-                if (!rst_n) begin
-                    taps_copy        <= {8*TAPS{1'b0}};
-                    shift_copy       <= 4'd0;
-                    round_copy       <= 15'd0;
-                    upper_copy       <= 10'd0;
-                    upper_clear_copy <= 11'd0;
-                    lower_copy       <= 10'd0;
-                    lower_clear_copy <= 11'd0;
-                end else begin
-                    taps_copy        <= taps[8*TAPS-1:0];
-                    shift_copy       <= shift;
-                    round_copy       <= round;
-                    upper_copy       <= level_upper;
-                    upper_clear_copy <= upper_clear;
-                    lower_copy       <= level_lower;
-                    lower_clear_copy <= lower_clear;
+                wire clk_copy;
+
+                pt_clock_gate u_copy_gate (
+                    .clk         (clk),
+                    .enable      (start),
+                    .test_enable (test_enable),
+                    .clk_gated   (clk_copy)
+                );
+
+                (* keep *) reg [BITS-1:0] copy_bits;
+
+                always @(posedge clk_copy or negedge rst_n) begin
+                    if (!rst_n) begin
+                        copy_bits <= {BITS{1'b0}};
+                    end else begin
+                        copy_bits <= source[LOW +: BITS];
+                    end
                 end
+
+                assign copy[LOW +: BITS] = copy_bits;
             end
 
-            assign pair_taps[8*TAPS*pair +: 8*TAPS]  = taps_copy;
-            assign pair_shift[4*pair +: 4]          = shift_copy;
-            assign pair_round[15*pair +: 15]        = round_copy;
-            assign pair_upper[10*pair +: 10]        = upper_copy;
-            assign pair_upper_clear[11*pair +: 11]  = upper_clear_copy;
-            assign pair_lower[10*pair +: 10]        = lower_copy;
-            assign pair_lower_clear[11*pair +: 11]  = lower_clear_copy;
+            assign pair_taps[8*TAPS*pair +: 8*TAPS] = copy[0 +: 8*TAPS];
+            assign pair_shift[4*pair +: 4]         = copy[8*TAPS +: 4];
+            assign pair_round[15*pair +: 15]       = copy[8*TAPS+4 +: 15];
+            assign pair_upper[10*pair +: 10]       = copy[8*TAPS+19 +: 10];
+            assign pair_upper_clear[11*pair +: 11] = copy[8*TAPS+29 +: 11];
+            assign pair_lower[10*pair +: 10]       = copy[8*TAPS+40 +: 10];
+            assign pair_lower_clear[11*pair +: 11] = copy[8*TAPS+50 +: 11];
         end
     endgenerate
 
     // separate selects for the loop and the broadcast
-    wire clk_select;
+    wire clk_loop;
+    wire clk_broadcast;
 
-    pt_clock_gate u_select_gate (
+    pt_clock_gate u_loop_gate (
         .clk         (clk),
         .enable      (start),
         .test_enable (test_enable),
-        .clk_gated   (clk_select)
+        .clk_gated   (clk_loop)
+    );
+
+    pt_clock_gate u_broadcast_gate (
+        .clk         (clk),
+        .enable      (start),
+        .test_enable (test_enable),
+        .clk_gated   (clk_broadcast)
     );
 
     (* keep *) reg [7:0] loop_copy;
     (* keep *) reg [7:0] broadcast_copy;
 
-    always @(posedge clk_select or negedge rst_n) begin
+    always @(posedge clk_loop or negedge rst_n) begin
         if (!rst_n) begin
-            loop_copy      <= 8'd0;
+            loop_copy <= 8'd0;
+        end else begin
+            loop_copy <= step_select;
+        end
+    end
+
+    always @(posedge clk_broadcast or negedge rst_n) begin
+        if (!rst_n) begin
             broadcast_copy <= 8'd0;
         end else begin
-            loop_copy      <= step_select;
             broadcast_copy <= step_select;
         end
     end
@@ -147,22 +161,36 @@ module pt_settings #(
     assign broadcast_select = broadcast_copy;
 
     // hold limit and trigger mode
-    wire clk_trigger;
+    wire clk_hold;
+    wire clk_mode;
 
-    pt_clock_gate u_trigger_gate (
+    pt_clock_gate u_hold_gate (
         .clk         (clk),
         .enable      (start),
         .test_enable (test_enable),
-        .clk_gated   (clk_trigger)
+        .clk_gated   (clk_hold)
     );
 
-    always @(posedge clk_trigger or negedge rst_n) begin
+    pt_clock_gate u_mode_gate (
+        .clk         (clk),
+        .enable      (start),
+        .test_enable (test_enable),
+        .clk_gated   (clk_mode)
+    );
+
+    always @(posedge clk_hold or negedge rst_n) begin
         if (!rst_n) begin
-            hold_limit_copy  <= 8'd0;
+            hold_limit_copy <= 8'd0;
+        end else begin
+            hold_limit_copy <= hold_limit;
+        end
+    end
+
+    always @(posedge clk_mode or negedge rst_n) begin
+        if (!rst_n) begin
             rise_enable_copy <= 1'b0;
             fall_enable_copy <= 1'b0;
         end else begin
-            hold_limit_copy  <= hold_limit;
             rise_enable_copy <= rise_enable;
             fall_enable_copy <= fall_enable;
         end
