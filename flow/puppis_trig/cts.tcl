@@ -16,7 +16,12 @@ report_scenes 5_cts.rpt "Placement, ideal clocks"
 # Clock structure
 # ----------------------------------------------------------------------------
 set root_gates {}
+set added_gates {}
 foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+    if {[get_full_name $gate] in $added_clock_gates} {
+        lappend added_gates [get_full_name $gate]
+        continue
+    }
     set source [get_nets -of_objects [get_pins [get_full_name $gate]/CLK]]
     if {[get_full_name $source] ne "clk_core"} {
         error "clock gate [get_full_name $gate] is not at the root of clk_core"
@@ -26,7 +31,13 @@ foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
 if {[llength $root_gates] != 3} {
     error "expected three root clock gates on clk_core, found [llength $root_gates]"
 }
+if {[llength $added_gates] != [llength $added_clock_gates]} {
+    error "expected the added clock gates $added_clock_gates, found $added_gates"
+}
 puts "root clock gates: $root_gates"
+if {[llength $added_gates]} {
+    puts "added clock gates: $added_gates"
+}
 
 set test_mux {}
 foreach pin [get_pins -of_objects [get_nets clk_apb] -filter "direction == input"] {
@@ -41,7 +52,7 @@ if {$test_mux eq ""} {
 puts "test clock multiplexer: $test_mux"
 
 # The tree and the repairs keep the kit cells that gate and select clocks.
-set_dont_touch [concat $root_gates [list $test_mux]]
+set_dont_touch [concat $root_gates $added_gates [list $test_mux]]
 
 # ----------------------------------------------------------------------------
 # SRAM clock pins
@@ -70,7 +81,7 @@ set_mode func
 # clk_core is traced through the three root gates and the test clock
 # multiplexer, so that the APB registers are balanced with the core ones.
 # The test modes shift between the two domains without lockup latches.
-build_clock_tree $cts_cluster_size $cts_max_skew
+build_clock_tree $cts_cluster_size $cts_max_skew $cts_options
 
 # Port budgets count from the mean clock arrival of the built tree.
 set ::clock_tree_built 1

@@ -86,6 +86,11 @@ set place_seed    1
 set cts_cluster_size 8
 set cts_max_skew     0.15
 
+# Further options of the tree builder, and clock gates added below the root
+# gates by instance name, which the configuration's settings may give
+set cts_options       {}
+set added_clock_gates {}
+
 # SRAM instances of the level, counted by the clock-tree stage and the
 # clock report
 set sram_count 10
