@@ -8,7 +8,7 @@ LP_UNITS  := $(sort $(wildcard lp/rtl/*.v))
 LP_CONFIG := signoff/$(LP_DESIGN).toml
 
 # Trials in the order in which they apply to release 1.1's patched copy
-LP_TRIAL_PATCHES := lp/trials/copies.patch lp/trials/read.patch
+LP_TRIAL_PATCHES := lp/trials/copies.patch lp/trials/read.patch lp/trials/regs.patch
 
 LP_BASE_DEF = $(1)/base_floorplan.def
 LP_TYPICAL_LIBS = $(call view,lib,sg13g2_stdcell_typ_1p20V_25C.lib) \
@@ -143,10 +143,11 @@ lp_window_power = POWER_DESIGN=$(DESIGN) POWER_WIRES=placement POWER_NETLIST=$(1
 $(eval $(call lp_build,lp_ref,,,))
 $(eval $(call lp_build,lp_copies,lp/trials/copies.patch,,lp/trials/copies.tcl))
 $(eval $(call lp_build,lp_read,lp/trials/read.patch,,lp/trials/read.tcl))
+$(eval $(call lp_build,lp_regs,lp/trials/regs.patch,,lp/trials/regs.tcl))
 $(eval $(call lp_build,lp_tree,,,lp/trials/tree.tcl))
 $(eval $(call lp_build,lp,,$(LP_UNITS),lp/settings.tcl))
 
-LP_TRIALS := lp_ref lp_copies lp_read lp_tree lp
+LP_TRIALS := lp_ref lp_copies lp_read lp_regs lp_tree lp
 
 $(foreach trial,$(LP_TRIALS),$(eval $(call lp_stages,$(trial))))
 
@@ -305,7 +306,7 @@ lp-trials-check: $(ARMING_SRC)/applied
 # the version's pt_ring.v.
 lp-trials-check-bad: $(ARMING_SRC)/applied
 	@mkdir -p $(LP_OUT)/bad
-	@if ( $(call lp_trials_check,lp/trials/copies.patch,$(LP_OUT)/bad/trials_check) ) \
+	@if ( $(call lp_trials_check,lp/trials/copies.patch lp/trials/regs.patch,$(LP_OUT)/bad/trials_check) ) \
 	        > $(LP_OUT)/trials_check_bad.log 2>&1; then \
 	    cat $(LP_OUT)/trials_check_bad.log; echo "the trials check passed without the read path's patch"; false; \
 	elif grep -q '^pt_ring.v .*DIFFERENT' $(LP_OUT)/trials_check_bad.log; then \

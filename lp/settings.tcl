@@ -8,3 +8,4 @@ set trial_dir [file normalize [file join [file dirname [info script]] trials]]
 
 source $trial_dir/copies.tcl
 source $trial_dir/read.tcl
+source $trial_dir/regs.tcl

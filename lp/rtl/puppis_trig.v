@@ -213,6 +213,7 @@ module puppis_trig #(
     pt_core_regs u_core_regs (
         .clk            (clk_core),
         .rst_n          (core_reset_n),
+        .test_enable    (scan_en),
         .bus_valid      (bus_valid),
         .bus_write      (req_write),
         .bus_addr       (req_addr),
