@@ -479,3 +479,4 @@ include grade/eco/eco.mk
 include compact/compact.mk
 include tools/periods.mk
 include tb/sram_enables.mk
+include tb/lp_gates.mk
