@@ -8,7 +8,7 @@ ifndef ARMING_BENCH_TESTS
 $(error tb/lp_gates.mk is included before eco/arming/arming.mk)
 endif
 
-.PHONY: lp-gates lp-gates-copy-bad lp-gates-read-bad lp-gates-ci
+.PHONY: lp-gates lp-copies lp-gates-copy-bad lp-gates-read-bad lp-gates-late-bad lp-gates-ci
 
 LP_GATES_OUT := $(BUILD)/$(DESIGN)_lp/lp_gates
 
@@ -39,7 +39,12 @@ endif
 lp_gates_sim = $(call check_sim,tb_lp_gates,tb/tb_lp_gates.sv $(ARMING_BENCH) $(1) tb/cells/*.v, \
                +test=$(2) +seed=1 +period_ns=8,$(3),LP GATES PASS)
 
-LP_GATES_RUNS := $(addprefix lp-gates-,$(ARMING_BENCH_TESTS))
+# $(call lp_copies_sim,RTL FILES,TEST,LOG)
+lp_copies_sim = $(call check_sim,tb_lp_copies,tb/tb_lp_copies.sv $(ARMING_BENCH) $(1) tb/cells/*.v, \
+                +test=$(2) +seed=1 +period_ns=8,$(3),LP COPIES PASS)
+
+LP_GATES_RUNS  := $(addprefix lp-gates-,$(ARMING_BENCH_TESTS))
+LP_COPIES_RUNS := $(addprefix lp-copies-,$(ARMING_BENCH_TESTS))
 
 lp-gates: $(LP_GATES_RUNS)
 
@@ -48,6 +53,14 @@ $(LP_GATES_RUNS): lp-gates-%: $(LP_SRC)/copied $(ARMING_BENCH)
 	$(call lp_gates_sim,$(LP_RTL),$*,$(LP_GATES_OUT)/$*.log)
 	@grep -qx 'BENCH PASS' $(LP_GATES_OUT)/$*.log || { echo "test $* did not end on BENCH PASS"; false; }
 	@grep '^lp gates:' $(LP_GATES_OUT)/$*.log
+
+lp-copies: $(LP_COPIES_RUNS)
+
+$(LP_COPIES_RUNS): lp-copies-%: $(LP_SRC)/copied $(ARMING_BENCH)
+	@mkdir -p $(LP_GATES_OUT)/copies
+	$(call lp_copies_sim,$(LP_RTL),$*,$(LP_GATES_OUT)/copies/$*.log)
+	@grep -qx 'BENCH PASS' $(LP_GATES_OUT)/copies/$*.log || { echo "test $* did not end on BENCH PASS"; false; }
+	@grep '^lp copies: test' $(LP_GATES_OUT)/copies/$*.log
 
 # ----------------------------------------------------------------------------
 # Bad cases
@@ -118,7 +131,46 @@ lp-gates-read-bad: $(LP_SRC)/copied $(ARMING_BENCH)
 	$(call lp_bench_passes,$(LP_READ_BAD),workload,the read gate always on)
 	$(call lp_rules_refuse,$(LP_READ_BAD),workload,$(LP_READ_REFUSAL),the read gate always on)
 
+# Copies clocked one data path edge late: all six settings gates take a
+# register of the start pulse in pt_settings.v. The datapath test runs the
+# cases k6, k10 and k6_again on set 37. The testbench's own verdict is shown
+# and not judged, because each case stream reaches the ports long after the
+# start edge. The gate rules and the copy comparison must refuse the copy,
+# the latter at case k10.
+LP_LATE_BAD      := $(LP_GATES_OUT)/bad/copy_late
+LP_LATE_REFUSAL  := ERROR lp gates: .* enable not asserted at edge [0-9]*, the first edge of a data path clock run
+LP_LATE_REGISTER := reg start_late; always @(posedge clk or negedge rst_n) \
+                    if (!rst_n) start_late <= 1'b0; else start_late <= start;
+
+lp-gates-late-bad: $(LP_SRC)/copied $(ARMING_BENCH)
+	$(call lp_bad_copy,$(LP_LATE_BAD))
+	awk '/^ *genvar pair;/ { print "    $(subst ','\'',$(LP_LATE_REGISTER))"; print "" } \
+	     { sub(/\.enable      \(start\),/, ".enable      (start_late),"); print }' \
+	    $(LP_SRC)/rtl/pt_settings.v > $(LP_LATE_BAD)/pt_settings.v
+	$(call lp_bad_check,$(LP_LATE_BAD),pt_settings.v,3,5,enable of the six settings gates)
+	@$(call bench_sim,$(ARMING_BENCH) $(addprefix $(LP_LATE_BAD)/,$(notdir $(LP_RTL))),datapath,8, \
+	    $(LP_LATE_BAD)/bench_datapath.log); \
+	if tail -1 $(LP_LATE_BAD)/bench_datapath.log | grep -qx 'BENCH PASS'; then \
+	    echo "the testbench alone passed test datapath with the copies clocked one edge late"; \
+	elif grep -qx 'BENCH FAIL' $(LP_LATE_BAD)/bench_datapath.log; then \
+	    grep -m3 ' ERROR ' $(LP_LATE_BAD)/bench_datapath.log; \
+	    echo "the testbench alone failed test datapath with the copies clocked one edge late"; \
+	else \
+	    tail -5 $(LP_LATE_BAD)/bench_datapath.log; echo "test datapath did not end with the copies clocked one edge late"; false; \
+	fi
+	$(call lp_rules_refuse,$(LP_LATE_BAD),datapath,$(LP_LATE_REFUSAL),the copies clocked one edge late)
+	@if $(call lp_copies_sim,$(addprefix $(LP_LATE_BAD)/,$(notdir $(LP_RTL))),datapath,$(LP_LATE_BAD)/lp_copies.log) \
+	        > /dev/null; then \
+	    echo "the copy comparison passed the copies clocked one edge late"; false; \
+	elif grep 'ERROR lp copies: case k10,' $(LP_LATE_BAD)/lp_copies.log; then \
+	    grep '^lp copies: case k\(6\|10\|6_again\),' $(LP_LATE_BAD)/lp_copies.log; \
+	    grep '^lp copies: test' $(LP_LATE_BAD)/lp_copies.log; \
+	    echo "the copy comparison refused the copies clocked one edge late at case k10, as it should"; \
+	else \
+	    tail -5 $(LP_LATE_BAD)/lp_copies.log; echo "the copy comparison did not refuse case k10"; false; \
+	fi
+
 # ----------------------------------------------------------------------------
 # Groups
 # ----------------------------------------------------------------------------
-lp-gates-ci: lp-gates lp-gates-copy-bad lp-gates-read-bad
+lp-gates-ci: lp-gates lp-copies lp-gates-copy-bad lp-gates-read-bad lp-gates-late-bad
