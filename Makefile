@@ -479,4 +479,5 @@ include grade/eco/eco.mk
 include compact/compact.mk
 include tools/periods.mk
 include tb/sram_enables.mk
+include lp/lp.mk
 include tb/lp_gates.mk
