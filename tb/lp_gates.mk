@@ -8,7 +8,7 @@ ifndef ARMING_BENCH_TESTS
 $(error tb/lp_gates.mk is included before eco/arming/arming.mk)
 endif
 
-.PHONY: lp-gates lp-copies lp-gates-copy-bad lp-gates-read-bad lp-gates-late-bad lp-gates-ci
+.PHONY: lp-gates lp-settings-copies lp-gates-copy-bad lp-gates-read-bad lp-gates-late-bad lp-gates-ci
 
 LP_GATES_OUT := $(BUILD)/$(DESIGN)_lp/lp_gates
 
@@ -39,12 +39,12 @@ endif
 lp_gates_sim = $(call check_sim,tb_lp_gates,tb/tb_lp_gates.sv $(ARMING_BENCH) $(1) tb/cells/*.v, \
                +test=$(2) +seed=1 +period_ns=8,$(3),LP GATES PASS)
 
-# $(call lp_copies_sim,RTL FILES,TEST,LOG)
-lp_copies_sim = $(call check_sim,tb_lp_copies,tb/tb_lp_copies.sv $(ARMING_BENCH) $(1) tb/cells/*.v, \
-                +test=$(2) +seed=1 +period_ns=8,$(3),LP COPIES PASS)
+# $(call lp_settings_sim,RTL FILES,TEST,LOG)
+lp_settings_sim = $(call check_sim,tb_lp_copies,tb/tb_lp_copies.sv $(ARMING_BENCH) $(1) tb/cells/*.v, \
+                  +test=$(2) +seed=1 +period_ns=8,$(3),LP COPIES PASS)
 
-LP_GATES_RUNS  := $(addprefix lp-gates-,$(ARMING_BENCH_TESTS))
-LP_COPIES_RUNS := $(addprefix lp-copies-,$(ARMING_BENCH_TESTS))
+LP_GATES_RUNS    := $(addprefix lp-gates-,$(ARMING_BENCH_TESTS))
+LP_SETTINGS_RUNS := $(addprefix lp-settings-copies-,$(ARMING_BENCH_TESTS))
 
 lp-gates: $(LP_GATES_RUNS)
 
@@ -54,11 +54,11 @@ $(LP_GATES_RUNS): lp-gates-%: $(LP_SRC)/copied $(ARMING_BENCH)
 	@grep -qx 'BENCH PASS' $(LP_GATES_OUT)/$*.log || { echo "test $* did not end on BENCH PASS"; false; }
 	@grep '^lp gates:' $(LP_GATES_OUT)/$*.log
 
-lp-copies: $(LP_COPIES_RUNS)
+lp-settings-copies: $(LP_SETTINGS_RUNS)
 
-$(LP_COPIES_RUNS): lp-copies-%: $(LP_SRC)/copied $(ARMING_BENCH)
+$(LP_SETTINGS_RUNS): lp-settings-copies-%: $(LP_SRC)/copied $(ARMING_BENCH)
 	@mkdir -p $(LP_GATES_OUT)/copies
-	$(call lp_copies_sim,$(LP_RTL),$*,$(LP_GATES_OUT)/copies/$*.log)
+	$(call lp_settings_sim,$(LP_RTL),$*,$(LP_GATES_OUT)/copies/$*.log)
 	@grep -qx 'BENCH PASS' $(LP_GATES_OUT)/copies/$*.log || { echo "test $* did not end on BENCH PASS"; false; }
 	@grep '^lp copies: test' $(LP_GATES_OUT)/copies/$*.log
 
@@ -103,9 +103,9 @@ define lp_rules_refuse
 endef
 
 # Copy gates open at every data path edge: the enable of u_copy_gate, the
-# same instance in all four lane pairs, tied to 1 in pt_settings.v
+# same instance in every group of every lane pair, tied to 1 in pt_settings.v
 LP_COPY_BAD     := $(LP_GATES_OUT)/bad/copy_always_on
-LP_COPY_REFUSAL := ERROR lp gates: g_pair\[[0-3]\]\.u_copy_gate enable asserted at edge [0-9]*, which is not the first edge
+LP_COPY_REFUSAL := ERROR lp gates: g_pair\[[0-3]\]\.g_group\[[0-9]*\]\.u_copy_gate enable asserted at edge [0-9]*, which is not the first edge
 
 lp-gates-copy-bad: $(LP_SRC)/copied $(ARMING_BENCH)
 	$(call lp_bad_copy,$(LP_COPY_BAD))
@@ -131,7 +131,7 @@ lp-gates-read-bad: $(LP_SRC)/copied $(ARMING_BENCH)
 	$(call lp_bench_passes,$(LP_READ_BAD),workload,the read gate always on)
 	$(call lp_rules_refuse,$(LP_READ_BAD),workload,$(LP_READ_REFUSAL),the read gate always on)
 
-# Copies clocked one data path edge late: all six settings gates take a
+# Copies clocked one data path edge late: every settings gate takes a
 # register of the start pulse in pt_settings.v. The datapath test runs the
 # cases k6, k10 and k6_again on set 37. The testbench's own verdict is shown
 # and not judged, because each case stream reaches the ports long after the
@@ -147,7 +147,7 @@ lp-gates-late-bad: $(LP_SRC)/copied $(ARMING_BENCH)
 	awk '/^ *genvar pair;/ { print "    $(subst ','\'',$(LP_LATE_REGISTER))"; print "" } \
 	     { sub(/\.enable      \(start\),/, ".enable      (start_late),"); print }' \
 	    $(LP_SRC)/rtl/pt_settings.v > $(LP_LATE_BAD)/pt_settings.v
-	$(call lp_bad_check,$(LP_LATE_BAD),pt_settings.v,3,5,enable of the six settings gates)
+	$(call lp_bad_check,$(LP_LATE_BAD),pt_settings.v,5,7,enable of the settings gates)
 	@$(call bench_sim,$(ARMING_BENCH) $(addprefix $(LP_LATE_BAD)/,$(notdir $(LP_RTL))),datapath,8, \
 	    $(LP_LATE_BAD)/bench_datapath.log); \
 	if tail -1 $(LP_LATE_BAD)/bench_datapath.log | grep -qx 'BENCH PASS'; then \
@@ -159,7 +159,7 @@ lp-gates-late-bad: $(LP_SRC)/copied $(ARMING_BENCH)
 	    tail -5 $(LP_LATE_BAD)/bench_datapath.log; echo "test datapath did not end with the copies clocked one edge late"; false; \
 	fi
 	$(call lp_rules_refuse,$(LP_LATE_BAD),datapath,$(LP_LATE_REFUSAL),the copies clocked one edge late)
-	@if $(call lp_copies_sim,$(addprefix $(LP_LATE_BAD)/,$(notdir $(LP_RTL))),datapath,$(LP_LATE_BAD)/lp_copies.log) \
+	@if $(call lp_settings_sim,$(addprefix $(LP_LATE_BAD)/,$(notdir $(LP_RTL))),datapath,$(LP_LATE_BAD)/lp_copies.log) \
 	        > /dev/null; then \
 	    echo "the copy comparison passed the copies clocked one edge late"; false; \
 	elif grep 'ERROR lp copies: case k10,' $(LP_LATE_BAD)/lp_copies.log; then \
@@ -173,4 +173,4 @@ lp-gates-late-bad: $(LP_SRC)/copied $(ARMING_BENCH)
 # ----------------------------------------------------------------------------
 # Groups
 # ----------------------------------------------------------------------------
-lp-gates-ci: lp-gates lp-copies lp-gates-copy-bad lp-gates-read-bad lp-gates-late-bad
+lp-gates-ci: lp-gates lp-settings-copies lp-gates-copy-bad lp-gates-read-bad lp-gates-late-bad

@@ -12,10 +12,11 @@ module tb_lp_copies;
   // Copies and their sources
   // --------------------------------------------------------------------------
 
-  // a lane pair's group is the widest
+  // The settings unit keeps each lane pair's copies and their sources as one
+  // word, the widest group here.
   localparam int TAPS   = 6;
-  localparam int WIDTH  = 8 * TAPS + 4 + 15 + 10 + 11 + 10 + 11;
-  localparam int GROUPS = 6;
+  localparam int WIDTH  = 8 * TAPS + 61;
+  localparam int GROUPS = 8;
 
   wire [WIDTH-1:0] copy [GROUPS];
   wire [WIDTH-1:0] source [GROUPS];
@@ -23,30 +24,26 @@ module tb_lp_copies;
 
 `define SETTINGS bench.dut.u_datapath.u_settings
 
-`define WATCH_PAIR(PAIR) \
-  assign copy[PAIR] = {`SETTINGS.g_pair[PAIR].taps_copy, `SETTINGS.g_pair[PAIR].shift_copy, \
-                       `SETTINGS.g_pair[PAIR].round_copy, `SETTINGS.g_pair[PAIR].upper_copy, \
-                       `SETTINGS.g_pair[PAIR].upper_clear_copy, `SETTINGS.g_pair[PAIR].lower_copy, \
-                       `SETTINGS.g_pair[PAIR].lower_clear_copy}; \
-  assign source[PAIR] = {`SETTINGS.taps[8*TAPS-1:0], `SETTINGS.shift, `SETTINGS.round, `SETTINGS.level_upper, \
-                         `SETTINGS.upper_clear, `SETTINGS.level_lower, `SETTINGS.lower_clear}; \
-  initial names[PAIR] = $sformatf("g_pair[%0d] taps, shift, rounding and levels", PAIR);
+  for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+    assign copy[pair]   = `SETTINGS.g_pair[pair].copy;
+    assign source[pair] = `SETTINGS.g_pair[pair].source;
+    initial names[pair] = $sformatf("g_pair[%0d] taps, shift, rounding and levels", pair);
+  end
 
-  `WATCH_PAIR(0)
-  `WATCH_PAIR(1)
-  `WATCH_PAIR(2)
-  `WATCH_PAIR(3)
-
-`undef WATCH_PAIR
-
-  assign copy[4]   = WIDTH'({`SETTINGS.loop_copy, `SETTINGS.broadcast_copy});
-  assign source[4] = WIDTH'({`SETTINGS.step_select, `SETTINGS.step_select});
-  assign copy[5]   = WIDTH'({`SETTINGS.hold_limit_copy, `SETTINGS.rise_enable_copy, `SETTINGS.fall_enable_copy});
-  assign source[5] = WIDTH'({`SETTINGS.hold_limit, `SETTINGS.rise_enable, `SETTINGS.fall_enable});
+  assign copy[4]   = WIDTH'(`SETTINGS.loop_copy);
+  assign source[4] = WIDTH'(`SETTINGS.step_select);
+  assign copy[5]   = WIDTH'(`SETTINGS.broadcast_copy);
+  assign source[5] = WIDTH'(`SETTINGS.step_select);
+  assign copy[6]   = WIDTH'(`SETTINGS.hold_limit_copy);
+  assign source[6] = WIDTH'(`SETTINGS.hold_limit);
+  assign copy[7]   = WIDTH'({`SETTINGS.rise_enable_copy, `SETTINGS.fall_enable_copy});
+  assign source[7] = WIDTH'({`SETTINGS.rise_enable, `SETTINGS.fall_enable});
 
   initial begin
-    names[4] = "loop and broadcast selects";
-    names[5] = "hold limit and trigger mode";
+    names[4] = "loop select";
+    names[5] = "broadcast select";
+    names[6] = "hold limit";
+    names[7] = "trigger mode";
   end
 
   wire root_enable = bench.dut.u_datapath_gate.enable;
