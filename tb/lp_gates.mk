@@ -2,35 +2,16 @@
 # lp_gates.mk  Low-power clock gate rules through the testbench wrapper
 # ============================================================================
 
-# The test list and release 1.1's sources come from the files before it, so
-# this file is included last.
-ifndef ARMING_BENCH_TESTS
-$(error tb/lp_gates.mk is included before eco/arming/arming.mk)
+# The test list and the version's sources (LP_RTL, written by
+# $(LP_SRC)/copied) come from the files before it, so this file is included
+# last.
+ifndef LP_RTL
+$(error tb/lp_gates.mk is included before lp/lp.mk)
 endif
 
 .PHONY: lp-gates lp-settings-copies lp-gates-copy-bad lp-gates-read-bad lp-gates-late-bad lp-gates-ci
 
-LP_GATES_OUT := $(BUILD)/$(DESIGN)_lp/lp_gates
-
-# ----------------------------------------------------------------------------
-# Sources
-# ----------------------------------------------------------------------------
-# Release 1.1's patched copy with the version's units laid over it. lp/lp.mk
-# defines the same names and takes over where it is included first.
-ifndef LP_RTL
-LP_SRC   := $(BUILD)/$(DESIGN)_lp/src
-LP_UNITS := $(sort $(wildcard lp/rtl/*.v))
-LP_RTL   := $(addprefix $(LP_SRC)/rtl/,$(notdir $(ARMING_RTL)))
-
-$(LP_SRC)/copied: $(ARMING_SRC)/applied $(LP_UNITS)
-	rm -rf $(LP_SRC)
-	mkdir -p $(LP_SRC)/rtl
-	cp $(ARMING_RTL) $(LP_SRC)/rtl/
-	cp $(LP_UNITS) $(LP_SRC)/rtl/
-	touch $@
-
-$(LP_RTL): $(LP_SRC)/copied ;
-endif
+LP_GATES_OUT := $(LP_OUT)/lp_gates
 
 # ----------------------------------------------------------------------------
 # Runs
