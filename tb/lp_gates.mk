@@ -83,34 +83,34 @@ define lp_rules_refuse
 	fi
 endef
 
+# $(call lp_gate_tied,GATE,FILE,FOLDER,REFUSAL,WHAT): the workload run on a
+# copy with the enable of GATE in FILE tied to 1, which the testbench alone
+# must pass and the gate rules must refuse with REFUSAL
+define lp_gate_tied
+	$(call lp_bad_copy,$(3))
+	awk '/$(1) \(/ { inside = 1 } \
+	     inside && /\.enable / { sub(/\([^)]*\)/, "(1'\''b1)"); inside = 0 } { print }' \
+	    $(LP_SRC)/rtl/$(2) > $(3)/$(2)
+	$(call lp_bad_check,$(3),$(2),1,1,enable of $(1))
+	@grep -qx "> *\.enable *(1'b1)," $(3)/mutant.diff || { echo "$(1) is not tied to 1"; false; }
+	$(call lp_bench_passes,$(3),workload,$(5))
+	$(call lp_rules_refuse,$(3),workload,$(4),$(5))
+endef
+
 # Copy gates open at every data path edge: the enable of u_copy_gate, the
 # same instance in every group of every lane pair, tied to 1 in pt_settings.v
 LP_COPY_BAD     := $(LP_GATES_OUT)/bad/copy_always_on
 LP_COPY_REFUSAL := ERROR lp gates: g_pair\[[0-3]\]\.g_group\[[0-9]*\]\.u_copy_gate enable asserted at edge [0-9]*, which is not the first edge
 
 lp-gates-copy-bad: $(LP_SRC)/copied $(ARMING_BENCH)
-	$(call lp_bad_copy,$(LP_COPY_BAD))
-	awk '/u_copy_gate \(/ { inside = 1 } \
-	     inside && /\.enable / { sub(/\([^)]*\)/, "(1'\''b1)"); inside = 0 } { print }' \
-	    $(LP_SRC)/rtl/pt_settings.v > $(LP_COPY_BAD)/pt_settings.v
-	$(call lp_bad_check,$(LP_COPY_BAD),pt_settings.v,1,1,enable of u_copy_gate)
-	@grep -qx "> *\.enable *(1'b1)," $(LP_COPY_BAD)/mutant.diff || { echo "u_copy_gate is not tied to 1"; false; }
-	$(call lp_bench_passes,$(LP_COPY_BAD),workload,the copy gates always on)
-	$(call lp_rules_refuse,$(LP_COPY_BAD),workload,$(LP_COPY_REFUSAL),the copy gates always on)
+	$(call lp_gate_tied,u_copy_gate,pt_settings.v,$(LP_COPY_BAD),$(LP_COPY_REFUSAL),the copy gates always on)
 
 # Read gate open at every ring clock edge: its enable tied to 1 in pt_ring.v
 LP_READ_BAD     := $(LP_GATES_OUT)/bad/read_always_on
 LP_READ_REFUSAL := ERROR lp gates: u_read_gate enable asserted at edge [0-9]* with no capture read outstanding
 
 lp-gates-read-bad: $(LP_SRC)/copied $(ARMING_BENCH)
-	$(call lp_bad_copy,$(LP_READ_BAD))
-	awk '/u_read_gate \(/ { inside = 1 } \
-	     inside && /\.enable / { sub(/\([^)]*\)/, "(1'\''b1)"); inside = 0 } { print }' \
-	    $(LP_SRC)/rtl/pt_ring.v > $(LP_READ_BAD)/pt_ring.v
-	$(call lp_bad_check,$(LP_READ_BAD),pt_ring.v,1,1,enable of u_read_gate)
-	@grep -qx "> *\.enable *(1'b1)," $(LP_READ_BAD)/mutant.diff || { echo "u_read_gate is not tied to 1"; false; }
-	$(call lp_bench_passes,$(LP_READ_BAD),workload,the read gate always on)
-	$(call lp_rules_refuse,$(LP_READ_BAD),workload,$(LP_READ_REFUSAL),the read gate always on)
+	$(call lp_gate_tied,u_read_gate,pt_ring.v,$(LP_READ_BAD),$(LP_READ_REFUSAL),the read gate always on)
 
 # Copies clocked one data path edge late: every settings gate takes a
 # register of the start pulse in pt_settings.v. The datapath test runs the
