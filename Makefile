@@ -480,3 +480,4 @@ include compact/compact.mk
 include tools/periods.mk
 include tb/sram_enables.mk
 include lp/lp.mk
+include tb/lp_gates.mk
