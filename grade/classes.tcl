@@ -16,7 +16,7 @@ if {$stage ni {3_global 4_place}} {
 load_stage $stage
 read_scenes
 set_wire_values
-if {$stage in {7_route 7_eco arming_route}} {
+if {$stage in {7_route 7_eco 7_recover arming_route}} {
     set parasitics "extracted parasitics"
     extract_parasitics -ext_model_file $extraction_rules -for_timing
 } else {
