@@ -9,7 +9,8 @@ ifndef LP_RTL
 $(error tb/lp_gates.mk is included before lp/lp.mk)
 endif
 
-.PHONY: lp-gates lp-settings-copies lp-gates-copy-bad lp-gates-read-bad lp-gates-late-bad lp-gates-ci
+.PHONY: lp-gates lp-settings-copies lp-gates-copy-bad lp-gates-read-bad lp-gates-late-bad lp-gates-regs-bad \
+        lp-gates-rdata-bad lp-gates-ci
 
 LP_GATES_OUT := $(LP_OUT)/lp_gates
 
@@ -70,6 +71,19 @@ define lp_bench_passes
 	fi
 endef
 
+# $(call lp_bench_fails,FOLDER,TEST,WHAT): the testbench alone on the copy,
+# which must end on BENCH FAIL
+define lp_bench_fails
+	@if $(call bench_sim,$(ARMING_BENCH) $(addprefix $(1)/,$(notdir $(LP_RTL))),$(2),8,$(1)/bench_$(2).log); then \
+	    tail -1 $(1)/bench_$(2).log; echo "the testbench alone passed test $(2) with $(3)"; false; \
+	elif grep -qx 'BENCH FAIL' $(1)/bench_$(2).log; then \
+	    grep -m3 ' ERROR ' $(1)/bench_$(2).log; \
+	    echo "the testbench alone failed test $(2) with $(3), which the ports show"; \
+	else \
+	    tail -5 $(1)/bench_$(2).log; echo "test $(2) did not end with $(3)"; false; \
+	fi
+endef
+
 # $(call lp_rules_refuse,FOLDER,TEST,MESSAGE,WHAT): the wrapper on the copy
 # must fail on the rule whose message matches MESSAGE
 define lp_rules_refuse
@@ -83,9 +97,10 @@ define lp_rules_refuse
 	fi
 endef
 
-# $(call lp_gate_tied,GATE,FILE,FOLDER,REFUSAL,WHAT): the workload run on a
-# copy with the enable of GATE in FILE tied to 1, which the testbench alone
-# must pass and the gate rules must refuse with REFUSAL
+# $(call lp_gate_tied,GATE,FILE,FOLDER,REFUSAL,WHAT,BENCH): the workload run
+# on a copy with the enable of GATE in FILE tied to 1, which the testbench
+# alone must pass or fail as BENCH says (passes, fails) and the gate rules
+# must refuse with REFUSAL
 define lp_gate_tied
 	$(call lp_bad_copy,$(3))
 	awk '/$(1) \(/ { inside = 1 } \
@@ -93,7 +108,7 @@ define lp_gate_tied
 	    $(LP_SRC)/rtl/$(2) > $(3)/$(2)
 	$(call lp_bad_check,$(3),$(2),1,1,enable of $(1))
 	@grep -qx "> *\.enable *(1'b1)," $(3)/mutant.diff || { echo "$(1) is not tied to 1"; false; }
-	$(call lp_bench_passes,$(3),workload,$(5))
+	$(call lp_bench_$(6),$(3),workload,$(5))
 	$(call lp_rules_refuse,$(3),workload,$(4),$(5))
 endef
 
@@ -103,14 +118,14 @@ LP_COPY_BAD     := $(LP_GATES_OUT)/bad/copy_always_on
 LP_COPY_REFUSAL := ERROR lp gates: g_pair\[[0-3]\]\.g_group\[[0-9]*\]\.u_copy_gate enable asserted at edge [0-9]*, which is not the first edge
 
 lp-gates-copy-bad: $(LP_SRC)/copied $(ARMING_BENCH)
-	$(call lp_gate_tied,u_copy_gate,pt_settings.v,$(LP_COPY_BAD),$(LP_COPY_REFUSAL),the copy gates always on)
+	$(call lp_gate_tied,u_copy_gate,pt_settings.v,$(LP_COPY_BAD),$(LP_COPY_REFUSAL),the copy gates always on,passes)
 
 # Read gate open at every ring clock edge: its enable tied to 1 in pt_ring.v
 LP_READ_BAD     := $(LP_GATES_OUT)/bad/read_always_on
 LP_READ_REFUSAL := ERROR lp gates: u_read_gate enable asserted at edge [0-9]* with no capture read outstanding
 
 lp-gates-read-bad: $(LP_SRC)/copied $(ARMING_BENCH)
-	$(call lp_gate_tied,u_read_gate,pt_ring.v,$(LP_READ_BAD),$(LP_READ_REFUSAL),the read gate always on)
+	$(call lp_gate_tied,u_read_gate,pt_ring.v,$(LP_READ_BAD),$(LP_READ_REFUSAL),the read gate always on,passes)
 
 # Copies clocked one data path edge late: every settings gate takes a
 # register of the start pulse in pt_settings.v. The datapath test runs the
@@ -151,7 +166,26 @@ lp-gates-late-bad: $(LP_SRC)/copied $(ARMING_BENCH)
 	    tail -5 $(LP_LATE_BAD)/lp_copies.log; echo "the copy comparison did not refuse case k10"; false; \
 	fi
 
+# Hold limit clocked at every core edge: the enable of u_hold_gate tied to 1
+# in pt_core_regs.v. The register then takes the write data of whatever
+# access came last, reads included, so the testbench alone must fail.
+LP_REGS_BAD     := $(LP_GATES_OUT)/bad/hold_always_on
+LP_REGS_REFUSAL := ERROR lp gates: u_hold_gate enable asserted at edge [0-9]* outside every write to HOLD_LIMIT
+
+lp-gates-regs-bad: $(LP_SRC)/copied $(ARMING_BENCH)
+	$(call lp_gate_tied,u_hold_gate,pt_core_regs.v,$(LP_REGS_BAD),$(LP_REGS_REFUSAL),the hold limit gate always on,fails)
+
+# Read data clocked at every core edge: the enable of u_rdata_gate tied to 1
+# in pt_core_regs.v. The register then takes the next edge's zeros before
+# the bridge samples it, so the testbench alone must fail.
+LP_RDATA_BAD     := $(LP_GATES_OUT)/bad/rdata_always_on
+LP_RDATA_REFUSAL := ERROR lp gates: u_rdata_gate enable asserted at edge [0-9]* outside every APB access
+
+lp-gates-rdata-bad: $(LP_SRC)/copied $(ARMING_BENCH)
+	$(call lp_gate_tied,u_rdata_gate,pt_core_regs.v,$(LP_RDATA_BAD),$(LP_RDATA_REFUSAL),the read data gate always on,fails)
+
 # ----------------------------------------------------------------------------
 # Groups
 # ----------------------------------------------------------------------------
-lp-gates-ci: lp-gates lp-settings-copies lp-gates-copy-bad lp-gates-read-bad lp-gates-late-bad
+lp-gates-ci: lp-gates lp-settings-copies lp-gates-copy-bad lp-gates-read-bad lp-gates-late-bad lp-gates-regs-bad \
+             lp-gates-rdata-bad
