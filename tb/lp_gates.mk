@@ -170,7 +170,7 @@ lp-gates-late-bad: $(LP_SRC)/copied $(ARMING_BENCH)
 # in pt_core_regs.v. The register then takes the write data of whatever
 # access came last, reads included, so the testbench alone must fail.
 LP_REGS_BAD     := $(LP_GATES_OUT)/bad/hold_always_on
-LP_REGS_REFUSAL := ERROR lp gates: u_hold_gate enable asserted at edge [0-9]* outside every write to HOLD_LIMIT
+LP_REGS_REFUSAL := ERROR lp gates: u_core_regs\.u_hold_gate enable asserted at edge [0-9]* outside every write to HOLD_LIMIT
 
 lp-gates-regs-bad: $(LP_SRC)/copied $(ARMING_BENCH)
 	$(call lp_gate_tied,u_hold_gate,pt_core_regs.v,$(LP_REGS_BAD),$(LP_REGS_REFUSAL),the hold limit gate always on,fails)
@@ -179,7 +179,7 @@ lp-gates-regs-bad: $(LP_SRC)/copied $(ARMING_BENCH)
 # in pt_core_regs.v. The register then takes the next edge's zeros before
 # the bridge samples it, so the testbench alone must fail.
 LP_RDATA_BAD     := $(LP_GATES_OUT)/bad/rdata_always_on
-LP_RDATA_REFUSAL := ERROR lp gates: u_rdata_gate enable asserted at edge [0-9]* outside every APB access
+LP_RDATA_REFUSAL := ERROR lp gates: u_core_regs\.u_rdata_gate enable asserted at edge [0-9]* outside every APB access
 
 lp-gates-rdata-bad: $(LP_SRC)/copied $(ARMING_BENCH)
 	$(call lp_gate_tied,u_rdata_gate,pt_core_regs.v,$(LP_RDATA_BAD),$(LP_RDATA_REFUSAL),the read data gate always on,fails)

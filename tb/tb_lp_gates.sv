@@ -50,12 +50,13 @@ module tb_lp_gates;
   `WATCH_GATE(COPY_GATES + 3, "u_mode_gate", `SETTINGS.u_mode_gate)
   `WATCH_GATE(READ_GATE, "u_read_gate", bench.dut.u_ring.u_read_gate)
 
-  // register file, the settings in the order of their addresses
-  `WATCH_GATE(RDATA_GATE, "u_rdata_gate", bench.dut.u_core_regs.u_rdata_gate)
-  `WATCH_GATE(REGISTER_GATE, "u_select_gate", bench.dut.u_core_regs.u_select_gate)
-  `WATCH_GATE(REGISTER_GATE + 1, "u_count_gate", bench.dut.u_core_regs.u_count_gate)
-  `WATCH_GATE(REGISTER_GATE + 2, "u_hold_gate", bench.dut.u_core_regs.u_hold_gate)
-  `WATCH_GATE(REGISTER_GATE + 3, "u_mode_gate", bench.dut.u_core_regs.u_mode_gate)
+  // The settings unit has a u_hold_gate and a u_mode_gate as well, so the
+  // register file's gates are named with their unit.
+  `WATCH_GATE(RDATA_GATE, "u_core_regs.u_rdata_gate", bench.dut.u_core_regs.u_rdata_gate)
+  `WATCH_GATE(REGISTER_GATE, "u_core_regs.u_select_gate", bench.dut.u_core_regs.u_select_gate)
+  `WATCH_GATE(REGISTER_GATE + 1, "u_core_regs.u_count_gate", bench.dut.u_core_regs.u_count_gate)
+  `WATCH_GATE(REGISTER_GATE + 2, "u_core_regs.u_hold_gate", bench.dut.u_core_regs.u_hold_gate)
+  `WATCH_GATE(REGISTER_GATE + 3, "u_core_regs.u_mode_gate", bench.dut.u_core_regs.u_mode_gate)
 
 `undef WATCH_GATE
 
