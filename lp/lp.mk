@@ -15,7 +15,8 @@ LP_TYPICAL_LIBS = $(call view,lib,sg13g2_stdcell_typ_1p20V_25C.lib) \
                   $(foreach sram,$(SRAMS),$(call view,lib,$(sram)_typ_1p20V_25C.lib))
 
 .PHONY: lp-src lp-sources-check lp-sources-check-bad lp-trials-check lp-trials-check-bad \
-        lp-trials lp-table lp-route lp-signoff-lock lp-ci
+        lp-trials lp-table lp-route lp-idle-power lp-recover lp-split lp-split-bad lp-split-route lp-split-recover \
+        lp-signoff-lock lp-ci
 
 # ----------------------------------------------------------------------------
 # One build
@@ -227,7 +228,19 @@ $(LP_SIGNOFF).recover/report.json: $(LP_RECOVER_OUT)/final.def $(LP_RECOVER_OUT)
 	$(call lp_signoff,$(LP_RECOVER_OUT),$(@D)) || true
 	@test -f $@ || { echo "no sign-off report in $(@D)"; false; }
 
-lp-route: $(lp_OUT)/final.png $(LP_SIGNOFF).route/report.json $(LP_RECOVER_OUT)/final.png $(LP_SIGNOFF).recover/report.json
+lp-route: $(lp_OUT)/final.png $(LP_SIGNOFF).route/report.json
+
+# Idle against full load on the routed version's sign-off netlist and
+# parasitics, with release 1.1's patched testbench
+lp_netlist_checks = CHECK_NETLIST=$(LP_SIGNOFF).route/layout/final.v CHECK_CHAINS=$(lp_OUT)/scan_chains.txt \
+                    POWER_NETLIST=$(LP_SIGNOFF).route/layout/final.v \
+                    POWER_SPEF=$(LP_SIGNOFF).route/parasitics/typ_1p20V_25C.spef \
+                    CHECKS=$(lp_OUT)/checks WORKLOAD_BENCH=$(ARMING_BENCH)
+
+lp-idle-power: $(LP_SIGNOFF).route/report.json $(ARMING_BENCH)
+	$(MAKE) --no-print-directory $(lp_netlist_checks) idle-power
+
+lp-recover: $(LP_RECOVER_OUT)/final.png $(LP_SIGNOFF).recover/report.json
 
 # ----------------------------------------------------------------------------
 # Power split

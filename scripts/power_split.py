@@ -299,7 +299,7 @@ def split(args):
                     votes[unit_of(load) or "SRAMs"] += 1
                 elif function.get(load) == "port buffers":
                     votes["ports"] += 1
-            unit[name] = votes.most_common(1)[0][0] if votes else "unreached"
+            unit[name] = votes.most_common(1)[0][0] if votes else "no register or port load"
             state[name] = "done"
 
     sys.setrecursionlimit(10000)

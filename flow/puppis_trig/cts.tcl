@@ -83,6 +83,19 @@ set_mode func
 # The test modes shift between the two domains without lockup latches.
 build_clock_tree $cts_cluster_size $cts_max_skew $cts_options
 
+# Each trunk buffer goes in right after the port, so the chain grows from
+# the tree back to the pin.
+foreach {port cell count} $trunk_delays {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    for {set stage 0} {$stage < $count} {incr stage} {
+        insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_ports $port]] \
+            -buffer_name ${port}_trunk -net_name ${port}_trunk -location $location
+    }
+    puts "trunk of $port: $count $cell"
+}
+
 # Port budgets count from the mean clock arrival of the built tree.
 set ::clock_tree_built 1
 foreach mode $modes {

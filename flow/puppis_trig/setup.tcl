@@ -91,6 +91,10 @@ set cts_max_skew     0.15
 set cts_options       {}
 set added_clock_gates {}
 
+# Buffers between a clock port and its tree, as {port cell count ...}, for
+# a tree that comes out earlier than the insertion delay the chip expects
+set trunk_delays {}
+
 # SRAM instances of the level, counted by the clock-tree stage and the
 # clock report
 set sram_count 10
