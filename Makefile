@@ -250,7 +250,7 @@ signoff-eco-lock:
 
 ci: model-test signoff-function gate-rules ci-flow signoff-early signoff-eco-lock \
     signoff-arming-function arming-gate-rules signoff-eco-arming-lock periods-ci grade-ci grade-eco-ci \
-    compact-ci
+    compact-ci lp-ci lp-gates-ci
 
 # ----------------------------------------------------------------------------
 # Housekeeping
