@@ -273,3 +273,49 @@ F5    minor      Mutant 18 of the sign-off, ``write`` stuck at   No design chang
                  written. No port shows it, so it survives the   only by a ring write or by a request taken at the   testbench alone passes; the same rules
                  locked testbench.                               edge before.                                        hold on releases 1.0 to 1.3 (run 27)
 ====  =========  ==============================================  ==================================================  ==========================================
+
+9. Low-power version (release 1.5)
+==================================
+
+The plan of ``puppis_trig_lp`` (release 1.5), the base revision with
+release 1.1's function at lower full-load power as a drop-in for the base
+revision's slot, was reviewed against the requirements, the plan, the
+RTL, the stage scripts, the integration notes, the run records and the
+locked limits. The idle ratio, the 0.4 ns floor, the 1% and 5%
+thresholds, the tree counts, the sink count and the lock file were found
+sound. The plan was fixed for each finding (G1 to G6). The table gives
+every finding and what covers it.
+
+====  =========  ==============================================  ==================================================  ==========================================
+No.   Severity   Failing case                                    Fix                                                 Covered by
+====  =========  ==============================================  ==================================================  ==========================================
+G1    serious    Gates aimed at the loader and the tap and       The copies are gated, open only at the start edge,  the locked ``datapath`` run (k6, k10 and
+                 level registers save nothing, because the       the one edge at which a copy can differ from its    k6_again on set 37) passes, ``make
+                 loader gate is off at full load. The 462 lane-  source. The register file on the ungated clock is   lp-settings-copies`` finds each copy equal
+                 pair copies load every cycle with no enable,    gated too, since the split shows it worth it.       to its source after each start, and ``make
+                 and gated by the load's enable they would                                                           lp-gates-late-bad`` refuses an enable one
+                 never clock: a k=10 set loaded after a k=6 run                                                      edge late at case k10, which the locked
+                 would run with k=6.                                                                                 testbench alone passes (tb/README.rst,
+                                                                                                                     section 12). The split counts 462 copies
+                                                                                                                     (run 30).
+G2    serious    The tree candidate read the fanout limit of 8   The candidate keeps the limit and works on the      the split's tree by level and the tree
+                 as a choice. 2,670 sinks need 383 drivers, so   upper levels, the buffer sizes and the skew bound,  trial, which saved 0.2% and was dropped
+                 only about 100 tree cells can go, and a larger  and its saving is bounded from the split first.     (run 30); the sign-off's fanout check of
+                 cluster fails sign-off.                                                                             the routed version
+G3    serious    Savings mixed the sign-off's total with an own  Every figure comes from one basis: standard-cell    the analysis and trial tables (run 30)
+                 split, and trials at the clock-tree stage       power (total less macro) of the sign-off's power
+                 would count the estimate's error as saving.     check. Trials are compared with a reference built
+                                                                 from release 1.1's RTL through the same scratch
+                                                                 flow to the same stage, and sizing recovery is
+                                                                 judged routed.
+G4    serious    A new tree moves the insertion delay on which   The mean clock arrival at the registers of each     the routed version's clock arrivals in
+                 the chip's tree relies, so the version is no    clock stays within 50 ps of release 1.1's at three  the sign-off at three corners (run 30)
+                 drop-in.                                        corners, held by a trunk delay where needed.
+G5    minor      The clock-tree stage stops on any gate whose    The stage and the clock-network report read the     the rebuild of the seven released
+                 clock is not ``clk_core`` and on a count of     added gates from the configuration's settings,      configurations to release 1.4's 186 files
+                 root gates other than three.                    with a default of none.                             (run 30)
+G6    minor      A floor of 0.4 ns for every class lets          The trigger-event and ADC classes keep 1.5 ns and   the routed version's classes against their
+                 recovery take the trigger-event class down to   1.0 ns, and recovery keeps the cells of their       floors (run 30)
+                 0.4 ns, so the ECO revision's pin move could    paths at their size.
+                 no longer be repeated.
+====  =========  ==============================================  ==================================================  ==========================================

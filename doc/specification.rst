@@ -1153,3 +1153,119 @@ Core                                        1,550.40 x 1,024.38 um
 Die                                         1,570.56 x 1,047.06 um
 Utilization                                 51.70%
 ==========================================  ===========================
+
+12. Low-power version (release 1.5)
+===================================
+
+``puppis_trig_lp`` is the base revision with the function of release 1.1
+at lower full-load power, built from RTL through the whole flow as a
+drop-in for the base revision's slot. Its die, pins and their order,
+supply straps, feed points and macro places are those of
+``puppis_trig_arming``, and the mean clock arrival at the registers of each
+clock must stay within 50 ps of release 1.1's at the slow, typical and
+fast corners (``clk_core`` 1.671, 1.091 and 0.758 ns, ``clk_apb`` 0.872,
+0.550 and 0.371 ns). Releases 1.0 to 1.4 stay as they are and still
+rebuild exactly. The memory list of section 1 is kept.
+
+12.1 Where the power goes
+-------------------------
+
+Every power figure of the version comes from the sign-off's power check
+of the workload at the typical corner with extracted parasitics.
+Standard-cell power is the total less the macro group, and it is the one
+basis of the version's savings, thresholds and goal. Release 1.1's base
+revision takes 48.15 mW, of which 23.51 mW are in the ten SRAMs, so
+24.64 mW is the standard-cell baseline (run 30). Glitch power is left out.
+
+Of release 1.1's 2,663 register clock pins, 1,238 are clocked at every
+edge of the full-load window while their D input holds. The table below
+gives the groups that hold by design. The FIR product registers that hold
+(320 of 768) do so because of the workload's coefficient set and are not
+counted.
+
+=================================  =========  ==========  ====================================
+Group                              Registers  Power (mW)  Why they hold at full load
+=================================  =========  ==========  ====================================
+Lane-pair and select copies        462        2.545       their sources change only while the
+(settings unit)                                           data path clock is stopped
+Capture read path (ring unit)      335        1.814       no read is allowed in Run or Drain
+Register file (``u_core_regs``)    73         0.396       loaded only by an APB access
+=================================  =========  ==========  ====================================
+
+12.2 Clock gates added
+----------------------
+
+The version adds 66 clock gates below the three root gates of section 4.1,
+each the clock gate wrapper with ``scan_en`` as its test enable. The table
+below lists them. Every enable is decoded from registers and from no port.
+
+====================================  =====  =====================  =====================================
+Gates                                 Count  Clock in               Open at
+====================================  =====  =====================  =====================================
+``u_settings.g_pair[j].g_group[g]``   56     data path gate         the start edge (``start``)
+``u_settings.u_loop_gate``,           4      data path gate         the start edge (``start``)
+``u_broadcast_gate``,
+``u_hold_gate``, ``u_mode_gate``
+``u_ring.u_read_gate``                1      ring gate              ``capture_busy | response_held``
+``u_core_regs.u_rdata_gate``          1      ``clk_core``           the edge that ends an access
+``u_core_regs.u_select_gate``,        4      ``clk_core``           the accepted write of that register
+``u_count_gate``, ``u_hold_gate``,
+``u_mode_gate``
+====================================  =====  =====================  =====================================
+
+Loads and settings writes are refused from a start until the drain ends,
+and the data path clock runs only from the start edge to the end of the
+drain. A settings copy can therefore differ from its source only at the
+start edge, which is the one edge at which it is clocked. Each lane pair's
+109 copy bits are clocked in 14 groups of at most eight, so that each gate
+drives no more registers than a leaf buffer of the tree and adds no level
+to it.
+
+The read gate clocks ``lane_word``, the read valids, the response queue
+and the skid buffer. The pair selects and the ``cap_rsp_valid`` and
+``cap_rsp_data`` register stay on the ring clock, because they follow
+``cap_req_addr`` at every ring edge and ``cap_rsp_data`` shows them while
+``cap_rsp_valid`` is low.
+
+The ports behave as in release 1.1, cycle for cycle, including the value
+of ``cap_rsp_data`` while ``cap_rsp_valid`` is 0. The version is judged at
+8 ns by the locked testbench of release 1.1, unchanged, with its arming
+runs, the gate rules and the SRAM enable rules. The new gates have rules
+of their own (``tb/README.rst``, section 12).
+
+12.3 Candidates and what the trials decided
+-------------------------------------------
+
+Each candidate was built from RTL to the clock-tree stage in a build of
+its own and measured against a reference built the same way from release
+1.1's RTL and settings (run 30). A candidate that saves less than 1% of
+the reference's standard-cell power is dropped. The table below gives the
+result.
+
+==============================  ===============  =========================================
+Candidate                       Saving           Decision
+==============================  ===============  =========================================
+Lane-pair copy gates            2.24 mW (9.3%)   kept
+Capture read path gate          1.98 mW (8.2%)   kept
+Register file gates             0.93 mW (3.9%)   kept
+Clock tree built for power      0.04 mW (0.2%)   dropped
+Sizing recovery after routing   0.02 mW (0.1%)   dropped
+==============================  ===============  =========================================
+
+The tree keeps the base revision's settings (cluster size 8, the kit's
+fanout limit, and a skew bound of 0.15 ns). Its trunk of ``clk_apb``
+holds two buffers of drive 2 between the port and the tree, which bring
+the arrival at the APB registers back to release 1.1's (section 12.4).
+
+12.4 Targets
+------------
+
+Every target of the requirements, section 3, holds for the version as for
+the base revision at 125 MHz (section 11.4 lists them). Power is not
+bought with margin. No class's worst setup slack after routing at the
+slow corner may end below the smaller of its release 1.1 figure and
+0.4 ns, the trigger-event and ADC classes keep 1.5 ns and 1.0 ns for the
+pin move of the ECO revision, the port registers stay within 300 ps of
+their mean, and the hold buffers on the ADC inputs and the SRAM inputs
+stay. The goal on full-load power joins the limits after the routed
+savings of run 30.

@@ -18,13 +18,70 @@ RTL through the whole flow in the base revision's die and pins. Release
 1.3 adds the grade in the ECO revision's pinout, `puppis_trig_150_eco`,
 by the ECO revision's pin move on the grade's routed database. Release
 1.4 adds the compact derivative `puppis_trig_compact`, which keeps the
-capture ring in two SRAMs instead of eight on a die 16% smaller.
+capture ring in two SRAMs instead of eight on a die 16% smaller. Release
+1.5 is to add `puppis_trig_lp`, the base revision with release 1.1's
+function at lower full-load power, as a drop-in for its slot. Its first
+part, the power analysis, the trials and the routed version, is done.
 
 <img src="runs/26_compact_route.png" alt="Routed compact derivative, run 26" width="420">
 <img src="runs/21_grade_eco_route.png" alt="Routed 150 MHz grade in the ECO pinout, run 21" width="420">
 <img src="runs/11_arming_cells.png" alt="Cells added by the arming ECO, run 11" width="340">
 
 ## Status
+
+Release 1.5, first part, is commit c393d0c (figures of run 30, in
+`runs/30_power_recovery.rst`). Release 1.1's base revision takes 48.15 mW
+in its sign-off's power check, 24.64 mW of it in standard cells, and 1,238
+of its 2,663 register clock pins are clocked at every edge of the
+full-load window while their D input holds: the settings unit's 462
+lane-pair copies, the capture read path's 335 registers and the register
+file's 73 among them (`make lp-split`). Each candidate was built from RTL
+to the clock-tree stage in a build of its own against a reference built
+the same way from release 1.1 (`make lp-table`). Gating the lane-pair
+copies saved 9.3%, gating the capture read path 8.2% and gating the
+register file 3.9% of the reference's standard-cell power, and all three
+were kept. The clock tree built for power saved 0.2% and sizing recovery
+after routing 0.05%, so both were dropped. The three kept changes, routed
+together with a trunk delay on `clk_apb`, take 19.11 mW of standard-cell
+power and 42.61 mW in all in the sign-off's power check, 22.5% and 11.5%
+under release 1.1 (`make lp-route`). Every path class keeps its floor,
+hold is met at both corners, the idle ratio is 7.5%, and the mean clock
+arrival of both clocks is within 24 ps of release 1.1's at the three
+corners.
+
+| Routed version (run 30, c393d0c) | Release 1.1 | `puppis_trig_lp` |
+|---|---|---|
+| Standard-cell power at full load (sign-off) | 24.638 mW | 19.105 mW (-22.5%) |
+| Total power at full load (sign-off) | 48.146 mW | 42.613 mW (-11.5%) |
+| Clock, sequential, combinational groups | 5.494, 13.878, 5.266 mW | 4.505, 9.341, 5.260 mW |
+| Idle over full load (standard cells) | 8.2% | 7.5% |
+| Worst setup, func, slow (sign-off) | +0.867 ns | +0.539 ns (floor 0.4 ns) |
+| Trigger-event and ADC classes, slow (flow) | +3.572, +2.597 ns | +3.568, +2.478 ns (floors 1.5, 1.0 ns) |
+| Worst hold, fast (sign-off) | +0.048 ns | +0.062 ns |
+| `clk_core` arrival, slow, typical, fast | 1.671, 1.091, 0.757 ns | 1.694, 1.101, 0.764 ns |
+| `clk_apb` arrival, slow, typical, fast | 0.872, 0.550, 0.371 ns | 0.854, 0.541, 0.369 ns |
+| Port-register spread around the mean | 0.061 ns | 0.056 ns |
+| Clock gates | 3 | 69 |
+
+The version's RTL (`lp/rtl` over release 1.1's copy) passes release 1.1's
+twelve locked testbench runs, and its 66 new gates pass their rules in all
+twelve with five bad cases refused (`make lp-gates-ci`,
+`tb/README.rst` section 12). The specification gives the version in
+section 12, and the design review findings G1 to G6 in section 9. Still
+open for release 1.5: the power goal in the lock, the whole sign-off of
+the version, its hand-off views and integration notes, which follow in the
+second part. Only the sign-off's power and timing checks ran on the
+version. The seven released configurations rebuild to release 1.4's 186
+files at c393d0c (run 30, section 6). The new gate rules run on the RTL only, count the
+register-file gates' openings per APB access rather than their edge, and
+their two register-file bad cases are seen at the ports too. The sign-off
+times the version's worst setup path, the register file's read data,
+0.59 ns worse than the flow's extraction, because a cell of the smallest
+drive on a long net meets the sign-off's larger capacitance at the slow
+corner (run 30, section 5.2). The duplicate finder lists the version's
+five own units, which repeat release 1.1's outside their changes by
+design, and the rerouting step of `lp/recover.tcl`, which repeats that of
+the ECO scripts, whose content the releases keep unchanged.
 
 Release 1.4 is commit ee427d9, tagged v1.4. From a clean checkout of
 that commit with an empty `HOME`, `make signoff SIGNOFF_FLAGS=--release`
@@ -390,6 +447,11 @@ with its floorplan and scan check and its bad case, the equivalence check
 and the early sign-off run on the placed DEF (`make compact-ci`), and the
 SRAM enable rules on its twelve runs with their bad case, mutant 18
 (`make compact-sram-enables`, `make compact-sram-enables-bad`).
+For the low-power version it runs the source check against release 1.1,
+the check that the trial patches give the version's own units, the lock of
+its limits, each with its bad case (`make lp-ci`), and the rules of its 66
+new clock gates on the twelve runs of its RTL with five bad cases (`make
+lp-gates-ci`).
 
 `make signoff` builds all seven configurations from a clean checkout to GDS
 and to the hand-off views, runs the whole sign-off of each, and then the scan
@@ -429,6 +491,11 @@ runs release 1.1's testbench on the grade's RTL at 8.0 and 6.666 ns for
 at seeds 1 and 2 at every period from 5 to 10 ns in steps of 0.05 ns and
 eight more and writes the summary `runs/period_sweep.rst` (`tb/README.rst`,
 section 9).
+`make lp-split` splits release 1.1's power report after `make signoff`,
+`make lp-table` builds the reference and the trials of the low-power
+version to the clock-tree stage and tables them, `make lp-route` routes the
+version and runs the sign-off's power and timing checks on it, and `make
+lp-recover` tries sizing recovery on it (run 30).
 `build/` must be a link
 to a folder outside the checkout, for example
 `ln -s /var/cache/puppis/build build`.
@@ -455,8 +522,9 @@ beyond the sign-off's own timing of the whole layout.
 | `grade/` | 150 MHz grade: its own loader, constraints by mode, settings, design file, make rules and checks |
 | `grade/eco/` | the grade's ECO revision: constraints by mode, settings, repair rule, constraint check, make rules |
 | `compact/` | compact derivative: its ring unit, floorplan, settings, design file, make rules and checks |
+| `lp/` | low-power version: its own units, trial patches and settings, measurement and recovery scripts, make rules |
 | `tools/` | tool layer: make includes, synthesis, hooks, equivalence |
-| `scripts/` | floorplan, clock network and model checks, netlist checks, idle power |
+| `scripts/` | floorplan, clock network and model checks, netlist checks, idle power, power split |
 | `signoff/` | sign-off configurations of the seven configurations, the specification's limits, feed points |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table, run records, sign-off figures and layout pictures |
