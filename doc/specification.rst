@@ -1238,9 +1238,9 @@ of their own (``tb/README.rst``, section 12).
 
 Each candidate was built from RTL to the clock-tree stage in a build of
 its own and measured against a reference built the same way from release
-1.1's RTL and settings (run 30). A candidate that saves less than 1% of
-the reference's standard-cell power is dropped. The table below gives the
-result.
+1.1's RTL and settings (run 30). Sizing recovery was judged on the routed
+version instead. A candidate that saves less than 1% of the reference's
+standard-cell power is dropped. The table below gives the result.
 
 ==============================  ===============  =========================================
 Candidate                       Saving           Decision
@@ -1249,7 +1249,7 @@ Lane-pair copy gates            2.24 mW (9.3%)   kept
 Capture read path gate          1.98 mW (8.2%)   kept
 Register file gates             0.93 mW (3.9%)   kept
 Clock tree built for power      0.04 mW (0.2%)   dropped
-Sizing recovery after routing   0.02 mW (0.1%)   dropped
+Sizing recovery after routing   0.01 mW (0.05%)  dropped
 ==============================  ===============  =========================================
 
 The tree keeps the base revision's settings (cluster size 8, the kit's

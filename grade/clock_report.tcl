@@ -142,8 +142,11 @@ foreach sram $srams {
 }
 
 set branches [list "clk_core, ungated" [get_full_name [get_nets -of_objects [get_ports clk_core]]]]
+# Gates that the settings add below the root gates are branches of their
+# own, and the branches above them stop at them.
 foreach gate [lsort [lmap cell [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] { get_full_name $cell }]] {
-    lappend branches "gate $gate" [get_full_name [get_nets -of_objects [get_pins $gate/GCLK]]]
+    set kind [expr {$gate in $added_clock_gates ? "added gate" : "gate"}]
+    lappend branches "$kind $gate" [get_full_name [get_nets -of_objects [get_pins $gate/GCLK]]]
 }
 lappend branches "clk_apb, through the test multiplexer" [get_full_name [get_nets -of_objects [get_ports clk_apb]]]
 

@@ -15,7 +15,7 @@ LP_TYPICAL_LIBS = $(call view,lib,sg13g2_stdcell_typ_1p20V_25C.lib) \
                   $(foreach sram,$(SRAMS),$(call view,lib,$(sram)_typ_1p20V_25C.lib))
 
 .PHONY: lp-src lp-sources-check lp-sources-check-bad lp-trials-check lp-trials-check-bad \
-        lp-trials lp-table lp-route lp-idle-power lp-recover lp-split lp-split-bad lp-split-route lp-split-recover \
+        lp-trials lp-table lp-route lp-clock-report lp-idle-power lp-recover lp-split lp-split-bad lp-split-route lp-split-recover \
         lp-signoff-lock lp-ci
 
 # ----------------------------------------------------------------------------
@@ -229,6 +229,13 @@ $(LP_SIGNOFF).recover/report.json: $(LP_RECOVER_OUT)/final.def $(LP_RECOVER_OUT)
 	@test -f $@ || { echo "no sign-off report in $(@D)"; false; }
 
 lp-route: $(lp_OUT)/final.png $(LP_SIGNOFF).route/report.json
+
+# SRAM leads and every gated branch, the 66 added gates among them
+$(lp_OUT)/checks/clock_network.rpt: $(lp_OUT)/7_route.odb grade/clock_report.tcl $(lp_SETUP)
+	@mkdir -p $(@D)
+	CLOCK_STAGE=7_route CLOCK_REPORT=$(abspath $@) $(call lp_RUN,grade/clock_report.tcl,$(@:.rpt=.log))
+
+lp-clock-report: $(lp_OUT)/checks/clock_network.rpt
 
 # Idle against full load on the routed version's sign-off netlist and
 # parasitics, with release 1.1's patched testbench

@@ -406,7 +406,10 @@ clk_apb     fast        0.371                  0.369                  -0.002
 
 Every arrival is within 50 ps of release 1.1's. The port registers of
 ``clk_core`` lie within 0.056 ns of their mean (0.061 ns in release 1.1),
-and the clock skew is 0.088 ns (0.093 ns).
+and the clock skew is 0.088 ns (0.093 ns). The clock-network report
+(``make lp-clock-report``, with the flow's extraction) reads the 66 added
+gates from the settings and gives each its own branch. The ring read keeps
++1.317 ns against its floor of 0.4 ns at the slow corner.
 
 6. Released configurations
 ==========================
