@@ -15,7 +15,7 @@ LP_TYPICAL_LIBS = $(call view,lib,sg13g2_stdcell_typ_1p20V_25C.lib) \
                   $(foreach sram,$(SRAMS),$(call view,lib,$(sram)_typ_1p20V_25C.lib))
 
 .PHONY: lp-src lp-sources-check lp-sources-check-bad lp-trials-check lp-trials-check-bad \
-        lp-trials lp-table lp-route lp-clock-report lp-idle-power lp-recover lp-split lp-split-bad lp-split-route lp-split-recover \
+        lp-trials lp-ref lp-copies lp-read lp-regs lp-tree lp-table lp-route lp-clock-report lp-idle-power lp-recover lp-split lp-split-bad lp-split-route lp-split-recover \
         lp-signoff-lock lp-ci
 
 # ----------------------------------------------------------------------------
@@ -156,6 +156,9 @@ LP_SRC := $(lp_OUT)/src
 LP_RTL := $(lp_RTL)
 
 lp-trials: $(foreach trial,$(LP_TRIALS),$(BUILD)/$(DESIGN)_$(trial)/trial_5_cts.json)
+
+# One target for each trial and the reference
+lp-ref lp-copies lp-read lp-regs lp-tree: lp-%: $(BUILD)/$(DESIGN)_lp_%/trial_5_cts.json
 
 lp-table: lp-trials lp/trial_table.py
 	$(PYTHON) lp/trial_table.py --reference $(BUILD)/$(DESIGN)_lp_ref/trial_5_cts.json \

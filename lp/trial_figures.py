@@ -31,13 +31,13 @@ def read_power(path):
     return power
 
 
-def read_section(lines, title):
-    """Rows of one table of a report, from its title to the next blank line
-    or title."""
+def read_section(lines, title, header=True):
+    """Rows of one table of a report, from its title (and header line) to
+    the next blank line or title."""
     for index, line in enumerate(lines):
         if line.strip() == title:
             rows = []
-            for row in lines[index + 2:]:
+            for row in lines[index + (2 if header else 1):]:
                 if not row.startswith("  "):
                     break
                 rows.append(row.split())
@@ -68,7 +68,9 @@ def read_measure(path):
         arrivals[f"{row[0]} {row[1]}"] = float(row[3])
     for row in read_section(lines, "Port registers around their mean arrival (ns)"):
         spread[f"{row[0]} {row[1]}"] = float(row[6])
-    counts = {row[0]: int(row[1]) for row in read_section(lines, "Counts")}
+    counts = {row[0]: int(row[1]) for row in read_section(lines, "Counts", header=False)}
+    if "cells" not in counts:
+        fail(f"{path}: no cell count")
     for clock in ("clk_core", "clk_apb"):
         for corner in ("slow", "typical", "fast"):
             if f"{clock} {corner}" not in arrivals or f"{clock} {corner}" not in spread:

@@ -19,7 +19,7 @@ with ``lp/rtl`` laid over it, and each trial is one patch or one settings
 file over release 1.1 (``lp/trials``). The commands were::
 
     make lp-split lp-split-bad            # release 1.1's split from its sign-off run
-    make -j6 lp-table                     # reference and trials to the clock-tree stage
+    make -j6 lp-table                     # lp-ref, lp-copies, lp-read, lp-regs, lp-tree and the version
     make lp-route lp-idle-power lp-split-route
     make lp-recover                       # sizing recovery on the routed version
     make lp-ci lp-gates-ci
@@ -86,11 +86,35 @@ Unit                          Registers  mW      Logic cells  mW      Share
 ``u_datapath.u_edge_qual``    45         0.246   142          0.000   1.0%
 ============================  =========  ======  ===========  ======  ==========
 
-The 20 nets with the most switching power are all clock-tree nets below
-the data path gate (``_00229_``) and one below the ring gate, from
-0.040 mW (``clknet_2_0_0__00229_``, an ``inv_16`` driving five cells)
-down to 0.023 mW, each toggling at 125 MHz. The full list is in
-``build/puppis_trig_lp/split_release_1_1.rpt``.
+The 20 nets with the most switching power are all clock-tree nets, each
+toggling at 125 MHz: 18 below the data path gate (``_00229_``), one below
+the ring gate (``_00228_``) and one on the ungated trunk. The table below
+lists them.
+
+==========================  =======  ======  =======
+Net                         Driver   Sinks   mW
+==========================  =======  ======  =======
+clknet_2_0_0__00229_        inv_16   5       0.0404
+clknet_4_5_0__00229_        inv_16   3       0.0308
+clknet_5_22__f__00229_      buf_8    7       0.0299
+clknet_5_29__f__00229_      buf_8    7       0.0295
+clknet_5_28__f__00229_      buf_8    7       0.0293
+clknet_5_14__f__00229_      buf_16   7       0.0292
+clknet_5_33__f__00229_      buf_8    7       0.0274
+clknet_5_20__f__00229_      buf_8    7       0.0265
+clknet_4_4_0__00229_        inv_16   7       0.0261
+clknet_4_2_0__00229_        inv_16   6       0.0258
+clknet_5_30__f__00229_      buf_8    7       0.0258
+clknet_5_0_0__00228_        buf_16   3       0.0255
+clknet_3_1_0__00229_        buf_16   2       0.0247
+clknet_5_17__f__00229_      buf_8    7       0.0247
+clknet_5_27__f__00229_      buf_8    7       0.0245
+clknet_5_21__f__00229_      buf_8    7       0.0241
+clknet_5_32__f__00229_      buf_8    7       0.0235
+clknet_2_0__f_clk_core      inv_16   1       0.0228
+clknet_5_25__f__00229_      buf_8    7       0.0227
+clknet_5_35__f__00229_      buf_8    6       0.0226
+==========================  =======  ======  =======
 
 2.1 Register clock pins
 -----------------------
@@ -199,35 +223,50 @@ the registers below them fall silent.
 
 The worst setup slack of the classes at the slow corner, and the worst
 hold at the fast corner, are the following (ns). Every class of every
-trial keeps positive setup and hold.
+trial keeps positive setup and hold. Crossings and the reset release are
+timed for setup only.
 
 =====================  ==============  ==============  ==============  ==============  ==============  ==============
 Class                  lp_ref          lp_copies       lp_read         lp_regs         lp_tree         lp
 =====================  ==============  ==============  ==============  ==============  ==============  ==============
 ADC port               +2.611/+0.140   +2.553/+0.101   +2.961/+0.099   +2.894/+0.098   +2.578/+0.114   +1.996/+0.114
-trigger-event port     +3.194/+0.182   +3.234/+0.252   +3.197/+0.243   +3.209/+0.286   +3.304/+0.269   +3.241/+0.240
+APB port in            +9.967/+0.107   +9.925/+0.118   +9.969/+0.113   +10.025/+0.102  +9.910/+0.131   +9.926/+0.109
+APB port out           +9.550/+0.235   +9.562/+0.269   +9.650/+0.236   +9.750/+0.225   +9.561/+0.234   +9.630/+0.239
 FIR edge 1             +0.763/+0.147   +1.029/+0.149   +1.299/+0.144   +1.200/+0.115   +0.755/+0.122   +0.580/+0.130
 FIR edge 2             +0.606/+0.135   +0.912/+0.163   +0.989/+0.153   +0.878/+0.123   +0.585/+0.124   +0.770/+0.166
+FIR edge 3             +2.705/+0.143   +2.182/+0.109   +2.751/+0.164   +2.259/+0.123   +2.671/+0.155   +1.443/+0.125
+baseline broadcast     +3.599/+0.103   +3.417/+0.125   +3.415/+0.183   +3.457/+0.144   +3.573/+0.139   +3.366/+0.137
+baseline loop          +1.002/+0.174   +1.340/+0.120   +1.213/+0.171   +1.223/+0.102   +0.969/+0.151   +1.068/+0.110
+capture port in        +1.719/+0.142   +1.734/+0.102   +1.852/+0.100   +1.897/+0.123   +1.675/+0.110   +1.632/+0.102
+capture port out       +2.860/+0.070   +2.744/+0.124   +2.866/+0.121   +2.940/+0.104   +2.874/+0.110   +2.764/+0.100
+coefficient SRAM read  +0.918/+2.023   +0.971/+2.065   +0.936/+2.006   +0.998/+2.064   +0.892/+2.021   +1.018/+2.006
 comparators            +0.595/+0.134   +1.224/+0.104   +1.143/+0.106   +0.962/+0.107   +0.593/+0.129   +0.742/+0.109
 control and settings   +1.358/+0.101   +1.631/+0.101   +1.055/+0.102   +1.865/+0.103   +1.367/+0.100   +0.626/+0.100
-coefficient SRAM read  +0.918/+2.023   +0.971/+2.065   +0.936/+2.006   +0.998/+2.064   +0.892/+2.021   +1.018/+2.006
+crossings              +1.849/ -       +1.932/ -       +1.583/ -       +1.924/ -       +1.843/ -       +0.980/ -
+into the SRAMs         +2.650/+0.210   +2.417/+0.130   +2.470/+0.176   +2.085/+0.197   +2.664/+0.189   +2.822/+0.201
+lane sum               +2.034/+0.130   +1.774/+0.132   +1.886/+0.158   +1.653/+0.104   +2.013/+0.146   +1.972/+0.105
+offset SRAM read       +1.004/+1.952   +1.125/+1.987   +1.167/+1.950   +1.133/+1.997   +0.987/+1.969   +1.148/+1.958
+qualifier              +4.599/+0.122   +3.955/+0.109   +3.873/+0.171   +3.444/+0.118   +4.591/+0.122   +3.572/+0.120
+reset release          +6.177/ -       +6.275/ -       +6.316/ -       +6.614/ -       +6.176/ -       +6.382/ -
 ring read              +1.173/+1.909   +1.151/+1.941   +1.137/+1.885   +1.146/+1.910   +1.144/+1.923   +1.317/+1.881
+test ports             +1.955/+0.227   +2.055/+0.295   +2.037/+0.235   +2.541/+0.259   +2.033/+0.296   +2.476/+0.315
+trigger-event port     +3.194/+0.182   +3.234/+0.252   +3.197/+0.243   +3.209/+0.286   +3.304/+0.269   +3.241/+0.240
 =====================  ==============  ==============  ==============  ==============  ==============  ==============
 
 The mean register clock arrival (slow, typical and fast corners, as the
 change against the reference for the trials), the largest
 port-register spread around its mean, and the counts are the following.
 
-============  ==========================  ==========================  ======  =====  =====  ====  =====
-Build         clk_core (ns)               clk_apb (ns)                Spread  Gates  Tree   Hold  Regs
-============  ==========================  ==========================  ======  =====  =====  ====  =====
-lp_ref        1.778 / 1.201 / 0.869       0.762 / 0.488 / 0.330       0.046   3      545    85    2,663
-lp_copies     +0.034 / +0.032 / +0.032    -0.055 / -0.030 / -0.015    0.041   63     600    69    2,663
-lp_read       -0.016 / -0.001 / +0.005    -0.058 / -0.038 / -0.026    0.040   4      498    100   2,663
-lp_regs       -0.051 / -0.010 / +0.008    -0.176 / -0.114 / -0.080    0.072   8      487    136   2,663
-lp_tree       +0.202 / +0.110 / +0.053    -0.070 / -0.048 / -0.033    0.042   3      601    79    2,663
-lp            -0.082 / -0.050 / -0.034    +0.114 / +0.074 / +0.055    0.036   69     571    71    2,663
-============  ==========================  ==========================  ======  =====  =====  ====  =====
+============  ==========================  ==========================  ======  =====  =====  ====  =====  ======
+Build         clk_core (ns)               clk_apb (ns)                Spread  Gates  Tree   Hold  Regs   Cells
+============  ==========================  ==========================  ======  =====  =====  ====  =====  ======
+lp_ref        1.778 / 1.201 / 0.869       0.762 / 0.488 / 0.330       0.046   3      545    85    2,663  27,624
+lp_copies     +0.034 / +0.032 / +0.032    -0.055 / -0.030 / -0.015    0.041   63     600    69    2,663  27,615
+lp_read       -0.016 / -0.001 / +0.005    -0.058 / -0.038 / -0.026    0.040   4      498    100   2,663  27,696
+lp_regs       -0.051 / -0.010 / +0.008    -0.176 / -0.114 / -0.080    0.072   8      487    136   2,663  27,438
+lp_tree       +0.202 / +0.110 / +0.053    -0.070 / -0.048 / -0.033    0.042   3      601    79    2,663  27,674
+lp            -0.082 / -0.050 / -0.034    +0.114 / +0.074 / +0.055    0.036   69     571    71    2,663  27,689
+============  ==========================  ==========================  ======  =====  =====  ====  =====  ======
 
 A first form of the copy trial had six gates of up to 109 registers. The
 tree below each gate added two levels, and the clock-tree stage delayed
