@@ -216,7 +216,7 @@ boilerplate.
 The table lists every target of the requirements' section 3 for the
 compact derivative, `puppis_trig_compact`, and its own targets, beside the
 base revision of release 1.1 (`puppis_trig_arming`, run 12 at commit
-32ddb21) where the issue asks for the comparison. The derivative's
+32ddb21) for comparison. The derivative's
 figures come from the sign-off command's run 28 with `--release` at
 commit 31fc64a, on the layout of run 26 at commit b97e8d0, or from the own
 check or run named. Run 29 at commit ee427d9 (release 1.4) gave the same
