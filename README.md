@@ -29,8 +29,8 @@ part, the power analysis, the trials and the routed version, is done.
 
 ## Status
 
-Release 1.5, first part, is commit c393d0c (figures of run 30, in
-`runs/30_power_recovery.rst`). Release 1.1's base revision takes 48.15 mW
+The figures of release 1.5's first part come from commit c393d0c (run
+30, in `runs/30_power_recovery.rst`). Release 1.1's base revision takes 48.15 mW
 in its sign-off's power check, 24.64 mW of it in standard cells, and 1,238
 of its 2,663 register clock pins are clocked at every edge of the
 full-load window while their D input holds: the settings unit's 462
@@ -72,9 +72,10 @@ open for release 1.5: the power goal in the lock, the whole sign-off of
 the version, its hand-off views and integration notes, which follow in the
 second part. Only the sign-off's power and timing checks ran on the
 version. The seven released configurations rebuild to release 1.4's 186
-files at c393d0c (run 30, section 6). The new gate rules run on the RTL only, count the
-register-file gates' openings per APB access rather than their edge, and
-their two register-file bad cases are seen at the ports too. The sign-off
+files at c393d0c (run 30, section 6). The new gate rules run on the RTL
+only, count the register-file gates' openings per APB access rather than
+their edge, and their two register-file bad cases are seen at the ports
+too. The sign-off
 times the version's worst setup path, the register file's read data,
 0.59 ns worse than the flow's extraction, because a cell of the smallest
 drive on a long net meets the sign-off's larger capacitance at the slow
