@@ -1,6 +1,6 @@
 # Puppis-TRIG low-power version of the base revision with pre-trigger
-# arming: the specification's limits of the base revision in its die.
-# The goal on full-load power joins these limits after the power analysis.
+# arming: the specification's limits of the base revision in its die,
+# and its goal on full-load power.
 kind = "block"
 kit = "ihp-sg13g2"
 cells = 62000                     # ceiling, twice the planned 31,000 cells
@@ -80,3 +80,11 @@ max = 10
 figure = "die_area_um2"
 min = 1936000
 max = 2010000
+
+# Full-load standard-cell power (workload, typical corner, extracted
+# parasitics): the total less the SRAMs, at least 20% below release 1.1's
+# 24.64 mW, which leaves 0.6 mW over the routed version's 19.11 mW
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 19.7
