@@ -14,6 +14,6 @@ proc build_clock_tree {cluster_size max_skew {options {}}} {
 
 # Design repair that also buffers nets of inputs held by case analysis,
 # such as the scan enable.
-proc repair_design_with_case_ports {} {
-    repair_design -case_ports
+proc repair_design_with_case_ports {{options {}}} {
+    repair_design -case_ports {*}$options
 }
