@@ -5,8 +5,9 @@
 source [file join [file dirname [info script]] ../flow/puppis_trig/setup.tcl]
 
 set stage  $::env(CLASS_STAGE)
-set report classes_$stage.rpt
-set paths_report classes_${stage}_paths.rpt
+set name   classes_$stage[expr {[info exists ::env(CLASS_PARASITICS)] ? "_signoff" : ""}]
+set report $name.rpt
+set paths_report ${name}_paths.rpt
 
 # Before the tree the SRAM leads are ideal latency, after it they are built.
 if {$stage ni {3_global 4_place}} {
@@ -16,9 +17,16 @@ if {$stage ni {3_global 4_place}} {
 load_stage $stage
 read_scenes
 set_wire_values
-if {$stage in {7_route 7_eco 7_recover arming_route}} {
+scale_wire_values
+if {[info exists ::env(CLASS_PARASITICS)]} {
+    set parasitics "sign-off parasitics"
+    foreach scene [scene_names] {
+        set corner [expr {[string match *_slow $scene] ? "slow_1p08V_125C" : "fast_1p32V_m40C"}]
+        read_spef -corner $scene $::env(CLASS_PARASITICS)/$corner.spef
+    }
+} elseif {$stage in {7_route 7_eco 7_recover arming_route}} {
     set parasitics "extracted parasitics"
-    extract_parasitics -ext_model_file $extraction_rules -for_timing
+    extract_for_timing
 } else {
     set parasitics "placement parasitics"
     estimate_parasitics -placement

@@ -12,8 +12,9 @@ set ::clock_tree_built 1
 load_stage $stage
 read_scenes
 set_wire_values
+scale_wire_values
 if {[file exists $build/$stage.def] && $stage in {7_route 7_eco eco_route}} {
-    extract_parasitics -ext_model_file $extraction_rules -for_timing
+    extract_for_timing
 } else {
     estimate_parasitics -placement
 }

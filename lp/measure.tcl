@@ -24,10 +24,11 @@ define_scene func_typical -mode func -liberty $typical_libs
 define_scene func_fast    -mode func -liberty $fast_libs
 read_constraints func
 set_wire_values
+scale_wire_values
 
 if {$stage in {7_route 7_recover}} {
     set parasitics "flow extraction"
-    extract_parasitics -ext_model_file $extraction_rules -for_timing
+    extract_for_timing
 } else {
     set parasitics "placement estimate"
     estimate_parasitics -placement

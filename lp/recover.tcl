@@ -9,6 +9,7 @@ read_libraries
 read_db $::env(RECOVER_FROM)
 read_scenes
 set_wire_values
+scale_wire_values
 file delete $reports/7_recover.rpt $reports/cells_resized.rpt
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -18,7 +19,7 @@ foreach {layer share} $layer_adjustments {
 
 set block [ord::get_db_block]
 
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_for_timing
 report_scenes 7_recover.rpt "Routed, before recovery"
 
 proc cell_masters {} {
@@ -122,7 +123,7 @@ check_placement
 check_supplies
 
 save_stage 7_recover def
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_for_timing
 report_scenes 7_recover.rpt "Recovered, routed and extracted"
 write_report 7_recover.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 write_report 7_recover.rpt {report_design_area}

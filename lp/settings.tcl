@@ -11,6 +11,15 @@ source $trial_dir/read.tcl
 source $trial_dir/regs.tcl
 
 # ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# Design repair keeps 60% of the kit's 2.5 ns slew limit in hand, so that no
+# net is slower than 1.0 ns at the slow corner. The limit alone let a
+# minimum-size a22oi drive 0.6 mm of register-file read wire at 1.28 ns, on
+# the worst setup path of run 30.
+set design_repair_options {-slew_margin 60}
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 # Routed with the three gating trials, the version's clk_apb registers see
@@ -19,3 +28,12 @@ source $trial_dir/regs.tcl
 # within 21 ps. Two buffers of drive 2 on the trunk of clk_apb, about 0.1 ns
 # each at the slow corner, bring it back within 50 ps at all three corners.
 set trunk_delays {clk_apb sg13g2_buf_2 2}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# Sign-off's extraction scales every capacitance by 1.12 at the slow corner
+# and by 0.88 at the fast one, and takes 20 ohms a cut from the technology
+# LEF. The stages' estimates and extraction follow it, which run 30's flow
+# timing did not (0.59 ns apart on its worst path).
+set corner_capacitance {slow 1.12 typical 1.00 fast 0.88}

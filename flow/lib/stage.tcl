@@ -6,6 +6,7 @@ proc read_libraries {} {
     foreach lef [concat [list $::tech_lef] $::cell_lefs] {
         read_lef $lef
     }
+    keep_lef_layers
     foreach lib $::slow_libs {
         read_liberty $lib
     }
@@ -22,8 +23,113 @@ proc load_stage {name} {
     read_db $::build/$name.odb
 }
 
+# The wire settings of the stages change the layers' resistance and
+# capacitance in the database, so the technology LEF's values are kept
+# before a database is read.
+proc keep_lef_layers {} {
+    set ::lef_layers {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        dict set ::lef_layers [$layer getName] [layer_values $layer]
+    }
+}
+
+proc layer_values {layer} {
+    list [$layer getResistance] [$layer getCapacitance] [$layer getEdgeCapacitance]
+}
+
+proc set_layer_values {layer values} {
+    lassign $values resistance capacitance edge
+    $layer setResistance $resistance
+    $layer setCapacitance $capacitance
+    $layer setEdgeCapacitance $edge
+}
+
+# Capacitance factor of a scene's corner. Before the scenes are defined the
+# default scene holds the slow libraries alone.
+proc scene_capacitance {scene} {
+    if {$scene eq "default"} {
+        return [dict get $::corner_capacitance slow]
+    }
+    if {![regexp {_(slow|typical|fast)$} $scene -> corner]} {
+        error "scene $scene names no corner"
+    }
+    return [dict get $::corner_capacitance $corner]
+}
+
 proc set_wire_values {} {
     source $::platform/setRC.tcl
+}
+
+# The platform's values again, scene by scene, with each capacitance scaled
+# for the scene's corner. The tree builder keeps the platform's values.
+proc scale_wire_values {} {
+    if {![dict size $::corner_capacitance]} {
+        return
+    }
+    set calls {}
+    set channel [open $::platform/setRC.tcl]
+    foreach line [split [read $channel] "\n"] {
+        set words [string trim $line]
+        if {[lindex $words 0] in {set_layer_rc set_wire_rc} && "-capacitance" in $words} {
+            lappend calls $words
+        }
+    }
+    close $channel
+    foreach scene [get_scenes *] {
+        set name [get_name $scene]
+        set factor [scene_capacitance $name]
+        foreach call $calls {
+            set at [expr {[lsearch -exact $call -capacitance] + 1}]
+            set scaled [lreplace $call $at $at [expr {[lindex $call $at] * $factor}]]
+            {*}$scaled -corner $name
+        }
+    }
+}
+
+# Parasitics of the routed layout for the timer. With corner factors set,
+# the extraction sees the technology LEF's layers and each scene reads the
+# result with its corner's capacitance factor in the SPEF's unit, as
+# sign-off's extraction does.
+proc extract_for_timing {} {
+    if {![dict size $::corner_capacitance]} {
+        extract_parasitics -ext_model_file $::extraction_rules -for_timing
+        return
+    }
+
+    set tech [ord::get_db_tech]
+    set stage_layers {}
+    dict for {name values} $::lef_layers {
+        set layer [$tech findLayer $name]
+        dict set stage_layers $name [layer_values $layer]
+        set_layer_values $layer $values
+    }
+    extract_parasitics -ext_model_file $::extraction_rules
+    set nominal $::build/extracted_nominal.spef
+    write_spef $nominal
+    dict for {name values} $stage_layers {
+        set_layer_values [$tech findLayer $name] $values
+    }
+
+    set channel [open $nominal]
+    set text [read $channel]
+    close $channel
+    set written [list $nominal]
+    foreach scene [get_scenes *] {
+        set name [get_name $scene]
+        set factor [format %g [scene_capacitance $name]]
+        set spef $::build/extracted_x$factor.spef
+        if {$spef ni $written} {
+            if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $factor PF" scaled]} {
+                error "$nominal has no capacitance unit of 1 PF"
+            }
+            set channel [open $spef w]
+            puts -nonewline $channel $scaled
+            close $channel
+            lappend written $spef
+        }
+        read_spef -corner $name $spef
+    }
+    file delete {*}$written
 }
 
 # A constraint file that warns while it is read (a name that matches

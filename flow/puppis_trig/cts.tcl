@@ -97,6 +97,7 @@ foreach {port cell count} $trunk_delays {
 }
 
 # Port budgets count from the mean clock arrival of the built tree.
+scale_wire_values
 set ::clock_tree_built 1
 foreach mode $modes {
     read_constraints $mode

@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 load_stage $::env(FINAL_STAGE)
 read_scenes
 set_wire_values
+scale_wire_values
 file delete $reports/8_final.rpt
 
 # ----------------------------------------------------------------------------
@@ -24,7 +25,7 @@ check_supplies
 write_report 8_final.rpt {check_antennas}
 write_report 8_final.rpt [list detailed_route -check_only -output_drc $reports/8_final_drc.rpt]
 
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+extract_for_timing
 report_scenes 8_final.rpt "Final, extracted"
 foreach scene {func_slow func_fast} {
     write_report 8_final.rpt [list report_checks -path_delay max -scenes $scene -format full_clock_expanded -digits 3]

@@ -54,12 +54,13 @@ if {$step eq "detail"} {
     load_stage 3_global
     read_constraints
     set_wire_values
+    scale_wire_values
     estimate_parasitics -placement
 
     buffer_ports
     # The scan enable is held by case analysis in every mode, so its nets
     # need the repair that also buffers such inputs.
-    repair_design_with_case_ports
+    repair_design_with_case_ports $design_repair_options
     detailed_placement
 
     estimate_parasitics -placement

@@ -14,6 +14,7 @@ if {$step eq "global"} {
     load_stage 5_cts
     read_scenes
     set_wire_values
+    scale_wire_values
     file delete $reports/6_groute.rpt
 
     set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -59,6 +60,7 @@ if {$step eq "detail"} {
     load_stage 6_groute
     read_scenes
     set_wire_values
+    scale_wire_values
     file delete $reports/7_route.rpt
 
     detailed_route -output_drc $reports/7_route_drc.rpt -verbose 1
@@ -72,7 +74,7 @@ if {$step eq "detail"} {
     # Extraction drops the router's patches, so the database is written first.
     save_stage 7_route def
 
-    extract_parasitics -ext_model_file $extraction_rules -for_timing
+    extract_for_timing
     report_scenes 7_route.rpt "Routed and extracted"
     write_report 7_route.rpt {report_check_types -max_slew -max_capacitance -max_fanout -violators}
     write_report 7_route.rpt {report_design_area}

@@ -79,6 +79,10 @@ set scan_swap {
 set place_density 0.60
 set place_seed    1
 
+# Further options of the design repair after placement, such as a slew
+# margin, which the configuration's settings may give
+set design_repair_options {}
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -129,6 +133,11 @@ set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 set extraction_rules $platform/rcx_patterns.rules
+
+# Capacitance factors of the corners against the rules' nominal values, as
+# {slow F typical F fast F}. Empty keeps one set of parasitics for every
+# scene, with the platform's cut resistances.
+set corner_capacitance {}
 
 # ----------------------------------------------------------------------------
 # Configuration settings
