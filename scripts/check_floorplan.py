@@ -560,8 +560,9 @@ def check_chains(report, layout, masters, chains_path):
     if set(listed) != scan_flops or len(listed) != len(scan_flops):
         faults.append(f"{len(listed)} chain entries for {len(scan_flops)} scan flops")
 
-    # Placement may buffer a link, also with pairs of inverters, so each scan
-    # input is traced back to the flop or port that drives it.
+    # Placement may buffer a link, also with pairs of inverters, and hold
+    # repair may make a link's buffer a delay cell, so each scan input is
+    # traced back to the flop or port that drives it.
     pin_of = {}
     driver_of = {}
     for name, pins in nets.items():
@@ -579,7 +580,7 @@ def check_chains(report, layout, masters, chains_path):
             if instance is None or instance == "PIN":
                 break
             master = components[instance]["master"]
-            if not re.match(r"sg13g2_(buf|inv)_", master):
+            if not re.match(r"sg13g2_(buf_|inv_|dlygate)", master):
                 break
             inverted ^= master.startswith("sg13g2_inv_")
             net = pin_of.get((instance, "A"))
