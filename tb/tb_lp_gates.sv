@@ -78,6 +78,15 @@ module tb_lp_gates;
 
   wire root_enable = bench.dut.u_datapath_gate.enable;
 
+  // request of the bridge and the state that decides each access
+  wire        request_line  = bench.dut.u_apb_bridge.req;
+  wire        request_write = bench.dut.u_apb_bridge.req_write;
+  wire [13:2] request_word  = bench.dut.u_apb_bridge.req_addr;
+  wire [31:0] request_data  = bench.dut.u_apb_bridge.req_wdata;
+  wire        drain         = bench.dut.u_acq_ctrl.drain;
+  wire        start_pending = bench.dut.u_acq_ctrl.start_pending;
+  wire        loading       = bench.dut.u_loader.loading;
+
   // --------------------------------------------------------------------------
   // Edge by edge
   // --------------------------------------------------------------------------
@@ -104,7 +113,9 @@ module tb_lp_gates;
   longint unsigned rdata_errors = 0;
   longint unsigned register_errors = 0;
   longint unsigned register_writes [REGISTERS];
-  int              errors_shown [6];
+  longint unsigned ends = 0;
+  longint unsigned model_errors = 0;
+  int              errors_shown [7];
 
   bit              root_before = 1'b0;
   bit              reset_started = 1'b0;
@@ -117,12 +128,21 @@ module tb_lp_gates;
   localparam int RULE_UNKNOWN  = 3;
   localparam int RULE_RDATA    = 4;
   localparam int RULE_REGISTER = 5;
+  localparam int RULE_MODEL    = 6;
 
   task automatic show_error(input int rule, input int index, input string message);
     if (errors_shown[rule] < ERRORS_SHOWN) begin
       $display("%0.1f ns ERROR lp gates: %s %s", $realtime, names[index], message);
     end
     errors_shown[rule] = errors_shown[rule] + 1;
+  endtask
+
+  task automatic show_model_error(input string message);
+    model_errors = model_errors + 1;
+    if (errors_shown[RULE_MODEL] < ERRORS_SHOWN) begin
+      $display("%0.1f ns ERROR lp gates: %s", $realtime, message);
+    end
+    errors_shown[RULE_MODEL] = errors_shown[RULE_MODEL] + 1;
   endtask
 
   initial begin
@@ -230,6 +250,8 @@ module tb_lp_gates;
       end
     end
 
+    judge_edges(error, what);
+
     if (!error && !access_core_reset) begin
       core_known = 1'b1;
     end
@@ -253,6 +275,287 @@ module tb_lp_gates;
     apb_reset_seen = 1'b1;
   end
 
+  // --------------------------------------------------------------------------
+  // Register file ends
+  // --------------------------------------------------------------------------
+
+  // The request line crosses two synchronizer stages, the core port takes a
+  // request at the next edge and the register file decodes it one edge later.
+  // The model follows that path from the bridge's request, so it places each
+  // end without reading the register file or its gates.
+  localparam int END_NOW    = 0;
+  localparam int END_WINDOW = 1;
+  localparam int END_START  = 2;
+  localparam int END_LOAD   = 3;
+
+  typedef struct {
+    longint      taken;
+    bit          write;
+    logic [13:0] address;
+    int          register;
+    bit          refused;
+    int          kind;
+    longint      finished;
+    bit          dropped;
+  } core_request;
+
+  core_request core_requests [$];
+  int          access_first = 0;
+  longint      rdata_edges [$];
+  int          opened_gates [$];
+  longint      opened_edges [$];
+
+  bit          reset_first = 1'b0;
+  bit          reset_second = 1'b0;
+  bit          line_first;
+  bit          line_second;
+  bit          first_filled = 1'b0;
+  bit          second_filled = 1'b0;
+  bit          line_low_seen = 1'b0;
+  bit          port_busy = 1'b0;
+  int          port_request;
+
+  function automatic string request_text(input int index);
+    return $sformatf("%s of %h", core_requests[index].write ? "write" : "read", core_requests[index].address);
+  endfunction
+
+  function automatic string edges_text(input longint list [$]);
+    string text;
+    if (list.size() == 0) begin
+      return "no edge";
+    end
+    text = $sformatf("edge%s %0d", list.size() == 1 ? "" : "s", list[0]);
+    for (int index = 1; index < list.size(); index++) begin
+      text = {text, index == list.size() - 1 ? " and " : ", ", $sformatf("%0d", list[index])};
+    end
+    return text;
+  endfunction
+
+  // Outcome and end of a request, from the register map and the collision
+  // table of the interface. Reads, settings writes, STOP, empty commands and
+  // refusals end at the decode edge. A window access ends at the fourth edge
+  // of the loader's access, counted from the decode edge. A START ends at the
+  // edge that decides the start, one before the first edge of the data path
+  // clock run, or at once in Run, which includes the start cycle. A LOAD in
+  // Drain ends at the first edge in Idle.
+  task automatic decode_request(input int index, input bit root);
+    logic [13:0] address;
+    logic [2:0]  command;
+    bit          write;
+    bit          acquiring;
+    bit          busy;
+
+    address = {request_word, 2'b00};
+    command = request_data[2:0];
+    write = request_write === 1'b1;
+    acquiring = root && drain !== 1'b1;
+    busy = start_pending === 1'b1 || loading === 1'b1;
+    core_requests[index].write = write;
+    core_requests[index].address = address;
+    core_requests[index].register = write ? register_index(address) : -1;
+
+    if (!mapped(address)) begin
+      core_requests[index].refused = 1'b1;
+    end else if (address[13:5] != 9'd0) begin
+      core_requests[index].refused = root || busy;
+      core_requests[index].kind = root || busy ? END_NOW : END_WINDOW;
+    end else if (write && core_requests[index].register >= 0) begin
+      core_requests[index].refused = root || start_pending === 1'b1;
+    end else if (write && address[4:2] != 3'd0) begin
+      core_requests[index].refused = 1'b1;
+    end else if (write) begin
+      case (command)
+        3'b001: begin
+          core_requests[index].kind = acquiring ? END_NOW : END_START;
+        end
+        3'b100: begin
+          core_requests[index].refused = acquiring || busy;
+          core_requests[index].kind = !acquiring && !busy && root ? END_LOAD : END_NOW;
+        end
+        default: begin
+          core_requests[index].refused = command != 3'b000 && command != 3'b010;
+        end
+      endcase
+    end
+
+    if (core_requests[index].kind == END_NOW) begin
+      core_requests[index].finished = core_requests[index].taken;
+    end else if (core_requests[index].kind == END_WINDOW) begin
+      core_requests[index].finished = core_requests[index].taken + 3;
+    end
+  endtask
+
+  task automatic model_edge(input bit core_low, input bit core_fell, input bit root, input bit first);
+    bit          running;
+    core_request request;
+
+    // The core leaves its reset at the third edge after rst_core_n rises.
+    if (core_low || core_fell) begin
+      reset_first = 1'b0;
+      reset_second = 1'b0;
+    end
+    running = 1'b0;
+    if (!core_low) begin
+      running = reset_second;
+      reset_second = reset_first;
+      reset_first = 1'b1;
+    end
+
+    if (!running) begin
+      if (port_busy && core_requests[port_request].finished < 0) begin
+        core_requests[port_request].dropped = 1'b1;
+      end
+      port_busy = 1'b0;
+      first_filled = 1'b0;
+      second_filled = 1'b0;
+      line_low_seen = 1'b0;
+      return;
+    end
+
+    // request in the register file
+    if (port_busy) begin
+      if (core_requests[port_request].taken == edges) begin
+        decode_request(port_request, root);
+      end else if (core_requests[port_request].finished < 0) begin
+        if (core_requests[port_request].kind == END_START && first) begin
+          core_requests[port_request].finished = edges - 1;
+        end else if (core_requests[port_request].kind == END_LOAD && !root) begin
+          core_requests[port_request].finished = edges;
+        end
+      end
+
+      // The port sees the end one edge later and drops its valid, so it is
+      // free again two edges after the end.
+      if (core_requests[port_request].finished >= 0 && edges >= core_requests[port_request].finished + 2) begin
+        port_busy = 1'b0;
+      end
+    end
+
+    // The port takes a request on a high synchronized line only once it has
+    // seen the line low since its reset and since its last request, which is
+    // also how it keeps a request withdrawn by an APB reset from being served
+    // twice. A reset value in the synchronizer counts as neither.
+    if (!port_busy && second_filled && line_second && line_low_seen) begin
+      request.taken = edges + 1;
+      request.write = 1'b0;
+      request.address = 14'd0;
+      request.register = -1;
+      request.refused = 1'b0;
+      request.kind = END_NOW;
+      request.finished = -1;
+      request.dropped = 1'b0;
+      core_requests.push_back(request);
+      port_request = core_requests.size() - 1;
+      port_busy = 1'b1;
+      line_low_seen = 1'b0;
+      if (!access_open) begin
+        show_model_error($sformatf("the core port took a request at edge %0d outside every APB access", edges));
+      end
+    end
+    if (second_filled && !line_second) begin
+      line_low_seen = 1'b1;
+    end
+
+    line_second = line_first;
+    second_filled = first_filled;
+    line_first = request_line === 1'b1;
+    first_filled = 1'b1;
+  endtask
+
+  // Each gate must be open exactly at the ends that the model placed in the
+  // access. The last request of an access that no core reset cut is the one
+  // that the bridge answers, so its outcome is compared with apb_pslverr.
+  task automatic judge_edges(input logic error, input string what);
+    int     last;
+    int     gate;
+    int     own_gate;
+    bit     found;
+    longint expected [$];
+
+    last = core_requests.size() - 1;
+    own_gate = access_write && access_register >= 0 ? REGISTER_GATE + access_register : -1;
+
+    // answered request
+    if (!access_core_reset && last < access_first && !error) begin
+      show_model_error($sformatf("no request of %s reached the register file", what));
+    end else if (!access_core_reset && last >= access_first && !core_requests[last].dropped
+                 && core_requests[last].refused != error) begin
+      show_model_error($sformatf("the register file should have %s %s",
+                                 core_requests[last].refused ? "refused" : "accepted", what));
+    end
+
+    // read data gate
+    for (int index = access_first; index <= last; index++) begin
+      if (core_requests[index].finished >= 0) begin
+        ends = ends + 1;
+        expected.push_back(core_requests[index].finished);
+        found = 1'b0;
+        foreach (rdata_edges[position]) begin
+          found = found || rdata_edges[position] == core_requests[index].finished;
+        end
+        if (!found) begin
+          rdata_errors = rdata_errors + 1;
+          show_error(RULE_RDATA, RDATA_GATE, $sformatf(
+                     "enable not asserted at edge %0d, at which the register file ends the %s",
+                     core_requests[index].finished, request_text(index)));
+        end
+      end else if (!core_requests[index].dropped) begin
+        show_model_error($sformatf("the %s taken at edge %0d had not ended at the end of %s", request_text(index),
+                                   core_requests[index].taken, what));
+      end
+    end
+    foreach (rdata_edges[position]) begin
+      found = 1'b0;
+      foreach (expected[index]) begin
+        found = found || expected[index] == rdata_edges[position];
+      end
+      if (!found) begin
+        rdata_errors = rdata_errors + 1;
+        show_error(RULE_RDATA, RDATA_GATE, $sformatf("enable asserted at edge %0d of %s, expected at %s",
+                                                     rdata_edges[position], what, edges_text(expected)));
+      end
+    end
+
+    // settings register gates
+    expected = {};
+    for (int index = access_first; index <= last; index++) begin
+      if (core_requests[index].finished >= 0 && core_requests[index].register >= 0
+          && !core_requests[index].refused) begin
+        gate = REGISTER_GATE + core_requests[index].register;
+        found = 1'b0;
+        foreach (opened_gates[position]) begin
+          found = found || opened_gates[position] == gate && opened_edges[position] == core_requests[index].finished;
+        end
+        if (!found) begin
+          register_errors = register_errors + 1;
+          show_error(RULE_REGISTER, gate, $sformatf(
+                     "enable not asserted at edge %0d, at which the register file ends the %s",
+                     core_requests[index].finished, request_text(index)));
+        end
+        if (gate == own_gate) begin
+          expected.push_back(core_requests[index].finished);
+        end
+      end
+    end
+    foreach (opened_gates[position]) begin
+      if (opened_gates[position] == own_gate) begin
+        found = 1'b0;
+        foreach (expected[index]) begin
+          found = found || expected[index] == opened_edges[position];
+        end
+        if (!found) begin
+          register_errors = register_errors + 1;
+          show_error(RULE_REGISTER, own_gate, $sformatf("enable asserted at edge %0d of %s, expected at %s",
+                                                        opened_edges[position], what, edges_text(expected)));
+        end
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Clock edges
+  // --------------------------------------------------------------------------
+
   // A core reset shorter than a clock period can miss every rising edge, so
   // its falling edge is kept and the next rising edge is skipped.
   always @(negedge bench.rst_core_n) begin
@@ -268,17 +571,20 @@ module tb_lp_gates;
   // and its response had not been taken (cap_rsp_valid and cap_rsp_ready
   // high) at an edge before e. Edge e lies inside an APB access when it
   // comes after the setup (apb_psel rising) and before the rising edge of
-  // clk_apb that ends the transfer. The ports cannot show at which of these
-  // edges the register file ends the access, so the whole window is judged.
+  // clk_apb that ends the transfer. The register file gates' open edges in
+  // that window are kept and judged against the model when it ends.
   always @(posedge bench.clk_core) begin
     logic   root;
     bit     first;
     bit     in_reset;
+    bit     core_fell;
     longint outstanding;
     int     gate;
 
     edges = edges + 1;
     root = root_enable;
+    first = root === 1'b1 && !root_before;
+    core_fell = reset_seen;
     in_reset = bench.rst_core_n !== 1'b1 || reset_seen;
     reset_seen = 1'b0;
 
@@ -296,6 +602,10 @@ module tb_lp_gates;
       access_apb_reset = 1'b0;
       access_rdata = 0;
       access_own = 0;
+      access_first = core_requests.size();
+      rdata_edges = {};
+      opened_gates = {};
+      opened_edges = {};
     end
     if (access_open) begin
       access_core_reset = access_core_reset || in_reset;
@@ -309,9 +619,11 @@ module tb_lp_gates;
       reset_started = 1'b1;
       accepted = 0;
       taken = 0;
-    end else if (reset_started) begin
+    end
+    model_edge(bench.rst_core_n !== 1'b1 || !reset_started, core_fell, root === 1'b1, first);
+
+    if (!in_reset && reset_started) begin
       judged = judged + 1;
-      first = root === 1'b1 && !root_before;
       outstanding = accepted - taken;
       runs = runs + longint'(first);
 
@@ -360,6 +672,7 @@ module tb_lp_gates;
         rdata_open = rdata_open + 1;
         if (access_open) begin
           access_rdata = access_rdata + 1;
+          rdata_edges.push_back(edges);
         end else begin
           rdata_errors = rdata_errors + 1;
           show_error(RULE_RDATA, RDATA_GATE, $sformatf("enable asserted at edge %0d outside every APB access", edges));
@@ -374,6 +687,10 @@ module tb_lp_gates;
           show_error(RULE_UNKNOWN, gate, $sformatf("enable unknown at edge %0d", edges));
         end else if (enable[gate]) begin
           register_open = register_open + 1;
+          if (access_open) begin
+            opened_gates.push_back(gate);
+            opened_edges.push_back(edges);
+          end
           if (access_open && access_write && access_register == index) begin
             access_own = access_own + 1;
           end else begin
@@ -411,10 +728,10 @@ module tb_lp_gates;
   final begin
     bit failed;
     failed = 1'b0;
-    $display("lp gates: test %s, %0d edges, %0d judged, %0d data path runs, settings gates open at %0d start edges, read gate open at %0d edges, %0d requests taken, %0d settings gate errors, %0d read gate errors, %0d test enable errors, %0d unknown, %0d APB accesses, %0d with pslverr, %0d cut by a reset, %0d register writes taken, %0d refused, rdata gate open at %0d edges, register gates open at %0d edges, %0d rdata gate errors, %0d register gate errors",
+    $display("lp gates: test %s, %0d edges, %0d judged, %0d data path runs, settings gates open at %0d start edges, read gate open at %0d edges, %0d requests taken, %0d settings gate errors, %0d read gate errors, %0d test enable errors, %0d unknown, %0d APB accesses, %0d with pslverr, %0d cut by a reset, %0d register writes taken, %0d refused, rdata gate open at %0d edges, register gates open at %0d edges, %0d register file ends, %0d rdata gate errors, %0d register gate errors, %0d model errors",
              bench.test_name, edges, judged, runs, copy_open, read_open, requests, copy_errors, read_errors,
              test_errors, unknowns, accesses, refused, cut, writes_taken, writes_refused, rdata_open, register_open,
-             rdata_errors, register_errors);
+             ends, rdata_errors, register_errors, model_errors);
 
     if (judged == 0) begin
       $display("ERROR lp gates: no rising edge of clk_core judged");
@@ -432,6 +749,10 @@ module tb_lp_gates;
       $display("ERROR lp gates: no APB access seen");
       failed = 1'b1;
     end
+    if (ends == 0) begin
+      $display("ERROR lp gates: no end of a register file access placed");
+      failed = 1'b1;
+    end
     for (int index = 0; index < REGISTERS; index++) begin
       if (register_writes[index] == 0) begin
         $display("ERROR lp gates: no accepted write to %s seen", REGISTER_NAMES[index]);
@@ -443,7 +764,7 @@ module tb_lp_gates;
       failed = 1'b1;
     end
     if (list_wrong || copy_errors != 0 || read_errors != 0 || test_errors != 0 || unknowns != 0 || rdata_errors != 0
-        || register_errors != 0) begin
+        || register_errors != 0 || model_errors != 0) begin
       failed = 1'b1;
     end
     if (!bench.finished || bench.error_count != 0) begin
