@@ -10,7 +10,7 @@ $(error tb/lp_gates.mk is included before lp/lp.mk)
 endif
 
 .PHONY: lp-gates lp-settings-copies lp-gates-copy-bad lp-gates-read-bad lp-gates-late-bad lp-gates-regs-bad \
-        lp-gates-rdata-bad lp-gates-ci
+        lp-gates-rdata-bad lp-gates-regs-late-bad lp-gates-ci
 
 LP_GATES_OUT := $(LP_OUT)/lp_gates
 
@@ -84,6 +84,20 @@ define lp_bench_fails
 	fi
 endef
 
+# $(call lp_bench_shown,FOLDER,TEST,WHAT): the testbench alone on the copy,
+# whose verdict is printed and not judged
+define lp_bench_shown
+	@$(call bench_sim,$(ARMING_BENCH) $(addprefix $(1)/,$(notdir $(LP_RTL))),$(2),8,$(1)/bench_$(2).log); \
+	if tail -1 $(1)/bench_$(2).log | grep -qx 'BENCH PASS'; then \
+	    echo "the testbench alone passed test $(2) with $(3)"; \
+	elif grep -qx 'BENCH FAIL' $(1)/bench_$(2).log; then \
+	    grep -m3 ' ERROR ' $(1)/bench_$(2).log; \
+	    echo "the testbench alone failed test $(2) with $(3)"; \
+	else \
+	    tail -5 $(1)/bench_$(2).log; echo "test $(2) did not end with $(3)"; false; \
+	fi
+endef
+
 # $(call lp_rules_refuse,FOLDER,TEST,MESSAGE,WHAT): the wrapper on the copy
 # must fail on the rule whose message matches MESSAGE
 define lp_rules_refuse
@@ -144,16 +158,7 @@ lp-gates-late-bad: $(LP_SRC)/copied $(ARMING_BENCH)
 	     { sub(/\.enable      \(start\),/, ".enable      (start_late),"); print }' \
 	    $(LP_SRC)/rtl/pt_settings.v > $(LP_LATE_BAD)/pt_settings.v
 	$(call lp_bad_check,$(LP_LATE_BAD),pt_settings.v,5,7,enable of the settings gates)
-	@$(call bench_sim,$(ARMING_BENCH) $(addprefix $(LP_LATE_BAD)/,$(notdir $(LP_RTL))),datapath,8, \
-	    $(LP_LATE_BAD)/bench_datapath.log); \
-	if tail -1 $(LP_LATE_BAD)/bench_datapath.log | grep -qx 'BENCH PASS'; then \
-	    echo "the testbench alone passed test datapath with the copies clocked one edge late"; \
-	elif grep -qx 'BENCH FAIL' $(LP_LATE_BAD)/bench_datapath.log; then \
-	    grep -m3 ' ERROR ' $(LP_LATE_BAD)/bench_datapath.log; \
-	    echo "the testbench alone failed test datapath with the copies clocked one edge late"; \
-	else \
-	    tail -5 $(LP_LATE_BAD)/bench_datapath.log; echo "test datapath did not end with the copies clocked one edge late"; false; \
-	fi
+	$(call lp_bench_shown,$(LP_LATE_BAD),datapath,the copies clocked one edge late)
 	$(call lp_rules_refuse,$(LP_LATE_BAD),datapath,$(LP_LATE_REFUSAL),the copies clocked one edge late)
 	@if $(call lp_settings_sim,$(addprefix $(LP_LATE_BAD)/,$(notdir $(LP_RTL))),datapath,$(LP_LATE_BAD)/lp_copies.log) \
 	        > /dev/null; then \
@@ -184,8 +189,32 @@ LP_RDATA_REFUSAL := ERROR lp gates: u_core_regs\.u_rdata_gate enable asserted at
 lp-gates-rdata-bad: $(LP_SRC)/copied $(ARMING_BENCH)
 	$(call lp_gate_tied,u_rdata_gate,pt_core_regs.v,$(LP_RDATA_BAD),$(LP_RDATA_REFUSAL),the read data gate always on,fails)
 
+# Hold limit clocked one core edge late: u_hold_gate in pt_core_regs.v takes
+# a register of its write strobe. The write data stay on the bus until the
+# next request, so the register still takes the written value, and the
+# testbench's own verdict is shown and not judged. Rule d must refuse the
+# copy at the edge alone, with no error from another rule.
+LP_REGS_LATE_BAD      := $(LP_GATES_OUT)/bad/hold_late
+LP_REGS_LATE_REFUSAL  := ERROR lp gates: u_core_regs\.u_hold_gate enable asserted at edge [0-9]* of the write of 0010 .*, expected at edge [0-9]*
+LP_REGS_LATE_REGISTER := reg hold_late; always @(posedge clk or negedge rst_n) \
+                         if (!rst_n) hold_late <= 1'b0; else hold_late <= hold_write;
+LP_REGS_LATE_OTHERS   := 0 settings gate errors, 0 read gate errors, 0 test enable errors, 0 unknown, .*, \
+                         0 rdata gate errors, [0-9]* register gate errors, 0 model errors
+
+lp-gates-regs-late-bad: $(LP_SRC)/copied $(ARMING_BENCH)
+	$(call lp_bad_copy,$(LP_REGS_LATE_BAD))
+	awk '{ sub(/\.enable      \(hold_write\),/, ".enable      (hold_late),"); print } \
+	     /^ *assign mode_write / { print ""; print "    $(subst ','\'',$(LP_REGS_LATE_REGISTER))" }' \
+	    $(LP_SRC)/rtl/pt_core_regs.v > $(LP_REGS_LATE_BAD)/pt_core_regs.v
+	$(call lp_bad_check,$(LP_REGS_LATE_BAD),pt_core_regs.v,1,3,enable of u_hold_gate)
+	@grep -qx '> *\.enable *(hold_late),' $(LP_REGS_LATE_BAD)/mutant.diff || { echo "u_hold_gate does not take hold_late"; false; }
+	$(call lp_bench_shown,$(LP_REGS_LATE_BAD),workload,the hold limit gate one edge late)
+	$(call lp_rules_refuse,$(LP_REGS_LATE_BAD),workload,$(LP_REGS_LATE_REFUSAL),the hold limit gate one edge late)
+	@grep -q '^lp gates: .*$(LP_REGS_LATE_OTHERS)$$' $(LP_REGS_LATE_BAD)/lp_gates_workload.log \
+	    || { echo "the gate rules refused the hold limit gate one edge late on another rule as well"; false; }
+
 # ----------------------------------------------------------------------------
 # Groups
 # ----------------------------------------------------------------------------
 lp-gates-ci: lp-gates lp-settings-copies lp-gates-copy-bad lp-gates-read-bad lp-gates-late-bad lp-gates-regs-bad \
-             lp-gates-rdata-bad
+             lp-gates-rdata-bad lp-gates-regs-late-bad
