@@ -302,9 +302,13 @@ module pt_core_regs (
         .clk_gated   (clk_hold)
     );
 
+    // The mode register resets to 01, so its gate stays open while the core
+    // is in reset. A two-state simulator starts the reset synchronizer low
+    // and shows no reset edge, and the register then takes its reset value
+    // only at a clock edge.
     pt_clock_gate u_mode_gate (
         .clk         (clk),
-        .enable      (mode_write),
+        .enable      (mode_write | ~rst_n),
         .test_enable (test_enable),
         .clk_gated   (clk_mode)
     );
