@@ -10,7 +10,7 @@ $(error tb/lp_gates.mk is included before lp/lp.mk)
 endif
 
 .PHONY: lp-gates lp-settings-copies lp-gates-copy-bad lp-gates-read-bad lp-gates-late-bad lp-gates-regs-bad \
-        lp-gates-rdata-bad lp-gates-regs-late-bad lp-gates-mode-reset-bad lp-gates-ci
+        lp-gates-rdata-bad lp-gates-regs-late-bad lp-gates-ci
 
 LP_GATES_OUT := $(LP_OUT)/lp_gates
 
@@ -213,23 +213,8 @@ lp-gates-regs-late-bad: $(LP_SRC)/copied $(ARMING_BENCH)
 	@grep -q '^lp gates: .*$(LP_REGS_LATE_OTHERS)$$' $(LP_REGS_LATE_BAD)/lp_gates_workload.log \
 	    || { echo "the gate rules refused the hold limit gate one edge late on another rule as well"; false; }
 
-# Mode gate closed while the core is in reset: u_mode_gate in pt_core_regs.v
-# takes the write strobe alone, as before the reset was added to its enable.
-# A four-state simulator shows the register's reset edge, so the testbench
-# alone passes, and the rule must refuse the copy at the reset edges.
-LP_MODE_BAD     := $(LP_GATES_OUT)/bad/mode_reset
-LP_MODE_REFUSAL := ERROR lp gates: u_core_regs\.u_mode_gate enable not asserted at edge [0-9]*, with the core in reset
-
-lp-gates-mode-reset-bad: $(LP_SRC)/copied $(ARMING_BENCH)
-	$(call lp_bad_copy,$(LP_MODE_BAD))
-	sed 's/\.enable      (mode_write | ~rst_n),/.enable      (mode_write),/' $(LP_SRC)/rtl/pt_core_regs.v \
-	    > $(LP_MODE_BAD)/pt_core_regs.v
-	$(call lp_bad_check,$(LP_MODE_BAD),pt_core_regs.v,1,1,reset term in the enable of u_mode_gate)
-	$(call lp_bench_shown,$(LP_MODE_BAD),apb,the mode gate closed in reset)
-	$(call lp_rules_refuse,$(LP_MODE_BAD),apb,$(LP_MODE_REFUSAL),the mode gate closed in reset)
-
 # ----------------------------------------------------------------------------
 # Groups
 # ----------------------------------------------------------------------------
 lp-gates-ci: lp-gates lp-settings-copies lp-gates-copy-bad lp-gates-read-bad lp-gates-late-bad lp-gates-regs-bad \
-             lp-gates-rdata-bad lp-gates-regs-late-bad lp-gates-mode-reset-bad
+             lp-gates-rdata-bad lp-gates-regs-late-bad

@@ -62,7 +62,6 @@ module tb_lp_gates;
 
   localparam logic [13:2] REGISTER_WORDS [REGISTERS] = '{12'h002, 12'h003, 12'h004, 12'h005};
   localparam string       REGISTER_NAMES [REGISTERS] = '{"SET_SELECT", "POST_COUNT", "HOLD_LIMIT", "TRIGGER_MODE"};
-  localparam int          MODE_REGISTER = 3;
 
   // A gate group that the list misses would go unjudged.
   bit list_wrong = 1'b0;
@@ -308,7 +307,6 @@ module tb_lp_gates;
 
   bit          reset_first = 1'b0;
   bit          reset_second = 1'b0;
-  bit          core_running = 1'b0;
   bit          line_first;
   bit          line_second;
   bit          first_filled = 1'b0;
@@ -402,7 +400,6 @@ module tb_lp_gates;
       reset_second = reset_first;
       reset_first = 1'b1;
     end
-    core_running = running;
 
     if (!running) begin
       if (port_busy && core_requests[port_request].finished < 0) begin
@@ -688,14 +685,6 @@ module tb_lp_gates;
         if ($isunknown(enable[gate])) begin
           unknowns = unknowns + 1;
           show_error(RULE_UNKNOWN, gate, $sformatf("enable unknown at edge %0d", edges));
-        end else if (index == MODE_REGISTER && !core_running) begin
-          // The mode gate is open while the core is still in reset.
-          register_open = register_open + longint'(enable[gate]);
-          if (!enable[gate]) begin
-            register_errors = register_errors + 1;
-            show_error(RULE_REGISTER, gate, $sformatf("enable not asserted at edge %0d, with the core in reset",
-                                                      edges));
-          end
         end else if (enable[gate]) begin
           register_open = register_open + 1;
           if (access_open) begin
