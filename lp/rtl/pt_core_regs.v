@@ -45,7 +45,7 @@ module pt_core_regs (
     output reg [8:0]  post_count,
     output reg [8:0]  pre_count,
     output reg [7:0]  hold_limit,
-    output reg [1:0]  trigger_mode
+    output     [1:0]  trigger_mode
 );
 
     localparam ACCESS_IDLE   = 2'd0;
@@ -302,13 +302,9 @@ module pt_core_regs (
         .clk_gated   (clk_hold)
     );
 
-    // The mode register resets to 01, so its gate stays open while the core
-    // is in reset. A two-state simulator starts the reset synchronizer low
-    // and shows no reset edge, and the register then takes its reset value
-    // only at a clock edge.
     pt_clock_gate u_mode_gate (
         .clk         (clk),
-        .enable      (mode_write | ~rst_n),
+        .enable      (mode_write),
         .test_enable (test_enable),
         .clk_gated   (clk_mode)
     );
@@ -339,11 +335,19 @@ module pt_core_regs (
         end
     end
 
+    // The mode resets to 01 and is kept with bit 0 inverted, so that every
+    // register behind an added gate resets to 0. A two-state simulator
+    // starts the reset synchronizer low and shows no reset edge, and a
+    // register behind a closed gate keeps the 0 it starts with.
+    reg [1:0] mode_stored;
+
+    assign trigger_mode = mode_stored ^ 2'b01;
+
     always @(posedge clk_mode or negedge rst_n) begin
         if (!rst_n) begin
-            trigger_mode <= 2'b01;
+            mode_stored <= 2'b00;
         end else begin
-            trigger_mode <= bus_wdata[1:0];
+            mode_stored <= bus_wdata[1:0] ^ 2'b01;
         end
     end
 
