@@ -22,11 +22,18 @@ set design_repair_options {-slew_margin 60}
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
+# The chain that carries clk_core 1.4 mm from the west edge to the root
+# gates came out of drive 4 and 8 on one placement of the version, and the
+# tree 0.1 to 0.4 ns later than release 1.1's, whose chain is of drive 8 at
+# the port and 16 after it. The chain is built so. The port's own driver
+# sees the first inverter, so that one stays at drive 8.
+set trunk_cells {clk_core {sg13g2_inv_8 sg13g2_inv_16}}
+
 # Routed with the three gating trials, the version's clk_apb registers see
 # the clock 213, 130 and 85 ps earlier than release 1.1's at the slow,
-# typical and fast corners (0.872, 0.550 and 0.371 ns), while clk_core stays
-# within 21 ps. Two buffers of drive 2 on the trunk of clk_apb, about 0.1 ns
-# each at the slow corner, bring it back within 50 ps at all three corners.
+# typical and fast corners (0.872, 0.550 and 0.371 ns). Two buffers of
+# drive 2 on the trunk of clk_apb, about 0.1 ns each at the slow corner,
+# bring it back within 50 ps at all three corners.
 set trunk_delays {clk_apb sg13g2_buf_2 2}
 
 # ----------------------------------------------------------------------------

@@ -83,6 +83,35 @@ set_mode func
 # The test modes shift between the two domains without lockup latches.
 build_clock_tree $cts_cluster_size $cts_max_skew $cts_options
 
+# The tree builder sizes the chain from a clock port to the first branch by
+# load alone. Where the settings give cells, the inverters of that chain
+# take them in order, the last for the rest, so that the trunk's delay,
+# which every register shares, does not follow the builder's choice.
+foreach {port cells} $trunk_cells {
+    set net [get_nets -of_objects [get_ports $port]]
+    set sized {}
+    set index 0
+    while {1} {
+        set loads [get_pins -of_objects $net -filter "direction == input"]
+        if {[llength $loads] != 1} {
+            break
+        }
+        set stage [get_cells -of_objects $loads]
+        set master [get_property $stage ref_name]
+        if {![string match clkbuf_* [get_full_name $stage]] || ![string match sg13g2_inv_* $master]} {
+            break
+        }
+        set cell [lindex $cells [expr {min($index, [llength $cells] - 1)}]]
+        if {$master ne $cell} {
+            replace_cell $stage $cell
+        }
+        lappend sized "[get_full_name $stage] $master to $cell"
+        set net [get_nets -of_objects [get_pins [get_full_name $stage]/Y]]
+        incr index
+    }
+    puts "trunk of $port: [join $sized {, }]"
+}
+
 # Each trunk buffer goes in right after the port, so the chain grows from
 # the tree back to the pin.
 foreach {port cell count} $trunk_delays {

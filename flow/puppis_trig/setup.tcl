@@ -99,6 +99,11 @@ set added_clock_gates {}
 # a tree that comes out earlier than the insertion delay the chip expects
 set trunk_delays {}
 
+# Inverters that the chain from a clock port to its first branch is built
+# of, in order, as {port {cell ...} ...}, where the builder's own sizes
+# would move the insertion delay
+set trunk_cells {}
+
 # SRAM instances of the level, counted by the clock-tree stage and the
 # clock report
 set sram_count 10
