@@ -426,9 +426,10 @@ feed-points: $(OUT)/$(FINAL_STAGE).odb
 # extracted, the ECO revision's own reports, the model checks and the bad
 # cases of every own check, then the same for the two revisions of release
 # 1.1 (make arming-signoff), for the 150 MHz grade and its ECO revision
-# (make grade-signoff, make grade-eco-signoff) and for the compact
-# derivative (make compact-signoff), and last the SRAM enable rules on every
-# configuration's RTL (make sram-enables-all).
+# (make grade-signoff, make grade-eco-signoff), for the compact derivative
+# (make compact-signoff) and for the low-power version (make lp-signoff),
+# and last the SRAM enable rules on every configuration's RTL (make
+# sram-enables-all).
 # Every step runs, and the target fails if any of them failed. SIGNOFF_FLAGS=--release applies the release bars.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OUT      = $(BUILD)/signoff/$(DESIGN)
@@ -457,7 +458,7 @@ signoff: final eco views arming arming-views
 	    $(MAKE) --no-print-directory $(call netlist_checks,$(ECO_SIGNOFF_OUT),$(ECO_OUT)/checks) $$check || status=1; \
 	done; \
 	for check in clock-network eco-check-floorplan views-check gate-rules bad-cases arming-signoff \
-	        grade-signoff grade-eco-signoff compact-signoff sram-enables-all; do \
+	        grade-signoff grade-eco-signoff compact-signoff lp-signoff sram-enables-all; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -339,9 +339,237 @@ lp-trials-check-bad: $(ARMING_SRC)/applied
 	fi
 
 # ----------------------------------------------------------------------------
-# Sign-off
+# Function checks
 # ----------------------------------------------------------------------------
+.PHONY: lp-gate-rules lp-gate-rules-bad lp-sram-enables
+
 lp-signoff-lock:
 	$(SIGNOFF) run $(LP_CONFIG) --only lock --out $(BUILD)/signoff/$(LP_DESIGN).lock
 
-lp-ci: lp-sources-check lp-sources-check-bad lp-trials-check lp-trials-check-bad lp-signoff-lock
+# Rules of the three root gates, as for release 1.1
+lp-gate-rules: $(addprefix lp-gate-rules-,$(ARMING_BENCH_TESTS))
+
+lp-gate-rules-%: $(LP_SRC)/copied $(ARMING_BENCH)
+	@mkdir -p $(lp_OUT)/gate_rules
+	$(call check_sim,tb_gate_rules,tb/tb_gate_rules.sv $(ARMING_BENCH) $(LP_RTL) tb/cells/*.v, \
+	    +test=$* +seed=1 +period_ns=8,$(lp_OUT)/gate_rules/$*.log,BENCH PASS)
+	@grep 'data path gate:' $(lp_OUT)/gate_rules/$*.log
+
+lp-gate-rules-bad: $(LP_SRC)/copied $(ARMING_BENCH)
+	$(call gate_always_on,$(LP_RTL),$(lp_OUT)/bad/gate_always_on,8)
+
+lp-sram-enables: $(addprefix lp-sram-enables-,$(ARMING_BENCH_TESTS))
+
+lp-sram-enables-%: $(LP_SRC)/copied $(ARMING_BENCH)
+	$(call sram_enables_run,$(ARMING_BENCH) $(LP_RTL),$(RING_LANE_SRAMS),8,$(lp_OUT)/sram_enables)
+
+lp-ci: lp-sources-check lp-sources-check-bad lp-trials-check lp-trials-check-bad lp-signoff-lock \
+       lp-gate-rules lp-gate-rules-bad lp-sram-enables
+
+# ----------------------------------------------------------------------------
+# Checks of the routed version
+# ----------------------------------------------------------------------------
+.PHONY: lp-final lp-final-floorplan lp-final-floorplan-bad lp-routed-check lp-routed-check-bad \
+        lp-clock-report-bad lp-netlist-checks lp-scan-gate-bad lp-arrival lp-arrival-bad lp-floors lp-floors-bad
+
+LP_CHECKS := $(lp_OUT)/checks
+LP_BAD    := $(lp_OUT)/bad
+
+lp-final: $(lp_OUT)/final.def $(lp_OUT)/final.png $(lp_OUT)/final.gds
+
+# Outline, rows, tracks, pins in their order, supply straps, macros and the
+# trigger-event region against release 1.1's routed base revision, and the
+# feed points where the chip's straps cross the version's grid against the
+# base revision's
+lp-final-floorplan: $(lp_OUT)/final.def $(ARMING_OUT)/final.def grade/compare_floorplan.py $(FLOW)/feed_points.tcl
+	$(PYTHON) grade/compare_floorplan.py $(ARMING_OUT)/final.def $(lp_OUT)/final.def
+	@mkdir -p $(LP_CHECKS)
+	FEED_ODB=$(abspath $(lp_OUT)/7_route.odb) FEED_TOML=$(abspath $(LP_CHECKS)/feed_points.toml) \
+	    $(call lp_RUN,$(FLOW)/feed_points.tcl,$(LP_CHECKS)/feed_points.log)
+	@diff signoff/$(DESIGN)_power.toml $(LP_CHECKS)/feed_points.toml > $(LP_CHECKS)/feed_points.diff \
+	    || { head $(LP_CHECKS)/feed_points.diff; echo "FAIL: the feed points differ from the base revision's"; false; }
+	@echo "PASS: $$(grep -c '^ *\["TopMetal1"' $(LP_CHECKS)/feed_points.toml) feed points, the same as the base revision's"
+
+# The bad case moves trig_valid along the north edge, and the comparison
+# has to refuse it.
+lp-final-floorplan-bad: $(lp_OUT)/final.def $(ARMING_OUT)/final.def grade/compare_floorplan.py
+	@mkdir -p $(LP_BAD)
+	awk '/^ *- trig_valid \+ NET/ { pin = 1 } \
+	     pin && /\+ (FIXED|PLACED) \(/ { sub(/\( [0-9]+ /, "( 100000 "); pin = 0 } { print }' \
+	    $(lp_OUT)/final.def > $(LP_BAD)/final_pin_moved.def
+	@if $(PYTHON) grade/compare_floorplan.py $(ARMING_OUT)/final.def $(LP_BAD)/final_pin_moved.def \
+	        > $(LP_BAD)/final_floorplan.log 2>&1; then \
+	    cat $(LP_BAD)/final_floorplan.log; echo "the floorplan comparison passed a moved pin"; false; \
+	elif grep -q '^pins .*DIFFERENT' $(LP_BAD)/final_floorplan.log; then \
+	    grep -E 'DIFFERENT|FAIL' $(LP_BAD)/final_floorplan.log; \
+	    echo "the floorplan comparison refused the moved pin, as it should"; \
+	else \
+	    cat $(LP_BAD)/final_floorplan.log; echo "the floorplan comparison failed, but not on the pins"; false; \
+	fi
+
+# Utilization of the routed cells and SRAMs, macros, halos, pins,
+# trigger-event registers, chains and layers against the base revision's
+# plan
+LP_ROUTED_CHECK = $(PYTHON) scripts/check_floorplan.py --routed --plan $(OUT)/floorplan.json \
+                  --chains $(lp_OUT)/scan_chains.txt $(foreach lef,$(CELL_LEFS),--lef $(lef))
+
+lp-routed-check: $(lp_OUT)/final.def $(OUT)/3_global.odb
+	$(LP_ROUTED_CHECK) --def $(lp_OUT)/final.def
+
+# The bad case counts the 8-site fill cells as decoupling cells of the same
+# size, and the utilization has to fail.
+lp-routed-check-bad: $(lp_OUT)/final.def $(OUT)/3_global.odb
+	@mkdir -p $(LP_BAD)
+	sed 's/ sg13g2_fill_8 / sg13g2_decap_8 /' $(lp_OUT)/final.def > $(LP_BAD)/decap.def
+	@if $(LP_ROUTED_CHECK) --def $(LP_BAD)/decap.def > $(LP_BAD)/routed_check.log 2>&1; then \
+	    cat $(LP_BAD)/routed_check.log; echo "the floorplan check passed the fill counted as cells"; false; \
+	elif grep -q 'routed cells and SRAMs fill' $(LP_BAD)/routed_check.log; then \
+	    grep -A1 'FAIL  utilization' $(LP_BAD)/routed_check.log; \
+	    echo "the floorplan check refused the fill counted as cells, as it should"; \
+	else \
+	    cat $(LP_BAD)/routed_check.log; echo "the floorplan check failed, but not on utilization"; false; \
+	fi
+
+# The read gate clocks the ring read's registers late until the tree is
+# built, so the placed database passes. The bad case times the routed
+# version at the 150 MHz grade's period instead, with the grade's settings
+# read after the version's, and the ring read has to fail there.
+lp-clock-report-bad: $(lp_OUT)/7_route.odb grade/clock_report.tcl $(lp_SETUP) grade/settings.tcl
+	@mkdir -p $(LP_BAD)
+	printf 'source %s\nsource %s\n' $(abspath lp/settings.tcl) $(abspath grade/settings.tcl) > $(LP_BAD)/grade_period.tcl
+	@if CLOCK_STAGE=7_route CLOCK_REPORT=$(abspath $(LP_BAD))/clock_network.rpt BUILD_DIR=$(abspath $(lp_OUT)) \
+	        FLOW_SETTINGS=$(abspath $(LP_BAD))/grade_period.tcl \
+	        $(call pnr_run,grade/clock_report.tcl,$(LP_BAD)/clock_network.log) > /dev/null 2>&1; then \
+	    echo "the clock report passed the ring read at the grade's period"; false; \
+	elif grep -q 'CLOCK REPORT FAIL' $(LP_BAD)/clock_network.rpt; then \
+	    tail -2 $(LP_BAD)/clock_network.rpt; \
+	    echo "the clock report refused the ring read at the grade's period, as it should"; \
+	else \
+	    tail -5 $(LP_BAD)/clock_network.log; echo "the clock report failed, but not on the ring read"; false; \
+	fi
+
+# Scan shift, four-state reset and idle power on the netlist and parasitics
+# that the version's whole sign-off run extracted
+LP_SIGNOFF_NETLIST = $(LP_SIGNOFF)/layout/final.v
+lp_signoff_checks = CHECK_NETLIST=$(LP_SIGNOFF_NETLIST) CHECK_CHAINS=$(lp_OUT)/scan_chains.txt \
+                    POWER_NETLIST=$(LP_SIGNOFF_NETLIST) POWER_SPEF=$(LP_SIGNOFF)/parasitics/typ_1p20V_25C.spef \
+                    CHECKS=$(LP_CHECKS) WORKLOAD_BENCH=$(ARMING_BENCH) \
+                    FOUR_STATE_RTL="scripts/four_state_tb.sv $(LP_RTL) tb/cells/*.v"
+
+lp-netlist-checks: $(LP_SRC)/copied $(ARMING_BENCH)
+	@status=0; \
+	for check in scan-sim four-state idle-power scan-sim-bad four-state-bad idle-power-bad; do \
+	    $(MAKE) --no-print-directory $(lp_signoff_checks) $$check || status=1; \
+	done; \
+	exit $$status
+
+# The added gates pass the clock in shift through their test enable. The bad
+# case ties low the test enable of the first copy gate of lane pair 0, whose
+# registers then miss the shift edges while the start register holds 0.
+LP_SCAN_GATE := u_datapath.u_settings.g_pair[0].g_group[0].u_copy_gate.u_cell
+
+lp-scan-gate-bad: CHECK_CHAINS = $(lp_OUT)/scan_chains.txt
+lp-scan-gate-bad: $(LP_SIGNOFF)/report.json
+	@mkdir -p $(LP_BAD)
+	awk -v gate='\\$(LP_SCAN_GATE) ' 'index($$0, gate) { inside = 1 } \
+	     inside && /\.SCE\(/ { sub(/\.SCE\([^)]*\)/, ".SCE(1'\''b0)"); inside = 0 } { print }' \
+	    $(LP_SIGNOFF_NETLIST) > $(LP_BAD)/copy_gate_test_low.v
+	@diff $(LP_SIGNOFF_NETLIST) $(LP_BAD)/copy_gate_test_low.v | grep -c "^>" | grep -qx 1 \
+	    || { echo "the netlist holds no test enable of $(LP_SCAN_GATE) to tie"; false; }
+	@if $(call SCAN_SIM,$(LP_BAD)/copy_gate_test_low.v,$(LP_BAD)/scan_gate.log) > /dev/null; then \
+	    echo "the scan shift passed a copy gate with its test enable tied low"; false; \
+	elif grep -q '^ERROR' $(LP_BAD)/scan_gate.log; then \
+	    grep -m3 '^ERROR' $(LP_BAD)/scan_gate.log; \
+	    echo "the scan shift refused the copy gate with its test enable tied low, as it should"; \
+	else \
+	    tail -5 $(LP_BAD)/scan_gate.log; echo "the scan shift failed, but not on a chain"; false; \
+	fi
+
+# Mean register clock arrival of each clock in func at the slow, typical and
+# fast corners, from the sign-off runs of the version and of release 1.1's
+# base revision. The bad case moves release 1.1's figures 60 ps later.
+LP_ARRIVAL = $(PYTHON) lp/check_arrival.py --version $(LP_SIGNOFF)/report.json \
+             --reference $(ARMING_SIGNOFF)/report.json --clock clk_core --clock clk_apb --tolerance-ps 50
+
+lp-arrival: lp/check_arrival.py
+	$(LP_ARRIVAL)
+
+lp-arrival-bad: lp/check_arrival.py
+	@mkdir -p $(LP_BAD)
+	@if $(LP_ARRIVAL) --shift-ps 60 > $(LP_BAD)/arrival.log 2>&1; then \
+	    cat $(LP_BAD)/arrival.log; echo "the arrival check passed release 1.1's arrivals moved by 60 ps"; false; \
+	elif grep -q '^FAIL' $(LP_BAD)/arrival.log; then \
+	    grep -E '^ *clk|^FAIL' $(LP_BAD)/arrival.log; \
+	    echo "the arrival check refused release 1.1's arrivals moved by 60 ps, as it should"; \
+	else \
+	    cat $(LP_BAD)/arrival.log; echo "the arrival check failed, but not on an arrival"; false; \
+	fi
+
+# Worst setup slack of each class at the slow corner, timed on the sign-off
+# runs' own parasitics, against the floors of the specification, section
+# 12.4. The flow's figures stand beside them. The bad case raises the floor
+# of FIR edge 2 to 3 ns.
+$(lp_OUT)/reports/classes_7_route_signoff.rpt: $(lp_OUT)/7_route.odb $(LP_SIGNOFF)/report.json grade/classes.tcl
+	CLASS_STAGE=7_route CLASS_PARASITICS=$(abspath $(LP_SIGNOFF))/parasitics \
+	    $(call lp_RUN,grade/classes.tcl,$(lp_OUT)/logs/classes_7_route_signoff.log)
+
+$(ARMING_OUT)/reports/classes_arming_route_signoff.rpt: $(ARMING_OUT)/arming_route.odb $(ARMING_SIGNOFF)/report.json \
+        grade/classes.tcl
+	CLASS_STAGE=arming_route CLASS_PARASITICS=$(abspath $(ARMING_SIGNOFF))/parasitics BUILD_DIR=$(abspath $(ARMING_OUT)) \
+	    $(call pnr_run,grade/classes.tcl,$(ARMING_OUT)/logs/classes_arming_route_signoff.log)
+
+LP_CLASS_REPORTS := $(lp_OUT)/reports/classes_7_route_signoff.rpt $(lp_OUT)/reports/classes_7_route.rpt \
+                    $(ARMING_OUT)/reports/classes_arming_route_signoff.rpt
+LP_FLOORS = $(PYTHON) lp/check_floors.py --version $(lp_OUT)/reports/classes_7_route_signoff.rpt \
+            --flow $(lp_OUT)/reports/classes_7_route.rpt \
+            --release $(ARMING_OUT)/reports/classes_arming_route_signoff.rpt --cap-ns 0.4 \
+            --floor 'trigger-event port=1.5' --floor 'ADC port=1.0'
+
+lp-floors: $(LP_CLASS_REPORTS) lp/check_floors.py
+	$(LP_FLOORS)
+
+lp-floors-bad: $(LP_CLASS_REPORTS) lp/check_floors.py
+	@mkdir -p $(LP_BAD)
+	@if $(LP_FLOORS) --floor 'FIR edge 2=3.0' > $(LP_BAD)/floors.log 2>&1; then \
+	    cat $(LP_BAD)/floors.log; echo "the floors check passed FIR edge 2 below a floor of 3 ns"; false; \
+	elif grep -q '^FAIL: FIR edge 2 ' $(LP_BAD)/floors.log; then \
+	    grep -E '^ *FIR edge 2 |^FAIL' $(LP_BAD)/floors.log; \
+	    echo "the floors check refused FIR edge 2 below a floor of 3 ns, as it should"; \
+	else \
+	    cat $(LP_BAD)/floors.log; echo "the floors check failed, but not on FIR edge 2"; false; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Named after the version and written from the base revision's constraints,
+# which it keeps. The cell inside is puppis_trig, and the scan chain order
+# goes with the views.
+$(eval $(call revision_views,lp,$(LP_DESIGN),$(lp_OUT),7_route,constraints,,$(DESIGN)))
+$(eval $(call views_check_bad,lp,$(LP_DESIGN),views-check-lp-bad))
+
+$(lp_OUT)/views/scan_chains.txt: $(lp_OUT)/scan_chains.txt
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: lp-views
+
+lp-views: views-lp $(lp_OUT)/views/scan_chains.txt
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+LP_BAD_CASES := lp-sources-check-bad lp-trials-check-bad lp-final-floorplan-bad lp-routed-check-bad \
+                lp-clock-report-bad lp-scan-gate-bad lp-arrival-bad lp-floors-bad lp-gate-rules-bad views-check-lp-bad
+
+# The whole sign-off run of the version, then its own checks, its rules and
+# bad cases
+lp-signoff: lp-final lp-views $(ARMING_OUT)/final.def
+	@status=0; \
+	$(SIGNOFF) run $(LP_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	for check in lp-netlist-checks lp-sources-check lp-trials-check lp-final-floorplan lp-routed-check \
+	        lp-clock-report lp-arrival lp-floors views-check-lp lp-gate-rules lp-sram-enables lp-gates-ci \
+	        $(LP_BAD_CASES); do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status

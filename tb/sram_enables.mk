@@ -96,4 +96,4 @@ SRAM_ENABLE_CI := compact-sram-enables compact-sram-enables-bad
 
 ci: $(SRAM_ENABLE_CI)
 
-sram-enables-all: sram-enables arming-sram-enables grade-sram-enables $(SRAM_ENABLE_CI)
+sram-enables-all: sram-enables arming-sram-enables grade-sram-enables $(SRAM_ENABLE_CI) lp-sram-enables
