@@ -487,7 +487,8 @@ lp-scan-gate-bad: $(LP_SIGNOFF)/report.json
 
 # Mean register clock arrival of each clock in func at the slow, typical and
 # fast corners, from the sign-off runs of the version and of release 1.1's
-# base revision. The bad case moves release 1.1's figures 60 ps later.
+# base revision. The bad case moves release 1.1's figures 60 ps earlier,
+# away from the version's, which all lie later.
 LP_ARRIVAL = $(PYTHON) lp/check_arrival.py --version $(LP_SIGNOFF)/report.json \
              --reference $(ARMING_SIGNOFF)/report.json --clock clk_core --clock clk_apb --tolerance-ps 50
 
@@ -496,7 +497,7 @@ lp-arrival: lp/check_arrival.py
 
 lp-arrival-bad: lp/check_arrival.py
 	@mkdir -p $(LP_BAD)
-	@if $(LP_ARRIVAL) --shift-ps 60 > $(LP_BAD)/arrival.log 2>&1; then \
+	@if $(LP_ARRIVAL) --shift-ps -60 > $(LP_BAD)/arrival.log 2>&1; then \
 	    cat $(LP_BAD)/arrival.log; echo "the arrival check passed release 1.1's arrivals moved by 60 ps"; false; \
 	elif grep -q '^FAIL' $(LP_BAD)/arrival.log; then \
 	    grep -E '^ *clk|^FAIL' $(LP_BAD)/arrival.log; \

@@ -138,3 +138,23 @@ puppis_trig_eco_arming,setup_slack_ns,0.86703
 puppis_trig_eco_arming,synth_cells,24300
 puppis_trig_eco_arming,timed_endpoints,25110
 puppis_trig_eco_arming,wire_length_um,1.54797e+06
+puppis_trig_lp,bench_full_load_end_ns,21924
+puppis_trig_lp,bench_full_load_start_ns,3484
+puppis_trig_lp,bench_idle_end_ns,34796
+puppis_trig_lp,bench_idle_start_ns,25204
+puppis_trig_lp,bench_latency_cycles,8
+puppis_trig_lp,bench_samples_per_cycle,8
+puppis_trig_lp,cell_area_um2,406612
+puppis_trig_lp,cell_power_mw,19.1641
+puppis_trig_lp,core_area_um2,1.90601e+06
+puppis_trig_lp,die_area_um2,1.9676e+06
+puppis_trig_lp,excepted_endpoints,10604
+puppis_trig_lp,exceptions,14
+puppis_trig_lp,hold_slack_ns,0.042439
+puppis_trig_lp,max_delays_ns,8
+puppis_trig_lp,period_ns,8
+puppis_trig_lp,power_mw,42.6721
+puppis_trig_lp,setup_slack_ns,1.02499
+puppis_trig_lp,synth_cells,24341
+puppis_trig_lp,timed_endpoints,25308
+puppis_trig_lp,wire_length_um,1.60326e+06
