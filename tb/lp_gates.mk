@@ -10,7 +10,7 @@ $(error tb/lp_gates.mk is included before lp/lp.mk)
 endif
 
 .PHONY: lp-gates lp-settings-copies lp-gates-copy-bad lp-gates-read-bad lp-gates-late-bad lp-gates-regs-bad \
-        lp-gates-rdata-bad lp-gates-regs-late-bad lp-gates-ci
+        lp-gates-rdata-bad lp-gates-regs-late-bad lp-gates-mutant-11-bad lp-gates-ci
 
 LP_GATES_OUT := $(LP_OUT)/lp_gates
 
@@ -213,8 +213,24 @@ lp-gates-regs-late-bad: $(LP_SRC)/copied $(ARMING_BENCH)
 	@grep -q '^lp gates: .*$(LP_REGS_LATE_OTHERS)$$' $(LP_REGS_LATE_BAD)/lp_gates_workload.log \
 	    || { echo "the gate rules refused the hold limit gate one edge late on another rule as well"; false; }
 
+# Survivor 11 of the version's mutation check, start inverted at the enable
+# of the copy gate of group 2 in lane pair 0. That gate then opens at every
+# data path edge but the start edge, so its copies take the new set one
+# edge late, which the testbench alone passes, and rule a must refuse it.
+LP_MUTANT11_BAD     := $(LP_GATES_OUT)/bad/mutant_11
+LP_MUTANT11_REFUSAL := ERROR lp gates: g_pair\[0\]\.g_group\[2\]\.u_copy_gate enable
+
+lp-gates-mutant-11-bad: $(LP_SRC)/copied $(ARMING_BENCH)
+	$(call lp_bad_copy,$(LP_MUTANT11_BAD))
+	awk '/u_copy_gate \(/ { inside = 1 } \
+	     inside && /\.enable / { sub(/\(start\)/, "(pair == 0 \\&\\& group == 2 ? ~start : start)"); inside = 0 } { print }' \
+	    $(LP_SRC)/rtl/pt_settings.v > $(LP_MUTANT11_BAD)/pt_settings.v
+	$(call lp_bad_check,$(LP_MUTANT11_BAD),pt_settings.v,1,1,enable of u_copy_gate)
+	$(call lp_bench_passes,$(LP_MUTANT11_BAD),workload,the start inverted at one copy gate)
+	$(call lp_rules_refuse,$(LP_MUTANT11_BAD),workload,$(LP_MUTANT11_REFUSAL),the start inverted at one copy gate)
+
 # ----------------------------------------------------------------------------
 # Groups
 # ----------------------------------------------------------------------------
 lp-gates-ci: lp-gates lp-settings-copies lp-gates-copy-bad lp-gates-read-bad lp-gates-late-bad lp-gates-regs-bad \
-             lp-gates-rdata-bad lp-gates-regs-late-bad
+             lp-gates-rdata-bad lp-gates-regs-late-bad lp-gates-mutant-11-bad
