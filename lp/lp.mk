@@ -465,7 +465,8 @@ lp-netlist-checks: $(LP_SRC)/copied $(ARMING_BENCH)
 
 # The added gates pass the clock in shift through their test enable. The bad
 # case ties low the test enable of the first copy gate of lane pair 0, whose
-# registers then miss the shift edges while the start register holds 0.
+# registers then take no shift edge, and the chain that holds them has to
+# lose the pattern.
 LP_SCAN_GATE := u_datapath.u_settings.g_pair[0].g_group[0].u_copy_gate.u_cell
 
 lp-scan-gate-bad: CHECK_CHAINS = $(lp_OUT)/scan_chains.txt
