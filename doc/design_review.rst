@@ -319,3 +319,31 @@ G6    minor      A floor of 0.4 ns for every class lets          The trigger-eve
                  0.4 ns, so the ECO revision's pin move could    paths at their size.
                  no longer be repeated.
 ====  =========  ==============================================  ==================================================  ==========================================
+
+The routed version of run 30 and its sign-off gave five more findings (G7
+to G11), which the version's sign-off of run 31 closed. The table below
+gives each with what covers it.
+
+====  =========  ==============================================  ==================================================  ==========================================
+No.   Severity   Failing case                                    Fix                                                 Covered by
+====  =========  ==============================================  ==================================================  ==========================================
+G7    serious    The flow timed the slow corner with the rules'  The version's stages scale each corner's            ``make lp-floors``, which gives every
+                 nominal capacitance and 2 ohms a cut, where     capacitance as sign-off does (1.12, 1.00, 0.88)     class's worst slack on sign-off's
+                 sign-off takes 1.12 times it and 20 ohms. The   after the tree is built, and their extraction       parasitics beside the flow's, all within
+                 worst path (an ``a22oi_1`` driving 0.6 mm of    takes the technology LEF's layers. Design repair    0.11 ns, against the floors (run 31)
+                 register-file read wire) had +1.13 ns in the    keeps 60% of the slew limit in hand (1.0 ns).
+                 flow and +0.54 ns at sign-off.
+G8    minor      The register-file gate rules counted openings   The rules place each access's end by a model of     ``make lp-gates-regs-late-bad``, a hold
+                 per access, so a gate one edge late passed.     the handshake and judge the edge of every opening.  gate one edge late, which the bench alone
+                                                                                                                     passes (tb/README.rst, section 12)
+G9    minor      The gate rules ran with ``scan_en`` at 0, so    The scan shift runs through all eight chains on     ``make lp-netlist-checks`` and ``make
+                 no added gate was seen to pass the shift        the version's final netlist from the sign-off.      lp-scan-gate-bad``, a copy gate with its
+                 clock.                                                                                              test enable tied low (run 31)
+G10   serious    The mode register, which resets to 01, sat      The mode is kept with bit 0 inverted, so that       the sign-off's bench, 16 runs (run 31)
+                 behind a gate closed in reset. The sign-off's   every register behind an added gate resets to 0.
+                 two-state bench shows no reset edge, and test
+                 ``apb`` read 0 from ``TRIGGER_MODE``.
+G11   minor      The floorplan check's chain trace stopped at    The trace passes delay cells as it passes           ``make lp-routed-check`` on the version,
+                 the delay cell that hold repair made of the     buffers.                                            whose chains all pass (run 31)
+                 ``scan_in[1]`` port buffer.
+====  =========  ==============================================  ==================================================  ==========================================

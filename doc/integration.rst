@@ -528,3 +528,112 @@ are nominal, and the block's derated timing lies within 5% of them
 (slow: trigger outputs +0.133 ns late and -0.133 ns early; fast: +0.054
 and -0.055 ns), so the chip must derate the models by 5% late and early,
 as for the other configurations.
+
+11. Release 1.5: the low-power version
+======================================
+
+Release 1.5 adds ``puppis_trig_lp``, the base revision with release 1.1's
+function, pre-trigger arming included, at lower full-load power (Puppis-TRIG
+block specification, section 12). It is a drop-in for the slot of the base
+revision with arming. The chip uses either that revision or the version
+there. There is no 150 MHz grade of the version and no ECO pinout of it,
+so a chip with the trigger events on the east edge keeps
+``puppis_trig_eco_arming``.
+
+11.1 What stays and what differs
+--------------------------------
+
+The table below lists what is equal to release 1.1's base revision.
+
+==============================  ===========================================================
+Item                            Low-power version
+==============================  ===========================================================
+Die                             1,717.92 x 1,145.34 um, the same outline
+Pins and their order            the same on every edge (sections 2.1 to 2.4)
+Supply straps and feed points   the same TopMetal1 straps, and the same 247 feed points
+                                under the chip's TopMetal2 straps (section 4)
+SRAMs                           the same ten, in the same places and orientations
+Keep-outs                       as section 5
+Register map, ``STATUS``        release 1.1's, arming included
+Cycle timing and latency        release 1.1's at every port, 8 cycles from ADC to trigger
+Scan ports                      ``scan_en``, ``test_mode``, ``scan_in[0..7]``,
+                                ``scan_out[0..7]`` as before
+==============================  ===========================================================
+
+Inside the block the version is built afresh from its RTL, with 66 clock
+gates added below the three root gates. The scan chains are new, eight
+chains of 332 and 333 registers, whose order goes with the views as
+``build/puppis_trig_lp/views/scan_chains.txt``. Test patterns of release
+1.1 do not apply to the version. The table below gives what differs,
+from the sign-off's power check of the workload at the typical corner
+with extracted parasitics and from the idle window of the same workload
+(``make lp-netlist-checks``), all from run 31.
+
+=================================  ===================  ===================
+Figure                             Release 1.1          Low-power version
+=================================  ===================  ===================
+Full load, standard cells          24.64 mW             19.16 mW
+Full load, clock group             5.49 mW              4.47 mW
+Full load, sequential group        13.88 mW             9.39 mW
+Full load, combinational group     5.27 mW              5.30 mW
+Full load, SRAMs                   23.51 mW             23.51 mW
+Full load, total                   48.15 mW             42.67 mW
+Idle, standard cells               2.03 mW (8.2%)       1.50 mW (7.8%)
+Idle, clock and sequential         0.71 and 1.17 mW     0.56 and 0.80 mW
+Static IR drop, VDD                1.49%                1.53%
+Scan chains                        331 to 337 flops     332 and 333 flops
+=================================  ===================  ===================
+
+The idle figures come from the project's own power run of the idle
+window, whose full-load standard-cell figure is 19.32 mW for the version
+(24.85 mW for release 1.1).
+
+11.2 Clocks
+-----------
+
+The chip's tree relies on the block's insertion delay. The table below
+gives the mean register clock arrival of each clock from its pin in func,
+from the sign-off's parasitics (run 31). Every figure lies within 50 ps
+of release 1.1's.
+
+==========  ===============  ===============  ===============
+Clock       Slow             Typical          Fast
+==========  ===============  ===============  ===============
+clk_core    1.714 (1.671)    1.124 (1.091)    0.789 (0.757)
+clk_apb     0.915 (0.872)    0.577 (0.550)    0.392 (0.371)
+==========  ===============  ===============  ===============
+
+The release 1.1 figures are given in parentheses. The ring SRAMs and the
+coefficient and offset SRAMs are clocked about 0.6 ns ahead of their
+registers inside the block, as before.
+
+11.3 Hand-off views and timing at the pins
+------------------------------------------
+
+``make lp-views`` writes the set of section 6 for the version from its
+signed-off routed database into ``build/puppis_trig_lp/views``, with the
+file stem ``puppis_trig_lp``. The cell inside is ``puppis_trig``, and the
+models and SDC are written from the base revision's constraints, which the
+version keeps. The table below gives the block's timing at its pins in
+func, as ``make views-check-lp`` measured it on the routed database with
+20 fF on each output, beside release 1.1's base revision measured the
+same way. Clock-to-output counts from the ``clk_core`` pin and is derated
+by 5%.
+
+=================================  ==============  ============================  ============================
+Figure                             Corner          Base revision, 1.1            Low-power version
+=================================  ==============  ============================  ============================
+Trigger clock-to-output, latest    slow            2.699 ns (``trig_cmp[14]``)   2.730 ns (``trig_cmp[9]``)
+Trigger clock-to-output, earliest  slow            2.277 ns (``trig_cmp[3]``)    2.304 ns (``trig_valid``)
+ADC setup, worst                   slow            0.386 ns (``adc_valid``)      -0.061 ns (``adc_valid``)
+Trigger clock-to-output, latest    fast            1.137 ns (``trig_cmp[14]``)   1.176 ns (``trig_cmp[9]``)
+Trigger clock-to-output, earliest  fast            0.978 ns (``trig_cmp[3]``)    1.007 ns (``trig_valid``)
+ADC setup, worst                   fast            -0.044 ns (``adc_valid``)     -0.205 ns (``adc_valid``)
+=================================  ==============  ============================  ============================
+
+The models' delay arcs are nominal, and the block's derated timing lies
+within 5% of them (slow: trigger outputs +0.129 ns late and -0.130 ns
+early; fast: +0.055 and -0.056 ns), so the chip must derate the models by
+5% late and early, as for the other configurations. ``make
+views-check-lp-bad`` must refuse a model with the trigger-event arcs
+scaled by 1.1 and one that has lost the setup arc of ``adc_data[7]``.

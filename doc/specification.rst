@@ -1227,6 +1227,12 @@ and the skid buffer. The pair selects and the ``cap_rsp_valid`` and
 ``cap_req_addr`` at every ring edge and ``cap_rsp_data`` shows them while
 ``cap_rsp_valid`` is low.
 
+Every register behind an added gate resets to 0. The mode, which resets
+to 01, is therefore kept with bit 0 inverted. A two-state simulator starts
+the reset synchronizer low and shows no falling edge of the reset, so a
+register behind a closed gate keeps the 0 that it starts with, and a mode
+register that reset to 01 read 00 after reset.
+
 The ports behave as in release 1.1, cycle for cycle, including the value
 of ``cap_rsp_data`` while ``cap_rsp_valid`` is 0. The version is judged at
 8 ns by the locked testbench of release 1.1, unchanged, with its arming
@@ -1267,5 +1273,68 @@ slow corner may end below the smaller of its release 1.1 figure and
 0.4 ns, the trigger-event and ADC classes keep 1.5 ns and 1.0 ns for the
 pin move of the ECO revision, the port registers stay within 300 ps of
 their mean, and the hold buffers on the ADC inputs and the SRAM inputs
-stay. The goal on full-load power joins the limits after the routed
-savings of run 30.
+stay. The mean register clock arrival of each clock stays within 50 ps of
+release 1.1's at the slow, typical and fast corners, both measured on the
+sign-off's parasitics. The limits carry a goal on standard-cell power at
+full load of at most 19.7 mW, at least 20% below release 1.1's 24.64 mW.
+
+12.5 Timing closure
+-------------------
+
+Sign-off's extraction scales every capacitance by 1.12 at the slow corner
+and by 0.88 at the fast one, and takes the technology LEF's 20 ohms a
+cut. The stages of the base revision time every corner with the rules'
+nominal capacitance and with the 2 ohms a cut that the platform's wire
+settings leave in the database. In run 30 the version's worst path, from
+``u_loader.high_word`` to ``u_core_regs.bus_rdata[6]``, had +1.13 ns in
+the flow and +0.54 ns at sign-off. It ran through an ``a22oi_1`` that
+drove 0.6 mm of read wire at a slew of 1.28 ns, which the library's limit
+of 2.5 ns let stand and which timing repair, acting only on negative
+slack, never reached.
+
+The version's settings therefore scale the estimates of each corner by
+sign-off's factors once the tree is built, and the extraction after
+routing takes the LEF's layers and each corner's factor. The tree itself
+is built on the platform's values, as in release 1.1, to keep its
+insertion delay. Design repair after placement keeps 60% of the slew
+limit in hand, which holds every net under 1.0 ns at the slow corner.
+
+The tree builder sizes the chain that carries ``clk_core`` 1.4 mm from the
+west edge to the root gates by load alone, and between placements of the
+version that chain moved the insertion delay by 0.1 to 0.4 ns. Its
+inverters are therefore of drive 8 at the port and 16 after it, as in
+release 1.1's tree, and ``clk_apb`` keeps two buffers of drive 2 on its
+trunk. The released configurations keep their settings.
+
+12.6 Checks
+-----------
+
+The version is signed off by the whole sign-off run of
+``signoff/puppis_trig_lp.toml``, whose ``[frozen]`` table holds the ports,
+pins, pin order and outline of release 1.1's routed base revision. The
+checks of the project listed below run in ``make lp-signoff``, each with a
+bad case that must fail.
+
+==============================  ==========================================================  ===================================
+Check                           Judges                                                      Bad case
+==============================  ==========================================================  ===================================
+``lp-final-floorplan``          outline, rows, tracks, pins in order, supply straps,        ``trig_valid`` moved on the north
+                                macros and regions against release 1.1's routed base        edge
+                                revision, and the feed points against the base revision's
+``lp-routed-check``             utilization of 52% within one point, macros, halos, pin     fill counted as decoupling cells
+                                sides, trigger-event registers, chains within 10% and
+                                layers
+``lp-netlist-checks``           scan shift through all eight chains, four-state reset and   a broken chain, an unknown
+                                the idle ratio of at most 15%, on the sign-off's netlist    ``apb_pslverr``, a busy idle window
+``lp-scan-gate-bad``            the shift through the added gates' test enables             a copy gate's test enable tied low
+``lp-clock-report``             the built SRAM leads, every gated branch and the ring       the routed version at the 150 MHz
+                                read's slack of at least 5% of the period                   grade's period
+``lp-arrival``                  the mean register clock arrival of each clock, within       release 1.1's arrivals 60 ps earlier
+                                50 ps of release 1.1's at three corners
+``lp-floors``                   each class's worst setup slack at the slow corner on the    the floor of FIR edge 2 at 3 ns
+                                sign-off's parasitics against its floor (section 12.4)
+``views-check-lp``              the timing models against the block at its pins             scaled and lost arcs
+``lp-gates-ci``,                the rules of the added and root gates and of the SRAM       section 12 of ``tb/README.rst``
+``lp-gate-rules``,              enables on the version's RTL
+``lp-sram-enables``
+==============================  ==========================================================  ===================================
