@@ -20,148 +20,74 @@ by the ECO revision's pin move on the grade's routed database. Release
 1.4 adds the compact derivative `puppis_trig_compact`, which keeps the
 capture ring in two SRAMs instead of eight on a die 16% smaller. Release
 1.5 is to add `puppis_trig_lp`, the base revision with release 1.1's
-function at lower full-load power, as a drop-in for its slot. Its first
-part, the power analysis, the trials and the routed version, is done.
+function at 22% less standard-cell power, as a drop-in for its slot. The
+version is signed off. The release run of all eight configurations is
+still to come.
 
+<img src="runs/31_lp_signoff.png" alt="Routed low-power version, run 31" width="420">
 <img src="runs/26_compact_route.png" alt="Routed compact derivative, run 26" width="420">
 <img src="runs/21_grade_eco_route.png" alt="Routed 150 MHz grade in the ECO pinout, run 21" width="420">
 <img src="runs/11_arming_cells.png" alt="Cells added by the arming ECO, run 11" width="340">
 
 ## Status
 
-The figures of release 1.5's first part come from commit c393d0c (run
-30, in `runs/30_power_recovery.rst`). Release 1.1's base revision takes 48.15 mW
-in its sign-off's power check, 24.64 mW of it in standard cells, and 1,238
-of its 2,663 register clock pins are clocked at every edge of the
-full-load window while their D input holds: the settings unit's 462
-lane-pair copies, the capture read path's 335 registers and the register
-file's 73 among them (`make lp-split`). Each candidate was built from RTL
-to the clock-tree stage in a build of its own against a reference built
-the same way from release 1.1 (`make lp-table`). Gating the lane-pair
-copies saved 9.3%, gating the capture read path 8.2% and gating the
-register file 3.9% of the reference's standard-cell power, and all three
-were kept. The clock tree built for power saved 0.2% and sizing recovery
-after routing 0.05%, so both were dropped. The three kept changes, routed
-together with a trunk delay on `clk_apb`, take 19.11 mW of standard-cell
-power and 42.61 mW in all in the sign-off's power check, 22.5% and 11.5%
-under release 1.1 (`make lp-route`). Every path class keeps its floor,
-hold is met at both corners, the idle ratio is 7.5%, and the mean clock
-arrival of both clocks is within 24 ps of release 1.1's at the three
-corners.
+The figures of `puppis_trig_lp` come from commit 3c135d7 (run 31, in
+`runs/31_lp_signoff.rst`), and those of its trials from commit c393d0c
+(run 30, in `runs/30_power_recovery.rst`). `signoff run
+signoff/puppis_trig_lp.toml --release` gave SIGNOFF PASS on the routed
+version, with the lock's goal on standard-cell power, and every own check
+of `make lp-signoff` passed and every bad case was refused. The version
+takes 19.16 mW of standard-cell power at full load against release 1.1's
+24.64 mW (goal at most 19.7 mW), and 42.67 mW in all against 48.15 mW.
+Its ports, pins, pin order and outline are release 1.1's (sign-off
+`frozen`), as are the supply straps, the feed points and the SRAM places
+(`make lp-final-floorplan`). The mean clock arrival of both clocks lies
+within 44 ps of release 1.1's at the slow, typical and fast corners (`make
+lp-arrival`), and every path class keeps its floor on the sign-off's
+parasitics (`make lp-floors`).
 
-| Routed version (run 30, c393d0c) | Release 1.1 | `puppis_trig_lp` |
+Closed in run 31: the worst setup path of run 30, which the flow timed
+0.59 ns better than the sign-off, is mended at its cause. The version's
+stages now time each corner with the sign-off's capacitance factors and
+the technology LEF's cut resistances, and design repair keeps slews under
+1 ns, so that every class's worst slack lies within 0.09 ns of the
+sign-off's. The register-file gate rules judge the edge of each opening,
+the scan shift runs through all eight chains of the final netlist, and
+both have new bad cases. The first whole run found the mode register
+missing its reset value in the sign-off's two-state bench, which the mode,
+now kept with bit 0 inverted, passes. The clock tree's chain from the
+`clk_core` pin is built of fixed inverter sizes, because the tree builder
+moved the insertion delay by up to 0.41 ns between placements.
+
+Open: the release run of all eight configurations from a clean checkout
+(`make signoff SIGNOFF_FLAGS=--release`), the rebuild comparison of the
+seven released configurations against release 1.4 at that commit, and
+the tag v1.5. `signoff/pending` lists, under keys of the project's own,
+what no sign-off check fails but stays open: the RTL check's compare
+points that rest on random cycles, DRC without density rules, the SRAMs
+as black boxes in LVS and DRC, and glitch power, which every power figure
+leaves out. The arrivals keep 6 ps to the 50 ps bound at the slow corner.
+The flow's own class reports time both corners in one session, and their
+hold on the ADC inputs reads +0.022 ns against the sign-off's +0.045 ns.
+The duplicate finder lists the version's netlist-check loop in
+`lp/lp.mk`, which has the shape of the grade's and the compact
+derivative's, the report parser of `lp/check_floors.py`, which has the
+shape of `grade/check_sources.py`'s, and bad-case rules that it marks as
+boilerplate.
+
+| Low-power version (run 31, 3c135d7) | Release 1.1 | `puppis_trig_lp` |
 |---|---|---|
-| Standard-cell power at full load (sign-off) | 24.638 mW | 19.105 mW (-22.5%) |
-| Total power at full load (sign-off) | 48.146 mW | 42.613 mW (-11.5%) |
-| Clock, sequential, combinational groups | 5.494, 13.878, 5.266 mW | 4.505, 9.341, 5.260 mW |
-| Idle over full load (standard cells) | 8.2% | 7.5% |
-| Worst setup, func, slow (sign-off) | +0.867 ns | +0.539 ns (floor 0.4 ns) |
-| Trigger-event and ADC classes, slow (flow) | +3.572, +2.597 ns | +3.568, +2.478 ns (floors 1.5, 1.0 ns) |
-| Worst hold, fast (sign-off) | +0.048 ns | +0.062 ns |
-| `clk_core` arrival, slow, typical, fast | 1.671, 1.091, 0.757 ns | 1.694, 1.101, 0.764 ns |
-| `clk_apb` arrival, slow, typical, fast | 0.872, 0.550, 0.371 ns | 0.854, 0.541, 0.369 ns |
-| Port-register spread around the mean | 0.061 ns | 0.056 ns |
-| Clock gates | 3 | 69 |
-
-The version's RTL (`lp/rtl` over release 1.1's copy) passes release 1.1's
-twelve locked testbench runs, and its 66 new gates pass their rules in all
-twelve with five bad cases refused (`make lp-gates-ci`,
-`tb/README.rst` section 12). The specification gives the version in
-section 12, and the design review findings G1 to G6 in section 9. Still
-open for release 1.5: the power goal in the lock, the whole sign-off of
-the version, its hand-off views and integration notes, which follow in the
-second part. Only the sign-off's power and timing checks ran on the
-version. The seven released configurations rebuild to release 1.4's 186
-files at c393d0c (run 30, section 6). The new gate rules run on the RTL
-only, count the register-file gates' openings per APB access rather than
-their edge, and their two register-file bad cases are seen at the ports
-too. The sign-off
-times the version's worst setup path, the register file's read data,
-0.59 ns worse than the flow's extraction, because a cell of the smallest
-drive on a long net meets the sign-off's larger capacitance at the slow
-corner (run 30, section 5.2). The duplicate finder lists the version's
-five own units, which repeat release 1.1's outside their changes by
-design, and the rerouting step of `lp/recover.tcl`, which repeats that of
-the ECO scripts, whose content the releases keep unchanged.
-
-Release 1.4 is commit ee427d9, tagged v1.4. From a clean checkout of
-that commit with an empty `HOME`, `make signoff SIGNOFF_FLAGS=--release`
-gave SIGNOFF PASS for all seven configurations, `puppis_trig`,
-`puppis_trig_eco`, `puppis_trig_arming`, `puppis_trig_eco_arming`,
-`puppis_trig_150`, `puppis_trig_150_eco` and `puppis_trig_compact`, with
-every record check and every own check and bad case passing, in 160
-minutes (run 29, in `runs/29_release.rst`). The six released
-configurations rebuilt to the same 155 files as at release 1.3, and the
-derivative to the layout of run 26.
-
-The new configuration, `puppis_trig_compact`, keeps each ring row of
-eight 10-bit samples as one 80-bit word in a 512x64 and a 512x16 SRAM
-(`compact/rtl/pt_ring.v` over release 1.1's patched copy), with the same
-ports, register map and cycle timing as release 1.1 (specification,
-section 11). Its RTL is frozen at commit 2c8a850 (runs 23 to 26). The
-lock of release 1.4 adds its outline as a goal on the die area, 1,600,000
-to 1,663,000 um2, and the routed derivative of run 26, with a die of
-1,644,471 um2, first gave SIGNOFF PASS with `--release` at commit 31fc64a,
-30 checks passed and the goal met, with no change (run 28,
-`runs/28_compact_release_signoff.rst`). Run 29 repeated its figures. Its
-hand-off views are written by `make compact-views` under its own name and
-pass the model check and its bad case, and `doc/integration.rst`, section
-10, gives its outline, pins, straps, feed points, keep-outs, power and
-timing at the pins for the chip. Mutant 18 of its mutation check, read
-and write enables both asserted in the lower ring SRAM, is now refused by
-the SRAM enable rules (`make compact-sram-enables-bad`), an own check on
-the twelve locked runs that also holds on the RTL of every released
-configuration (run 27).
-
-Release 1.3 is commit d6a94f1, tagged v1.3. From a clean checkout of
-that commit with an empty `HOME`, `make signoff SIGNOFF_FLAGS=--release`
-gave SIGNOFF PASS for all six configurations, `puppis_trig`,
-`puppis_trig_eco`, `puppis_trig_arming`, `puppis_trig_eco_arming`,
-`puppis_trig_150` and `puppis_trig_150_eco`, with every record check and
-every own check and bad case passing, in 142 minutes (run 22, in
-`runs/22_release.rst`). The new configuration, `puppis_trig_150_eco`, is
-the 150 MHz grade with the 21 trigger-event pins on the east edge at the
-positions, layer, shape and order of `puppis_trig_eco`, the ADC input
-budget at 4.0 ns and the trigger-event output budget at 4.4 ns. `make
-grade-eco` builds it from the grade's routed database with the ECO
-revision's stage, `eco/eco.tcl`, run with the grade's settings and the
-revision's own constraints (`grade/eco/constraints`), which source the
-grade's file of each mode. It moves the 21 port buffers beside their pins
-and touches nothing else. The repair rule of the plan found no trigger or
-ADC path under 0.1 ns on the built database, so no fix was made (run 20).
-The revision first reached SIGNOFF PASS at commit 7ee9256 (run 21,
-`runs/21_grade_eco_signoff.rst`), and run 22 repeated its figures. The
-five released configurations rebuild to the same 132 netlist, DEF, GDS,
-chain and view files as at release 1.2 (run 21, section 5).
-
-Release 1.2 is commit d2a4d0d, tagged v1.2. From a clean checkout of
-that commit with an empty `HOME`, `make signoff SIGNOFF_FLAGS=--release`
-gave SIGNOFF PASS for all five configurations, `puppis_trig`,
-`puppis_trig_eco`, `puppis_trig_arming`, `puppis_trig_eco_arming` and the
-150 MHz grade `puppis_trig_150`, with every record check and every own
-check and bad case passing, in 105 minutes (run 18, in
-`runs/18_release.rst`). The grade was first signed off at commit 804c64f
-(run 17, `runs/17_grade_signoff.rst`), and run 18 repeated its figures.
-The grade has release 1.1's function in the base revision's die, pins,
-pin order and supply pins, with `clk_core` at 6.666 ns. Its coefficient
-and offset SRAMs are read in two cycles, so a load or window access takes
-one more core cycle (specification, section 9). The four released
-revisions rebuild to the same netlists, DEFs, GDS and views as at release
-1.1 (run 17, section 6).
-
-Release 1.1, with pre-trigger arming, is signed off in both revisions,
-and release 1.1 is commit 795611a, tagged v1.1. From a clean checkout of
-that commit, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for
-all four revisions, `puppis_trig`, `puppis_trig_eco`,
-`puppis_trig_arming` and `puppis_trig_eco_arming`, with every record
-check and every own check and bad case passing, in 95 minutes (run 13, in
-`runs/13_release.rst`). Run 12 first signed off both revisions with
-arming and recorded their figures.
+| Standard-cell power at full load (sign-off) | 24.638 mW | 19.164 mW (-22.2%, goal 19.7 mW) |
+| Total power at full load (sign-off) | 48.146 mW | 42.672 mW (-11.4%) |
+| Worst setup, func, slow (sign-off) | +0.867 ns | +1.025 ns |
+| Worst hold, fast (sign-off) | +0.048 ns | +0.042 ns |
+| `clk_core` arrival, slow, typical, fast | 1.671, 1.091, 0.757 ns | 1.714, 1.124, 0.789 ns |
+| `clk_apb` arrival, slow, typical, fast | 0.872, 0.550, 0.371 ns | 0.915, 0.577, 0.392 ns |
 
 Release 1.0 is commit a7ba431, tagged v1.0. From a clean checkout of that
 commit, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for
 `puppis_trig` and `puppis_trig_eco`, and every own check and bad case
-passed (run 9). Nothing stands in `signoff/pending` or `tb/pending`.
+passed (run 9). At that commit nothing stood in `signoff/pending` or `tb/pending`.
 
 The ECO revision is built by `make eco` from the base's routed database.
 It moves the 21 trigger-event pins to the east edge and their 21 port
@@ -211,6 +137,46 @@ duplicate finder lists the derivative's ring unit, which repeats
 `compact/compact.mk` (synthesis, GDS, netlist checks and the clock
 report's bad case) that have the shape of the grade's, which it marks as
 boilerplate.
+
+## Targets of release 1.5
+
+The table lists the targets of the requirements' section 3 and the
+version's own for the low-power version, `puppis_trig_lp`, beside release
+1.1's base revision. Every figure of the version comes from run 31 at
+commit 3c135d7: the sign-off's release run, or the own check named.
+Release 1.1's come from its whole sign-off run and own checks of run 29.
+
+| Target | Specification | Base revision, release 1.1 | Low-power version |
+|---|---|---|---|
+| Die | the base revision's, 3:2 | 1,717.92 x 1,145.34 um, 1,967,602 um2 | the same (sign-off `frozen`, `make lp-final-floorplan`) |
+| Utilization, routed cells and SRAMs | 52% within one point | 52.2% | 52.41% (`make lp-routed-check`) |
+| Cells and registers | about 31,000 cells (estimate) | 24,300 synthesized, 27,376 placed, 2,663 registers | 24,341 synthesized, 27,919 placed, 2,663 registers |
+| Throughput, latency | 8 samples per cycle, at most 10 cycles | 8.000, 8 cycles | 8.000, 8 cycles |
+| Setup, func, 8 ns | at least 0, slow, typical, fast | +0.867 ns at slow | +1.025, +2.519, +3.099 ns |
+| Setup, shift and capture, 40 ns | at least 0 | +2.712 ns at slow | +2.483, +4.595, +5.814 ns |
+| Hold, func | at least 0 at every corner | +0.048 ns at fast | +0.262, +0.125, +0.045 ns |
+| Hold, shift and capture | at least 0 at every corner | -- | +0.259, +0.122, +0.042 ns |
+| Trigger-event class, slow | at least 1.5 ns | +3.517 ns | +3.519 ns (`make lp-floors`) |
+| ADC class, slow | at least 1.0 ns | +2.444 ns | +2.864 ns |
+| Every other class, slow | at least min(release 1.1, 0.4 ns) | lowest offset read +0.864, coefficient read +0.969 ns | lowest FIR edge 2 +1.024, coefficient read +1.106 ns |
+| `clk_core` arrival, slow, typical, fast | within 50 ps of release 1.1's | 1.671, 1.091, 0.757 ns | 1.714, 1.124, 0.789 ns (`make lp-arrival`) |
+| `clk_apb` arrival, slow, typical, fast | within 50 ps of release 1.1's | 0.872, 0.550, 0.371 ns | 0.915, 0.577, 0.392 ns |
+| Port-register skew | within 300 ps of the mean | 61 ps | 60 ps (sign-off `clocks`) |
+| Standard-cell power, full load | at most 19.7 mW (goal) | 24.638 mW | 19.164 mW (-22.2%) |
+| Clock, sequential, combinational | | 5.494, 13.878, 5.266 mW | 4.472, 9.390, 5.302 mW |
+| Total power, full load | | 48.146 mW, 23.508 mW in the SRAMs | 42.672 mW, 23.508 mW in the SRAMs |
+| Idle power | at most 15% of full load | 8.2% | 7.8% (1.500 of 19.316 mW, `make lp-netlist-checks`) |
+| Static IR drop | at most 3% per rail | 1.49% | 1.53% VDD, 1.27% VSS |
+| Scan | 8 chains within 10% | 331 to 337 flops | 332 and 333 flops, shift passes, also through the added gates |
+| DRC and LVS | no marker, no waiver | 0, LVS clean | 0, LVS clean |
+| Coverage | 90% lines and branches | 99.3% and 97.7% | 99.3% and 97.7% |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 29 of 30, 19 of 20; survivors 11 (`make lp-gates-mutant-11-bad`) and 101 (`make lp-gate-rules-bad`) |
+| Timing models | within 0.01 ns of the block at its pins | met | met, derate 4.92 to 5.01% (`make views-check-lp`) |
+
+The worst path of each class at the slow corner, on the sign-off's own
+parasitics and on the flow's extraction, is given in run 31, section 2.
+Release 1.1's class figures there and above are timed on its own sign-off
+parasitics.
 
 ## Targets of release 1.4
 
@@ -449,12 +415,14 @@ and the early sign-off run on the placed DEF (`make compact-ci`), and the
 SRAM enable rules on its twelve runs with their bad case, mutant 18
 (`make compact-sram-enables`, `make compact-sram-enables-bad`).
 For the low-power version it runs the source check against release 1.1,
-the check that the trial patches give the version's own units, the lock of
-its limits, each with its bad case (`make lp-ci`), and the rules of its 66
-new clock gates on the twelve runs of its RTL with five bad cases (`make
+the check that the trial patches give the version's own units, each with
+its bad case, the lock of its limits, the root gate rules on its twelve
+runs with their bad case (mutant 101) and the SRAM enable rules on them
+(`make lp-ci`), and the rules of its 66 new clock gates and the copy
+comparison on the twelve runs of its RTL with seven bad cases (`make
 lp-gates-ci`).
 
-`make signoff` builds all seven configurations from a clean checkout to GDS
+`make signoff` builds all eight configurations from a clean checkout to GDS
 and to the hand-off views, runs the whole sign-off of each, and then the scan
 shift simulation, the four-state check and the idle-power check on the
 netlist and parasitics that sign-off extracted for each, the clock network
@@ -472,9 +440,14 @@ against the grade, the standard-cell area, the grade's clock report, the
 model check and the bad cases, and last the compact derivative's (`make
 compact-signoff`): its views, its sign-off, the netlist checks, the source
 check, the routed floorplan and utilization, the clock report, the ring
-cases, the gate rules, the model check and the bad cases. Last come the
-SRAM enable rules on the RTL of every configuration (`make
-sram-enables-all`). `make eco` builds the ECO revision
+cases, the gate rules, the model check and the bad cases, and then the
+low-power version's (`make lp-signoff`): its views, its sign-off, the
+netlist checks, the source and trial checks, the routed floorplan against
+release 1.1's base revision with the feed points, utilization and chains,
+the clock report, the clock arrival against release 1.1's, the class
+floors, the model check, all gate rules and the SRAM enable rules, and the
+bad case of each. Last come the SRAM enable rules on the RTL of every
+configuration (`make sram-enables-all`). `make eco` builds the ECO revision
 alone, `make arming` both revisions with arming, `make grade-final` the
 grade, `make grade-eco` the grade's ECO revision with its repair rule
 (`make grade-eco-whatif` times the grade with the moved pins first), and
@@ -496,7 +469,8 @@ section 9).
 `make lp-table` builds the reference and the trials of the low-power
 version to the clock-tree stage and tables them, `make lp-route` routes the
 version and runs the sign-off's power and timing checks on it, and `make
-lp-recover` tries sizing recovery on it (run 30).
+lp-recover` tries sizing recovery on it (run 30). `make lp-final` and `make
+lp-views` build the version to GDS and its hand-off views (run 31).
 `build/` must be a link
 to a folder outside the checkout, for example
 `ln -s /var/cache/puppis/build build`.
@@ -526,6 +500,6 @@ beyond the sign-off's own timing of the whole layout.
 | `lp/` | low-power version: its own units, trial patches and settings, measurement and recovery scripts, make rules |
 | `tools/` | tool layer: make includes, synthesis, hooks, equivalence |
 | `scripts/` | floorplan, clock network and model checks, netlist checks, idle power, power split |
-| `signoff/` | sign-off configurations of the seven configurations, the specification's limits, feed points |
+| `signoff/` | sign-off configurations of the eight configurations, the specification's limits, feed points, open items |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | run table, run records, sign-off figures and layout pictures |
