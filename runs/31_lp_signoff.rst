@@ -247,7 +247,29 @@ enable tied low, its eight registers are not clocked in shift, and chain
 7, which holds them, shows 164 mismatches and 9 unknown bits over 343
 compared edges, while the other seven chains shift clean.
 
-7. Not checked or open
+7. Released configurations
+==========================
+
+The flow now reads the corner factors, the repair options and the port
+chain's cells from the settings, all empty by default. A clean clone of
+commit d1d7761, whose flow and checks equal those of this run, rebuilt
+every released configuration's layout, chains and views with an empty
+``HOME`` (``make final eco views arming arming-views grade-final
+grade-views grade-eco grade-eco-views grade-eco-whatif compact-final
+compact-views``, 8 minutes), and ``scripts/compare_builds.py`` compared
+them with the build of release 1.4 (run 29)::
+
+    python3 scripts/compare_builds.py --reference REL14 --candidate CMP puppis_trig puppis_trig_eco \
+        puppis_trig_arming puppis_trig_eco_arming puppis_trig_150 puppis_trig_150_eco
+    155 files compared, 0 differ or are missing
+
+    python3 scripts/compare_builds.py --reference REL14 --candidate CMP puppis_trig_compact
+    31 files compared, 0 differ or are missing
+
+The seven released configurations therefore still rebuild to the same 186
+files as at release 1.4.
+
+8. Not checked or open
 ======================
 
 * The flow's own class reports are multi-corner sessions, and their hold

@@ -59,10 +59,13 @@ now kept with bit 0 inverted, passes. The clock tree's chain from the
 `clk_core` pin is built of fixed inverter sizes, because the tree builder
 moved the insertion delay by up to 0.41 ns between placements.
 
+A clean clone of commit d1d7761 rebuilt the seven released
+configurations to the same 186 files as release 1.4 (`scripts/compare_builds.py`,
+run 31).
+
 Open: the release run of all eight configurations from a clean checkout
-(`make signoff SIGNOFF_FLAGS=--release`), the rebuild comparison of the
-seven released configurations against release 1.4 at that commit, and
-the tag v1.5. `signoff/pending` lists, under keys of the project's own,
+(`make signoff SIGNOFF_FLAGS=--release`), the rebuild comparison again
+at that commit, and the tag v1.5. `signoff/pending` lists, under keys of the project's own,
 what no sign-off check fails but stays open: the RTL check's compare
 points that rest on random cycles, DRC without density rules, the SRAMs
 as black boxes in LVS and DRC, and glitch power, which every power figure
