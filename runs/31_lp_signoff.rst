@@ -20,6 +20,9 @@ record rows and ``signoff/pending``. The commands were::
         lp-arrival lp-floors views-check-lp lp-gate-rules lp-sram-enables lp-gates-ci $(LP_BAD_CASES)
 
 The last line is the part of ``make lp-signoff`` after its sign-off run.
+At commit 9c96693, ``make lp-signoff SIGNOFF_FLAGS=--release`` then ran the
+whole target once more, sign-off run, own checks and bad cases, and ended
+with exit status 0 after 20 min 40 s, with the same verdict and figures.
 The release run's verdict was::
 
     PASS  goals        5 of 5 items passed
