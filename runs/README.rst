@@ -68,6 +68,14 @@ No.   Commit    Stage reached                WNS (ns)    TNS      Hold     Overf
                 outline goal (PASS), views
 29    ee427d9   all seven, clean checkout,   +0.949      0        +0.045   0         0    821,027     ``29_release.rst``
                 release bars (PASS)
+30    c393d0c   low-power: routed, power     +0.539      0        +0.062   --        --   -- [8]      ``30_power_recovery.rst``
+                and timing of sign-off,
+                recovery trials
+31    3c135d7   low-power: whole sign-off    +1.025      0        +0.042   0         0    998,909     ``31_lp_signoff.rst``
+                with release bars and the
+                power goal (PASS), views
+32    e1feabb   all eight, clean checkout,   +1.025      0        +0.042   0         0    998,909     ``32_release.rst``
+                release bars (PASS)
 ====  ========  ===========================  ==========  =======  =======  ========  ===  ==========  ===========================
 
 Runs 6 to 8 are of the ECO revision. Areas include the 592,297 um2 of
@@ -107,8 +115,18 @@ with placement parasitics and the SRAM leads as ideal latency. [7] the
 router's global route of the placed design before the tree. The area of
 run 26 is the routed standard cells and SRAMs, fill left out.
 
+Runs 30 and 31 are of the low-power version, ``puppis_trig_lp``, at 8 ns.
+Run 30 ran only the sign-off's power and timing groups; its hold is the
+fast corner's in every mode, since no whole run reported it. [8] run 30
+did not record the area. Run 31's area is the routed standard cells and
+SRAMs, fill left out, and its hold the worst of the three modes (shift
+and capture; +0.045 ns in func).
+Run 32 is release 1.5, and its figures are those of the low-power
+version.
+
 ``signoff.csv`` holds the figures that runs 5 (``puppis_trig``), 8
 (``puppis_trig_eco``), 12 (``puppis_trig_arming`` and
 ``puppis_trig_eco_arming``), 17 (``puppis_trig_150``), 21
-(``puppis_trig_150_eco``) and 26 (``puppis_trig_compact``) recorded,
+(``puppis_trig_150_eco``), 26 (``puppis_trig_compact``) and 31
+(``puppis_trig_lp``) recorded,
 written by ``signoff run --record``.

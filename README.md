@@ -19,10 +19,8 @@ RTL through the whole flow in the base revision's die and pins. Release
 by the ECO revision's pin move on the grade's routed database. Release
 1.4 adds the compact derivative `puppis_trig_compact`, which keeps the
 capture ring in two SRAMs instead of eight on a die 16% smaller. Release
-1.5 is to add `puppis_trig_lp`, the base revision with release 1.1's
-function at 22% less standard-cell power, as a drop-in for its slot. The
-version is signed off. The release run of all eight configurations is
-still to come.
+1.5 adds `puppis_trig_lp`, the base revision with release 1.1's function
+at 22% less standard-cell power, as a drop-in for its slot.
 
 <img src="runs/31_lp_signoff.png" alt="Routed low-power version, run 31" width="420">
 <img src="runs/26_compact_route.png" alt="Routed compact derivative, run 26" width="420">
@@ -30,6 +28,18 @@ still to come.
 <img src="runs/11_arming_cells.png" alt="Cells added by the arming ECO, run 11" width="340">
 
 ## Status
+
+Release 1.5 is commit e1feabb, tagged v1.5 (run 32, in
+`runs/32_release.rst`). From a clean clone of that commit with an empty
+`HOME`, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for all
+eight configurations, `puppis_trig`, `puppis_trig_eco`,
+`puppis_trig_arming`, `puppis_trig_eco_arming`, `puppis_trig_150`,
+`puppis_trig_150_eco`, `puppis_trig_compact` and `puppis_trig_lp`, every
+record check, own check and bad case passed, and the run ended with exit
+status 0 after 80 minutes. The seven released configurations rebuilt to
+the same 186 files as a build of release 1.4 (commit ee427d9) on the same
+machine (`scripts/compare_builds.py`, run 32). The low-power version's
+figures in that run equal those of run 31.
 
 The figures of `puppis_trig_lp` come from commit 3c135d7 (run 31, in
 `runs/31_lp_signoff.rst`), and those of its trials from commit c393d0c
@@ -59,17 +69,13 @@ now kept with bit 0 inverted, passes. The clock tree's chain from the
 `clk_core` pin is built of fixed inverter sizes, because the tree builder
 moved the insertion delay by up to 0.41 ns between placements.
 
-A clean clone of commit d1d7761 rebuilt the seven released
-configurations to the same 186 files as release 1.4 (`scripts/compare_builds.py`,
-run 31).
-
-Open: the release run of all eight configurations from a clean checkout
-(`make signoff SIGNOFF_FLAGS=--release`), the rebuild comparison again
-at that commit, and the tag v1.5. `signoff/pending` lists, under keys of the project's own,
+Open: `signoff/pending` lists, under keys of the project's own,
 what no sign-off check fails but stays open: the RTL check's compare
 points that rest on random cycles, DRC without density rules, the SRAMs
 as black boxes in LVS and DRC, and glitch power, which every power figure
 leaves out. The arrivals keep 6 ps to the 50 ps bound at the slow corner.
+The gate rules and the SRAM enable rules run at seed 1 on the RTL only,
+and the version's capture mode is not simulated.
 The flow's own class reports time both corners in one session, and their
 hold on the ADC inputs reads +0.022 ns against the sign-off's +0.045 ns.
 The duplicate finder lists the version's netlist-check loop in
@@ -146,8 +152,10 @@ boilerplate.
 The table lists the targets of the requirements' section 3 and the
 version's own for the low-power version, `puppis_trig_lp`, beside release
 1.1's base revision. Every figure of the version comes from run 31 at
-commit 3c135d7: the sign-off's release run, or the own check named.
-Release 1.1's come from its whole sign-off run and own checks of run 29.
+commit 3c135d7: the sign-off's release run, or the own check named. Run
+32 at commit e1feabb (release 1.5) gave the same figures, and the port
+skew row is read from its report. Release 1.1's come from its whole
+sign-off run and own checks of run 29.
 
 | Target | Specification | Base revision, release 1.1 | Low-power version |
 |---|---|---|---|
@@ -164,7 +172,7 @@ Release 1.1's come from its whole sign-off run and own checks of run 29.
 | Every other class, slow | at least min(release 1.1, 0.4 ns) | lowest offset read +0.864, coefficient read +0.969 ns | lowest FIR edge 2 +1.024, coefficient read +1.106 ns |
 | `clk_core` arrival, slow, typical, fast | within 50 ps of release 1.1's | 1.671, 1.091, 0.757 ns | 1.714, 1.124, 0.789 ns (`make lp-arrival`) |
 | `clk_apb` arrival, slow, typical, fast | within 50 ps of release 1.1's | 0.872, 0.550, 0.371 ns | 0.915, 0.577, 0.392 ns |
-| Port-register skew | within 300 ps of the mean | 61 ps | 60 ps (sign-off `clocks`) |
+| Port-register skew | within 300 ps of the mean | 61 ps worst (shift), 31 ps in func | 87 ps worst (shift, slow), 71 ps in func (sign-off `clocks`) |
 | Standard-cell power, full load | at most 19.7 mW (goal) | 24.638 mW | 19.164 mW (-22.2%) |
 | Clock, sequential, combinational | | 5.494, 13.878, 5.266 mW | 4.472, 9.390, 5.302 mW |
 | Total power, full load | | 48.146 mW, 23.508 mW in the SRAMs | 42.672 mW, 23.508 mW in the SRAMs |
@@ -176,10 +184,37 @@ Release 1.1's come from its whole sign-off run and own checks of run 29.
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 29 of 30, 19 of 20; survivors 11 (`make lp-gates-mutant-11-bad`) and 101 (`make lp-gate-rules-bad`) |
 | Timing models | within 0.01 ns of the block at its pins | met | met, derate 4.92 to 5.01% (`make views-check-lp`) |
 
-The worst path of each class at the slow corner, on the sign-off's own
-parasitics and on the flow's extraction, is given in run 31, section 2.
-Release 1.1's class figures there and above are timed on its own sign-off
-parasitics.
+The table below gives the worst setup slack of each class in func at the
+slow corner against its floor (`make lp-floors` in run 32 at commit
+e1feabb, equal to run 31): the version on the sign-off's parasitics and on
+the flow's extraction, and release 1.1's routed base revision on its own
+sign-off parasitics. The floor is the smaller of release 1.1's figure and
+0.4 ns, 1.5 ns for the trigger events and 1.0 ns for the ADC port.
+
+| Class | Release 1.1 | Floor | Version, sign-off | Version, flow |
+|---|---|---|---|---|
+| Crossings | +1.710 | 0.400 | +2.326 | +2.315 |
+| Reset release | +6.773 | 0.400 | +6.759 | +6.759 |
+| ADC port | +2.444 | 1.000 | +2.864 | +2.847 |
+| Capture port in | +1.547 | 0.400 | +1.502 | +1.475 |
+| APB port in | +10.014 | 0.400 | +9.951 | +9.949 |
+| Test ports | +2.849 | 0.400 | +2.392 | +2.442 |
+| Trigger-event port | +3.517 | 1.500 | +3.519 | +3.518 |
+| Capture port out | +2.716 | 0.400 | +3.221 | +3.223 |
+| APB port out | +9.783 | 0.400 | +9.306 | +9.312 |
+| Coefficient SRAM read | +0.969 | 0.400 | +1.106 | +1.105 |
+| Offset SRAM read | +0.864 | 0.400 | +1.228 | +1.227 |
+| Ring read | +1.069 | 0.400 | +1.295 | +1.302 |
+| Into the SRAMs | +2.104 | 0.400 | +2.083 | +2.055 |
+| FIR edge 1 | +1.220 | 0.400 | +1.406 | +1.354 |
+| FIR edge 2 | +1.048 | 0.400 | +1.024 | +0.948 |
+| FIR edge 3 | +1.813 | 0.400 | +2.826 | +2.750 |
+| Lane sum | +2.208 | 0.400 | +1.840 | +1.772 |
+| Baseline loop | +1.217 | 0.400 | +1.187 | +1.105 |
+| Baseline broadcast | +3.615 | 0.400 | +3.649 | +3.610 |
+| Comparators | +2.555 | 0.400 | +1.823 | +1.772 |
+| Qualifier | +3.355 | 0.400 | +4.455 | +4.415 |
+| Control and settings | +1.348 | 0.400 | +2.370 | +2.303 |
 
 ## Targets of release 1.4
 
