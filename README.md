@@ -39,7 +39,9 @@ record check, own check and bad case passed, and the run ended with exit
 status 0 after 80 minutes. The seven released configurations rebuilt to
 the same 186 files as a build of release 1.4 (commit ee427d9) on the same
 machine (`scripts/compare_builds.py`, run 32). The low-power version's
-figures in that run equal those of run 31.
+figures in that run equal those of run 31. `.ci/run` passed on a fresh
+clone of commit 6f99d1f, which adds run 32's record, with an empty `HOME`
+in 379 s.
 
 The figures of `puppis_trig_lp` come from commit 3c135d7 (run 31, in
 `runs/31_lp_signoff.rst`), and those of its trials from commit c393d0c
