@@ -76,6 +76,8 @@ No.   Commit    Stage reached                WNS (ns)    TNS      Hold     Overf
                 power goal (PASS), views
 32    e1feabb   all eight, clean checkout,   +1.025      0        +0.042   0         0    998,909     ``32_release.rst``
                 release bars (PASS)
+33    e1feabb   base revision rebuilt to     --          --       --       --        --   --          ``33_base_rebuild.rst``
+                GDS for the README picture
 ====  ========  ===========================  ==========  =======  =======  ========  ===  ==========  ===========================
 
 Runs 6 to 8 are of the ECO revision. Areas include the 592,297 um2 of
@@ -122,7 +124,9 @@ did not record the area. Run 31's area is the routed standard cells and
 SRAMs, fill left out, and its hold the worst of the three modes (shift
 and capture; +0.045 ns in func).
 Run 32 is release 1.5, and its figures are those of the low-power
-version.
+version. Run 33 rebuilt the base revision of release 1.5 to GDS without
+timing it, for the README's picture, and found its files equal to release
+1.4's.
 
 ``signoff.csv`` holds the figures that runs 5 (``puppis_trig``), 8
 (``puppis_trig_eco``), 12 (``puppis_trig_arming`` and
