@@ -104,6 +104,8 @@ project's gate and SRAM enable rules, and the flow of the base revision,
 the grade and the compact derivative through global placement with the
 floorplan, scan and equivalence checks and the early sign-off run, each
 own check with its bad case.
+`.ci/run` passed on a fresh clone of commit 7a29df9, which restructured
+the README, with an empty `HOME` in 384 s.
 
 `make signoff` rebuilds all eight configurations from a clean checkout to
 GDS and hand-off views, runs the whole sign-off of each and then every own
