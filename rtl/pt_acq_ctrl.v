@@ -6,6 +6,7 @@ module pt_acq_ctrl (
     input            clk,
     input            clk_datapath,
     input            rst_n,
+    input            rst_clocked_n,
 
     input            start_request,
     input            stop_request,
@@ -67,9 +68,11 @@ module pt_acq_ctrl (
     assign halt = run & (stop_request | kill);
 
     // The start pulse reaches the data path one edge before run, so no block
-    // is accepted at the edge that clears the pipeline.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // is accepted at the edge that clears the pipeline. The states and the
+    // ring pointer drive the ring SRAMs' enables and address, so they take
+    // the clocked reset.
+    always @(posedge clk or negedge rst_clocked_n) begin
+        if (!rst_clocked_n) begin
             start         <= 1'b0;
             start_pending <= 1'b0;
             run           <= 1'b0;
@@ -113,8 +116,8 @@ module pt_acq_ctrl (
     // freeze at the write of the last post-trigger row
     assign kill = ring_write_enable & triggered & (ring_pointer == freeze_row);
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge rst_clocked_n) begin
+        if (!rst_clocked_n) begin
             ring_pointer <= 9'd0;
             wrapped      <= 1'b0;
             triggered    <= 1'b0;

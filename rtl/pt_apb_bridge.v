@@ -19,6 +19,7 @@ module pt_apb_bridge (
     output reg        req_write,
     output reg [13:2] req_addr,
     output reg [31:0] req_wdata,
+    output            core_released,
     input             ack,
     input      [31:0] ack_rdata,
     input             ack_error
@@ -32,7 +33,6 @@ module pt_apb_bridge (
     reg         ended;
     reg   [3:0] settle;
     wire        core_reset_n;
-    wire        core_reset;
     wire        core_in_reset;
     wire        ack_synced;
     wire        mapped;
@@ -63,24 +63,28 @@ module pt_apb_bridge (
 
     // core-in-reset flag
     pt_reset_sync u_core_reset_sync (
-        .clk       (clk),
-        .rst_in_n  (rst_core_n),
-        .test_mode (test_mode),
-        .rst_out_n (core_reset_n)
+        .clk           (clk),
+        .rst_in_n      (rst_core_n),
+        .test_mode     (test_mode),
+        .rst_out_n     (core_reset_n),
+        .rst_clocked_n ()
     );
 
-    assign core_reset = ~core_reset_n;
-
     // Synchronize the flag again in the APB reset domain, so the bridge never
-    // sees its asynchronous assertion.
+    // sees its asynchronous assertion. The stages hold the release, so the
+    // flag also reads set during an APB reset. The core port waits until it
+    // has seen the flag set and cleared, because requests issued before the
+    // bridge saw a core reset must not reach the core after it.
     pt_sync #(
         .WIDTH (1)
     ) u_core_flag_sync (
         .clk   (clk),
         .rst_n (rst_n),
-        .d     (core_reset),
-        .q     (core_in_reset)
+        .d     (core_reset_n),
+        .q     (core_released)
     );
+
+    assign core_in_reset = ~core_released;
 
     // acknowledge synchronizer
     pt_sync #(

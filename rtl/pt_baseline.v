@@ -5,6 +5,7 @@
 module pt_baseline (
     input             clk,
     input             rst_n,
+    input             rst_clocked_n,
     input             start,
     input             kill,
     input             stage3_valid,
@@ -60,14 +61,21 @@ module pt_baseline (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage4_valid <= 1'b0;
-            live         <= 1'b0;
-            restored     <= 80'd0;
             lane_sum     <= 13'd0;
         end else begin
             stage4_valid <= stage3_valid & ~kill & ~start;
-            live         <= stage3_valid & broadcast_live & ~kill & ~start;
-            restored     <= restored_next;
             lane_sum     <= lane_sum_next;
+        end
+    end
+
+    // The ring SRAMs write live and restored, so they take the clocked reset
+    always @(posedge clk or negedge rst_clocked_n) begin
+        if (!rst_clocked_n) begin
+            live     <= 1'b0;
+            restored <= 80'd0;
+        end else begin
+            live     <= stage3_valid & broadcast_live & ~kill & ~start;
+            restored <= restored_next;
         end
     end
 

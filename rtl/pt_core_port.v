@@ -6,6 +6,7 @@ module pt_core_port (
     input      clk,
     input      rst_n,
     input      req,
+    input      bridge_released,
     output reg ack,
     output reg ack_error,
     output reg bus_valid,
@@ -14,7 +15,9 @@ module pt_core_port (
 );
 
     wire       req_synced;
+    wire       released_synced;
     reg  [1:0] settle;
+    reg        flag_seen;
     reg        armed;
     reg        withdrawn;
 
@@ -28,16 +31,32 @@ module pt_core_port (
         .q     (req_synced)
     );
 
-    // Arm only on a low request seen after the synchronizer has refilled,
-    // because its reset value looks like one and a request left high across
-    // the reset would then be served twice.
+    // core-in-reset flag of the bridge, low while set
+    pt_sync #(
+        .WIDTH (1)
+    ) u_flag_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (bridge_released),
+        .q     (released_synced)
+    );
+
+    // Arm only once the bridge has seen the reset, that is after the flag
+    // has been seen set and then cleared. The bridge ends every request it
+    // issued before with apb_pslverr, and a short reset can end before the
+    // flag reaches it. The flag is trusted only after the synchronizer has
+    // refilled, because its reset value reads as set.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            settle <= 2'b00;
-            armed  <= 1'b0;
+            settle    <= 2'b00;
+            flag_seen <= 1'b0;
+            armed     <= 1'b0;
         end else begin
             settle <= {settle[0], 1'b1};
-            if (settle[1] && !req_synced) begin
+            if (settle[1] && !released_synced) begin
+                flag_seen <= 1'b1;
+            end
+            if (flag_seen && released_synced) begin
                 armed <= 1'b1;
             end
         end

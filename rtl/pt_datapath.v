@@ -7,6 +7,7 @@ module pt_datapath #(
 ) (
     input         clk,
     input         rst_n,
+    input         rst_clocked_n,
     input  [63:0] adc_data,
     input         adc_valid,
     input         run,
@@ -119,6 +120,7 @@ module pt_datapath #(
     pt_baseline u_baseline (
         .clk              (clk),
         .rst_n            (rst_n),
+        .rst_clocked_n    (rst_clocked_n),
         .start            (start),
         .kill             (kill),
         .stage3_valid     (stage3_valid),

@@ -7,6 +7,7 @@ module pt_ring (
     input             clk,
     input             clk_ring,
     input             rst_n,
+    input             rst_clocked_n,
 
     input             ring_write,
     input      [8:0]  ring_pointer,
@@ -65,9 +66,10 @@ module pt_ring (
     // ------------------------------------------------------------------------
 
     // The request registers and cap_req_ready stay on the ungated clock,
-    // because they must see a request while the ring gate is off.
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // because they must see a request while the ring gate is off. The
+    // request registers drive the SRAM pins, so they take the clocked reset.
+    always @(posedge clk or negedge rst_clocked_n) begin
+        if (!rst_clocked_n) begin
             request_valid <= 1'b0;
             request_ready <= 1'b0;
             request_addr  <= 11'd0;

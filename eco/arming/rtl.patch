@@ -4,7 +4,7 @@
 
 --- a/rtl/pt_acq_ctrl.v
 +++ b/rtl/pt_acq_ctrl.v
-@@ -11,6 +11,7 @@
+@@ -12,6 +12,7 @@
      input            stop_request,
      output           start_now,
      input      [8:0] post_count,
@@ -12,7 +12,7 @@
  
      input            loading,
      input            loader_busy,
-@@ -38,6 +39,7 @@
+@@ -39,6 +40,7 @@
      output reg [8:0] ring_pointer,
      output reg [8:0] trigger_row,
      output reg [2:0] trigger_lane,
@@ -20,7 +20,7 @@
  
      output           datapath_clock_enable,
      output           ring_clock_enable,
-@@ -110,6 +112,12 @@
+@@ -113,6 +115,12 @@
      assign trigger_event     = qualifier_event & (run | drain) & ~triggered;
      assign post_rows         = (post_count < 9'd3) ? 9'd3 : post_count;
  
@@ -120,7 +120,7 @@
              endcase
 --- a/rtl/pt_datapath.v
 +++ b/rtl/pt_datapath.v
-@@ -21,10 +21,12 @@
+@@ -22,10 +22,12 @@
      input  [7:0]  hold_limit,
      input         rise_enable,
      input         fall_enable,
@@ -133,7 +133,7 @@
      output        trig_valid,
      output        trig_slope,
      output [2:0]  trig_lane,
-@@ -52,6 +54,7 @@
+@@ -53,6 +55,7 @@
      wire                  high_before;
      wire                  low_before;
      wire                  compare_live;
@@ -141,7 +141,7 @@
  
      // loaded set
      pt_settings #(
-@@ -137,6 +140,7 @@
+@@ -139,6 +142,7 @@
          .rst_n            (rst_n),
          .start            (start),
          .live             (ring_write),
@@ -149,7 +149,7 @@
          .restored         (ring_data),
          .pair_upper       (pair_upper),
          .pair_upper_clear (pair_upper_clear),
-@@ -147,7 +151,8 @@
+@@ -149,7 +153,8 @@
          .low              (low),
          .high_before      (high_before),
          .low_before       (low_before),
@@ -159,7 +159,7 @@
      );
  
      // edge qualifier and trigger port
-@@ -156,6 +161,7 @@
+@@ -158,6 +163,7 @@
          .rst_n           (rst_n),
          .start           (start),
          .compare_live    (compare_live),
@@ -167,7 +167,7 @@
          .high            (high),
          .low             (low),
          .high_before     (high_before),
-@@ -164,6 +170,7 @@
+@@ -166,6 +172,7 @@
          .fall_enable     (fall_enable_copy),
          .qualifier_event (qualifier_event),
          .qualifier_lane  (qualifier_lane),
@@ -257,7 +257,7 @@
          if (!rst_n) begin
 --- a/rtl/puppis_trig.v
 +++ b/rtl/puppis_trig.v
-@@ -91,6 +91,9 @@
+@@ -93,6 +93,9 @@
      // settings and loaded set
      wire [8:0]  set_select;
      wire [8:0]  post_count;
@@ -267,7 +267,7 @@
      wire [7:0]  hold_limit;
      wire [1:0]  trigger_mode;
      wire        load_request;
-@@ -230,6 +233,7 @@
+@@ -238,6 +241,7 @@
          .ring_pointer   (ring_pointer),
          .trigger_row    (trigger_row),
          .trigger_lane   (trigger_lane),
@@ -275,7 +275,7 @@
          .load_request   (load_request),
          .loading        (loading),
          .window_request (window_request),
-@@ -242,6 +246,7 @@
+@@ -250,6 +254,7 @@
          .window_rdata   (window_rdata),
          .set_select     (set_select),
          .post_count     (post_count),
@@ -283,7 +283,7 @@
          .hold_limit     (hold_limit),
          .trigger_mode   (trigger_mode)
      );
-@@ -254,6 +259,7 @@
+@@ -263,6 +268,7 @@
          .stop_request          (stop_request),
          .start_now             (start_now),
          .post_count            (post_count),
@@ -291,7 +291,7 @@
          .loading               (loading),
          .loader_busy           (loader_busy),
          .load_request          (load_request),
-@@ -278,6 +284,7 @@
+@@ -287,6 +293,7 @@
          .ring_pointer          (ring_pointer),
          .trigger_row           (trigger_row),
          .trigger_lane          (trigger_lane),
@@ -299,7 +299,7 @@
          .datapath_clock_enable (datapath_clock_enable),
          .ring_clock_enable     (ring_clock_enable),
          .loader_clock_enable   (loader_clock_enable)
-@@ -329,10 +336,12 @@
+@@ -340,10 +347,12 @@
          .hold_limit      (hold_limit),
          .rise_enable     (trigger_mode[0]),
          .fall_enable     (trigger_mode[1]),

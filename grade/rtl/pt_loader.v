@@ -5,6 +5,7 @@
 module pt_loader (
     input             clk_loader,
     input             rst_n,
+    input             rst_clocked_n,
 
     input             load_request,
     input      [8:0]  load_set,
@@ -51,9 +52,10 @@ module pt_loader (
     // ------------------------------------------------------------------------
 
     // Step 1 accesses the SRAM, step 2 waits out the read, step 3 fills the
-    // word registers and step 4 loads the set or returns the window data.
-    always @(posedge clk_loader or negedge rst_n) begin
-        if (!rst_n) begin
+    // word registers and step 4 loads the set or returns the window data. The
+    // sequencer drives the SRAM pins, so it takes the clocked reset.
+    always @(posedge clk_loader or negedge rst_clocked_n) begin
+        if (!rst_clocked_n) begin
             step            <= 3'd0;
             load_operation  <= 1'b0;
             coef_enable     <= 1'b0;

@@ -48,10 +48,12 @@ module puppis_trig #(
     wire        clk_ring;
     wire        clk_loader;
     wire        core_reset_n;
+    wire        core_clocked_reset_n;
     wire        apb_reset_n;
 
     // APB handshake
     wire        req;
+    wire        core_released;
     wire        req_write;
     wire [13:2] req_addr;
     wire [31:0] req_wdata;
@@ -131,18 +133,22 @@ module puppis_trig #(
         .clk_out  (clk_apb_int)
     );
 
-    pt_reset_sync u_core_reset_sync (
-        .clk       (clk_core),
-        .rst_in_n  (rst_core_n),
-        .test_mode (test_mode),
-        .rst_out_n (core_reset_n)
+    pt_reset_sync #(
+        .CLOCKED (1)
+    ) u_core_reset_sync (
+        .clk           (clk_core),
+        .rst_in_n      (rst_core_n),
+        .test_mode     (test_mode),
+        .rst_out_n     (core_reset_n),
+        .rst_clocked_n (core_clocked_reset_n)
     );
 
     pt_reset_sync u_apb_reset_sync (
-        .clk       (clk_apb_int),
-        .rst_in_n  (rst_apb_n),
-        .test_mode (test_mode),
-        .rst_out_n (apb_reset_n)
+        .clk           (clk_apb_int),
+        .rst_in_n      (rst_apb_n),
+        .test_mode     (test_mode),
+        .rst_out_n     (apb_reset_n),
+        .rst_clocked_n ()
     );
 
     pt_clock_gate u_datapath_gate (
@@ -171,36 +177,38 @@ module puppis_trig #(
     // ------------------------------------------------------------------------
 
     pt_apb_bridge u_apb_bridge (
-        .clk         (clk_apb_int),
-        .rst_n       (apb_reset_n),
-        .rst_core_n  (rst_core_n),
-        .test_mode   (test_mode),
-        .apb_paddr   (apb_paddr),
-        .apb_psel    (apb_psel),
-        .apb_penable (apb_penable),
-        .apb_pwrite  (apb_pwrite),
-        .apb_pwdata  (apb_pwdata),
-        .apb_prdata  (apb_prdata),
-        .apb_pready  (apb_pready),
-        .apb_pslverr (apb_pslverr),
-        .req         (req),
-        .req_write   (req_write),
-        .req_addr    (req_addr),
-        .req_wdata   (req_wdata),
-        .ack         (ack),
-        .ack_rdata   (ack_rdata),
-        .ack_error   (ack_error)
+        .clk           (clk_apb_int),
+        .rst_n         (apb_reset_n),
+        .rst_core_n    (rst_core_n),
+        .test_mode     (test_mode),
+        .apb_paddr     (apb_paddr),
+        .apb_psel      (apb_psel),
+        .apb_penable   (apb_penable),
+        .apb_pwrite    (apb_pwrite),
+        .apb_pwdata    (apb_pwdata),
+        .apb_prdata    (apb_prdata),
+        .apb_pready    (apb_pready),
+        .apb_pslverr   (apb_pslverr),
+        .req           (req),
+        .req_write     (req_write),
+        .req_addr      (req_addr),
+        .req_wdata     (req_wdata),
+        .core_released (core_released),
+        .ack           (ack),
+        .ack_rdata     (ack_rdata),
+        .ack_error     (ack_error)
     );
 
     pt_core_port u_core_port (
-        .clk       (clk_core),
-        .rst_n     (core_reset_n),
-        .req       (req),
-        .ack       (ack),
-        .ack_error (ack_error),
-        .bus_valid (bus_valid),
-        .bus_done  (bus_done),
-        .bus_error (bus_error)
+        .clk             (clk_core),
+        .rst_n           (core_reset_n),
+        .req             (req),
+        .bridge_released (core_released),
+        .ack             (ack),
+        .ack_error       (ack_error),
+        .bus_valid       (bus_valid),
+        .bus_done        (bus_done),
+        .bus_error       (bus_error)
     );
 
     // ------------------------------------------------------------------------
@@ -256,6 +264,7 @@ module puppis_trig #(
         .clk                   (clk_core),
         .clk_datapath          (clk_datapath),
         .rst_n                 (core_reset_n),
+        .rst_clocked_n         (core_clocked_reset_n),
         .start_request         (start_request),
         .stop_request          (stop_request),
         .start_now             (start_now),
@@ -294,6 +303,7 @@ module puppis_trig #(
     pt_loader u_loader (
         .clk_loader     (clk_loader),
         .rst_n          (core_reset_n),
+        .rst_clocked_n  (core_clocked_reset_n),
         .load_request   (load_request),
         .load_set       (set_select),
         .window_request (window_request),
@@ -324,6 +334,7 @@ module puppis_trig #(
         .clk             (clk_datapath),
         .rst_n           (core_reset_n),
         .test_enable     (scan_en),
+        .rst_clocked_n   (core_clocked_reset_n),
         .adc_data        (adc_data),
         .adc_valid       (adc_valid),
         .run             (run),
@@ -355,6 +366,7 @@ module puppis_trig #(
         .clk_ring        (clk_ring),
         .rst_n           (core_reset_n),
         .test_enable     (scan_en),
+        .rst_clocked_n   (core_clocked_reset_n),
         .ring_write      (ring_write_enable),
         .ring_pointer    (ring_pointer),
         .ring_data       (ring_data),
