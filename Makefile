@@ -482,3 +482,4 @@ include tools/periods.mk
 include tb/sram_enables.mk
 include lp/lp.mk
 include tb/lp_gates.mk
+include tb/core_reset.mk

@@ -72,6 +72,9 @@ bad case, the lock of its limits, the root gate rules on its twelve runs
 with their bad case (mutant 101) and the SRAM enable rules on them (``make
 lp-ci``), and the rules of its 66 new clock gates and the copy comparison
 on the twelve runs of its RTL with seven bad cases (``make lp-gates-ci``).
+Last it runs the core reset testbench on the RTL of the base revision,
+release 1.1, the grade, the compact derivative and the low-power version
+(``make core-reset-ci``, ``tb/README.rst``, section 13).
 
 3. Sign-off
 ===========
