@@ -74,8 +74,8 @@ reason = "scan chains are stitched by placement after the first global placement
 [[crossing]]
 scheme = "other"
 from   = ["rst_core_n", "rst_apb_n"]
-modes  = ["capture"]
-reason = "in test mode the reset ports act on the flops directly and are held static while a pattern is captured"
+modes  = ["shift", "capture"]
+reason = "in test mode the reset ports act on the flops directly and are held static while a pattern is shifted or captured"
 
 [[crossing]]
 scheme = "reset"
@@ -87,6 +87,11 @@ reason = "outside reset pins, released through two-stage reset synchronizers in 
 scheme = "synchroniser"
 from   = ["u_apb_bridge.req", "u_core_port.ack"]
 reason = "request and acknowledge of the four-phase handshake, two stages each"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.u_core_flag_sync.second_stage"]
+reason = "core-in-reset flag of the bridge, which the core port waits for after its reset, two stages"
 
 [[crossing]]
 scheme = "qualified"

@@ -132,10 +132,11 @@ if {$step eq "plan"} {
     # ------------------------------------------------------------------------
     # Placement
     # ------------------------------------------------------------------------
-    # Fill gives way around each new cell, and the new cells are legalized
-    # with every other cell locked.
-    set window [expr {round(8.0 * $dbu)}]
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    # Fill gives way within 16 um and two rows of each new cell, and the new
+    # cells are legalized with every other cell locked. Registers planned on
+    # one spot need the room of the rows around it.
+    set window [expr {round(16.0 * $dbu)}]
+    set row_height [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
     set cleared 0
     foreach inst $added {
         set box [$inst getBBox]
