@@ -21,20 +21,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # are the block's supply pins. TopMetal2 is left to the chip.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
 
-# Each Metal5 strap lies centred over a rail of its own net (VDD on rail 7,
-# VSS on rail 16 of every 20), so that the via stacks from the rails up to
-# TopMetal1 never pass a strap of the other net.
+# Each Metal5 strap lies midway between two rails (VDD between rails 6 and
+# 7, VSS between rails 15 and 16 of every 20) and overlaps none of them. A
+# rail under a strap of its own net would get no TopMetal1 stack, so every
+# rail is fed through the TopMetal1 stacks.
 add_pdn_stripe -grid core_grid -layer Metal1    -width 0.44 -followpins
-add_pdn_stripe -grid core_grid -layer Metal5    -width 2.20 -pitch 75.60 -offset 25.36 \
+add_pdn_stripe -grid core_grid -layer Metal5    -width 2.20 -pitch 75.60 -offset 24.57 \
     -spacing 31.82 -starts_with POWER
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 13.60
 
-# A rail under a Metal5 strap runs parallel to it, and a via array along
-# the whole overlap would wall off Metal2 to Metal4 across the core. Each
-# overlap gets one stack of four cuts, and the rails are fed through the
-# TopMetal1 stacks. Split single cuts do not serve, because Via4 under a
-# strap this wide needs two cuts.
-add_pdn_connect -grid core_grid -layers {Metal1 Metal5} -max_columns 4
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 
