@@ -92,13 +92,22 @@ module tb_sram_enables;
 
   // Sampled at the rising edge, before any register takes its new value, so
   // the enables are those that the SRAMs see at this edge.
+  //
+  // The registers that drive the SRAM pins take the clocked core reset,
+  // which asserts two edges after rst_core_n falls, so at the first two
+  // edges of the power-up reset their enables may still be unknown.
   always @(posedge bench.clk_core) begin
     logic ring_write;
+    bit   powering_up;
     ring_write = bench.dut.u_ring.ring_write === 1'b1;
     cycles = cycles + 1;
     ring_writes = ring_writes + longint'(ring_write);
+    powering_up = cycles <= 2 && bench.dut.rst_core_n !== 1'b1;
 
     for (int index = 0; index < SRAMS; index++) begin
+      if (powering_up) begin
+        continue;
+      end
       if ($isunknown(memory_enable[index])
           || (memory_enable[index] && $isunknown({write_enable[index], read_enable[index]}))) begin
         unknowns = unknowns + 1;
