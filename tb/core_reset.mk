@@ -10,18 +10,18 @@ endif
 
 .PHONY: core-reset arming-core-reset grade-core-reset compact-core-reset lp-core-reset core-reset-ci
 
-CORE_RESET_TESTS := start settings sram
+CORE_RESET_TESTS := start settings sram reset_capture
 
 # $(call core_reset_sim,RTL FILES,OPTIONS,TEST,PERIOD,LOG)
 core_reset_sim = $(call check_sim,tb_core_reset,tb/tb_core_reset.sv $(1) tb/cells/*.v, \
-                 $(2) +test=$(3) +seed=1 +period_ns=$(4),$(5),BENCH PASS)
+                 +define+SRAM_INPUTS $(2) +test=$(3) +seed=1 +period_ns=$(4),$(5),BENCH PASS)
 
 # $(call core_reset_run,RTL FILES,OPTIONS,PERIOD,FOLDER): the recipe of one
 # run, test $*
 define core_reset_run
 	@mkdir -p $(4)
 	$(call core_reset_sim,$(1),$(2),$*,$(3),$(4)/$*.log)
-	@grep -h ' placements: \|^sram inputs:' $(4)/$*.log
+	@grep -h ' placements: \|^sram inputs:\|^reset_capture:' $(4)/$*.log
 endef
 
 # ----------------------------------------------------------------------------
@@ -91,7 +91,7 @@ define core_reset_bad
 	fi
 endef
 
-.PHONY: core-reset-early-arm-bad core-reset-sram-reset-bad
+.PHONY: core-reset-early-arm-bad core-reset-sram-reset-bad core-reset-early-release-bad
 
 # The core port arms as soon as its synchronizers have refilled, without
 # waiting for the bridge to see the reset.
@@ -103,4 +103,9 @@ core-reset-early-arm-bad:
 core-reset-sram-reset-bad:
 	$(call core_reset_bad,sram_reset,pt_loader.v,s/negedge rst_clocked_n/negedge rst_n/;s/!rst_clocked_n/!rst_n/,sram,a loader cleared between clock edges,^sram inputs: .* [1-9][0-9]* between edges)
 
-core-reset-ci: core-reset-early-arm-bad core-reset-sram-reset-bad
+# The core reset is released at once, ahead of the clocked reset of the
+# registers that take capture requests.
+core-reset-early-release-bad:
+	$(call core_reset_bad,early_release,pt_reset_sync.v,s/assign released = second_stage \& clocked_stages\[1\];/assign released = rst_in_n;/,reset_capture,a core reset released ahead of the clocked reset,reset_capture placement .* responses for)
+
+core-reset-ci: core-reset-early-arm-bad core-reset-sram-reset-bad core-reset-early-release-bad

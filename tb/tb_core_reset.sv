@@ -335,6 +335,9 @@ module tb_core_reset;
     end
   endfunction
 
+// The monitor reaches inside the design, so it is built only with
+// SRAM_INPUTS. Without it the bench uses the ports alone.
+`ifdef SRAM_INPUTS
 `define WATCH_SRAM(INDEX, NAME, MACRO) \
   assign sram_enable[INDEX] = MACRO.A_MEN; \
   always @(MACRO.A_MEN or MACRO.A_WEN or MACRO.A_REN or MACRO.A_ADDR or MACRO.A_DIN or MACRO.A_BM) begin \
@@ -361,6 +364,7 @@ module tb_core_reset;
 `endif
 
 `undef WATCH_SRAM
+`endif
 
   initial begin
     foreach (sram_at_edge[index]) begin
@@ -376,6 +380,7 @@ module tb_core_reset;
   end
 
   function automatic void report_sram_inputs;
+`ifdef SRAM_INPUTS
     longint unsigned at_edge;
     longint unsigned between;
     string           counts;
@@ -395,6 +400,7 @@ module tb_core_reset;
         report_error($sformatf("%s inputs never changed, so the monitor did not reach them", sram_names[index]));
       end
     end
+`endif
   endfunction
 
   // --------------------------------------------------------------------------
@@ -414,6 +420,14 @@ module tb_core_reset;
   always @(posedge clk_core) begin
     if (cap_rsp_valid_before === 1'b1 && cap_rsp_ready === 1'b1) begin
       responses = responses + 1;
+    end
+  end
+
+  longint unsigned transfers = 0;
+
+  always @(posedge clk_core) begin
+    if (cap_req_valid === 1'b1 && cap_req_ready_before === 1'b1) begin
+      transfers = transfers + 1;
     end
   end
 
@@ -635,6 +649,43 @@ module tb_core_reset;
     rst_core_n = 1'b0;
     #(real'(SRAM_WIDTH_PS) / 1000.0);
     rst_core_n = 1'b1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Capture requests across a core reset
+  // --------------------------------------------------------------------------
+
+  // A request is held valid from the release of each reset on, so the port
+  // takes requests from the first edge at which cap_req_ready rises. Every
+  // request taken must be answered.
+  task automatic test_reset_capture;
+    int              polls;
+    longint unsigned first_transfers;
+    longint unsigned first_responses;
+    longint          width_ps;
+    for (int placement = 0; placement < 16; placement++) begin
+      width_ps = placement < 8 ? 2000 : 20000;
+      @(negedge clk_core);
+      cap_req_addr = {9'(placement), 2'(placement % 4)};
+      #(real'(placement % 8) * core_period / 8.0 + 0.3);
+      rst_core_n = 1'b0;
+      #(real'(width_ps) / 1000.0);
+      rst_core_n = 1'b1;
+      first_transfers = transfers;
+      first_responses = responses;
+      cap_req_valid = 1'b1;
+      core_cycles(24);
+      cap_req_valid = 1'b0;
+      core_cycles(12);
+      if (transfers == first_transfers) begin
+        report_error($sformatf("reset_capture placement %0d: no request taken after the reset", placement));
+      end else if (responses - first_responses != transfers - first_transfers) begin
+        report_error($sformatf("reset_capture placement %0d: %0d responses for %0d requests taken after the reset",
+                               placement, responses - first_responses, transfers - first_transfers));
+      end
+      wait_core_ready(polls);
+    end
+    $display("reset_capture: 16 resets, %0d requests taken, %0d responses", transfers, responses);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1089,14 +1140,22 @@ module tb_core_reset;
     clocks_ready = 1'b1;
     $display("test %s, seed %0d, clk_core %0d ps, clk_apb %0d ps", test_name, seed, 2 * core_half_ps,
              longint'(APB_PERIOD * 1000.0));
-    if (test_name != "start" && test_name != "settings" && test_name != "sram") begin
+    if (test_name != "start" && test_name != "settings" && test_name != "sram" && test_name != "reset_capture") begin
       report_error($sformatf("unknown test %s", test_name));
       finish_run();
     end
+`ifndef SRAM_INPUTS
+    if (test_name == "sram") begin
+      report_error("test sram needs the SRAM input monitor (SRAM_INPUTS)");
+      finish_run();
+    end
+`endif
 
     prologue();
     if (test_name == "start" || test_name == "settings") begin
       run_placements(test_name == "settings");
+    end else if (test_name == "reset_capture") begin
+      test_reset_capture();
     end else begin
       test_sram();
     end
