@@ -53,6 +53,14 @@ output_ns = [0.0, 3.2]
 driver    = "sg13g2_buf_2"
 load_ff   = 20
 
+# The project's core reset testbench, through the ports alone. Its start
+# runs catch a core port that arms before the bridge has seen a core reset,
+# and its capture runs a core reset released ahead of the clocked reset.
+[[extra_bench]]
+top      = "tb_core_reset"
+files    = ["tb/tb_core_reset.sv"]
+plusargs = ["+test=start", "+test=reset_capture"]
+
 # Kit SRAMs
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
