@@ -459,7 +459,8 @@ signoff: final eco views arming arming-views
 	    $(MAKE) --no-print-directory $(call netlist_checks,$(ECO_SIGNOFF_OUT),$(ECO_OUT)/checks) $$check || status=1; \
 	done; \
 	for check in clock-network eco-check-floorplan views-check gate-rules bad-cases arming-signoff \
-	        grade-signoff grade-eco-signoff compact-signoff lp-signoff sram-enables-all ir-shares; do \
+	        grade-signoff grade-eco-signoff compact-signoff lp-signoff sram-enables-all ir-shares \
+	        scan-enable-timing; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -494,6 +495,35 @@ ir-share-bad: $(SIGNOFF_OUT)/report.json
 	else \
 	    echo "the IR share check refused a drop of 1.25%, as it should"; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Scan enable timing
+# ----------------------------------------------------------------------------
+# Worst shift-mode setup and hold from scan_en to the scan flops and to the
+# clock gates, on each configuration's sign-off netlist and parasitics.
+# Each entry is the configuration and its shift-mode constraints.
+SCAN_ENABLE_RUNS := $(DESIGN):constraints/$(DESIGN)_shift.sdc \
+                    $(DESIGN)_eco:eco/constraints/$(DESIGN)_eco_shift.sdc \
+                    $(DESIGN)_arming:constraints/$(DESIGN)_shift.sdc \
+                    $(DESIGN)_eco_arming:eco/constraints/$(DESIGN)_eco_shift.sdc \
+                    $(DESIGN)_150:grade/constraints/$(DESIGN)_150_shift.sdc \
+                    $(DESIGN)_150_eco:grade/eco/constraints/$(DESIGN)_150_eco_shift.sdc \
+                    $(DESIGN)_compact:constraints/$(DESIGN)_shift.sdc \
+                    $(DESIGN)_lp:constraints/$(DESIGN)_shift.sdc
+
+.PHONY: scan-enable-timing
+
+scan-enable-timing:
+	@mkdir -p $(BUILD)/scan_enable
+	@for run in $(SCAN_ENABLE_RUNS); do \
+	    name=$${run%%:*}; sdc=$${run#*:}; \
+	    for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	        TIMING_CORNER=$$corner TIMING_SIGNOFF=$(abspath $(BUILD))/signoff/$$name TIMING_SDC=$(abspath .)/$$sdc \
+	        TIMING_OUT=$(abspath $(BUILD))/scan_enable/$${name}_$$corner.rpt \
+	            $(call pnr_run,scripts/scan_enable_timing.tcl,$(BUILD)/scan_enable/$${name}_$$corner.log) || exit 1; \
+	        sed "s/^/$$name /" $(BUILD)/scan_enable/$${name}_$$corner.rpt; \
+	    done; \
+	done
 
 # ----------------------------------------------------------------------------
 # Hand-off views

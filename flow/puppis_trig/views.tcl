@@ -112,10 +112,11 @@ if {$step eq "layout"} {
 # Timing model of one mode and corner
 # ----------------------------------------------------------------------------
 # Each mode has a model of its own, as the test modes run clk_core at 40 ns
-# and hold test_mode and scan_en by case analysis. Only this corner is
-# loaded, because with several corners in the session the fast model takes
-# the slow clock-to-output. The constraints leave out the input drivers,
-# which would otherwise be counted into every arc.
+# and hold test_mode by case analysis, and only the shift mode times
+# scan_en. Only this corner is loaded, because with several corners in the
+# session the fast model takes the slow clock-to-output. The constraints
+# leave out the input drivers, which would otherwise be counted into every
+# arc.
 if {$step eq "model"} {
     set mode   $::env(VIEWS_MODE)
     set corner $::env(VIEWS_CORNER)
