@@ -104,14 +104,14 @@ The port budgets count from the mean arrival of ``clk_core`` at the
 block's registers. The chip's clock tree must therefore deliver
 ``clk_core`` to the pin ahead of its own registers by the block's
 insertion delay, which the timing models carry. The table below gives
-that delay as sign-off measured it, the same in both revisions because
-the clock network is frozen (runs 5 and 8).
+that delay as sign-off measured it (mean register clock arrival in func),
+the same in both revisions because the clock network is frozen (run 34).
 
 ==================  ============  ============  ============
 Clock               Slow          Typical       Fast
 ==================  ============  ============  ============
-``clk_core``        1.671 ns      1.091 ns      0.758 ns
-``clk_apb``         0.870 ns      0.549 ns      0.370 ns
+``clk_core``        1.781 ns      1.149 ns      0.794 ns
+``clk_apb``         0.911 ns      0.580 ns      0.397 ns
 ==================  ============  ============  ============
 
 ``rst_core_n`` and ``rst_apb_n`` may be asserted at any time and in either
@@ -135,12 +135,32 @@ VDD      100                 200
 VSS      200                 200
 =======  ==================  ==========
 
-The block takes the whole static IR-drop limit of 3% per rail from the
-points where these TopMetal2 straps cross its TopMetal1 straps of the
-same net, and the sign-off drop analysis feeds each rail at exactly those
-points (132 points on ``VDD``, 115 on ``VSS``). The drop from the pads to
-the crossings is the chip's own budget and is not part of the block's 3%.
-A chip grid at a wider pitch needs the analysis repeated.
+The static IR-drop limit of 3% per rail is shared between the block and
+the chip, because their drops add. The block takes 1.0% from the points
+where these TopMetal2 straps cross its TopMetal1 straps of the same net,
+and the chip takes 2.0% from its pads to those points. The block feeds
+every rail from each TopMetal1 strap of its net, and its grid drops less
+than 0.1% at full load in every configuration, so its share leaves a wide
+margin. The chip's grid carries the block's current over the longer way
+from the pads, and it takes the larger share. The sign-off drop analysis
+feeds each rail at exactly the crossing points (132 points on ``VDD``, 115
+on ``VSS``), and ``make ir-shares`` holds each configuration to the
+block's share. The table below gives the split and the worst drop of
+each configuration in run 34. A chip grid at a wider pitch needs the
+analysis repeated.
+
+==========================  =============  ============  ======================  =================
+Configuration               Block's share  Chip's share  Worst drop, run 34      Power, full load
+==========================  =============  ============  ======================  =================
+``puppis_trig``             1.0%           2.0%          0.084% (1.01 mV)        47.7 mW
+``puppis_trig_eco``         1.0%           2.0%          0.084% (1.01 mV)        47.7 mW
+``puppis_trig_arming``      1.0%           2.0%          0.084% (1.01 mV)        47.8 mW
+``puppis_trig_eco_arming``  1.0%           2.0%          0.084% (1.01 mV)        47.8 mW
+``puppis_trig_150``         1.0%           2.0%          0.088% (1.06 mV)        57.5 mW
+``puppis_trig_150_eco``     1.0%           2.0%          0.088% (1.06 mV)        57.5 mW
+``puppis_trig_compact``     1.0%           2.0%          0.084% (1.01 mV)        36.5 mW
+``puppis_trig_lp``          1.0%           2.0%          0.068% (0.82 mV)        43.0 mW
+==========================  =============  ============  ======================  =================
 
 5. Keep-outs
 ============
@@ -434,16 +454,16 @@ The east edge holds no pin.
 
 Clocks, resets and ``test_mode`` are used as in section 3. The table below
 gives the mean arrival of each clock at the derivative's registers from
-its pin, as ``make compact-clock-report`` measured it on the routed
-database in func (run 26). The timing models carry it. The four SRAMs are
-clocked 0.59 to 0.64 ns ahead of the registers that take their outputs at
-the slow corner, and 0.25 to 0.27 ns at the fast corner, inside the block.
+its pin, as the sign-off measured it on its parasitics in func (run 34).
+The timing models carry it. In run 26 the four SRAMs were clocked 0.59 to
+0.64 ns ahead of the registers that take their outputs at the slow
+corner, and 0.25 to 0.27 ns at the fast corner, inside the block.
 
 ==================  ============  ============
 Clock               Slow          Fast
 ==================  ============  ============
-``clk_core``        1.639 ns      0.714 ns
-``clk_apb``         0.642 ns      0.277 ns
+``clk_core``        1.637 ns      0.726 ns
+``clk_apb``         0.632 ns      0.275 ns
 ==================  ============  ============
 
 10.3 Power
@@ -457,9 +477,8 @@ section 4, counted from the block's south edge: ``VDD`` at 100, 300, 500,
 700 and 900 um, and ``VSS`` at 200, 400, 600, 800 and 1,000 um. The
 sign-off drop analysis feeds each rail where these cross the block's
 straps of the same net, at 100 points on ``VDD`` and 105 on ``VSS``
-(``signoff/puppis_trig_compact_power.toml``). The worst static drop from
-those points was 1.42% (17.1 mV) in run 26, against the limit of 3% per
-rail.
+(``signoff/puppis_trig_compact_power.toml``). The derivative keeps the
+split of section 4, and its drop is in the table there.
 
 The table below gives the derivative's power beside that of the base
 revision in release 1.1, both from the workload run of the locked
@@ -580,7 +599,7 @@ Full load, SRAMs                   23.51 mW             23.51 mW
 Full load, total                   48.15 mW             42.67 mW
 Idle, standard cells               2.03 mW (8.2%)       1.50 mW (7.8%)
 Idle, clock and sequential         0.71 and 1.17 mW     0.56 and 0.80 mW
-Static IR drop, VDD                1.49%                1.53%
+Static IR drop, worst rail         0.084% (run 34)      0.068% (run 34)
 Scan chains                        331 to 337 flops     332 and 333 flops
 =================================  ===================  ===================
 
@@ -593,18 +612,22 @@ window, whose full-load standard-cell figure is 19.32 mW for the version
 
 The chip's tree relies on the block's insertion delay. The table below
 gives the mean register clock arrival of each clock from its pin in func,
-from the sign-off's parasitics (run 31). Every figure lies within 50 ps
-of release 1.1's.
+from the sign-off's parasitics (run 34), with those of release 1.1's base
+revision of the same run in parentheses. The version's goal is 50 ps, and
+it misses it: ``clk_core`` arrives 107 to 171 ps later than release 1.1's,
+and ``clk_apb`` 29 to 88 ps later (``make lp-arrival`` fails). A chip that
+balances its tree to release 1.1's figures must take the version's
+instead.
 
 ==========  ===============  ===============  ===============
 Clock       Slow             Typical          Fast
 ==========  ===============  ===============  ===============
-clk_core    1.714 (1.671)    1.124 (1.091)    0.789 (0.757)
-clk_apb     0.915 (0.872)    0.577 (0.550)    0.392 (0.371)
+clk_core    1.961 (1.790)    1.287 (1.154)    0.903 (0.797)
+clk_apb     1.000 (0.912)    0.633 (0.581)    0.426 (0.397)
 ==========  ===============  ===============  ===============
 
-The release 1.1 figures are given in parentheses. The ring SRAMs and the
-coefficient and offset SRAMs are clocked about 0.6 ns ahead of their
+The ring SRAMs and the coefficient and offset SRAMs are clocked about
+0.6 ns ahead of their
 registers inside the block, as before.
 
 11.3 Hand-off views and timing at the pins

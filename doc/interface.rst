@@ -69,7 +69,8 @@ ADC lanes           west             west             3.2 ns in     4.0 ns in
 Trigger events      north            east             3.2 ns out    4.4 ns out
 Capture port        south            south            3.6 ns        3.6 ns
 APB3                south            south            9.0 ns        9.0 ns
-Test pins           north            north            3.2 ns        3.2 ns
+Scan pins           north            north            3.2 ns        3.2 ns
+``test_mode``       north            north            static        static
 ==================  ===============  ===============  ============  ============
 
 Release 1.1 adds pre-trigger arming to both revisions as
@@ -187,6 +188,8 @@ Read of POST_COUNT                                 both fields, ``PRE_COUNT`` in
 Start with ``STATUS.ARMED`` set                    clears ``ARMED`` with ``TRIGGERED`` and ``WRAPPED``
                                                    (release 1.1)
 Core reset with ``PRE_COUNT`` set                  clears ``PRE_COUNT`` and ``ARMED`` (release 1.1)
-Core reset during an access waiting for the core   error; a write may or may not have taken effect
+Core reset during an access waiting for the core   error; nothing of the access acts after the reset,
+                                                   and a window write that reached the SRAM before it
+                                                   may remain
 APB reset during an access                         the access is served again after the reset
 =================================================  ====================================================

@@ -343,6 +343,15 @@ clock multiplexer.
 released through a two-stage synchronizer in their own domain. In
 ``test_mode`` the port drives the reset directly.
 
+The core reset has a clocked copy, which asserts two ``clk_core`` edges
+after ``rst_core_n`` falls and is released together with the core reset,
+two edges after the synchronizer. It resets every register whose output
+reaches an SRAM input: the loader's sequencer, the capture request
+registers, the acquisition states, the ring pointer and the restored
+samples with their write flag. An SRAM access already set up when the
+reset comes therefore completes at the next edge, and no SRAM input
+changes between clock edges.
+
 A core reset alone stops any acquisition, clears every core register
 (control values, loaded set, pointers and status), and drives
 ``cap_req_ready`` and ``trig_valid`` low; ADC data are ignored. SRAM contents
@@ -352,7 +361,11 @@ and passed through two more ``clk_apb`` stages before the bridge uses it.
 While the flag is set, every APB access completes at once with
 ``apb_pslverr`` and no effect, and an access waiting for the core ends the
 same way. After its reset the core acts on a request only once it has seen
-the request line low.
+the flag set and cleared again, through a two-stage synchronizer of its
+own, so a request that the bridge issued before it saw the reset never
+reaches the core. At the specification's clocks the flag stays set for at
+least 60 ns after ``rst_core_n`` rises, and the core samples it within
+40 ns.
 
 An APB reset alone leaves the acquisition running with its last settings,
 because every control value lives in core registers. During it
@@ -376,6 +389,13 @@ They are timed there for setup and hold at both corners.
 
 Full scan uses 8 chains, balanced within 10% of the longest, stitched by
 placement. No chain ends on a synchronizer's first stage.
+
+``scan_en``, ``scan_in`` and ``scan_out`` have a budget of 3.2 ns against
+the 40 ns test clock. ``scan_en`` falls after the last shift edge and
+rises after the capture pulse of every pattern, so the shift mode times it
+into every scan flop and every clock gate's test enable, for setup and
+hold at both corners. ``test_mode`` is static, because it changes only
+while both resets are asserted, and every mode holds it by case analysis.
 
 5. Timing budgets
 =================
@@ -470,9 +490,12 @@ The trigger-event registers are placed in the north-east corner, about
 --------------
 
 The grid uses Metal1 rails, horizontal Metal5 straps and vertical
-TopMetal1 straps, which are the block's supply pins. Metal5 straps cross
-every SRAM's Metal4 supply pins. TopMetal2 is left to the chip. Signals
-route on Metal1 to Metal5.
+TopMetal1 straps, which are the block's supply pins. Every rail is joined
+to each TopMetal1 strap of its net by a via stack. The Metal5 straps lie
+midway between two rails and overlap none, because a rail under a strap
+of its own net would get no stack. Metal5 straps cross every SRAM's
+Metal4 supply pins. TopMetal2 is left to the chip. Signals route on
+Metal1 to Metal5.
 
 7. ECO revision
 ===============
