@@ -47,7 +47,7 @@ the patched testbench at a ``clk_core`` period of 6.666 ns (``make
 periods-ci``). For the 150 MHz grade it runs ``signoff run
 signoff/puppis_trig_150.toml --only lock,design,bench,coverage,mutants``
 on the grade's sources, the gate rules of the twelve tests on the grade's
-RTL at 6.666 ns and their bad case (mutant 102), the source check against
+RTL at 6.666 ns and their bad case (the data path gate mutant), the source check against
 release 1.1 with its bad case, the grade's flow through global placement
 with the floorplan comparison against the base revision and its bad case,
 the floorplan and scan check, the equivalence check, the early sign-off
@@ -59,7 +59,8 @@ name that matches nothing fails, with its bad case, a misspelt port
 (``make grade-eco-ci``). For the compact derivative it runs ``signoff run
 signoff/puppis_trig_compact.toml --only lock`` and ``--only
 lock,design,bench,coverage,mutants`` on its sources, the gate rules of the
-twelve tests on its RTL at 8 ns with their bad case (mutant 101), the
+twelve tests on its RTL at 8 ns with their bad case (the data path gate
+mutant), the
 source check against release 1.1 with its bad case, the ring case check of
 the twelve runs with its two bad cases, its flow through global placement
 with its floorplan and scan check and its bad case, the equivalence check
@@ -69,7 +70,8 @@ the SRAM enable rules on its twelve runs with their bad case, mutant 18
 the low-power version it runs the source check against release 1.1, the
 check that the trial patches give the version's own units, each with its
 bad case, the lock of its limits, the root gate rules on its twelve runs
-with their bad case (mutant 101) and the SRAM enable rules on them (``make
+with their bad case (the data path gate mutant) and the SRAM enable rules
+on them (``make
 lp-ci``), and the rules of its 66 new clock gates and the copy comparison
 on the twelve runs of its RTL with seven bad cases (``make lp-gates-ci``).
 Last it runs the core reset testbench on the RTL of the base revision,
@@ -111,9 +113,8 @@ last a report of the shift-mode setup and hold slack from ``scan_en`` to
 the scan flops and the clock gates of every configuration (``make
 scan-enable-timing``).
 
-Run 32 (``runs/32_release.rst``) ran ``make signoff
-SIGNOFF_FLAGS=--release`` on a clean clone of release 1.5 in 80 minutes
-on a 15-core machine.
+Run 35 (``runs/35_signoff.rst``) ran ``make signoff`` on a clean clone of
+commit 3e954a1 in 142 minutes on a 15-core machine.
 
 4. Other targets
 ================

@@ -19,60 +19,124 @@ capture ring in two SRAMs instead of eight on a die 16% smaller. Release
 1.5 adds ``puppis_trig_lp``, the base revision with release 1.1's
 function at 22% less standard-cell power, as a drop-in for its slot.
 Every release signs off all earlier configurations again from a clean
-checkout, so release 1.5 holds all eight.
+checkout, so release 1.5 holds all eight. After release 1.5, one repair of
+the core reset, the scan enable's timing and the power grid rebuilt all
+eight (section 2).
 
-The table below gives the main figures of each configuration. Setup and
-hold are the sign-off's, setup in func at the slow corner and hold the
-worst of every mode at the fast corner. Standard-cell power at full load
-and the idle ratio are those of the idle-power check on the sign-off's
-extracted netlist. These figures are copied from the targets table of the
-configuration's release below, and the run named is the one that table
-names. Every configuration but the compact derivative keeps the base
-revision's die of 1,717.92 x 1,145.34 um (section 2.2). Total power at
-full load is the sign-off's figure that ``runs/signoff.csv`` records for
-the configuration, written by runs 5, 8, 12, 12, 17, 21, 26 and 31 in the
-order of the table.
+The table below gives the main figures of each configuration as that
+repair rebuilt it. Setup and hold are the sign-off's, setup in func at the
+slow corner and hold the worst of every mode at the fast corner.
+Standard-cell power at full load and the idle ratio are those of the
+idle-power check on the sign-off's extracted netlist, and total power is
+the sign-off's. Every figure comes from run 34 at commit ce7a849, and
+run 35 at commit 3e954a1 built the same layouts. Every configuration but
+the compact derivative keeps the base revision's die of 1,717.92 x
+1,145.34 um. The figures of each release are in its section below.
 
-==========================  ===============  ==============================  ===================  ==========  =========  ===================  ==========  ==========  ===
-Configuration               Release, commit  Differs from the base revision  Die (um)             Setup (ns)  Hold (ns)  Standard cells (mW)  Total (mW)  Idle ratio  Run
-==========================  ===============  ==============================  ===================  ==========  =========  ===================  ==========  ==========  ===
-``puppis_trig``             1.0, a7ba431     the base revision, trigger      1,717.92 x 1,145.34  +0.867      +0.047     24.749               48.049      7.9%        9
-                                             events on the north edge
-``puppis_trig_eco``         1.0, a7ba431     trigger events on the east      1,717.92 x 1,145.34  +0.867      +0.047     24.749               48.049      7.9%        9
-                                             edge, ADC budget 4.0 ns,
-                                             trigger-event budget 4.4 ns,
-                                             by ECO on the base's routed
-                                             database
-``puppis_trig_arming``      1.1, 795611a     pre-trigger arming, added by    1,717.92 x 1,145.34  +0.867      +0.048     24.848               48.146      8.2%        12
-                                             ECO on the base's routed
-                                             database
-``puppis_trig_eco_arming``  1.1, 795611a     the ECO revision with arming    1,717.92 x 1,145.34  +0.867      +0.048     24.848               48.146      8.2%        12
-``puppis_trig_150``         1.2, d2a4d0d     arming, ``clk_core`` at 6.666   1,717.92 x 1,145.34  +0.449      +0.047     29.966               57.947      8.0%        17
-                                             ns (150 MHz), built through
-                                             the whole flow in the base's
-                                             die and pins
-``puppis_trig_150_eco``     1.3, d6a94f1     the 150 MHz grade in the ECO    1,717.92 x 1,145.34  +0.438      +0.047     29.966               57.947      8.0%        21
-                                             revision's pinout, by the pin
-                                             move on the grade's routed
-                                             database
-``puppis_trig_compact``     1.4, ee427d9     arming, capture ring in two     1,570.56 x 1,047.06  +0.949      +0.045     24.093               37.189      8.4%        28
-                                             SRAMs instead of eight, die
-                                             16% smaller
-``puppis_trig_lp``          1.5, e1feabb     arming at 22% less              1,717.92 x 1,145.34  +1.025      +0.042     19.316               42.672      7.8%        31
-                                             standard-cell power, same die,
-                                             pins and SRAM places
-==========================  ===============  ==============================  ===================  ==========  =========  ===================  ==========  ==========  ===
+==========================  =========  ==============================  ===================  ==========  =========  ===================  ==========  ==========
+Configuration               Release    Differs from the base revision  Die (um)             Setup (ns)  Hold (ns)  Standard cells (mW)  Total (mW)  Idle ratio
+==========================  =========  ==============================  ===================  ==========  =========  ===================  ==========  ==========
+``puppis_trig``             1.0        the base revision, trigger      1,717.92 x 1,145.34  +0.841      +0.065     24.394               47.692      8.7%
+                                       events on the north edge
+``puppis_trig_eco``         1.0        trigger events on the east      1,717.92 x 1,145.34  +0.841      +0.065     24.394               47.692      8.7%
+                                       edge, ADC budget 4.0 ns,
+                                       trigger-event budget 4.4 ns,
+                                       by ECO on the base's routed
+                                       database
+``puppis_trig_arming``      1.1        pre-trigger arming, added by    1,717.92 x 1,145.34  +0.839      +0.065     24.504               47.799      9.0%
+                                       ECO on the base's routed
+                                       database
+``puppis_trig_eco_arming``  1.1        the ECO revision with arming    1,717.92 x 1,145.34  +0.839      +0.065     24.504               47.799      9.0%
+``puppis_trig_150``         1.2        arming, ``clk_core`` at 6.666   1,717.92 x 1,145.34  +0.319      +0.044     29.561               57.531      8.5%
+                                       ns (150 MHz), built through
+                                       the whole flow in the base's
+                                       die and pins
+``puppis_trig_150_eco``     1.3        the 150 MHz grade in the ECO    1,717.92 x 1,145.34  +0.319      +0.044     29.561               57.531      8.5%
+                                       revision's pinout, by the pin
+                                       move on the grade's routed
+                                       database
+``puppis_trig_compact``     1.4        arming, capture ring in two     1,570.56 x 1,047.06  +0.982      +0.034     23.388               36.479      8.7%
+                                       SRAMs instead of eight, die
+                                       16% smaller
+``puppis_trig_lp``          1.5        arming at 22% less              1,717.92 x 1,145.34  +1.090      +0.064     19.654               43.019      8.4%
+                                       standard-cell power, same die,
+                                       pins and SRAM places
+==========================  =========  ==============================  ===================  ==========  =========  ===================  ==========  ==========
 
-The sign-off's power report was split into standard cells and SRAMs only
-for release 1.1's base revision and the low-power version (24.638 and
-19.164 mW, section 2.2), so the column of standard-cell power uses the idle check's figure
-for every configuration. The release run of every later release held the
-recorded figures within 2% (the sign-off's ``record`` check).
+The release column names the release that added the configuration.
 
-2. Release 1.5
-==============
+2. Repair after release 1.5
+===========================
 
 2.1 Status
+----------
+
+Commit 3e954a1 was signed off in run 35 (``runs/35_signoff.rst``). From a
+clean clone with an empty ``HOME``, ``make signoff`` gave SIGNOFF PASS for
+all eight configurations with every record check within 2%, and every own
+check and bad case passed but ``make lp-arrival``, so the run ended with
+exit status 2 after 142 minutes. Its layouts equal those of run 34 at
+commit ce7a849 in all 218 compared files, and the figures of this section
+come from run 34. No release was tagged. ``.ci/run`` passed on a fresh
+clone of 3e954a1 with an empty ``HOME`` in 368 s.
+
+The repair changes the RTL, the constraints and the power grid of every
+configuration, and none of their features. Its runs are recorded in
+``runs/34_core_reset_repair.rst`` and ``runs/35_signoff.rst``.
+
+- A core reset no longer races an APB access. The core port arms after a
+  core reset only once it has seen the bridge's core-in-reset flag set
+  and cleared (specification, section 4.2), so an access that ends with
+  ``apb_pslverr`` leaves no trace after the reset. The core reset
+  testbench (testbench notes, section 13) places 576 resets a run in each
+  configuration, and failed up to 105 of 192 a width before the repair.
+- No SRAM input changes between clock edges under a core reset. The
+  registers that drive SRAM pins take a clocked copy of the core reset,
+  which asserts two ``clk_core`` edges after ``rst_core_n`` falls, and the
+  core reset is released with it.
+- The shift mode times ``scan_en`` with the test-pin budget of 3.2 ns into
+  every scan flop and clock gate, at both corners. The thinnest margin is
+  the base revision's hold of +0.068 ns into its scan flops.
+- Every rail of the grid is fed from each TopMetal1 strap of its net,
+  where before one rail under each Metal5 strap hung on a single via
+  stack. The worst drop fell from 1.42 to 2.03% to 0.068 to 0.088%. The
+  integration notes give the block 1.0% of the 3% limit and the chip 2.0%,
+  and ``make ir-shares`` holds each configuration to the block's share,
+  because the sign-off refuses a tighter ``ir_drop_pct`` than the locked
+  one (``open:ir:share``, with a reason that starts with 'tool:').
+
+.. image:: ../runs/34_base_route.png
+   :width: 420px
+   :alt: Routed base revision, run 34
+
+Open: the low-power version's mean clock arrival misses its bound of
+50 ps from release 1.1's base revision, by 107 to 171 ps on ``clk_core``
+and 29 to 88 ps on ``clk_apb`` (``open:lp:arrival``). The low-power
+version's mutation check reaches its bar only with the core reset
+testbench as an extra bench, which a release run does not count.
+
+2.2 Scan enable
+---------------
+
+The table below gives the worst shift-mode slack from ``scan_en`` in run
+34 (``make scan-enable-timing``). Setup is at the slow corner and hold at
+the fast one. Each ECO revision equals the revision it starts from within
+1 ps.
+
+==========================  ===========  ===========================  =========================
+Configuration               Scan flops   Setup, scan flops and gates  Hold, scan flops and gates
+==========================  ===========  ===========================  =========================
+``puppis_trig``             2,656        +31.409 and +31.511 ns       +0.068 and +1.126 ns
+``puppis_trig_arming``      2,668        +31.414 and +31.468 ns       +0.067 and +1.127 ns
+``puppis_trig_150``         2,669        +30.036 and +30.976 ns       +0.143 and +1.161 ns
+``puppis_trig_compact``     2,620        +28.922 and +31.059 ns       +0.091 and +1.409 ns
+``puppis_trig_lp``          2,668        +28.387 and +30.674 ns       +0.094 and +0.608 ns
+==========================  ===========  ===========================  =========================
+
+3. Release 1.5
+==============
+
+3.1 Status
 ----------
 
 Release 1.5 is commit e1feabb, tagged v1.5 (run 32, in
@@ -148,7 +212,7 @@ the compact derivative's, the report parser of ``lp/check_floors.py``,
 which has the shape of ``grade/check_sources.py``'s, and bad-case rules
 that it marks as boilerplate.
 
-2.2 Targets
+3.2 Targets
 -----------
 
 The table lists the targets of the requirements' section 3 and the
@@ -198,7 +262,7 @@ Timing models                              within 0.01 ns of the block at its   
                                            pins                                                                            (``make views-check-lp``)
 =========================================  ======================================  ======================================  =====================================
 
-2.3 Path classes, flow against sign-off
+3.3 Path classes, flow against sign-off
 ---------------------------------------
 
 The table below gives the worst setup slack of each class in func at the
@@ -235,10 +299,10 @@ Qualifier              +3.355       0.400  +4.455             +4.415
 Control and settings   +1.348       0.400  +2.370             +2.303
 =====================  ===========  =====  =================  =============
 
-3. Release 1.4
+4. Release 1.4
 ==============
 
-3.1 Status
+4.1 Status
 ----------
 
 For the compact derivative, 588 of its 8,752 compare points rest on random
@@ -261,7 +325,7 @@ boilerplate.
    :width: 420px
    :alt: Routed compact derivative, run 26
 
-3.2 Targets
+4.2 Targets
 -----------
 
 The table lists every target of the requirements' section 3 for the
@@ -325,7 +389,7 @@ Mutants                              26 of 30, 14 of 20                      -- 
                                                                                                                     101 (caught by the gate rules)
 ===================================  ======================================  =====================================  ======================================
 
-3.3 Path classes
+4.3 Path classes
 ----------------
 
 The table below gives the worst path of each class in func after routing,
@@ -349,10 +413,10 @@ Baseline broadcast     +3.893      +0.174     Control and settings  +1.762      
 Comparators            +1.833      +0.123     Qualifier             +4.270      +0.149
 =====================  ==========  =========  ====================  ==========  =========
 
-4. Release 1.3
+5. Release 1.3
 ==============
 
-4.1 Status
+5.1 Status
 ----------
 
 The open items of releases 1.0 to 1.3 stood as follows at release 1.3,
@@ -384,7 +448,7 @@ against +0.583 ns at the slow corner); both lie above the repair rule's
    :width: 420px
    :alt: Routed 150 MHz grade in the ECO pinout, run 21
 
-4.2 Targets
+5.2 Targets
 -----------
 
 The table lists every target of the requirements' section 3 for the 150
@@ -436,10 +500,10 @@ Coverage and mutants             90% lines and branches; 26 of 30, 14    99.3% a
                                  of 20
 ===============================  ======================================  ======================================
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
-5.1 Status
+6.1 Status
 ----------
 
 The grade's source is release 1.1's patched copy with its own loader,
@@ -451,7 +515,7 @@ it on the base revision's stage scripts with the grade's settings,
    :width: 420px
    :alt: Routed 150 MHz grade, run 17
 
-5.2 Targets
+6.2 Targets
 -----------
 
 The table lists every target of the requirements' section 3 for the 150
@@ -500,10 +564,10 @@ Coverage and mutants             90% lines and branches; 26 of 30, 14    99.3% a
                                  of 20
 ===============================  ======================================  ======================================
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
-6.1 Status
+7.1 Status
 ----------
 
 The change of release 1.1 is ``eco/arming/rtl.patch``, applied by make to
@@ -515,7 +579,7 @@ each revision by adding 89 cells and moving none (specification, section
    :width: 340px
    :alt: Cells added by the arming ECO, run 11
 
-6.2 Targets
+7.2 Targets
 -----------
 
 The table lists every target of the requirements' section 3 for the two
@@ -557,10 +621,10 @@ Equivalence                      final netlist equal to the patched RTL  proved 
                                  resynthesized                           ``make arming-equivalence``)
 ===============================  ======================================  ======================================  =====================================
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
-7.1 Status
+8.1 Status
 ----------
 
 Release 1.0 is commit a7ba431, tagged v1.0. From a clean checkout of that
@@ -577,7 +641,7 @@ buffers beside them, and touches nothing else.
    :width: 420px
    :alt: Routed base revision, run 5
 
-7.2 Targets
+8.2 Targets
 -----------
 
 The table lists every target of the specification, for each revision, with

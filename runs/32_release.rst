@@ -143,7 +143,7 @@ models.
 its own build folder, passed (exit status 0), but in about 51 minutes,
 since it shared the machine with this run. On the machine alone it took
 637 s at the same commit in run 31. The run on the commit that lands this
-record is given in the release notes, section 2.1 (``doc/releases.rst``).
+record is given in the release notes, section 3.1 (``doc/releases.rst``).
 
 5. Not checked
 ==============

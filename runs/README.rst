@@ -78,6 +78,12 @@ No.   Commit    Stage reached                WNS (ns)    TNS      Hold     Overf
                 release bars (PASS)
 33    e1feabb   base revision rebuilt to     --          --       --       --        --   --          ``33_base_rebuild.rst``
                 GDS for the README picture
+34    ce7a849   all eight after the core     +0.841      0        +0.065   0         0    994,667     ``34_core_reset_repair.rst``
+                reset and grid repair,
+                clean checkout, --record
+                (lp mutants FAIL)
+35    3e954a1   all eight, clean checkout    +0.841      0        +0.065   0         0    994,667     ``35_signoff.rst``
+                (PASS, lp-arrival FAIL)
 ====  ========  ===========================  ==========  =======  =======  ========  ===  ==========  ===========================
 
 Runs 6 to 8 are of the ECO revision. Areas include the 592,297 um2 of
@@ -127,8 +133,12 @@ Run 32 is release 1.5, and its figures are those of the low-power
 version. Run 33 rebuilt the base revision of release 1.5 to GDS without
 timing it, for the README's picture, and found its files equal to release
 1.4's.
+Runs 34 and 35 rebuilt all eight configurations after the repair of the
+core reset, the scan enable's timing and the power grid, and their
+figures are those of the base revision.
 
-``signoff.csv`` holds the figures that runs 5 (``puppis_trig``), 8
+``signoff.csv`` holds the figures that run 34 recorded for all eight
+configurations. Before it, it held those that runs 5 (``puppis_trig``), 8
 (``puppis_trig_eco``), 12 (``puppis_trig_arming`` and
 ``puppis_trig_eco_arming``), 17 (``puppis_trig_150``), 21
 (``puppis_trig_150_eco``), 26 (``puppis_trig_compact``) and 31
