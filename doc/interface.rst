@@ -50,8 +50,9 @@ scan_out            out  8      shift      scan chain outputs
 ==================  ===  =====  =========  ===========================================
 
 A transfer on the capture ports takes place at a rising edge of
-``clk_core`` where valid and ready are both 1. APB3 transfers follow the
-AMBA APB protocol; ``apb_paddr[1:0]`` is ignored.
+``clk_core`` where valid and ready are both 1. ``cap_req_valid`` may fall
+and ``cap_req_addr`` change in a cycle without a transfer. APB3 transfers
+follow the AMBA APB protocol; ``apb_paddr[1:0]`` is ignored.
 
 2.1 Revisions
 -------------
@@ -152,7 +153,8 @@ Offset   Name              Type  Reset    Fields
 
 The table gives the outcome wherever two requests can meet on one
 register or SRAM. "Error" means that the access completes with
-``apb_pslverr`` and has no effect.
+``apb_pslverr`` and has no effect. An access is set up at the ``clk_apb``
+edge that ends its setup phase.
 
 =================================================  ====================================================
 Case                                               Outcome
@@ -160,8 +162,11 @@ Case                                               Outcome
 CONTROL with more than one command bit             error
 CONTROL with no command bit                        completes, no effect
 START in Run                                       completes, no effect
-START in Drain, during a load, or with a capture   waits until they end, then starts; completes then
-read in the read path
+START in Drain, during a load, or in the 3 cycles  waits until they end, then starts; completes then;
+after an accepted capture request                  responses waiting for ``cap_rsp_ready`` do not
+                                                   hold it and keep the data read before the start
+START with a start pending                         completes once the pending start has acted, with no
+                                                   second start
 STOP in Idle or Drain                              completes, no effect
 LOAD in Run or with a start pending                error
 LOAD in Drain                                      waits until Drain ends, then loads
@@ -179,8 +184,8 @@ pending
 Capture read against ring write                    cannot meet: writes occur only in Run and Drain
 Access to any address while the core is in reset   error
 APB access while the APB domain is in reset        not accepted (``apb_pready`` is 0)
-Access in the first cycles after a core reset      error or served, the order is free; an error has
-ends                                               no effect
+Access set up at the first ``clk_apb`` edges       error if set up at the first three edges; error or
+after ``rst_core_n`` rises                         served at the fourth; served from the fifth
 Access in the first cycle after an APB reset ends  served normally
 Write to POST_COUNT with bits 24:16 set, in Idle   sets ``PRE_COUNT`` (release 1.1); no start or
                                                    load follows
@@ -191,5 +196,6 @@ Core reset with ``PRE_COUNT`` set                  clears ``PRE_COUNT`` and ``AR
 Core reset during an access waiting for the core   error; nothing of the access acts after the reset,
                                                    and a window write that reached the SRAM before it
                                                    may remain
-APB reset during an access                         the access is served again after the reset
+APB reset during an access                         the access is served again after the reset; it may
+                                                   also have acted once before the reset
 =================================================  ====================================================

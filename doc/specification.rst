@@ -247,9 +247,12 @@ Start      a start is waiting for a load, a drain or the capture read path
 A start (``CONTROL.START``) in Idle clears the delay line, the comparator
 and qualifier states, the trigger-event registers, the block counter,
 the hold counter, the ring row pointer, ``TRIGGER_POSITION``,
-``STATUS.TRIGGERED`` and ``STATUS.WRAPPED``, and enters Run. A start that arrives in Drain, during
-a load, or while a capture read is in the read path is held until they
-have ended, and its APB access completes only then.
+``STATUS.TRIGGERED`` and ``STATUS.WRAPPED``, and enters Run. A start first
+makes ``cap_req_ready`` 0. It is held in Drain, during a load, or while an
+accepted capture request has not yet read the ring (the 3 cycles after its
+acceptance), and its APB access completes only when it acts. Responses
+waiting for ``cap_rsp_ready`` do not hold it and keep the data read before
+the start.
 
 A stop (``CONTROL.STOP``) in Run clears RUN at once: no later block is
 accepted, and the blocks already in the pipeline finish in Drain. They
@@ -280,8 +283,9 @@ The freeze acts at the edge that writes that row. RUN is cleared, and the
 blocks in stages 0 to 3 are discarded, so no row after it is written and
 no event of a later block is driven. Blocks already past the ring write
 (edges 5 to 7) still drive their trigger events. The block then drains
-like a stop. Later events of the same acquisition also appear on the
-bus, but only the first sets ``TRIGGER_POSITION``.
+like a stop. A freeze in Drain discards stages 0 to 3 as in Run and leaves
+the end of the drain unchanged. Later events of the same acquisition also
+appear on the bus, but only the first sets ``TRIGGER_POSITION``.
 
 3.4 Capture read port
 ---------------------
@@ -295,8 +299,10 @@ pair ``j`` in bits 1:0. The response word holds lane ``2j`` in bits 15:0
 and lane ``2j+1`` in bits 31:16 of that row. Responses return in request
 order, one for each accepted request, with ``cap_rsp_valid`` held until
 taken. With ``cap_rsp_ready`` held at 1, one request is accepted in every
-cycle and a response follows 3 cycles after its request was accepted.
-``cap_rsp_ready`` may be 0 at any time without loss or repetition.
+cycle and a response follows 3 cycles after its request was accepted:
+``cap_rsp_valid`` rises at the third edge after the edge that accepted the
+request. ``cap_rsp_ready`` may be 0 at any time without loss or repetition.
+``cap_rsp_data`` is free while ``cap_rsp_valid`` is 0.
 
 3.5 Coefficient loader
 ----------------------
@@ -354,18 +360,18 @@ changes between clock edges.
 
 A core reset alone stops any acquisition, clears every core register
 (control values, loaded set, pointers and status), and drives
-``cap_req_ready`` and ``trig_valid`` low; ADC data are ignored. SRAM contents
-are kept. The APB domain sees it through a core-in-reset flag, set
-asynchronously by ``rst_core_n``, released through two ``clk_apb`` stages,
-and passed through two more ``clk_apb`` stages before the bridge uses it.
-While the flag is set, every APB access completes at once with
-``apb_pslverr`` and no effect, and an access waiting for the core ends the
-same way. After its reset the core acts on a request only once it has seen
-the flag set and cleared again, through a two-stage synchronizer of its
-own, so a request that the bridge issued before it saw the reset never
-reaches the core. At the specification's clocks the flag stays set for at
-least 60 ns after ``rst_core_n`` rises, and the core samples it within
-40 ns.
+``cap_req_ready`` and ``trig_valid`` low; ADC data are ignored. SRAM
+contents are kept. The APB domain sees it through a core-in-reset flag,
+set asynchronously by ``rst_core_n``, released through two ``clk_apb``
+stages, and passed through two more ``clk_apb`` stages before the bridge
+uses it. While the flag is set, every APB access completes after one wait
+state with ``apb_pslverr`` and no effect, and an access waiting for the
+core ends the same way. After its reset the core acts on a request only
+once it has seen the flag set and cleared again, through a two-stage
+synchronizer of its own, so a request that the bridge issued before it saw
+the reset never reaches the core. At the specification's clocks the flag
+stays set for at least 60 ns after ``rst_core_n`` rises, and the core
+samples it within 40 ns.
 
 An APB reset alone leaves the acquisition running with its last settings,
 because every control value lives in core registers. During it
@@ -993,10 +999,11 @@ Sign extension to 16 bits          before the ring write       after ``lane_word
 Ring SRAMs read by a request       the two of the lane pair    both
 =================================  ==========================  ==========================
 
-The ports behave as in release 1.1, cycle for cycle. A trigger event
-leaves 8 cycles after its ADC block, a capture response follows 3 cycles
-after its request is accepted, and one request is accepted in each cycle.
-The derivative is judged at 8 ns by the locked testbench of release 1.1,
+The ports behave as in release 1.1, cycle for cycle, except
+``cap_rsp_data`` while ``cap_rsp_valid`` is 0. A trigger event leaves 8
+cycles after its ADC block, a capture response follows 3 cycles after its
+request is accepted, and one request is accepted in each cycle. The
+derivative is judged at 8 ns by the locked testbench of release 1.1,
 unchanged, with its arming runs and gate rules.
 
 11.2 Ring row layout
@@ -1246,9 +1253,8 @@ to it.
 
 The read gate clocks ``lane_word``, the read valids, the response queue
 and the skid buffer. The pair selects and the ``cap_rsp_valid`` and
-``cap_rsp_data`` register stay on the ring clock, because they follow
-``cap_req_addr`` at every ring edge and ``cap_rsp_data`` shows them while
-``cap_rsp_valid`` is low.
+``cap_rsp_data`` register stay on the ring clock, as in release 1.1, so that
+they are clocked whatever the read gate's enable.
 
 Every register behind an added gate resets to 0. The mode, which resets
 to 01, is therefore kept with bit 0 inverted. A two-state simulator starts
@@ -1256,9 +1262,9 @@ the reset synchronizer low and shows no falling edge of the reset, so a
 register behind a closed gate keeps the 0 that it starts with, and a mode
 register that reset to 01 read 00 after reset.
 
-The ports behave as in release 1.1, cycle for cycle, including the value
-of ``cap_rsp_data`` while ``cap_rsp_valid`` is 0. The version is judged at
-8 ns by the locked testbench of release 1.1, unchanged, with its arming
+The ports behave as in release 1.1, cycle for cycle, except
+``cap_rsp_data`` while ``cap_rsp_valid`` is 0. The version is judged at 8
+ns by the locked testbench of release 1.1, unchanged, with its arming
 runs, the gate rules and the SRAM enable rules. The new gates have rules
 of their own (``tb/README.rst``, section 12).
 

@@ -114,8 +114,8 @@ module pt_ring (
     // The read path holds its state while no read is in flight and no word
     // is held, which covers every cycle of an acquisition, so it is clocked
     // only while reading. The pair selects and the response register stay on
-    // the ring clock, because they follow the request address at every ring
-    // edge and cap_rsp_data shows them.
+    // the ring clock, as in release 1.1, so that they are clocked whatever
+    // the gate's enable. cap_rsp_data is free while cap_rsp_valid is 0.
     wire clk_read;
 
     pt_clock_gate u_read_gate (

@@ -38,7 +38,11 @@ The figures below come from run 34 at commit ce7a849
 (`runs/34_core_reset_repair.rst`), which ran `make signoff
 SIGNOFF_FLAGS=--record` on a clean clone and wrote `runs/signoff.csv`. No
 release was tagged after v1.5. The four faults that the repair answers
-are closed, and what stays open is listed below.
+are closed, and what stays open is listed below. The specification and
+the interface now state the capture port's data while `cap_rsp_valid` is
+0 and the START held by capture reads as the design has them, and nine
+points of timing and collisions that they left open; the design did not
+change, so the figures stand.
 
 Open items, with their key in `signoff/pending` where they have one:
 
