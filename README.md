@@ -122,7 +122,8 @@ the grade and the compact derivative through global placement with the
 floorplan, scan and equivalence checks and the early sign-off run, each
 own check with its bad case.
 `.ci/run` passed on a fresh clone of commit 3e954a1, the commit of run
-35, with an empty `HOME` in 368 s.
+35, with an empty `HOME` in 368 s, and on one of 2bb0b1f, which changed
+documents and one comment, in 384 s.
 
 `make signoff` rebuilds all eight configurations from a clean checkout to
 GDS and hand-off views, runs the whole sign-off of each and then every own
