@@ -7,7 +7,7 @@ kit = "ihp-sg13g2"
 cells = 62000                     # ceiling, twice the planned 31,000 cells
 
 [limits]
-ir_drop_pct = 3.0                 # static drop on each rail
+ir_drop_pct = 1.0                 # static drop on each rail, the block's share of the 3% (the chip takes 2.0%)
 
 [routing]
 top_layer = "Metal5"              # signals on Metal1 to Metal5
