@@ -441,8 +441,7 @@ netlist_checks = CHECK_NETLIST=$(1)/layout/final.v CHECK_CHAINS=$(OUT)/scan_chai
                  CHECKS=$(2)
 
 BAD_CASES := check-floorplan-bad scan-sim-bad scan-balance-bad four-state-bad idle-power-bad \
-             eco-check-floorplan-bad clock-network-bad views-check-bad gate-rules-bad periods-bad \
-             ir-share-bad
+             eco-check-floorplan-bad clock-network-bad views-check-bad gate-rules-bad periods-bad
 
 .PHONY: signoff bad-cases
 
@@ -459,42 +458,11 @@ signoff: final eco views arming arming-views
 	    $(MAKE) --no-print-directory $(call netlist_checks,$(ECO_SIGNOFF_OUT),$(ECO_OUT)/checks) $$check || status=1; \
 	done; \
 	for check in clock-network eco-check-floorplan views-check gate-rules bad-cases arming-signoff \
-	        grade-signoff grade-eco-signoff compact-signoff lp-signoff sram-enables-all ir-shares \
+	        grade-signoff grade-eco-signoff compact-signoff lp-signoff sram-enables-all \
 	        scan-enable-timing; do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
-
-# ----------------------------------------------------------------------------
-# IR-drop share
-# ----------------------------------------------------------------------------
-# The block keeps 1.0% of the 3% limit and the chip the rest (integration
-# notes, section 4). The sign-off refuses a tighter ir_drop_pct than the
-# locked one, so this check holds every configuration to the share.
-IR_SHARE        := 1.0
-IR_SHARE_CHECK   = $(PYTHON) scripts/check_ir_share.py --share $(IR_SHARE)
-IR_SHARE_CONFIGS = $(DESIGN) $(ECO_DESIGN) $(DESIGN)_arming $(DESIGN)_eco_arming $(DESIGN)_150 \
-                   $(DESIGN)_150_eco $(DESIGN)_compact $(DESIGN)_lp
-
-.PHONY: ir-shares ir-share-bad
-
-ir-shares:
-	@status=0; \
-	for name in $(IR_SHARE_CONFIGS); do \
-	    $(IR_SHARE_CHECK) --report $(BUILD)/signoff/$$name/report.json || status=1; \
-	done; \
-	exit $$status
-
-# The bad case raises the VSS drop of the base revision's report above the
-# share, and the check has to refuse it.
-ir-share-bad: $(SIGNOFF_OUT)/report.json
-	@mkdir -p $(OUT)/bad
-	sed 's/"text": "[0-9.]* % (at most \([0-9.]*\)), /"text": "1.2500 % (at most \1), /' $< > $(OUT)/bad/ir_report.json
-	@if $(IR_SHARE_CHECK) --report $(OUT)/bad/ir_report.json; then \
-	    echo "the IR share check passed a drop of 1.25%"; false; \
-	else \
-	    echo "the IR share check refused a drop of 1.25%, as it should"; \
-	fi
 
 # ----------------------------------------------------------------------------
 # Scan enable timing

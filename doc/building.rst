@@ -106,9 +106,7 @@ routed floorplan against release 1.1's base revision with the feed points,
 utilization and chains, the clock report, the clock arrival against
 release 1.1's, the class floors, the model check, all gate rules and the
 SRAM enable rules, and the bad case of each. Then come the SRAM enable
-rules on the RTL of every configuration (``make sram-enables-all``), the
-IR-drop share of every configuration's report against the block's 1.0%
-(``make ir-shares``, with its bad case among the base revision's), and
+rules on the RTL of every configuration (``make sram-enables-all``), and
 last a report of the shift-mode setup and hold slack from ``scan_en`` to
 the scan flops and the clock gates of every configuration (``make
 scan-enable-timing``).

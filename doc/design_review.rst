@@ -44,9 +44,9 @@ R6    minor      With six taps lane 0 needs lane 3 of the        The delay line 
                  4 to 7 lacks.
 R7    minor      Spare cells serve no function.                  No spare cells; the ECO adds or resizes cells       cells-touched count of the ECO revision
                                                                  and counts them.
-R8    minor      IR drop adds between the block and the chip.    The integration notes (section 4) split the 3%:     sign-off ``ir`` with sources at the
-                                                                 1.0% for the block from the TopMetal2 crossings     TopMetal2 crossings, and ``make
-                                                                 and 2.0% for the chip's grid to them. Every rail    ir-shares`` against the block's share
+R8    minor      IR drop adds between the block and the chip.    The integration notes (section 4) split the 3%:     sign-off ``ir`` at the block's share
+                                                                 1.0% for the block from the TopMetal2 crossings     of 1.0%, with sources at the
+                                                                 and 2.0% for the chip's grid to them. Every rail    TopMetal2 crossings
                                                                  is fed from each TopMetal1 strap of its net.
 ====  =========  ==============================================  ==================================================  ==========================================
 

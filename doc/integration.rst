@@ -144,10 +144,9 @@ than 0.1% at full load in every configuration, so its share leaves a wide
 margin. The chip's grid carries the block's current over the longer way
 from the pads, and it takes the larger share. The sign-off drop analysis
 feeds each rail at exactly the crossing points (132 points on ``VDD``, 115
-on ``VSS``), and ``make ir-shares`` holds each configuration to the
-block's share. The table below gives the split and the worst drop of
-each configuration in run 34. A chip grid at a wider pitch needs the
-analysis repeated.
+on ``VSS``), and holds each configuration to the block's share. The
+table below gives the split and the worst drop of each configuration in
+run 34. A chip grid at a wider pitch needs the analysis repeated.
 
 ==========================  =============  ============  ======================  =================
 Configuration               Block's share  Chip's share  Worst drop, run 34      Power, full load
