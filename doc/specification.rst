@@ -1288,9 +1288,9 @@ Sizing recovery after routing   0.01 mW (0.05%)  dropped
 ==============================  ===============  =========================================
 
 The tree keeps the base revision's settings (cluster size 8, the kit's
-fanout limit, and a skew bound of 0.15 ns). Its trunk of ``clk_apb``
-holds two buffers of drive 2 between the port and the tree, which bring
-the arrival at the APB registers back to release 1.1's (section 12.4).
+fanout limit, and a skew bound of 0.15 ns). Its root gates are placed
+among their sinks and its trunks hold delay buffers, which keep the
+arrival at the registers at release 1.1's (sections 12.4 and 12.5).
 
 12.4 Targets
 ------------
@@ -1328,12 +1328,19 @@ is built on the platform's values, as in release 1.1, to keep its
 insertion delay. Design repair after placement keeps 60% of the slew
 limit in hand, which holds every net under 1.0 ns at the slow corner.
 
-The tree builder sizes the chain that carries ``clk_core`` 1.4 mm from the
-west edge to the root gates by load alone, and between placements of the
-version that chain moved the insertion delay by 0.1 to 0.4 ns. Its
-inverters are therefore of drive 8 at the port and 16 after it, as in
-release 1.1's tree, and ``clk_apb`` keeps two buffers of drive 2 on its
-trunk. The released configurations keep their settings.
+The placer leaves clock nets out, so it puts each root gate beside its
+enable logic, 1.35 mm east of the ``clk_core`` pin and 260 to 430 um east
+of the centre of its clock sinks. The registers are balanced against the
+ring, coefficient and offset SRAMs, which are clocked 0.6 ns ahead of
+them, and from there the tree reached the farthest SRAM over 1.8 mm.
+Before the tree is built, the three root gates are therefore placed one
+row apart at the centre of the datapath gate's 1,431 clock sinks, where
+the trunk from the pin is 1.0 mm long. The trunk's inverters are of drive
+8 at the port and 16 after it, as in release 1.1's tree, because the
+builder sizes them by load alone. One buffer of drive 2 at the
+``clk_core`` pin and two at the ``clk_apb`` pin give back the delay that
+the shorter trunk saves, so that both clocks arrive as in release 1.1.
+The released configurations keep their settings.
 
 12.6 Checks
 -----------

@@ -22,19 +22,22 @@ set design_repair_options {-slew_margin 60}
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
-# The chain that carries clk_core 1.4 mm from the west edge to the root
-# gates came out of drive 4 and 8 on one placement of the version, and the
-# tree 0.1 to 0.4 ns later than release 1.1's, whose chain is of drive 8 at
-# the port and 16 after it. The chain is built so. The port's own driver
-# sees the first inverter, so that one stays at drive 8.
+# The placer puts the root gates by their enables, 1.35 mm from the
+# clk_core pin and 260 to 430 um east of their sinks' centre. The tree reached
+# the ring and coefficient SRAMs, which are clocked 0.6 ns ahead of the
+# registers, over up to 1.8 mm, and every register followed them. At the
+# centre of the datapath gate's sinks the three gates end a trunk of 1.0 mm.
+set root_gate_anchor u_datapath_gate.u_cell
+
+# The builder sized the trunk's inverters at drive 4 and 8 on one placement
+# of the version. The chain is built like release 1.1's, drive 8 at the
+# port, whose own driver sees the first inverter, and 16 after it.
 set trunk_cells {clk_core {sg13g2_inv_8 sg13g2_inv_16}}
 
-# Routed with the three gating trials, the version's clk_apb registers see
-# the clock 213, 130 and 85 ps earlier than release 1.1's at the slow,
-# typical and fast corners (0.872, 0.550 and 0.371 ns). Two buffers of
-# drive 2 on the trunk of clk_apb, about 0.1 ns each at the slow corner,
-# bring it back within 50 ps at all three corners.
-set trunk_delays {clk_apb sg13g2_buf_2 2}
+# With the shorter trunk the registers see clk_core earlier than release
+# 1.1's registers do. One buffer of drive 2 at the pin gives the delay back,
+# and clk_apb keeps two buffers of drive 2.
+set trunk_delays {clk_core sg13g2_buf_2 1 clk_apb sg13g2_buf_2 2}
 
 # ----------------------------------------------------------------------------
 # Parasitics

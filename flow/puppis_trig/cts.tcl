@@ -55,6 +55,38 @@ puts "test clock multiplexer: $test_mux"
 set_dont_touch [concat $root_gates $added_gates [list $test_mux]]
 
 # ----------------------------------------------------------------------------
+# Root gate placement
+# ----------------------------------------------------------------------------
+# The placer leaves clock nets out, so a root gate lies by its enable logic
+# alone. Where the settings name an anchor gate, the three root gates are
+# moved to the centre of its clock sinks, one row apart, and the trunk ends
+# there.
+if {$root_gate_anchor ne ""} {
+    set block [ord::get_db_block]
+    set sink_net [[[$block findInst $root_gate_anchor] findITerm GCLK] getNet]
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    foreach term [$sink_net getITerms] {
+        if {[$term isOutputSignal]} continue
+        lassign [[$term getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr sinks
+    }
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set x [expr {round($sum_x / double($sinks))}]
+    set y [expr {round($sum_y / double($sinks))}]
+    foreach gate [concat [list $root_gate_anchor] [lsearch -all -inline -not -exact $root_gates $root_gate_anchor]] {
+        [$block findInst $gate] setLocation $x $y
+        incr y $row_height
+    }
+    detailed_placement
+    check_placement
+    puts "root gates at the centre of the $sinks clock sinks of $root_gate_anchor"
+}
+
+# ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 # The SRAMs are clocked ahead of the registers that capture their outputs,

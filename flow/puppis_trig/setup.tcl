@@ -95,6 +95,10 @@ set cts_max_skew     0.15
 set cts_options       {}
 set added_clock_gates {}
 
+# Root gate whose clock sinks the three root gates are placed among before
+# the tree is built, or empty to keep the placer's places
+set root_gate_anchor {}
+
 # Buffers between a clock port and its tree, as {port cell count ...}, for
 # a tree that comes out earlier than the insertion delay the chip expects
 set trunk_delays {}
