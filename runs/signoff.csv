@@ -144,17 +144,17 @@ puppis_trig_lp,bench_idle_end_ns,34796
 puppis_trig_lp,bench_idle_start_ns,25204
 puppis_trig_lp,bench_latency_cycles,8
 puppis_trig_lp,bench_samples_per_cycle,8
-puppis_trig_lp,cell_area_um2,412723
-puppis_trig_lp,cell_power_mw,19.5111
+puppis_trig_lp,cell_area_um2,410239
+puppis_trig_lp,cell_power_mw,18.928
 puppis_trig_lp,core_area_um2,1.90601e+06
 puppis_trig_lp,die_area_um2,1.9676e+06
 puppis_trig_lp,excepted_endpoints,10728
 puppis_trig_lp,exceptions,13
-puppis_trig_lp,hold_slack_ns,0.064241
+puppis_trig_lp,hold_slack_ns,0.036725
 puppis_trig_lp,max_delays_ns,8
 puppis_trig_lp,period_ns,8
-puppis_trig_lp,power_mw,43.0191
-puppis_trig_lp,setup_slack_ns,1.08954
+puppis_trig_lp,power_mw,42.436
+puppis_trig_lp,setup_slack_ns,1.12766
 puppis_trig_lp,synth_cells,24342
 puppis_trig_lp,timed_endpoints,28085
-puppis_trig_lp,wire_length_um,1.6405e+06
+puppis_trig_lp,wire_length_um,1.63447e+06
