@@ -146,10 +146,10 @@ from the pads, and it takes the larger share. The sign-off drop analysis
 feeds each rail at exactly the crossing points (132 points on ``VDD``, 115
 on ``VSS``), and holds each configuration to the block's share. The
 table below gives the split and the worst drop of each configuration in
-run 34. A chip grid at a wider pitch needs the analysis repeated.
+run 37. A chip grid at a wider pitch needs the analysis repeated.
 
 ==========================  =============  ============  ======================  =================
-Configuration               Block's share  Chip's share  Worst drop, run 34      Power, full load
+Configuration               Block's share  Chip's share  Worst drop, run 37      Power, full load
 ==========================  =============  ============  ======================  =================
 ``puppis_trig``             1.0%           2.0%          0.084% (1.01 mV)        47.7 mW
 ``puppis_trig_eco``         1.0%           2.0%          0.084% (1.01 mV)        47.7 mW
@@ -158,7 +158,7 @@ Configuration               Block's share  Chip's share  Worst drop, run 34     
 ``puppis_trig_150``         1.0%           2.0%          0.088% (1.06 mV)        57.5 mW
 ``puppis_trig_150_eco``     1.0%           2.0%          0.088% (1.06 mV)        57.5 mW
 ``puppis_trig_compact``     1.0%           2.0%          0.084% (1.01 mV)        36.5 mW
-``puppis_trig_lp``          1.0%           2.0%          0.068% (0.82 mV)        43.0 mW
+``puppis_trig_lp``          1.0%           2.0%          0.062% (0.74 mV)        42.4 mW
 ==========================  =============  ============  ======================  =================
 
 5. Keep-outs
@@ -200,24 +200,25 @@ netlist and SPEF, not timing against the models.
 ``make views-check`` times each revision's routed database at its pins
 with its own constraints and compares the models with it at the slow and
 fast corners. The setup arcs of the ADC inputs include the block's 5%
-derate and agree with its timing within 0.3 ps. The clock-to-output arcs
-of the trigger events are nominal and agree with its nominal timing within
-1.4 ps. The table below gives how far the block's derated timing lies
-from them, as measured by ``make views-check`` on the routed databases of
-runs 5 and 8, in func (shift and capture differ by under 0.1 ps).
+derate, and the clock-to-output arcs of the trigger events are nominal.
+In run 35, on the layouts of run 34, the setup arcs agree with the
+block's timing within 0.3 ps and the clock-to-output arcs with its nominal
+timing within 1.6 ps. The table below gives how far the block's derated
+timing lies from them in func, as measured by ``make views-check`` in
+that run. Shift and capture differ from func by under 0.01 ps.
 
 ==========  ===============  ===================  ===================
 Revision    Corner           Late, worst (ns)     Early, worst (ns)
 ==========  ===============  ===================  ===================
-base        slow             +0.128 (+4.96%)      -0.129 (-5.01%)
-base        fast             +0.054 (+4.92%)      -0.054 (-5.01%)
-ECO         slow             +0.125 (+4.95%)      -0.126 (-5.01%)
-ECO         fast             +0.053 (+4.92%)      -0.053 (-5.01%)
+base        slow             +0.139 (+4.95%)      -0.140 (-5.01%)
+base        fast             +0.058 (+4.92%)      -0.059 (-5.01%)
+ECO         slow             +0.130 (+4.95%)      -0.131 (-5.01%)
+ECO         fast             +0.055 (+4.92%)      -0.056 (-5.01%)
 ==========  ===============  ===================  ===================
 
 The chip must therefore derate the models' delay arcs by 5% late and 5%
-early, as it does its own cells, or the trigger outputs are up to 129 ps
-optimistic for setup at the slow corner and 54 ps optimistic for hold at
+early, as it does its own cells, or the trigger outputs are up to 139 ps
+optimistic for setup at the slow corner and 59 ps optimistic for hold at
 the fast one.
 
 7. Release 1.1
@@ -240,9 +241,11 @@ View file names            ``puppis_trig``                     ``puppis_trig_eco
 The views of release 1.1 keep the file names of the revision that each
 starts from, because they are written from its constraints, and differ
 from release 1.0 in their folder. The outline, pins, supply pins,
-feed points, keep-outs, clocks and port budgets are those of release 1.0,
-and so are the timing models at the pins: ``make arming-views-check``
-finds the same derates as in section 6, within 0.3 ps.
+feed points, keep-outs, clocks and port budgets are those of release 1.0.
+In run 35 the clock-to-output of the trigger events is up to 8 ps longer
+than release 1.0's and the ADC setup requirement up to 22 ps shorter at
+the slow corner (3 ps and 8 ps at the fast corner), and ``make
+arming-views-check`` finds the derates of section 6 within 0.4 ps.
 
 Firmware sees two changes. The register at 0x00C holds ``PRE_COUNT`` in
 bits 24:16, and ``STATUS`` bit 7 is ``ARMED``. Firmware that writes
@@ -251,8 +254,8 @@ bits 24:16, and ``STATUS`` bit 7 is ``ARMED``. Firmware that writes
 that compares ``STATUS`` whole must expect 0x98 where release 1.0 gave
 0x18.
 
-The chip's test flow sees new scan chains. Each chain holds up to six
-more registers, 331 to 337 in all, and the existing registers keep their
+The chip's test flow sees new scan chains. Each chain holds up to seven
+more registers, 332 to 339 in all, and the existing registers keep their
 order. The chain order of each revision goes with its views as
 ``scan_chains.txt`` (chain, position, instance), and test patterns of
 release 1.0 do not apply to release 1.1.
@@ -519,22 +522,22 @@ new, eight chains of 326 and 327 registers, and test patterns of the
 other configurations do not apply to the derivative.
 
 The table below gives the block's timing at its pins in func, as ``make
-views-check-compact`` measured it on the routed database of run 26 with
-20 fF on each output, beside the base revision of release 1.1 measured
-the same way. Clock-to-output counts from the ``clk_core`` pin and is
-derated by 5%. ADC setup is the time the data must be stable before the
-``clk_core`` edge at the pin, and a negative figure means after the
-edge.
+views-check-compact`` measured it in run 35 on the routed database of
+run 34 with 20 fF on each output, beside the base revision of release 1.1
+measured the same way. Clock-to-output counts from the ``clk_core`` pin
+and is derated by 5%. ADC setup is the time the data must be stable
+before the ``clk_core`` edge at the pin, and a negative figure means after
+the edge.
 
 =================================  ==============  ============================  ============================
 Figure                             Corner          Base revision, 1.1            Compact derivative
 =================================  ==============  ============================  ============================
-Trigger clock-to-output, latest    slow            2.699 ns (``trig_cmp[14]``)   2.793 ns (``trig_cmp[11]``)
-Trigger clock-to-output, earliest  slow            2.277 ns (``trig_cmp[3]``)    2.349 ns (``trig_valid``)
-ADC setup, worst                   slow            0.386 ns (``adc_valid``)      -0.461 ns (``adc_data[7]``)
-Trigger clock-to-output, latest    fast            1.137 ns (``trig_cmp[14]``)   1.142 ns (``trig_cmp[11]``)
-Trigger clock-to-output, earliest  fast            0.978 ns (``trig_cmp[3]``)    0.974 ns (``trig_valid``)
-ADC setup, worst                   fast            -0.044 ns (``adc_valid``)     -0.293 ns (``adc_data[7]``)
+Trigger clock-to-output, latest    slow            2.944 ns (``trig_cmp[5]``)    2.718 ns (``trig_cmp[7]``)
+Trigger clock-to-output, earliest  slow            2.366 ns (``trig_cmp[2]``)    2.248 ns (``trig_lane[0]``)
+ADC setup, worst                   slow            -0.458 ns (``adc_data[14]``)  -0.457 ns (``adc_valid``)
+Trigger clock-to-output, latest    fast            1.229 ns (``trig_cmp[5]``)    1.136 ns (``trig_cmp[7]``)
+Trigger clock-to-output, earliest  fast            1.017 ns (``trig_cmp[2]``)    0.959 ns (``trig_lane[0]``)
+ADC setup, worst                   fast            -0.326 ns (``adc_data[14]``)  -0.307 ns (``adc_valid``)
 =================================  ==============  ============================  ============================
 
 The timing models of each mode and corner carry these arcs, and ``make
@@ -542,10 +545,11 @@ views-check-compact`` compares them with the block's own timing at the
 slow and fast corners. Its bad case, ``make views-check-compact-bad``,
 must refuse a model with the trigger-event arcs scaled by 1.1 and one
 that has lost the setup arc of ``adc_data[7]``. The models' delay arcs
-are nominal, and the block's derated timing lies within 5% of them
-(slow: trigger outputs +0.133 ns late and -0.133 ns early; fast: +0.054
-and -0.055 ns), so the chip must derate the models by 5% late and early,
-as for the other configurations.
+are nominal, and in run 35 the block's derated timing lies about 5% from
+them, by up to +0.129 ns late and -0.130 ns early on the trigger outputs
+at the slow corner and +0.054 and -0.054 ns at the fast corner, so the
+chip must derate the models by 5% late and early, as for the other
+configurations.
 
 11. Release 1.5: the low-power version
 ======================================
@@ -580,54 +584,51 @@ Scan ports                      ``scan_en``, ``test_mode``, ``scan_in[0..7]``,
 
 Inside the block the version is built afresh from its RTL, with 66 clock
 gates added below the three root gates. The scan chains are new, eight
-chains of 332 and 333 registers, whose order goes with the views as
+chains of 333 and 334 registers, whose order goes with the views as
 ``build/puppis_trig_lp/views/scan_chains.txt``. Test patterns of release
 1.1 do not apply to the version. The table below gives what differs,
 from the sign-off's power check of the workload at the typical corner
 with extracted parasitics and from the idle window of the same workload
-(``make lp-netlist-checks``), all from run 31.
+(``make lp-netlist-checks``), all from run 37.
 
 =================================  ===================  ===================
 Figure                             Release 1.1          Low-power version
 =================================  ===================  ===================
-Full load, standard cells          24.64 mW             19.16 mW
-Full load, clock group             5.49 mW              4.47 mW
-Full load, sequential group        13.88 mW             9.39 mW
-Full load, combinational group     5.27 mW              5.30 mW
+Full load, standard cells          24.29 mW             18.93 mW
+Full load, clock group             5.61 mW              4.67 mW
+Full load, sequential group        13.90 mW             9.37 mW
+Full load, combinational group     4.78 mW              4.90 mW
 Full load, SRAMs                   23.51 mW             23.51 mW
-Full load, total                   48.15 mW             42.67 mW
-Idle, standard cells               2.03 mW (8.2%)       1.50 mW (7.8%)
-Idle, clock and sequential         0.71 and 1.17 mW     0.56 and 0.80 mW
-Static IR drop, worst rail         0.084% (run 34)      0.068% (run 34)
-Scan chains                        331 to 337 flops     332 and 333 flops
+Full load, total                   47.80 mW             42.44 mW
+Idle, standard cells               2.20 mW (9.0%)       1.50 mW (7.9%)
+Idle, clock and sequential         0.82 and 1.20 mW     0.52 and 0.82 mW
+Static IR drop, worst rail         0.084%               0.062%
+Scan chains                        332 to 339 flops     333 and 334 flops
 =================================  ===================  ===================
 
 The idle figures come from the project's own power run of the idle
-window, whose full-load standard-cell figure is 19.32 mW for the version
-(24.85 mW for release 1.1).
+window, whose full-load standard-cell figure is 19.08 mW for the version
+(24.50 mW for release 1.1).
 
 11.2 Clocks
 -----------
 
 The chip's tree relies on the block's insertion delay. The table below
 gives the mean register clock arrival of each clock from its pin in func,
-from the sign-off's parasitics (run 34), with those of release 1.1's base
-revision of the same run in parentheses. The version's goal is 50 ps, and
-it misses it: ``clk_core`` arrives 107 to 171 ps later than release 1.1's,
-and ``clk_apb`` 29 to 88 ps later (``make lp-arrival`` fails). A chip that
-balances its tree to release 1.1's figures must take the version's
-instead.
+from the sign-off's parasitics (run 37), with those of release 1.1's base
+revision of the same run in parentheses. Each lies within the version's
+bound of 50 ps of release 1.1's (``make lp-arrival``), so a chip whose
+tree is balanced to release 1.1 takes the version unchanged.
 
 ==========  ===============  ===============  ===============
 Clock       Slow             Typical          Fast
 ==========  ===============  ===============  ===============
-clk_core    1.961 (1.790)    1.287 (1.154)    0.903 (0.797)
-clk_apb     1.000 (0.912)    0.633 (0.581)    0.426 (0.397)
+clk_core    1.768 (1.790)    1.141 (1.154)    0.793 (0.797)
+clk_apb     0.924 (0.912)    0.592 (0.581)    0.405 (0.397)
 ==========  ===============  ===============  ===============
 
 The ring SRAMs and the coefficient and offset SRAMs are clocked about
-0.6 ns ahead of their
-registers inside the block, as before.
+0.6 ns ahead of their registers inside the block, as in release 1.1.
 
 11.3 Hand-off views and timing at the pins
 ------------------------------------------
@@ -637,25 +638,25 @@ signed-off routed database into ``build/puppis_trig_lp/views``, with the
 file stem ``puppis_trig_lp``. The cell inside is ``puppis_trig``, and the
 models and SDC are written from the base revision's constraints, which the
 version keeps. The table below gives the block's timing at its pins in
-func, as ``make views-check-lp`` measured it on the routed database with
-20 fF on each output, beside release 1.1's base revision measured the
-same way. Clock-to-output counts from the ``clk_core`` pin and is derated
+func, as ``make views-check-lp`` measured it in run 37 on the routed
+database with 20 fF on each output, beside release 1.1's base revision
+measured the same way. Clock-to-output counts from the ``clk_core`` pin and is derated
 by 5%.
 
 =================================  ==============  ============================  ============================
 Figure                             Corner          Base revision, 1.1            Low-power version
 =================================  ==============  ============================  ============================
-Trigger clock-to-output, latest    slow            2.699 ns (``trig_cmp[14]``)   2.730 ns (``trig_cmp[9]``)
-Trigger clock-to-output, earliest  slow            2.277 ns (``trig_cmp[3]``)    2.304 ns (``trig_valid``)
-ADC setup, worst                   slow            0.386 ns (``adc_valid``)      -0.061 ns (``adc_valid``)
-Trigger clock-to-output, latest    fast            1.137 ns (``trig_cmp[14]``)   1.176 ns (``trig_cmp[9]``)
-Trigger clock-to-output, earliest  fast            0.978 ns (``trig_cmp[3]``)    1.007 ns (``trig_valid``)
-ADC setup, worst                   fast            -0.044 ns (``adc_valid``)     -0.205 ns (``adc_valid``)
+Trigger clock-to-output, latest    slow            2.944 ns (``trig_cmp[5]``)    2.805 ns (``trig_valid``)
+Trigger clock-to-output, earliest  slow            2.366 ns (``trig_cmp[2]``)    2.352 ns (``trig_lane[0]``)
+ADC setup, worst                   slow            -0.458 ns (``adc_data[14]``)  -0.314 ns (``adc_valid``)
+Trigger clock-to-output, latest    fast            1.229 ns (``trig_cmp[5]``)    1.183 ns (``trig_valid``)
+Trigger clock-to-output, earliest  fast            1.017 ns (``trig_cmp[2]``)    1.012 ns (``trig_lane[0]``)
+ADC setup, worst                   fast            -0.326 ns (``adc_data[14]``)  -0.271 ns (``adc_valid``)
 =================================  ==============  ============================  ============================
 
-The models' delay arcs are nominal, and the block's derated timing lies
-within 5% of them (slow: trigger outputs +0.129 ns late and -0.130 ns
-early; fast: +0.055 and -0.056 ns), so the chip must derate the models by
-5% late and early, as for the other configurations. ``make
-views-check-lp-bad`` must refuse a model with the trigger-event arcs
+The models' delay arcs are nominal, and in run 37 the block's derated
+timing lies about 5% from them, by up to +0.133 ns late and -0.134 ns
+early on the trigger outputs at the slow corner and +0.056 and -0.056 ns
+at the fast corner, so the chip must derate the models by 5% late and
+early, as for the other configurations. ``make views-check-lp-bad`` must refuse a model with the trigger-event arcs
 scaled by 1.1 and one that has lost the setup arc of ``adc_data[7]``.

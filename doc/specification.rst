@@ -773,7 +773,7 @@ the three stage registers) that can take another sink within the fanout
 limit of 8, on existing reset and scan enable nets, and each follows the
 nearest chain register that is not a synchronizer stage, in the shorter
 chain where two lie close. The existing registers keep their chain order.
-The chains then hold 331 to 337 registers, within 2% of each other.
+The chains then hold 332 to 339 registers, within 2% of their mean.
 
 8.9 Frozen scope and checks
 ---------------------------

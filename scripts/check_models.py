@@ -8,10 +8,11 @@ import bisect
 import re
 import sys
 
-# 10 ps is seven times the largest difference that the interpolation of the
-# writer's tables leaves on these ports (1.4 ps) and under a fifth of the 5%
-# derate on the clock-to-output arcs (52 ps fast, 128 ps slow), so a lost or
-# doubled derate or a model from another corner cannot pass.
+# 10 ps is six times the largest difference that the interpolation of the
+# writer's tables leaves on these ports (1.6 ps in run 35) and under a fifth
+# of the smallest 5% derate on the clock-to-output arcs (54 ps fast, 129 ps
+# slow), so a lost or doubled derate or a model from another corner cannot
+# pass.
 TOLERANCE = 0.010
 
 FAILURES_SHOWN = 20
