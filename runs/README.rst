@@ -84,6 +84,10 @@ No.   Commit    Stage reached                WNS (ns)    TNS      Hold     Overf
                 (lp mutants FAIL)
 35    3e954a1   all eight, clean checkout    +0.841      0        +0.065   0         0    994,667     ``35_signoff.rst``
                 (PASS, lp-arrival FAIL)
+36    2a113ff   low-power: clock-tree        +1.128      0        +0.037   0         0    1,002,536   ``36_lp_clock_tree.rst``
+                trials, root gates placed,
+                whole sign-off (record
+                only failed)
 ====  ========  ===========================  ==========  =======  =======  ========  ===  ==========  ===========================
 
 Runs 6 to 8 are of the ECO revision. Areas include the 592,297 um2 of
@@ -136,11 +140,13 @@ timing it, for the README's picture, and found its files equal to release
 Runs 34 and 35 rebuilt all eight configurations after the repair of the
 core reset, the scan enable's timing and the power grid, and their
 figures are those of the base revision.
+Run 36 is of the low-power version. Its area is the routed standard
+cells and SRAMs, fill left out.
 
-``signoff.csv`` holds the figures that run 34 recorded for all eight
-configurations. Before it, it held those that runs 5 (``puppis_trig``), 8
-(``puppis_trig_eco``), 12 (``puppis_trig_arming`` and
-``puppis_trig_eco_arming``), 17 (``puppis_trig_150``), 21
+``signoff.csv`` holds the figures that run 34 recorded for seven
+configurations and those that run 36 recorded for ``puppis_trig_lp``,
+written by ``signoff run --record``. Before them it held those that runs
+5 (``puppis_trig``), 8 (``puppis_trig_eco``), 12 (``puppis_trig_arming``
+and ``puppis_trig_eco_arming``), 17 (``puppis_trig_150``), 21
 (``puppis_trig_150_eco``), 26 (``puppis_trig_compact``) and 31
-(``puppis_trig_lp``) recorded,
-written by ``signoff run --record``.
+(``puppis_trig_lp``) recorded.
