@@ -111,8 +111,8 @@ last a report of the shift-mode setup and hold slack from ``scan_en`` to
 the scan flops and the clock gates of every configuration (``make
 scan-enable-timing``).
 
-Run 35 (``runs/35_signoff.rst``) ran ``make signoff`` on a clean clone of
-commit 3e954a1 in 142 minutes on a 15-core machine.
+Run 37 (``runs/37_signoff.rst``) ran ``make signoff`` on a clean clone of
+commit 65f00da in 123 minutes on a 15-core machine.
 
 4. Other targets
 ================

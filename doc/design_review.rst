@@ -309,9 +309,10 @@ G3    serious    Savings mixed the sign-off's total with an own  Every figure co
                                                                  from release 1.1's RTL through the same scratch
                                                                  flow to the same stage, and sizing recovery is
                                                                  judged routed.
-G4    serious    A new tree moves the insertion delay on which   The mean clock arrival at the registers of each     the routed version's clock arrivals in
-                 the chip's tree relies, so the version is no    clock stays within 50 ps of release 1.1's at three  the sign-off at three corners (run 30)
-                 drop-in.                                        corners, held by a trunk delay where needed.
+G4    serious    A new tree moves the insertion delay on which   The mean clock arrival at the registers of each     ``make lp-arrival`` on the sign-off's
+                 the chip's tree relies, so the version is no    clock stays within 50 ps of release 1.1's at three  arrivals at three corners (runs 36 and
+                 drop-in.                                        corners. The root gates are placed among their      37)
+                                                                 sinks, and trunk delays give back what that saves.
 G5    minor      The clock-tree stage stops on any gate whose    The stage and the clock-network report read the     the rebuild of the seven released
                  clock is not ``clk_core`` and on a count of     added gates from the configuration's settings,      configurations to release 1.4's 186 files
                  root gates other than three.                    with a default of none.                             (run 30)

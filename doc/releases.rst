@@ -21,15 +21,14 @@ function at 22% less standard-cell power, as a drop-in for its slot.
 Every release signs off all earlier configurations again from a clean
 checkout, so release 1.5 holds all eight. After release 1.5, one repair of
 the core reset, the scan enable's timing and the power grid rebuilt all
-eight (section 2).
+eight, and the low-power version's clock tree was mended (section 2).
 
 The table below gives the main figures of each configuration as that
 repair rebuilt it. Setup and hold are the sign-off's, setup in func at the
 slow corner and hold the worst of every mode at the fast corner.
 Standard-cell power at full load and the idle ratio are those of the
 idle-power check on the sign-off's extracted netlist, and total power is
-the sign-off's. Every figure comes from run 34 at commit ce7a849, and
-run 35 at commit 3e954a1 built the same layouts. Every configuration but
+the sign-off's. Every figure comes from run 37 at commit 65f00da. Every configuration but
 the compact derivative keeps the base revision's die of 1,717.92 x
 1,145.34 um. The figures of each release are in its section below.
 
@@ -58,7 +57,7 @@ Configuration               Release    Differs from the base revision  Die (um) 
 ``puppis_trig_compact``     1.4        arming, capture ring in two     1,570.56 x 1,047.06  +0.982      +0.034     23.388               36.479      8.7%
                                        SRAMs instead of eight, die
                                        16% smaller
-``puppis_trig_lp``          1.5        arming at 22% less              1,717.92 x 1,145.34  +1.090      +0.064     19.654               43.019      8.4%
+``puppis_trig_lp``          1.5        arming at 22% less              1,717.92 x 1,145.34  +1.128      +0.037     19.083               42.436      7.9%
                                        standard-cell power, same die,
                                        pins and SRAM places
 ==========================  =========  ==============================  ===================  ==========  =========  ===================  ==========  ==========
@@ -71,18 +70,19 @@ The release column names the release that added the configuration.
 2.1 Status
 ----------
 
-Commit 3e954a1 was signed off in run 35 (``runs/35_signoff.rst``). From a
+Commit 65f00da was signed off in run 37 (``runs/37_signoff.rst``). From a
 clean clone with an empty ``HOME``, ``make signoff`` gave SIGNOFF PASS for
 all eight configurations with every record check within 2%, and every own
-check and bad case passed but ``make lp-arrival``, so the run ended with
-exit status 2 after 142 minutes. Its layouts equal those of run 34 at
-commit ce7a849 in all 218 compared files, and the figures of this section
-come from run 34. No release was tagged. ``.ci/run`` passed on a fresh
-clone of 3e954a1 with an empty ``HOME`` in 368 s.
+check and bad case passed, so the run ended with exit status 0 after 123
+minutes. The figures of this section come from run 37. No release was
+tagged. ``.ci/run`` passed on a fresh clone of 65f00da with an empty
+``HOME`` in 354 s.
 
 The repair changes the RTL, the constraints and the power grid of every
-configuration, and none of their features. Its runs are recorded in
-``runs/34_core_reset_repair.rst`` and ``runs/35_signoff.rst``.
+configuration, and the clock tree of the low-power version, and none of
+their features. Its runs are recorded in
+``runs/34_core_reset_repair.rst``, ``runs/35_signoff.rst``,
+``runs/36_lp_clock_tree.rst`` and ``runs/37_signoff.rst``.
 
 - A core reset no longer races an APB access. The core port arms after a
   core reset only once it has seen the bridge's core-in-reset flag set
@@ -99,27 +99,33 @@ configuration, and none of their features. Its runs are recorded in
   the base revision's hold of +0.068 ns into its scan flops.
 - Every rail of the grid is fed from each TopMetal1 strap of its net,
   where before one rail under each Metal5 strap hung on a single via
-  stack. The worst drop fell from 1.42 to 2.03% to 0.068 to 0.088%. The
-  integration notes give the block 1.0% of the 3% limit and the chip 2.0%,
-  and ``make ir-shares`` holds each configuration to the block's share,
-  because the sign-off refuses a tighter ``ir_drop_pct`` than the locked
-  one (``open:ir:share``, with a reason that starts with 'tool:').
+  stack. The worst drop fell from 1.42 to 2.03% to 0.062 to 0.088%. The
+  specification's limits give the block 1.0% of the 3% limit and the chip
+  2.0%, and the sign-off's IR check holds every configuration to the
+  block's share.
+- The low-power version's three root gates are placed at the centre of
+  the datapath gate's clock sinks before its tree is built, and one buffer
+  at the ``clk_core`` pin gives back the delay that the shorter trunk
+  saves (specification, section 12.5). Its mean register arrival lies
+  within 22 ps of release 1.1's base revision at every corner, where it
+  lay 107 to 171 ps later after the core reset repair, and its
+  standard-cell power at full load is 18.93 mW at sign-off.
+- The integration notes give the timing at the pins of the delivered
+  layouts (sections 6, 7, 10.5 and 11.3).
 
-.. image:: ../runs/34_base_route.png
+.. image:: ../runs/36_lp_route.png
    :width: 420px
-   :alt: Routed base revision, run 34
+   :alt: Routed low-power version, run 36
 
-Open: the low-power version's mean clock arrival misses its bound of
-50 ps from release 1.1's base revision, by 107 to 171 ps on ``clk_core``
-and 29 to 88 ps on ``clk_apb`` (``open:lp:arrival``). The low-power
-version's mutation check reaches its bar only with the core reset
-testbench as an extra bench, which a release run does not count.
+Open: the low-power version's mutation check reaches its bar only with the
+core reset testbench as an extra bench, which a release run does not
+count.
 
 2.2 Scan enable
 ---------------
 
 The table below gives the worst shift-mode slack from ``scan_en`` in run
-34 (``make scan-enable-timing``). Setup is at the slow corner and hold at
+37 (``make scan-enable-timing``). Setup is at the slow corner and hold at
 the fast one. Each ECO revision equals the revision it starts from within
 1 ps.
 
@@ -130,7 +136,7 @@ Configuration               Scan flops   Setup, scan flops and gates  Hold, scan
 ``puppis_trig_arming``      2,668        +31.414 and +31.468 ns       +0.067 and +1.127 ns
 ``puppis_trig_150``         2,669        +30.036 and +30.976 ns       +0.143 and +1.161 ns
 ``puppis_trig_compact``     2,620        +28.922 and +31.059 ns       +0.091 and +1.409 ns
-``puppis_trig_lp``          2,668        +28.387 and +30.674 ns       +0.094 and +0.608 ns
+``puppis_trig_lp``          2,668        +27.938 and +29.061 ns       +0.354 and +0.773 ns
 ==========================  ===========  ===========================  =========================
 
 3. Release 1.5

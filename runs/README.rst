@@ -88,6 +88,8 @@ No.   Commit    Stage reached                WNS (ns)    TNS      Hold     Overf
                 trials, root gates placed,
                 whole sign-off (record
                 only failed)
+37    65f00da   all eight, clean checkout    +0.841      0        +0.065   0         0    994,667     ``37_signoff.rst``
+                (PASS)
 ====  ========  ===========================  ==========  =======  =======  ========  ===  ==========  ===========================
 
 Runs 6 to 8 are of the ECO revision. Areas include the 592,297 um2 of
@@ -141,7 +143,8 @@ Runs 34 and 35 rebuilt all eight configurations after the repair of the
 core reset, the scan enable's timing and the power grid, and their
 figures are those of the base revision.
 Run 36 is of the low-power version. Its area is the routed standard
-cells and SRAMs, fill left out.
+cells and SRAMs, fill left out. Run 37 signed off all eight
+configurations, and its figures are those of the base revision.
 
 ``signoff.csv`` holds the figures that run 34 recorded for seven
 configurations and those that run 36 recorded for ``puppis_trig_lp``,

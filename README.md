@@ -21,42 +21,38 @@ All eight configurations of release 1.5 were rebuilt after one repair of
 the RTL, the constraints and the power grid: a core reset no longer races
 an APB access and never changes an SRAM input between clock edges,
 `scan_en` is timed in shift mode, and every rail of the grid is fed from
-the TopMetal1 straps, with the block held to 1.0% of the 3% IR-drop limit
-and the chip given 2.0% (release notes, section 2).
+the TopMetal1 straps. After that repair the low-power version's clock
+tree was mended, since its arrivals had moved 107 to 171 ps from release
+1.1's: its root gates are now placed among their clock sinks before the
+tree is built, and a trunk buffer gives back the delay saved, so both
+clocks arrive within 22 ps of release 1.1's (`runs/36_lp_clock_tree.rst`).
+The specification's limits give every configuration the block's IR-drop
+share of 1.0%, which the sign-off's IR check holds. The integration
+notes give the timing at the pins of the delivered layouts (release
+notes, section 2).
 
-Commit 3e954a1 was signed off in run 35 (`runs/35_signoff.rst`): a clean
+Commit 65f00da was signed off in run 37 (`runs/37_signoff.rst`): a clean
 clone with an empty `HOME` ran `make signoff`, which gave SIGNOFF PASS for
 all eight configurations, `puppis_trig`, `puppis_trig_eco`,
 `puppis_trig_arming`, `puppis_trig_eco_arming`, `puppis_trig_150`,
 `puppis_trig_150_eco`, `puppis_trig_compact` and `puppis_trig_lp`, with
 every record check within 2%. Every own check passed and every bad case
-was refused but `make lp-arrival`, the low-power version's clock arrival
-against release 1.1's, which failed, so the run ended with exit status 2
-after 142 minutes. Its layouts equal run 34's in all 218 compared files.
-
-The figures below come from run 34 at commit ce7a849
-(`runs/34_core_reset_repair.rst`), which ran `make signoff
-SIGNOFF_FLAGS=--record` on a clean clone and wrote `runs/signoff.csv`. No
-release was tagged after v1.5. The four faults that the repair answers
-are closed, and what stays open is listed below. The specification and
-the interface now state the capture port's data while `cap_rsp_valid` is
-0 and the START held by capture reads as the design has them, and nine
-points of timing and collisions that they left open; the design did not
-change, so the figures stand.
+was refused, `make lp-arrival` among them, and the run ended with exit
+status 0 after 123 minutes. The figures below come from run 37. No
+release was tagged after v1.5.
 
 Open items, with their key in `signoff/pending` where they have one:
 
-- The block's IR-drop share of 1.0% is held by the project's own check (`make ir-shares`), because the sign-off refuses a configuration's `ir_drop_pct` below the locked 3.0 (`open:ir:share`, a 'tool:' row). Every configuration drops under 0.09%.
-- The low-power version's mean clock arrival is 107 to 171 ps (`clk_core`) and 29 to 88 ps (`clk_apb`) later than release 1.1's base revision, against a bound of 50 ps, so `make lp-arrival` fails and `make signoff` ends with a failure (`open:lp:arrival`).
 - The low-power version's mutation check reaches its bar (26 of 30) only with the core reset testbench as an extra bench, which a release run does not count.
 - At least 588 compare points of the sign-off's RTL check in every configuration rest on random cycles rather than proof (`open:rtl:random-cycles`).
 - DRC runs without the kit's density rules, and a release run without its extra rules (`open:drc:density`).
 - LVS and DRC take the kit's SRAMs as black boxes (`open:lvs:srams`).
 - Glitch power is left out of every power figure, since power comes from a simulation without cell delays (`open:power:glitch`).
-- The thinnest hold margins are the compact derivative's +0.034 ns, the 150 MHz grade's +0.044 ns and `scan_en`'s +0.068 ns into the base revision's scan flops, at the fast corner.
+- The thinnest hold margins are the compact derivative's +0.034 ns, the low-power version's +0.037 ns on its ADC inputs, the 150 MHz grade's +0.044 ns and `scan_en`'s +0.068 ns into the base revision's scan flops, at the fast corner.
 - The locked testbench leaves survivors in every draw: 5 (7 in the low-power version), 11 and the data path gate mutant 102 (103 in the grade) everywhere, 94 everywhere but the grade, 18 in the compact derivative, and 4, 13 and 28 in the low-power version. The project's own checks catch 5, 94, 102, 13 and 18, and 11, 4 and 28 change no port after any reset (testbench notes, section 7).
 - The core reset testbench runs on the RTL at seed 1 and places resets only in the first APB cycle of a START and of a settings write, and the gate rules and the SRAM enable rules run on the RTL at seed 1 only. The low-power version's capture mode is not simulated.
-- The integration notes' timing at the pins of the hand-off views, the flow's class reports of the low-power version, and the gap of `puppis_trig_150_eco`'s ADC path between the flow and the sign-off (0.146 ns in release 1.5) were not measured again on the new layouts.
+- The low-power version's clock-tree setting was chosen from trials on one placement and one seed (`runs/36_lp_clock_tree.rst`).
+- The gap of `puppis_trig_150_eco`'s ADC path between the flow and the sign-off (0.146 ns in release 1.5) was not measured again on the new layouts.
 - The sign-off's power report is split into standard cells and SRAMs, but the configurations table takes standard-cell power from the project's idle check, as before.
 - The duplicate finder lists repeated make rules, the arming legalization step, a report parser, units that repeat release 1.1's by design, and the core reset testbench's port list and APB tasks, which repeat the locked testbench's.
 
@@ -64,7 +60,7 @@ Open items, with their key in `signoff/pending` where they have one:
 
 The table lists the targets of the requirements' section 3, and those of
 the exit criteria for the ECO, against the base revision (`puppis_trig`)
-and the ECO revision (`puppis_trig_eco`), from run 34 at commit ce7a849.
+and the ECO revision (`puppis_trig_eco`), from run 37 at commit 65f00da.
 
 | Target | Specification | Base revision | ECO revision |
 |---|---|---|---|
@@ -93,8 +89,8 @@ and the ECO revision (`puppis_trig_eco`), from run 34 at commit ce7a849.
 
 ## Configurations
 
-The table gives one row for each of the eight configurations, as the
-repair rebuilt them in run 34. Setup is in func at the slow corner and
+The table gives one row for each of the eight configurations, from run 37
+at commit 65f00da. Setup is in func at the slow corner and
 hold the worst of every mode at the fast corner, both from the sign-off.
 Power is at full load: standard cells from the idle check, total from the
 sign-off. The release column names the release that added the
@@ -109,7 +105,7 @@ configuration, and the release notes give each release's own figures.
 | `puppis_trig_150` | 1.2 | arming, `clk_core` at 6.666 ns (150 MHz), built through the whole flow in the base's die and pins | 1,717.92 x 1,145.34 | +0.319 | +0.044 | 29.561 | 57.531 | 8.5% |
 | `puppis_trig_150_eco` | 1.3 | the 150 MHz grade in the ECO revision's pinout, by the pin move on the grade's routed database | 1,717.92 x 1,145.34 | +0.319 | +0.044 | 29.561 | 57.531 | 8.5% |
 | `puppis_trig_compact` | 1.4 | arming, capture ring in two SRAMs instead of eight, die 16% smaller | 1,570.56 x 1,047.06 | +0.982 | +0.034 | 23.388 | 36.479 | 8.7% |
-| `puppis_trig_lp` | 1.5 | arming at 22% less standard-cell power, same die, pins and SRAM places | 1,717.92 x 1,145.34 | +1.090 | +0.064 | 19.654 | 43.019 | 8.4% |
+| `puppis_trig_lp` | 1.5 | arming at 22% less standard-cell power, same die, pins and SRAM places | 1,717.92 x 1,145.34 | +1.128 | +0.037 | 19.083 | 42.436 | 7.9% |
 
 ## Building and testing
 
@@ -121,14 +117,13 @@ project's gate and SRAM enable rules, and the flow of the base revision,
 the grade and the compact derivative through global placement with the
 floorplan, scan and equivalence checks and the early sign-off run, each
 own check with its bad case.
-`.ci/run` passed on a fresh clone of commit 3e954a1, the commit of run
-35, with an empty `HOME` in 368 s, and on one of 2bb0b1f, which changed
-documents and one comment, in 384 s.
+`.ci/run` passed on a fresh clone of commit 65f00da, the commit of run
+37, with an empty `HOME` in 354 s.
 
 `make signoff` rebuilds all eight configurations from a clean checkout to
 GDS and hand-off views, runs the whole sign-off of each and then every own
-check and bad case, then `make ir-shares` and `make scan-enable-timing`
-(142 minutes in run 35 on a 15-core machine). `build/`
+check and bad case, then `make scan-enable-timing` (123 minutes in
+run 37 on a 15-core machine). `build/`
 must be a link to a folder outside the checkout, for example
 `ln -s /var/cache/puppis/build build`. The project needs the sign-off
 command `signoff` (1.6d), the flow's tools listed with their versions and
@@ -165,7 +160,7 @@ described in `doc/building.rst`.
 | `compact/` | compact derivative: its ring unit, floorplan, settings, design file, make rules and checks |
 | `lp/` | low-power version: its own units, trial patches and settings, measurement and recovery scripts, make rules |
 | `tools/` | tool layer: make includes, synthesis, hooks, equivalence |
-| `scripts/` | floorplan, clock network and model checks, netlist checks, idle power, power split, IR-drop share, scan enable timing |
+| `scripts/` | floorplan, clock network and model checks, netlist checks, idle power, power split, scan enable timing |
 | `signoff/` | sign-off configurations of the eight configurations, the specification's limits, feed points, open items |
 | `doc/` | specification, interface, integration notes, design review, release notes, build and test targets |
 | `runs/` | run table, run records, sign-off figures and layout pictures |
