@@ -33,9 +33,9 @@ R3    serious    With ``A`` at 0 and a DC offset above the       Block recursion
                  ``k`` leaves a stale scale; ``k`` of 2 or less  start; hold limited to ``HOLD_LIMIT`` blocks.       ``k6_again``, ``k_clamp0``, ``k_clamp2``,
                  inverts the shift.                                                                                  ``k_clamp15``; reference model
 R4    serious    A core reset during a window write left         APB-side core-in-reset flag ends waiting and new    testbench runs ``core_reset`` and
-                 ``apb_pready`` low and repeated the write       accesses with ``apb_pslverr``; the core acts only   ``apb_reset``
-                 after release; an APB reset stopped the         after seeing the request low; every control value
-                 acquisition.                                    is a core register.
+                 ``apb_pready`` low and repeated the write       accesses with ``apb_pslverr``; the core acts only   ``apb_reset``; the core reset
+                 after release; an APB reset stopped the         after it has seen that flag set and cleared; every  testbench (``make core-reset``)
+                 acquisition.                                    control value is a core register.
 R5    serious    Test pins on the north edge inside the span     Test pins east of ``u_offs_ram`` and its halo,      floorplan check in CI, seen to fail on a
                  of the coefficient SRAM cannot be routed.       trigger pins east of them; no pin within a          floorplan with a pin inside a macro's span
                                                                  macro's span on its edge.

@@ -235,14 +235,14 @@ is 8 cycles, within the limit of 10.
 
 The acquisition is in one of four states, visible in ``STATUS``:
 
-=========  ============================================================
+=========  ======================================================================================
 State      Meaning
-=========  ============================================================
+=========  ======================================================================================
 Idle       stopped; the ring may be read; loads and window accesses allowed
 Run        blocks are accepted; ``STATUS.RUN`` is 1
 Drain      stopped, with blocks still in the pipeline; lasts 8 cycles
-Start      a start is waiting for a load, a drain or the capture read path
-=========  ============================================================
+Start      a start is waiting for a drain, a load or an accepted capture request to read the ring
+=========  ======================================================================================
 
 A start (``CONTROL.START``) in Idle clears the delay line, the comparator
 and qualifier states, the trigger-event registers, the block counter,

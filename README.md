@@ -29,7 +29,8 @@ clocks arrive within 22 ps of release 1.1's (`runs/36_lp_clock_tree.rst`).
 The specification's limits give every configuration the block's IR-drop
 share of 1.0%, which the sign-off's IR check holds. The integration
 notes give the timing at the pins of the delivered layouts (release
-notes, section 2).
+notes, section 2), and the specification's Start state and design review
+row R4 describe the core port and the start as the design has them.
 
 Commit 65f00da was signed off in run 37 (`runs/37_signoff.rst`): a clean
 clone with an empty `HOME` ran `make signoff`, which gave SIGNOFF PASS for
